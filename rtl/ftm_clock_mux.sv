@@ -1,0 +1,10 @@
+// Clock multiplexer wrapper
+
+module ftm_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk
+);
+
+endmodule
