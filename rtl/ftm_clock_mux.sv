@@ -7,4 +7,13 @@ module ftm_clock_mux (
   output logic clk
 );
 
+  // Select with the kit's mux cell
+  (* keep *)
+  sg13g2_mux2_2 u_mux (
+    .A0(clk0),
+    .A1(clk1),
+    .S(select),
+    .X(clk)
+  );
+
 endmodule

@@ -7,4 +7,17 @@ module ftm_sync (
   output logic q
 );
 
+  logic first;
+
+  // Sample twice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      first <= d;
+      q <= first;
+    end
+  end
+
 endmodule
