@@ -21,4 +21,181 @@ module ftm_scheduler
   output logic [2:0] deq_class
 );
 
+  localparam int CREDIT_W = 24;
+  localparam int SUM_W = 26;
+  localparam logic signed [SUM_W-1:0] CREDIT_FLOOR = -(SUM_W'(1) <<< (CREDIT_W - 1));
+
+  logic change_seen;
+  logic [2:0] profile_seen;
+  logic init_seen;
+  logic init_rise;
+  logic update_start;
+  logic [2:0] profile;
+  logic update_busy;
+  logic [2:0] update_class;
+  logic operand_valid;
+  logic [2:0] operand_class;
+  logic [15:0] operand_capacity;
+  logic [8:0] operand_share;
+  logic [16:0] scaled;
+  logic [15:0] rate_value;
+  logic [NUM_CLASSES-1:0][15:0] rate;
+  logic [NUM_CLASSES-1:0][CREDIT_W-1:0] credit;
+  logic [NUM_CLASSES-1:0] eligible;
+  logic [2:0] winner;
+  logic [NUM_CLASSES-1:0] winner_class;
+  logic grant;
+  logic grant_recent;
+  logic [NUM_CLASSES-1:0] grant_class;
+  logic [LEN_W-1:0] grant_len;
+
+  // Register the modulation inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_seen <= 1'b0;
+      profile_seen <= '0;
+      init_seen <= 1'b0;
+    end else begin
+      change_seen <= mod_change;
+      profile_seen <= mod_profile;
+      init_seen <= init_done;
+    end
+  end
+
+  // Start a rate update on every event
+  // The profile is taken again when init_done rises, because the modem may
+  // have changed it while the core was in reset.
+  assign init_rise = init_done && !init_seen;
+  assign update_start = change_seen || init_rise || rate_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      profile <= '0;
+      update_busy <= 1'b0;
+      update_class <= '0;
+    end else begin
+      if (change_seen || init_rise) begin
+        profile <= profile_seen;
+      end
+      if (update_start) begin
+        update_busy <= 1'b1;
+        update_class <= '0;
+      end else if (update_busy) begin
+        update_class <= update_class + 3'd1;
+        if (update_class == 3'(NUM_CLASSES - 1)) begin
+          update_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Select one class's operands a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_class <= '0;
+      operand_capacity <= '0;
+      operand_share <= '0;
+    end else begin
+      operand_valid <= update_busy;
+      if (update_busy) begin
+        operand_class <= update_class;
+        operand_capacity <= capacity[profile];
+        operand_share <= share[update_class];
+      end
+    end
+  end
+
+  // Scale the capacity by the share
+  // A share above 256 can exceed 16 bits, so the rate saturates.
+  assign scaled = 17'((25'(operand_capacity) * 25'(operand_share)) >> 8);
+  assign rate_value = scaled[16] ? 16'hffff : scaled[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else if (operand_valid) begin
+      rate[operand_class] <= rate_value;
+    end
+  end
+
+  // Update every credit in one cycle
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
+    logic [CREDIT_W-2:0] debit;
+    logic signed [SUM_W-1:0] sum;
+    logic signed [SUM_W-1:0] ceiling;
+    logic [CREDIT_W-1:0] sum_credit;
+    logic [CREDIT_W-1:0] ceiling_credit;
+    logic [CREDIT_W-1:0] floor_credit;
+    logic [CREDIT_W-1:0] credit_next;
+
+    assign debit = grant_class[c] ? {grant_len, 12'd0} : '0;
+    assign sum = {{2{credit[c][CREDIT_W-1]}}, credit[c]} + SUM_W'(rate[c]) - SUM_W'(debit);
+    assign ceiling = SUM_W'({bucket[c], 12'd0});
+    assign sum_credit = sum[CREDIT_W-1:0];
+    assign ceiling_credit = ceiling[CREDIT_W-1:0];
+    assign floor_credit = CREDIT_FLOOR[CREDIT_W-1:0];
+
+    // Saturate at the bucket and at the floor
+    always_comb begin
+      if (sum > ceiling) begin
+        credit_next = ceiling_credit;
+      end else if (sum < CREDIT_FLOOR) begin
+        credit_next = floor_credit;
+      end else begin
+        credit_next = sum_credit;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit[c] <= '0;
+      end else begin
+        credit[c] <= credit_next;
+      end
+    end
+
+    assign eligible[c] = q_ready[c] && !credit[c][CREDIT_W-1];
+  end
+
+  // Pick the highest class that may send
+  always_comb begin
+    winner = '0;
+    for (int c = NUM_CLASSES - 1; c >= 0; c--) begin
+      if (eligible[c]) begin
+        winner = 3'(c);
+      end
+    end
+  end
+
+  // Decode the winner
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      winner_class[c] = (winner == 3'(c));
+    end
+  end
+
+  // Register the grant
+  // Two quiet cycles follow a grant, because pkt_valid may come one cycle
+  // after deq_valid and pkt_ready falls only in the cycle after pkt_valid.
+  assign grant = (|eligible) && lane_ready && !deq_valid && !grant_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deq_valid <= 1'b0;
+      deq_class <= '0;
+      grant_recent <= 1'b0;
+      grant_class <= '0;
+      grant_len <= '0;
+    end else begin
+      deq_valid <= grant;
+      grant_recent <= deq_valid;
+      grant_class <= grant ? winner_class : '0;
+      if (grant) begin
+        deq_class <= winner;
+        grant_len <= q_head_len[winner];
+      end
+    end
+  end
+
 endmodule
