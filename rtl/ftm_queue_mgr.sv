@@ -39,4 +39,530 @@ module ftm_queue_mgr
   output logic ev_block_lost
 );
 
+  localparam int EXPECT_DEPTH = 4;
+  localparam int EXPECT_W = 2;
+
+  // Map a class beyond the configured ones to the last
+  function automatic logic [2:0] class_index(input logic [2:0] cls);
+    logic [2:0] index;
+    index = cls;
+    if (int'(cls) >= NUM_CLASSES) begin
+      index = 3'(NUM_CLASSES - 1);
+    end
+    return index;
+  endfunction
+
+  // Count the cells of a packet
+  function automatic logic [CELLS_W-1:0] cells_of(input logic [LEN_W-1:0] len);
+    return CELLS_W'(len[LEN_W-1:6]) + CELLS_W'(|len[5:0]);
+  endfunction
+
+  // Pick the lowest set bit as a one-hot vector
+  function automatic logic [2*NUM_DIRS-1:0] first_port(input logic [2*NUM_DIRS-1:0] request);
+    logic [2*NUM_DIRS-1:0] first;
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < 2 * NUM_DIRS; i++) begin
+      first[i] = request[i] && !below;
+      below = below || request[i];
+    end
+    return first;
+  endfunction
+
+  // Pick the first set bit at or after a start index, wrapping
+  function automatic logic [1:0] pick_lane(input logic [NUM_DIRS-1:0] request, input logic [1:0] start);
+    logic [1:0] index;
+    logic found;
+    index = start;
+    found = 1'b0;
+    for (int k = 0; k < NUM_DIRS; k++) begin
+      if (!found && request[2'(start + 2'(k))]) begin
+        index = 2'(start + 2'(k));
+        found = 1'b1;
+      end
+    end
+    return index;
+  endfunction
+
+  // Queue state
+  logic active;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] nonempty;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] head_known;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][CELL_W-1:0] head_first;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][LEN_W-1:0] head_len;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][CELL_W-1:0] tail_first;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][47:0] tail_check;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][1:0] tail_next_cell_hi;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][CELL_W:0] cell_count;
+
+  // Enqueue stage
+  logic enq_busy;
+  logic [1:0] enq_lane;
+  enq_t enq_stage;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_target;
+  logic enq_nonempty;
+  logic [CELL_W-1:0] enq_tail_first;
+  logic [47:0] enq_tail_check;
+  logic [1:0] enq_tail_next_cell_hi;
+  logic enq_over;
+  logic [CELL_W:0] enq_room;
+  logic [1:0] enq_rotate;
+  logic [NUM_DIRS-1:0] enq_request;
+  logic [1:0] enq_pick;
+  logic [2:0] enq_pick_class;
+  logic [CELL_W:0] enq_pick_limit;
+  logic enq_load;
+  logic enq_complete;
+  logic enq_pass;
+  logic enq_fire;
+  logic [1:0] enq_dir;
+  logic [2:0] enq_cls;
+  logic [CELL_W:0] enq_count;
+  logic [CELL_W:0] enq_count_next;
+  logic enq_onto_empty;
+
+  // Dequeue and link answers
+  logic [NUM_DIRS-1:0] deq_hold;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] deq_select;
+  logic [NUM_DIRS-1:0][2:0] deq_cls;
+  logic [NUM_DIRS-1:0][CELL_W-1:0] deq_tail;
+  logic [NUM_DIRS-1:0][CELL_W:0] deq_count;
+  logic [NUM_DIRS-1:0] deq_fire;
+  logic [NUM_DIRS-1:0][CELL_W-1:0] deq_head;
+  logic [NUM_DIRS-1:0][LEN_W-1:0] deq_len;
+  logic [NUM_DIRS-1:0] deq_single;
+  logic [NUM_DIRS-1:0] deq_wait;
+  logic [NUM_DIRS-1:0][CELL_W:0] deq_count_next;
+  logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0] expect_use;
+  logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0][2:0] expect_class;
+  logic [NUM_DIRS-1:0][EXPECT_W-1:0] expect_read;
+  logic [NUM_DIRS-1:0][EXPECT_W-1:0] expect_write;
+  logic [NUM_DIRS-1:0][EXPECT_W:0] expect_count;
+  logic [NUM_DIRS-1:0] link_pop;
+  logic [NUM_DIRS-1:0] link_apply;
+  logic [NUM_DIRS-1:0][2:0] link_cls;
+  logic [NUM_DIRS-1:0] link_lost;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] deq_here;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_here;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] link_here;
+
+  // Pending link table
+  logic table_full;
+  logic [NUM_DIRS-1:0] lookup_hit;
+  logic [NUM_DIRS-1:0][CELL_W-1:0] lookup_first;
+  logic [NUM_DIRS-1:0][LEN_W-1:0] lookup_len;
+  logic free_held;
+  logic release_valid;
+  logic [CELL_W-1:0] release_cell;
+  logic release_ready;
+  logic [NUM_BANKS-1:0] table_write_valid;
+  bank_req_t [NUM_BANKS-1:0] table_write_req;
+  logic [NUM_BANKS-1:0] table_taken;
+  logic [NUM_BANKS-1:0] table_granted;
+
+  // Free list
+  logic list_free_ready;
+  logic [NUM_BANKS-1:0] list_op_valid;
+  bank_req_t [NUM_BANKS-1:0] list_op_req;
+  logic [NUM_BANKS-1:0] list_taken;
+  logic [NUM_BANKS-1:0] list_granted;
+
+  // Free ports
+  logic free_in_valid;
+  logic [CELL_W-1:0] free_in_cell;
+  logic [2*NUM_DIRS-1:0] free_above;
+  logic [2*NUM_DIRS-1:0] free_request;
+  logic [2*NUM_DIRS-1:0] free_above_request;
+  logic [2*NUM_DIRS-1:0] free_pick;
+  logic [CELL_W-1:0] free_pick_cell;
+  logic [2*NUM_DIRS-1:0] free_after;
+  logic free_consumed;
+  logic free_take;
+
+  // Bank requests
+  logic [NUM_BANKS-1:0] hold_list;
+  logic [NUM_BANKS-1:0] bank_load;
+
+  // Start one cycle after the initialisation pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= init_done;
+    end
+  end
+
+  // Publish ready queues
+  // A queue whose dequeue is being taken is hidden, because its state
+  // changes only at the end of this cycle.
+  always_comb begin
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      q_ready[d] = nonempty[d] & head_known[d] & ~(deq_select[d] & {NUM_CLASSES{deq_hold[d]}});
+    end
+  end
+
+  assign q_head_len = head_len;
+
+  // Pick the next enqueue, round robin over lanes
+  always_comb begin
+    enq_request = enq_valid & {NUM_DIRS{active}};
+    if (enq_busy) begin
+      enq_request[enq_lane] = 1'b0;
+    end
+  end
+
+  assign enq_pick = pick_lane(enq_request, enq_rotate);
+  assign enq_pick_class = class_index(enq[enq_pick].cls);
+  assign enq_pick_limit = qlimit[enq_pick_class];
+  assign enq_load = (!enq_busy || enq_complete) && (|enq_request);
+
+  // Register the enqueue with its queue and its room under the limit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enq_busy <= 1'b0;
+      enq_lane <= '0;
+      enq_stage <= '0;
+      enq_target <= '0;
+      enq_over <= 1'b0;
+      enq_room <= '0;
+      enq_rotate <= '0;
+    end else if (enq_load) begin
+      enq_busy <= 1'b1;
+      enq_lane <= enq_pick;
+      enq_stage <= enq[enq_pick];
+      enq_stage.cls <= enq_pick_class;
+      for (int d = 0; d < NUM_DIRS; d++) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          enq_target[d][c] <= (enq[enq_pick].dir == 2'(d)) && (enq_pick_class == 3'(c));
+        end
+      end
+      enq_over <= (CELL_W + 1)'(enq[enq_pick].cells) > enq_pick_limit;
+      enq_room <= enq_pick_limit - (CELL_W + 1)'(enq[enq_pick].cells);
+      enq_rotate <= enq_pick + 1'b1;
+    end else if (enq_complete) begin
+      enq_busy <= 1'b0;
+    end
+  end
+
+  // Read the target queue
+  always_comb begin
+    enq_count = '0;
+    enq_nonempty = 1'b0;
+    enq_tail_first = '0;
+    enq_tail_check = '0;
+    enq_tail_next_cell_hi = '0;
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (enq_target[d][c]) begin
+          enq_count = enq_count | cell_count[d][c];
+          enq_nonempty = enq_nonempty | nonempty[d][c];
+          enq_tail_first = enq_tail_first | tail_first[d][c];
+          enq_tail_check = enq_tail_check | tail_check[d][c];
+          enq_tail_next_cell_hi = enq_tail_next_cell_hi | tail_next_cell_hi[d][c];
+        end
+      end
+    end
+  end
+
+  // Check the queue limit and answer the lane
+  // The limit is checked against the count at the start of the cycle, so
+  // a dequeue of the same queue in that cycle is not yet counted.
+  assign enq_dir = enq_stage.dir;
+  assign enq_cls = enq_stage.cls;
+  assign enq_complete = enq_busy && !table_full;
+  assign enq_pass = !enq_over && (enq_count <= enq_room);
+  assign enq_fire = enq_complete && enq_pass;
+  assign enq_count_next = enq_count + (CELL_W + 1)'(enq_stage.cells);
+
+  always_comb begin
+    enq_ready = '0;
+    enq_ok = '0;
+    enq_ready[enq_lane] = enq_complete;
+    enq_ok[enq_lane] = enq_fire;
+  end
+
+  // Treat the queue as empty after a dequeue or a lost link in this cycle
+  assign enq_onto_empty = !enq_nonempty
+    || (deq_fire[enq_dir] && (deq_cls[enq_dir] == enq_cls) && deq_single[enq_dir])
+    || (link_lost[enq_dir] && (link_cls[enq_dir] == enq_cls));
+
+  // Hold each dequeue for a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deq_hold <= '0;
+      deq_cls <= '0;
+      deq_select <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DIRS; d++) begin
+        deq_hold[d] <= active && deq_valid[d];
+        deq_cls[d] <= class_index(deq_class[d]);
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          deq_select[d][c] <= (class_index(deq_class[d]) == 3'(c));
+        end
+      end
+    end
+  end
+
+  // Send the head packet of the held queue
+  always_comb begin
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      deq_fire[d] = 1'b0;
+      deq_head[d] = '0;
+      deq_len[d] = '0;
+      deq_tail[d] = '0;
+      deq_count[d] = '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (deq_select[d][c]) begin
+          deq_fire[d] = deq_fire[d] | (deq_hold[d] && nonempty[d][c] && head_known[d][c]);
+          deq_head[d] = deq_head[d] | head_first[d][c];
+          deq_len[d] = deq_len[d] | head_len[d][c];
+          deq_tail[d] = deq_tail[d] | tail_first[d][c];
+          deq_count[d] = deq_count[d] | cell_count[d][c];
+        end
+      end
+      deq_single[d] = (deq_head[d] == deq_tail[d]);
+      deq_count_next[d] = deq_count[d] - (CELL_W + 1)'(cells_of(deq_len[d]));
+      if (enq_fire && (enq_dir == 2'(d)) && (enq_cls == deq_cls[d])) begin
+        deq_count_next[d] = deq_count_next[d] + (CELL_W + 1)'(enq_stage.cells);
+      end
+    end
+  end
+
+  // Wait for the lane's link unless the table answers now
+  assign deq_wait = deq_fire & ~deq_single & ~lookup_hit;
+
+  assign pkt_valid = deq_fire;
+  assign pkt_first = deq_head;
+  assign pkt_len = deq_len;
+
+  // Expect one link answer per packet sent, in order
+  always_comb begin
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      link_pop[d] = link_valid[d] && (expect_count[d] != '0);
+      link_apply[d] = link_pop[d] && expect_use[d][expect_read[d]];
+      link_cls[d] = expect_class[d][expect_read[d]];
+      link_lost[d] = link_apply[d] && !link_ok[d];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_use <= '0;
+      expect_class <= '0;
+      expect_read <= '0;
+      expect_write <= '0;
+      expect_count <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DIRS; d++) begin
+        if (deq_fire[d]) begin
+          expect_use[d][expect_write[d]] <= deq_wait[d];
+          expect_class[d][expect_write[d]] <= deq_cls[d];
+          expect_write[d] <= expect_write[d] + 1'b1;
+        end
+        if (link_pop[d]) begin
+          expect_read[d] <= expect_read[d] + 1'b1;
+        end
+        expect_count[d] <= expect_count[d] + (EXPECT_W + 1)'(deq_fire[d]) - (EXPECT_W + 1)'(link_pop[d]);
+      end
+    end
+  end
+
+  // Find the events of every queue
+  always_comb begin
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        deq_here[d][c] = deq_fire[d] && deq_select[d][c];
+        enq_here[d][c] = enq_fire && enq_target[d][c];
+        link_here[d][c] = link_apply[d] && (link_cls[d] == 3'(c));
+      end
+    end
+  end
+
+  // Update every queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nonempty <= '0;
+      head_known <= '0;
+      head_first <= '0;
+      head_len <= '0;
+      tail_first <= '0;
+      tail_check <= '0;
+      tail_next_cell_hi <= '0;
+      cell_count <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DIRS; d++) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          // Move the head
+          if (enq_here[d][c] && enq_onto_empty) begin
+            nonempty[d][c] <= 1'b1;
+            head_known[d][c] <= 1'b1;
+            head_first[d][c] <= enq_stage.first;
+            head_len[d][c] <= enq_stage.len;
+          end else begin
+            if (deq_here[d][c]) begin
+              if (deq_single[d]) begin
+                nonempty[d][c] <= 1'b0;
+                head_known[d][c] <= 1'b0;
+              end else if (lookup_hit[d]) begin
+                head_first[d][c] <= lookup_first[d];
+                head_len[d][c] <= lookup_len[d];
+              end else begin
+                head_known[d][c] <= 1'b0;
+              end
+            end
+            if (link_here[d][c]) begin
+              if (link_ok[d]) begin
+                head_known[d][c] <= 1'b1;
+                head_first[d][c] <= link_cell[d];
+                head_len[d][c] <= link_len[d];
+              end else begin
+                nonempty[d][c] <= 1'b0;
+                head_known[d][c] <= 1'b0;
+              end
+            end
+          end
+
+          // Move the tail
+          if (enq_here[d][c]) begin
+            tail_first[d][c] <= enq_stage.first;
+            tail_check[d][c] <= enq_stage.check;
+            tail_next_cell_hi[d][c] <= enq_stage.next_cell_hi;
+          end
+
+          // Count the cells
+          if (link_here[d][c] && !link_ok[d]) begin
+            cell_count[d][c] <= enq_here[d][c] ? (CELL_W + 1)'(enq_stage.cells) : '0;
+          end else if (deq_here[d][c]) begin
+            cell_count[d][c] <= deq_count_next[d];
+          end else if (enq_here[d][c]) begin
+            cell_count[d][c] <= enq_count_next;
+          end
+        end
+      end
+    end
+  end
+
+  // Report a queue cut short by a lost link
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_packet_link_lost <= 1'b0;
+    end else begin
+      ev_packet_link_lost <= |link_lost;
+    end
+  end
+
+  // Link the old tail to the new packet
+  ftm_link_table u_link_table (
+    .clk(clk),
+    .rst_n(rst_n),
+    .create_valid(enq_fire && !enq_onto_empty),
+    .create_target(enq_tail_first),
+    .create_first(enq_stage.first),
+    .create_len(enq_stage.len),
+    .create_next_cell_hi(enq_tail_next_cell_hi),
+    .create_check(enq_tail_check),
+    .full(table_full),
+    .lookup_cell(deq_head),
+    .lookup_hit(lookup_hit),
+    .lookup_first(lookup_first),
+    .lookup_len(lookup_len),
+    .check_valid(free_in_valid),
+    .check_cell(free_in_cell),
+    .check_held(free_held),
+    .release_valid(release_valid),
+    .release_cell(release_cell),
+    .release_ready(release_ready),
+    .write_valid(table_write_valid),
+    .write_req(table_write_req),
+    .write_taken(table_taken),
+    .write_granted(table_granted)
+  );
+
+  // Take one free a cycle, round robin over the ports
+  // The ports above the last one served go first.
+  assign free_request = free_valid & {(2 * NUM_DIRS){active}};
+  assign free_above_request = free_request & free_above;
+  assign free_pick = (|free_above_request) ? first_port(free_above_request) : first_port(free_request);
+  assign free_consumed = free_in_valid && (free_held || list_free_ready);
+  assign free_take = (!free_in_valid || free_consumed) && (|free_request);
+  assign free_ready = free_pick & {(2 * NUM_DIRS){free_take}};
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    free_pick_cell = '0;
+    for (int p = 0; p < 2 * NUM_DIRS; p++) begin
+      free_pick_cell = free_pick_cell | (free_cell[p] & {CELL_W{free_pick[p]}});
+      free_after[p] = below;
+      below = below || free_pick[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_in_valid <= 1'b0;
+      free_in_cell <= '0;
+      free_above <= '0;
+    end else if (free_take) begin
+      free_in_valid <= 1'b1;
+      free_in_cell <= free_pick_cell;
+      free_above <= free_after;
+    end else if (free_consumed) begin
+      free_in_valid <= 1'b0;
+    end
+  end
+
+  ftm_free_list u_free_list (
+    .clk(clk),
+    .rst_n(rst_n),
+    .init_done(active),
+    .alloc_req(alloc_req),
+    .alloc_gnt(alloc_gnt),
+    .alloc_cell(alloc_cell),
+    .buffer_empty(buffer_empty),
+    .free_count(free_count),
+    .release_valid(release_valid),
+    .release_cell(release_cell),
+    .release_ready(release_ready),
+    .free_valid(free_in_valid && !free_held),
+    .free_cell(free_in_cell),
+    .free_ready(list_free_ready),
+    .op_valid(list_op_valid),
+    .op_req(list_op_req),
+    .op_taken(list_taken),
+    .op_granted(list_granted),
+    .rsp(rsp),
+    .ev_block_lost(ev_block_lost)
+  );
+
+  // Hold each bank request until its grant, block reads and writes first
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_load[b] = !bank_req[b].valid || bank_gnt[b];
+      list_taken[b] = bank_load[b] && list_op_valid[b];
+      table_taken[b] = bank_load[b] && !list_op_valid[b] && table_write_valid[b];
+      list_granted[b] = bank_req[b].valid && bank_gnt[b] && hold_list[b];
+      table_granted[b] = bank_req[b].valid && bank_gnt[b] && !hold_list[b];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_req <= '0;
+      hold_list <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (list_taken[b]) begin
+          bank_req[b] <= list_op_req[b];
+          hold_list[b] <= 1'b1;
+        end else if (table_taken[b]) begin
+          bank_req[b] <= table_write_req[b];
+          hold_list[b] <= 1'b0;
+        end else if (bank_load[b]) begin
+          bank_req[b] <= '0;
+        end
+      end
+    end
+  end
+
 endmodule
