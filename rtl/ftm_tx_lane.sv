@@ -343,9 +343,11 @@ module ftm_tx_lane
   always_comb begin
     descriptor_now = descriptor;
     bad_now = descriptor_bad;
-    if (transport_tag.valid) begin
-      descriptor_now[8*transport_tag.beat +: 8] = transport_meta;
-      bad_now[transport_tag.beat] = transport_bad;
+    for (int beat = 0; beat < NUM_BANKS; beat++) begin
+      if (transport_tag.valid && (transport_tag.beat == 3'(beat))) begin
+        descriptor_now[8*beat +: 8] = transport_meta;
+        bad_now[beat] = transport_bad;
+      end
     end
   end
 
