@@ -3,7 +3,7 @@
 module freesia_tm
   import ftm_pkg::*;
 #(
-  parameter int NUM_CLASSES = 8
+  parameter int NUM_CLASSES = 4
 ) (
   input  logic clk,
   input  logic rst_n,
