@@ -239,16 +239,9 @@ module freesia_tm
   assign mod_change[2] = mod2_change;
   assign mod_change[3] = mod3_change;
 
-  // Slot frame and initialisation
-  logic [2:0] frame;
+  // Initialisation
   logic init_done;
   bank_req_t [NUM_BANKS-1:0] init_req;
-
-  ftm_slot_frame u_slot_frame (
-    .clk(core_gclk[3]),
-    .rst_n(core_rst_n),
-    .frame(frame)
-  );
 
   ftm_init u_init (
     .clk(core_gclk[3]),
@@ -272,7 +265,18 @@ module freesia_tm
   bank_echo_t [NUM_BANKS-1:0] echo;
   bank_rsp_t [NUM_BANKS-1:0] rsp;
 
+  // Give every bank and lane a frame counter of its own
+  // The copies leave reset together and step every cycle, so they always
+  // agree, and no single counter has to reach across the die.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    logic [2:0] frame;
+
+    ftm_slot_frame u_slot_frame (
+      .clk(core_gclk[b % 4]),
+      .rst_n(core_rst_n),
+      .frame(frame)
+    );
+
     ftm_bank #(
       .BANK(b)
     ) u_bank (
@@ -436,13 +440,28 @@ module freesia_tm
   logic [NUM_DIRS-1:0] rate_write;
 
   for (genvar d = 0; d < NUM_DIRS; d++) begin : g_dir
+    logic [2:0] rx_frame;
+    logic [2:0] tx_frame;
+
+    ftm_slot_frame u_rx_slot_frame (
+      .clk(core_gclk[d]),
+      .rst_n(core_rst_n),
+      .frame(rx_frame)
+    );
+
+    ftm_slot_frame u_tx_slot_frame (
+      .clk(core_gclk[d]),
+      .rst_n(core_rst_n),
+      .frame(tx_frame)
+    );
+
     ftm_rx_lane #(
       .PORT(d)
     ) u_rx_lane (
       .clk(core_gclk[d]),
       .rst_n(core_rst_n),
       .init_done(init_done),
-      .frame(frame),
+      .frame(rx_frame),
       .rx_valid(rx_valid[d]),
       .rx_ready(rx_ready[d]),
       .rx_data(rx_data[d]),
@@ -485,7 +504,7 @@ module freesia_tm
     ) u_tx_lane (
       .clk(core_gclk[d]),
       .rst_n(core_rst_n),
-      .frame(frame),
+      .frame(tx_frame),
       .pkt_valid(pkt_valid[d]),
       .pkt_first(pkt_first[d]),
       .pkt_len(pkt_len[d]),
