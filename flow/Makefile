@@ -1,0 +1,34 @@
+# Freesia-TM flow stages
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+WORK ?= $(ROOT)/build/flow
+# Pin the thread count so that runs repeat exactly
+NUM_CORES = 8
+export TMPDIR ?= /tmp
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place cts route final clean
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,84 @@
+# Freesia-TM flow settings
+
+# Design
+export DESIGN_NAME = freesia_tm
+export DESIGN_NICKNAME = freesia_tm
+export PLATFORM = ihp-sg13g2
+export FREESIA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FREESIA_FLOW = $(FREESIA_ROOT)/flow
+
+RTL_FILES ?= $(FREESIA_ROOT)/rtl/ftm_pkg.sv $(filter-out %/ftm_pkg.sv,$(wildcard $(FREESIA_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(FREESIA_ROOT)/constraints/freesia_tm_flow.sdc
+
+# SRAM views
+# The kit's Liberty is taken, because the platform's copies give A_DOUT a max_capacitance of 6.4e-14 pF,
+# which stops the resizer (RSZ-0169). The kit states 0.064 pF.
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_LIB_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Repair at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The PRE_FLOORPLAN hook sizes the die from the first full synthesis's logic area at 4 classes
+# (133,380 cells, buffers and ties aside), this utilisation and an allowance for scan, the clock
+# trees and repair. Placement alone took the cells to 1.30 times the synthesis area on the first
+# placed run, and the tree and repair add 15 to 20% more, so the allowance is 1.55.
+export FLOOR_LOGIC_AREA = 2128467
+export FLOOR_UTILISATION = 52
+export FLOOR_GROWTH = 1.55
+export FLOOR_ASPECT = 3.5
+export CORE_MARGIN = 17.5
+export FLOOR_LOGIC_BAND = 190
+export FLOOR_WEST_REGION = 250
+export FLOOR_BANK_CHANNEL = 160
+export FLOOR_MACRO_HALO = 20
+export PRE_FLOORPLAN_TCL = $(FREESIA_FLOW)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(FREESIA_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(FREESIA_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(FREESIA_FLOW)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FREESIA_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = $(FLOOR_MACRO_HALO) $(FLOOR_MACRO_HALO)
+export PDN_TCL = $(FREESIA_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FREESIA_FLOW)/check_place.tcl
+export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constraints/freesia_tm_$(m).sdc)
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FREESIA_FLOW)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# Repair
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

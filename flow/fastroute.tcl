@@ -1,0 +1,11 @@
+# Global routing resources
+
+# Reserve capacity on the crowded lower layers
+# Metal2 and Metal3 carry most pin access, so the router is held off them to keep detailed routing short.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route signals up to Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

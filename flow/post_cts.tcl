@@ -1,0 +1,14 @@
+# Timing repair after the clock tree
+
+# Count the port budgets from the built tree
+# The port delays refer to the register nearest the mean clock arrival once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+
+# Legalise the repair cells
+detailed_placement
+check_placement -verbose

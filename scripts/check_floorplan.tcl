@@ -1,0 +1,324 @@
+# Floorplan and scan check
+
+# Read the database and the flow settings
+# CHECK_ODB names the database, by default the flow's placed one.
+set root [file normalize [file join [file dirname [info script]] ..]]
+set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
+set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : [file join $results 3_place.odb]}]
+set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : [file join $root flow config.mk]}]
+puts "check_floorplan: database $odb_file"
+puts "check_floorplan: settings $config_file"
+read_db $odb_file
+
+set settings {}
+set stream [open $config_file]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $stream
+
+set failures 0
+set open_items 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Report one result
+proc report {result text} {
+  upvar #0 failures failures
+  upvar #0 open_items open_items
+  puts "check_floorplan: [format %-4s $result] $text"
+  if {$result eq "FAIL"} {
+    incr failures
+  }
+  if {$result eq "OPEN"} {
+    incr open_items
+  }
+}
+
+# Sort the instances
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set flops {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^sg13g2_sdf} [$master getName]]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^sg13g2_df} [$master getName]]} {
+    lappend flops $inst
+  }
+}
+
+# Stage of the database
+# Before the clock tree the repair steps and the tree are still to come.
+set placed_only [expr {![regexp {^[4-6]_} [file tail $odb_file]]}]
+
+# Check the utilisation
+set target [dict get $settings FLOOR_UTILISATION]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set figure [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%% +- 1" $utilisation $cell_area $macro_area $core_area $target]
+if {$placed_only} {
+  if {$utilisation > $target + 1.0} {
+    report FAIL "$figure: already over at placement"
+  } else {
+    set room [expr {($target - $utilisation) / 100.0 * $core_area / $cell_area * 100.0}]
+    report PASS [format "%s: at placement, leaving %.0f%% of cell area for the tree and repair" $figure $room]
+  }
+} elseif {abs($utilisation - $target) > 1.0} {
+  report FAIL $figure
+} else {
+  report PASS $figure
+}
+
+# Check the outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set wanted_aspect [dict get $settings FLOOR_ASPECT]
+set text [format "die %.1f x %.1f um, aspect %.3f, target %s east-west" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect $wanted_aspect]
+report [expr {abs($aspect - $wanted_aspect) <= 0.01 ? "PASS" : "FAIL"}] $text
+
+# Check the macros
+# Banks 0 to 3 lie in the north strip in R0, banks 4 to 7 in the south strip in MX.
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set halo [expr {round([dict get $settings FLOOR_MACRO_HALO] * $dbu)}]
+set blockages [$block getBlockages]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set north [expr {[$box yMin] > $core_middle}]
+  regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> bank
+  set wanted [expr {$north ? "R0" : "MX"}]
+  set strip [expr {$north ? "north" : "south"}]
+  if {[$inst getOrient] ne $wanted || ($bank < 4) != $north} {
+    report FAIL "macro $name of bank $bank is [$inst getOrient] in the $strip strip"
+  } else {
+    report PASS "macro $name of bank $bank is $wanted in the $strip strip"
+  }
+
+  # Check its keep-out
+  # A placement blockage must reach the halo beyond the macro on every side.
+  set covered 0
+  foreach blockage $blockages {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= [$box xMin] - $halo && [$area yMin] <= [$box yMin] - $halo && [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= [$box yMax] + $halo} {
+      set covered 1
+    }
+  }
+  set text [format "macro %s has a keep-out of %.1f um" $name [expr {$halo / double($dbu)}]]
+  report [expr {$covered ? "PASS" : "FAIL"}] $text
+}
+if {[llength $macros] != 16} {
+  report FAIL "[llength $macros] macros, 16 expected"
+}
+
+# Check that no cell sits in a keep-out
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach blockage $blockages {
+    set area [$blockage getBBox]
+    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+      incr intruders
+    }
+  }
+}
+report [expr {$intruders == 0 ? "PASS" : "FAIL"}] "$intruders cells inside keep-outs"
+
+# Check the pin sides
+# Receive lanes go north and transmit lanes and modulation status south, each over its lane's quarter.
+# AHB-Lite, the interrupt and the test ports go west, clk and rst_n north near the centre.
+set lanes_x0 [expr {[$core xMin] + [dict get $settings FLOOR_WEST_REGION] * $dbu}]
+set quarter [expr {([$core xMax] - $lanes_x0) / 4.0}]
+set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set misplaced 0
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {$y >= [$die yMax] - $dbu} {
+    set side north
+  } elseif {$y <= [$die yMin] + $dbu} {
+    set side south
+  } elseif {$x <= [$die xMin] + $dbu} {
+    set side west
+  } else {
+    set side east
+  }
+  set wanted ""
+  set lane -1
+  if {[regexp {^rx([0-3])_} $name -> lane]} {
+    set wanted north
+  } elseif {[regexp {^(tx|mod)([0-3])_} $name -> kind lane]} {
+    set wanted south
+  } elseif {[regexp {^(h|irq|test_clk|scan_)} $name]} {
+    set wanted west
+    set lane -1
+  } elseif {$name in {clk rst_n}} {
+    set wanted north
+  }
+  incr counted
+  if {$side ne $wanted} {
+    puts "check_floorplan:      pin $name is on the $side edge, not $wanted"
+    incr misplaced
+  } elseif {$lane >= 0 && ($x < $lanes_x0 + $lane * $quarter || $x > $lanes_x0 + ($lane + 1) * $quarter)} {
+    puts "check_floorplan:      pin $name lies outside lane $lane's quarter"
+    incr misplaced
+  } elseif {$name in {clk rst_n} && abs($x - $centre) > 0.05 * [$die dx]} {
+    puts "check_floorplan:      pin $name is away from the centre"
+    incr misplaced
+  }
+}
+report [expr {$misplaced == 0 ? "PASS" : "FAIL"}] "pin sides of $counted signal pins, $misplaced misplaced"
+
+# Check the routing layers
+# Signals may use Metal1 to Metal5, and every signal pin must be on one of them.
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set lowest [dict get $settings MIN_ROUTING_LAYER]
+set highest [dict get $settings MAX_ROUTING_LAYER]
+report [expr {$lowest in $signal_layers && $highest in $signal_layers ? "PASS" : "FAIL"}] "flow routes signals on $lowest to $highest"
+set wrong_layer 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $signal_layers} {
+        incr wrong_layer
+      }
+    }
+  }
+}
+report [expr {$wrong_layer == 0 ? "PASS" : "FAIL"}] "signal pins above Metal5: $wrong_layer"
+
+# Check the scan flops
+# Only the phase counter and the reset synchronisers stay plain.
+set plain_names {}
+foreach inst $flops {
+  if {![regexp {u_test_ctrl|reset} [$inst getName]]} {
+    lappend plain_names [$inst getName]
+  }
+}
+set text "[llength $scan_flops] scan flops, [llength $plain_names] plain flops outside the test control and reset synchronisers"
+report [expr {[llength $plain_names] == 0 && [llength $scan_flops] > 0 ? "PASS" : "FAIL"}] $text
+
+# Follow a net back to its driving instance
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Find the data input of a single-input cell or of the scan output gate
+proc through_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] eq "scan_mode"} {
+      continue
+    }
+    return $iterm
+  }
+  return NULL
+}
+
+# Find the group gate that clocks a flop
+proc clock_group {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 40 && $iterm ne "NULL"} {incr depth} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    if {[regexp {g_group\\?\[([0-3])\\?\]} [$driver getName] -> group] && [[$driver getMaster] getName] eq "sg13g2_lgcp_1"} {
+      return $group
+    }
+    set iterm [through_pin $driver]
+  }
+  return -1
+}
+
+# Trace the chains
+# Each chain runs back from scan_out through its flops' SI pins to scan_in.
+set lengths {}
+set group_flops {0 0 1 0 2 0 3 0}
+set mixed 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    report FAIL "scan_out\[$chain\] does not exist"
+    continue
+  }
+  set length 0
+  set groups {}
+  set inst [driver_of [$bterm getNet]]
+  for {set depth 0} {$depth < 100000 && $inst ne "NULL"} {incr depth} {
+    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+      incr length
+      lappend groups [clock_group $inst]
+      set inst [driver_of [[$inst findITerm SCD] getNet]]
+    } else {
+      set iterm [through_pin $inst]
+      set inst [expr {$iterm eq "NULL" ? "NULL" : [driver_of [$iterm getNet]]}]
+    }
+  }
+  lappend lengths $length
+  set groups [lsort -unique $groups]
+  if {$length > 0 && [llength $groups] == 1} {
+    dict incr group_flops [lindex $groups 0] $length
+  } elseif {$length > 0} {
+    incr mixed
+  }
+}
+if {[tcl::mathfunc::max {*}$lengths] == 0} {
+  report OPEN "chains not stitched yet: every scan_out still follows its scan_in"
+} else {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  report [expr {$shortest > 0 && $longest <= 1.1 * $shortest ? "PASS" : "FAIL"}] "chain lengths $shortest to $longest, within 10% wanted"
+  report [expr {$mixed == 0 ? "PASS" : "FAIL"}] "$mixed chains span more than one group"
+  set counts [dict values $group_flops]
+  set fewest [tcl::mathfunc::min {*}$counts]
+  set most [tcl::mathfunc::max {*}$counts]
+  report [expr {$fewest > 0 && $most <= 1.1 * $fewest ? "PASS" : "FAIL"}] "group flop counts $counts, within 10% wanted"
+}
+
+# Conclude
+# An open item counts as a miss until the chains exist.
+puts "check_floorplan: $failures failed, $open_items open"
+if {$failures + $open_items > 0} {
+  exit 1
+}
+exit 0
