@@ -146,6 +146,22 @@ package ftm_model_pkg;
       return count;
     endfunction
 
+    // Tell whether a packet is still expected anywhere
+    function bit expects(bit [31:0] key);
+      for (int d = 0; d < DIRS; d++) begin
+        for (int c = 0; c < MAX_CLASSES; c++) begin
+          for (int l = 0; l < LANES; l++) begin
+            foreach (queue[d][c][l][i]) begin
+              if (queue[d][c][l][i].words[0] == key) begin
+                return 1'b1;
+              end
+            end
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // Describe the first packet still expected
     function string first_pending();
       for (int d = 0; d < DIRS; d++) begin

@@ -317,6 +317,7 @@ module freesia_tm_tb;
 
   `include "ftm_tb_ahb.svh"
   `include "ftm_tb_lanes.svh"
+  `include "ftm_tb_cases.svh"
   `include "ftm_tb_tests.svh"
 
   // Stop a run that hangs

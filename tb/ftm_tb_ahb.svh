@@ -257,8 +257,14 @@
   endtask
 
   // Start a diagnostic access and wait until it is done
+  // The core cycles from the start of the DIAG_CTRL write to the poll that
+  // found the access done are kept, an upper bound on the access itself.
+  longint diag_cycles = 0;
+
   task automatic diag_run(input logic [31:0] start, output logic [31:0] status);
     int polls;
+    longint begun;
+    begun = cycle;
     reg_write(A_DIAG_CTRL, start);
     polls = 0;
     forever begin
@@ -271,6 +277,7 @@
         fail("diagnostic access still busy after 400 polls");
       end
     end
+    diag_cycles = cycle - begun;
   endtask
 
   // Write one bank word through the diagnostic port

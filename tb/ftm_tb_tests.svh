@@ -208,7 +208,7 @@
     int reads;
     perm = '{2, 3, 1, 0};
     lengths = '{64, 65, 68, 73, 2000, 127, 128, 129, 1999, 1500, 191, 256, 1024, 97, 513, 66, 67, 70, 71, 72};
-    bench_start(60000);
+    bench_start(80000);
     irq_settle(1'b0, "after initialisation");
 
     // Mixed lengths, several classes, 78 percent of the words
@@ -246,6 +246,11 @@
     end
     note($sformatf("%0d diagnostic reads and %0d words scrubbed under 68-byte traffic", reads, value));
     wait_delivered(8000, "mixed drain");
+    drops_expect(0, 0, 0, 0, 0, 0);
+    ecc_expect(0, 0, 0);
+    backlog(68, 140);
+    backlog(73, 130);
+    single_queue_65();
     drops_expect(0, 0, 0, 0, 0, 0);
     ecc_expect(0, 0, 0);
     note($sformatf("%0d packets delivered and checked", model.delivered));
@@ -399,7 +404,7 @@
     mod_profile[1] = 3'd0;
     mod_profile[2] = 3'd5;
     mod_profile[3] = 3'd5;
-    bench_start(60000);
+    bench_start(80000);
     irq_settle(1'b0, "after initialisation");
     last = model.num_classes - 1;
 
@@ -464,6 +469,29 @@
     check_rate(0, 1, ftm_shaper_model::rate_of(16384, 64), 128, "share 64 of 16384");
     check_rate(1, 2, ftm_shaper_model::rate_of(16384, 32), 128, "share 32 of 16384");
     check_rate(2, 0, ftm_shaper_model::rate_of(8192, 256), 128, "profile 5 held through reset");
+
+    // Shape class 1 on every direction at rates that use the low credit bits
+    // Each rate is an odd multiple of 64 (1/64 byte), so an error in a low
+    // credit bit moves the rate by a few percent instead of hiding in it.
+    reg_write(A_SHARE + 16'(4 * (8 * 0 + 1)), 32'd45);
+    reg_write(A_SHARE + 16'(4 * (8 * 1 + 1)), 32'd31);
+    reg_write(A_SHARE + 16'(4 * (8 * 2 + 1)), 32'd62);
+    reg_write(A_SHARE + 16'(4 * (8 * 3 + 1)), 32'd27);
+    reg_write(A_CAPACITY + 16'(4 * (8 * 3 + 5)), 32'd16384);
+    lanes_stats_clear();
+    for (int d = 0; d < 4; d++) begin
+      traffic_dirs[d].delete();
+      traffic_dirs[d].push_back(d);
+      traffic_pcps[d].delete();
+      traffic_pcps[d].push_back(pcp_for_class(1));
+      traffic_left[d] = 24;
+    end
+    note("shaping class 1 on every direction at odd multiples of 1/64 byte a cycle");
+    wait_delivered(8000, "odd shaper rates");
+    check_rate(0, 1, ftm_shaper_model::rate_of(16384, 45), 128, "share 45 of 16384");
+    check_rate(1, 1, ftm_shaper_model::rate_of(16384, 31), 128, "share 31 of 16384");
+    check_rate(2, 1, ftm_shaper_model::rate_of(8192, 62), 128, "share 62 of profile 5 at 8192");
+    check_rate(3, 1, ftm_shaper_model::rate_of(16384, 27), 128, "share 27 of profile 5");
 
     // Slow profile 5 on direction 3, then a strobe to the open profile 2
     reg_write(A_BUCKET + 16'(4 * last), 32'd0);
@@ -560,8 +588,9 @@
     rx_item item;
     int free_before;
     int free_after;
-    bench_start(60000);
+    bench_start(140000);
     irq_probe(1'b0, "after initialisation");
+    block_cases();
 
     // Counts must be exact, so the scrubber stays off
     reg_write(A_CTRL, 32'd0);
@@ -703,6 +732,7 @@
     link_chain(8'h40, 1'b0, 1'b0, "next-packet copy B, single error");
     ecc_expect(1, 0, 0);
     reg_write(A_IRQ_STATUS, 32'hF);
+    link_copy_cases();
     drops_expect(0, 0, 0, 0, 0, 0);
     note($sformatf("%0d packets delivered and checked", model.delivered));
   endtask
@@ -715,7 +745,7 @@
     logic [31:0] value;
     int dropped;
     int bad_lengths[4];
-    bench_start(80000);
+    bench_start(120000);
     irq_settle(1'b0, "after initialisation");
 
     // Sequence gap inside a packet
@@ -855,6 +885,8 @@
     end
     wait_delivered(8000, "all lanes to direction 0");
     drops_expect(0, 0, 0, 0, 0, 0);
+    limit_boundary();
+    long_drops();
     note($sformatf("%0d packets delivered and checked", model.delivered));
   endtask
 
@@ -865,7 +897,7 @@
     logic [31:0] value;
     int injected;
     int bank;
-    bench_start(60000);
+    bench_start(100000);
     irq_settle(1'b0, "after initialisation");
 
     // Short packets to every direction in two classes
@@ -880,6 +912,7 @@
     end
     note("single-packet queues with tx_ready toggling");
     wait_delivered(10000, "tx_ready toggling");
+    join_sweep();
 
     // Scrub at the highest rate and inject single errors under traffic
     reg_write(A_SCRUB_INTERVAL, 32'd0);
@@ -1097,7 +1130,10 @@
     int compared;
     bit match;
     int total;
-    watchdog_cycles = 40000;
+    longint release_cycle;
+    int core_count;
+    int test_count;
+    watchdog_cycles = 60000;
     armed = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1106,7 +1142,17 @@
     cycles(16);
     hresetn = 1'b1;
     rst_n = 1'b1;
-    cycles(50);
+
+    // Time the initialisation pass on the core clock
+    release_cycle = cycle;
+    while (rx_ready != 4'b1111) begin
+      cycles(1);
+      if (cycle - release_cycle > 4000) begin
+        fail("receive lanes not ready within 4000 cycles of the core reset");
+      end
+    end
+    core_count = int'(cycle - release_cycle);
+    note($sformatf("receive lanes ready %0d core cycles after the reset", core_count));
     for (int t = 0; t < 20; t++) begin
       @(negedge test_clk);
       scan_in = 16'($urandom());
@@ -1116,10 +1162,49 @@
       end
     end
 
-    // Shift random data for 4000 test clock cycles
+    // Hold the raw reset low in shift
+    // The reset synchroniser is bypassed in scan mode, so rst_n acts at once
+    // and the lanes must drop rx_ready and tx_valid while it is low.
     @(negedge test_clk);
     scan_mode = 1'b1;
     scan_en = 1'b1;
+    repeat (8) @(negedge test_clk);
+    rst_n = 1'b0;
+    for (int t = 0; t < 12; t++) begin
+      scan_in = 16'($urandom());
+      #(test_half - 1.0);
+      if (rx_ready !== 4'd0 || tx_valid !== 4'd0) begin
+        fail($sformatf("rx_ready %04b, tx_valid %04b with rst_n low in scan mode", rx_ready, tx_valid));
+      end
+      @(negedge test_clk);
+    end
+
+    // Time the initialisation pass on the test clock in shift
+    // Each group of registers is clocked once every four test-clock cycles,
+    // so the pass takes four test-clock cycles for each core cycle.
+    rst_n = 1'b1;
+    test_count = 0;
+    forever begin
+      scan_in = 16'($urandom());
+      #(test_half - 1.0);
+      if (rx_ready === 4'b1111) begin
+        break;
+      end
+      test_count++;
+      if (test_count > 8 * core_count) begin
+        fail($sformatf("receive lanes not ready within %0d test-clock cycles of the reset in shift", 8 * core_count));
+      end
+      @(negedge test_clk);
+    end
+    note($sformatf("receive lanes ready %0d test-clock cycles after the reset in shift, %0d core cycles in function", test_count,
+                   core_count));
+    if (test_count < 4 * INIT_CYCLES_MIN - 4 || test_count < 4 * core_count - core_count / 8 || test_count > 4 * core_count + core_count / 8) begin
+      fail($sformatf("the pass took %0d test-clock cycles in shift, expected four per core cycle, %0d within %0d", test_count,
+                     4 * core_count, core_count / 8));
+    end
+    @(negedge test_clk);
+
+    // Shift random data for 4000 test clock cycles
     start_ns = $realtime;
     total = 4000;
     for (int t = 0; t < total; t++) begin
@@ -1247,6 +1332,12 @@
     if (data == 0) begin
       fail("SCRUB_WORDS did not count after the scrubber was enabled again");
     end
+
+    // Scrub at its programmed rate and read every bank at idle after link writes
+    queue_behind(1, "diagnostic read at idle after a link write");
+    counters_clear();
+    scrub_rate_check();
+    diag_all_banks("diagnostic read at idle after link writes");
 
     // Read-write registers through their field masks
     rw_check(A_CTRL, 32'h1, 32'h1, "CTRL");
