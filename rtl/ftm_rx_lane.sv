@@ -46,4 +46,476 @@ module ftm_rx_lane
   output logic ev_drop_length
 );
 
+  // Sustained input rate with back-to-back packets of one length, as measured by the unit
+  // testbench (the queue manager answering at once). Bank 0 is written once a cell, in one
+  // slot of eight cycles, and a cell's link beats wait for the word that starts the next cell.
+  //   64 bytes: 100.0 %   65 bytes:  94.1 %   68 bytes:  94.1 %
+  //   73 bytes: 100.0 %   128 bytes: 100.0 %  2000 bytes: 100.0 %
+
+  // Longest packet in words
+  localparam int MAX_WORDS = MAX_LEN / 4;
+
+  // Finished packet waiting for its enqueue
+  typedef struct packed {
+    logic [CELL_W-1:0] first;
+    logic [LEN_W-1:0] len;
+    logic [CELLS_W-1:0] cells;
+    logic [1:0] dir;
+    logic [2:0] cls;
+    logic [1:0] link_hi;
+    logic [47:0] check;
+    logic [5:0] have;
+    logic generation;
+  } finished_t;
+
+  // Word of the radio interface as it waits for the packet stage
+  typedef struct packed {
+    logic [31:0] data;
+    logic first;
+    logic sop;
+    logic eop;
+    logic [1:0] bytes;
+    logic [3:0] seq;
+    logic error;
+  } word_t;
+
+  word_t arriving;
+  word_t [1:0] held;
+  logic [1:0] held_count;
+  logic [1:0] held_next;
+  logic take;
+  logic advance;
+  word_t head;
+  logic head_valid;
+
+  logic seq_known;
+  logic [3:0] seq_expected;
+  logic active;
+  logic [8:0] packet_words;
+  logic [31:0] half;
+  logic [CELLS_W-1:0] cells;
+  logic [CELL_W-1:0] cell_now;
+  logic [CELL_W-1:0] first_cell;
+  logic [1:0] first_link_hi;
+  logic [47:0] check;
+  logic [5:0] check_have;
+  logic [47:0] check_merged;
+  logic [5:0] have_merged;
+  logic cls_mine;
+  logic cls_known;
+  logic [1:0] packet_dir;
+  logic [2:0] packet_class;
+  logic pre_valid;
+  logic [CELL_W-1:0] pre_cell;
+
+  finished_t [1:0] finished;
+  logic [1:0] finished_valid;
+  logic finished_head;
+  logic finished_slot;
+  finished_t offered;
+  logic generation;
+
+  logic sequence_gap;
+  logic drop_old_seq;
+  logic drop_old_sop;
+  logic drop_old_error;
+  logic drop_old;
+  logic continues;
+  logic [8:0] word_index;
+  logic [CELLS_W-1:0] cells_held;
+  logic word_live;
+  logic [2:0] last_bytes;
+  logic [LEN_W-1:0] eop_length;
+  logic too_long;
+  logic too_short;
+  logic kept;
+  logic beat_done;
+  logic cell_unbound;
+  logic bind_needed;
+  logic bind_possible;
+  logic drop_full;
+  logic stays;
+  logic binding;
+  logic fill;
+  logic complete;
+  logic header_word;
+  logic drop_current;
+  logic push_free;
+  logic stall;
+  logic link_close;
+  logic [63:0] fill_data;
+  logic [CELL_W-1:0] fill_cell;
+  logic beat_space;
+  logic [1:0] older_pending;
+  logic list_space;
+  logic segment_space;
+  logic [5:0] echo_mine;
+  logic [5:0] current_hit;
+  logic [1:0][5:0] finished_hit;
+  logic enq_taken;
+
+  // Gather the arriving word
+  assign arriving.data = rx_data;
+  assign arriving.first = rx_first;
+  assign arriving.sop = rx_sop;
+  assign arriving.eop = rx_eop;
+  assign arriving.bytes = rx_bytes;
+  assign arriving.seq = rx_seq;
+  assign arriving.error = rx_error;
+
+  // The fragment end adds nothing: the sequence number is checked on the first word.
+  logic unused_last;
+  assign unused_last = rx_last;
+
+  // Hold two words so that ready comes straight from a register while the packet stage stalls
+  assign take = rx_valid && rx_ready;
+  assign held_next = held_count + 2'(take) - 2'(advance);
+  assign head = held[0];
+  assign head_valid = held_count != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      held_count <= 2'd0;
+      rx_ready <= 1'b0;
+    end else begin
+      if (advance && (held_count == 2'd2)) begin
+        held[0] <= held[1];
+      end else if (take && (advance || (held_count == 2'd0))) begin
+        held[0] <= arriving;
+      end
+
+      if (take && !advance && (held_count == 2'd1)) begin
+        held[1] <= arriving;
+      end
+
+      held_count <= held_next;
+      rx_ready <= init_done && (held_next != 2'd2);
+    end
+  end
+
+  // Check the fragment sequence
+  assign sequence_gap = head.first && seq_known && (head.seq != seq_expected);
+
+  // Decide what happens to the packet in progress
+  assign drop_old_seq = active && sequence_gap;
+  assign drop_old_sop = active && !sequence_gap && head.sop;
+  assign drop_old_error = active && !sequence_gap && !head.sop && head.error;
+  assign drop_old = drop_old_seq || drop_old_sop || drop_old_error;
+  assign continues = active && !sequence_gap && !head.sop && !head.error;
+
+  // Place the word in its packet
+  assign word_index = head.sop ? 9'd0 : packet_words;
+  assign cells_held = head.sop ? '0 : cells;
+  assign word_live = continues || (head.sop && !head.error);
+
+  // Check the length
+  assign last_bytes = (head.bytes == 2'd0) ? 3'd4 : {1'b0, head.bytes};
+  assign eop_length = {word_index, 2'b00} + LEN_W'(last_bytes);
+  assign too_long = continues && (packet_words >= 9'(MAX_WORDS));
+  assign too_short = word_live && head.eop && (eop_length < LEN_W'(MIN_LEN));
+  assign kept = word_live && !too_long && !too_short;
+
+  // Bind the word's cell, from the preallocated one
+  assign beat_done = kept && (word_index[0] || head.eop);
+  assign cell_unbound = cells_held == CELLS_W'(word_index[8:4]);
+  assign bind_needed = beat_done && cell_unbound;
+  assign bind_possible = pre_valid && list_space;
+  assign drop_full = bind_needed && !pre_valid && !alloc_gnt && buffer_empty;
+  assign stays = kept && !drop_full;
+  assign binding = stays && cell_unbound && bind_possible;
+
+  // Finish a beat on an odd word or on the packet's last word
+  assign fill = beat_done && !drop_full;
+  assign complete = fill && head.eop;
+  assign header_word = stays && (word_index == 9'd3);
+
+  // Collect the drops of the packet the lane was building
+  assign drop_current = drop_old || (continues && !stays);
+  assign push_free = drop_current && (cells != '0);
+
+  // Wait for a cell, a buffer entry, a stale classification, the enqueue record or the list
+  always_comb begin
+    stall = 1'b0;
+    if (bind_needed && !bind_possible && !drop_full) begin
+      stall = 1'b1;
+    end
+    if (fill && !beat_space) begin
+      stall = 1'b1;
+    end
+    if (header_word && cls_req) begin
+      stall = 1'b1;
+    end
+    if (complete && ((&finished_valid) || !cls_known)) begin
+      stall = 1'b1;
+    end
+    if ((push_free || complete) && !segment_space) begin
+      stall = 1'b1;
+    end
+  end
+
+  assign advance = head_valid && !stall;
+
+  // Close the previous cell with its link when the next one is bound
+  assign link_close = binding && (cells_held != '0);
+
+  // Build the beat, the later word in the low half
+  assign fill_data = word_index[0] ? {half, head.data} : {head.data, 32'd0};
+  assign fill_cell = cell_unbound ? pre_cell : cell_now;
+
+  ftm_rx_beat_buffer #(
+    .PORT(PORT)
+  ) u_beat_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .frame(frame),
+    .stage(head_valid && (word_index[0] || head.eop)),
+    .fill(advance && fill),
+    .fill_bank(word_index[3:1]),
+    .fill_data(fill_data),
+    .fill_cell(fill_cell),
+    .fill_last(head.eop),
+    .fill_generation(generation),
+    .close(advance && (link_close || complete)),
+    .close_continued(link_close),
+    .close_link(pre_cell),
+    .discard(advance && drop_current),
+    .complete(advance && complete),
+    .space(beat_space),
+    .older_pending(older_pending),
+    .bank_req(bank_req)
+  );
+
+  ftm_rx_cell_list u_cell_list (
+    .clk(clk),
+    .rst_n(rst_n),
+    .add(advance && binding),
+    .add_cell(pre_cell),
+    .space(list_space),
+    .close(advance && (push_free || complete)),
+    .close_wait(complete),
+    .close_count(complete ? cells_held + CELLS_W'(binding) : cells),
+    .close_space(segment_space),
+    .resolve(enq_taken),
+    .resolve_keep(enq_ok),
+    .free_valid(free_valid),
+    .free_cell(free_cell),
+    .free_ready(free_ready)
+  );
+
+  // Track the packet in progress
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_known <= 1'b0;
+      seq_expected <= 4'd0;
+      active <= 1'b0;
+      packet_words <= '0;
+      cells <= '0;
+      cell_now <= '0;
+      first_cell <= '0;
+      first_link_hi <= 2'd0;
+    end else if (advance) begin
+      if (head.first) begin
+        seq_known <= 1'b1;
+        seq_expected <= head.seq + 4'd1;
+      end
+
+      active <= stays && !head.eop;
+
+      if (stays) begin
+        packet_words <= word_index + 9'd1;
+        cells <= cells_held + CELLS_W'(binding);
+      end
+
+      if (binding) begin
+        cell_now <= pre_cell;
+      end
+
+      if (binding && (cells_held == '0)) begin
+        first_cell <= pre_cell;
+        first_link_hi <= 2'd0;
+      end
+
+      if (binding && (cells_held == CELLS_W'(1))) begin
+        first_link_hi <= pre_cell[CELL_W-1 -: 2];
+      end
+    end
+  end
+
+  // Keep an even word for its beat; a stalled or discarded word can be loaded again harmlessly
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half <= '0;
+    end else if (head_valid && !word_index[0]) begin
+      half <= head.data;
+    end
+  end
+
+  // Keep one preallocated cell
+  assign alloc_req = init_done && !pre_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_valid <= 1'b0;
+      pre_cell <= '0;
+    end else if (!pre_valid) begin
+      if (alloc_gnt) begin
+        pre_valid <= 1'b1;
+        pre_cell <= alloc_cell;
+      end
+    end else if (advance && binding) begin
+      pre_valid <= 1'b0;
+    end
+  end
+
+  // Classify on the fourth word, holding the request until it is answered
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cls_req <= 1'b0;
+      cls_header <= '0;
+      cls_mine <= 1'b0;
+      cls_known <= 1'b0;
+      packet_dir <= 2'd0;
+      packet_class <= 3'd0;
+    end else begin
+      if (cls_done) begin
+        cls_req <= 1'b0;
+        cls_mine <= 1'b0;
+      end
+
+      if (cls_done && cls_mine) begin
+        cls_known <= 1'b1;
+        packet_dir <= cls_dir;
+        packet_class <= cls_class;
+      end
+
+      // Forget the answer for a dropped packet
+      if (advance && drop_current) begin
+        cls_mine <= 1'b0;
+      end
+
+      if (advance && head.sop) begin
+        cls_known <= 1'b0;
+      end
+
+      // Load the header while no request is open, so that it waits for no stall decision
+      if (!cls_req && (word_index == 9'd3)) begin
+        cls_header <= head.data;
+      end
+
+      if (advance && header_word) begin
+        cls_req <= 1'b1;
+        cls_mine <= 1'b1;
+      end
+    end
+  end
+
+  // Pick out this port's writes in the banks that hold first-cell check bytes
+  for (genvar b = NP_FIRST_BANK; b < NUM_BANKS; b++) begin : g_echo
+    assign echo_mine[b - NP_FIRST_BANK] = echo[b].valid && (echo[b].tag == 4'(PORT)) && !echo[b].side && !echo[b].cancelled;
+    assign current_hit[b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == first_cell) && (cells != '0);
+    assign finished_hit[0][b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == finished[0].first) && finished_valid[0];
+    assign finished_hit[1][b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == finished[1].first) && finished_valid[1];
+    assign check_merged[8*(b - NP_FIRST_BANK) +: 8] = current_hit[b - NP_FIRST_BANK] ? echo[b].check : check[8*(b - NP_FIRST_BANK) +: 8];
+  end
+
+  assign have_merged = check_have | current_hit;
+
+  // Collect the check bytes of the packet's first cell
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check <= '0;
+      check_have <= '0;
+    end else begin
+      check <= check_merged;
+      if (advance && head.sop) begin
+        check_have <= '0;
+      end else begin
+        check_have <= have_merged;
+      end
+    end
+  end
+
+  // Keep up to two finished packets, offering the older one first
+  assign enq_taken = enq_valid && enq_ready;
+  assign offered = finished[finished_head];
+  assign finished_slot = finished_valid[finished_head] ? !finished_head : finished_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished <= '0;
+      finished_valid <= 2'b00;
+      finished_head <= 1'b0;
+      generation <= 1'b0;
+      enq_valid <= 1'b0;
+    end else begin
+      // Collect check bytes still on their way
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int i = 0; i < 6; i++) begin
+          if (finished_hit[slot][i]) begin
+            finished[slot].check[8*i +: 8] <= echo[NP_FIRST_BANK + i].check;
+            finished[slot].have[i] <= 1'b1;
+          end
+        end
+      end
+
+      // Offer the oldest packet once every beat is sent and the check bytes are known
+      if (enq_taken) begin
+        enq_valid <= 1'b0;
+        finished_valid[finished_head] <= 1'b0;
+        finished_head <= !finished_head;
+      end else if (finished_valid[finished_head] && (&offered.have) && !older_pending[offered.generation]) begin
+        enq_valid <= 1'b1;
+      end
+
+      // Fill the free record from a last word at the head; it counts once the word completes the packet
+      if (!finished_valid[finished_slot] && head_valid && head.eop) begin
+        finished[finished_slot].first <= first_cell;
+        finished[finished_slot].len <= eop_length;
+        finished[finished_slot].cells <= cells_held + CELLS_W'(cell_unbound);
+        finished[finished_slot].dir <= packet_dir;
+        finished[finished_slot].cls <= packet_class;
+        finished[finished_slot].link_hi <= (cell_unbound && (cells_held == CELLS_W'(1))) ? pre_cell[CELL_W-1 -: 2] : first_link_hi;
+        finished[finished_slot].check <= check_merged;
+        finished[finished_slot].have <= have_merged;
+        finished[finished_slot].generation <= generation;
+      end
+
+      // Take over the packet at its last word
+      if (advance && complete) begin
+        finished_valid[finished_slot] <= 1'b1;
+        generation <= !generation;
+      end
+    end
+  end
+
+  assign enq.dir = offered.dir;
+  assign enq.cls = offered.cls;
+  assign enq.first = offered.first;
+  assign enq.len = offered.len;
+  assign enq.cells = offered.cells;
+  assign enq.next_cell_hi = offered.link_hi;
+  assign enq.check = offered.check;
+
+  // Pulse the events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_packet <= 1'b0;
+      ev_drop_limit <= 1'b0;
+      ev_drop_full <= 1'b0;
+      ev_drop_seq <= 1'b0;
+      ev_drop_error <= 1'b0;
+      ev_drop_sop <= 1'b0;
+      ev_drop_length <= 1'b0;
+    end else begin
+      ev_packet <= enq_taken && enq_ok;
+      ev_drop_limit <= enq_taken && !enq_ok;
+      ev_drop_full <= advance && drop_full;
+      ev_drop_seq <= advance && drop_old_seq;
+      ev_drop_error <= advance && (drop_old_error || (head.sop && head.error));
+      ev_drop_sop <= advance && drop_old_sop;
+      ev_drop_length <= advance && (too_long || too_short);
+    end
+  end
+
 endmodule
