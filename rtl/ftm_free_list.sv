@@ -72,8 +72,13 @@ module ftm_free_list
   logic [2:0] offers;
   logic [NUM_DIRS-1:0][1:0] rank;
   logic [NUM_DIRS-1:0][CELL_W-1:0] top_cell;
-  logic [2:0] pops;
-  logic [COUNT_W-1:0] base;
+  logic [CACHE_DEPTH:0] count_is;
+  logic [2:0] empties;
+  logic [NUM_DIRS:0] pops_are;
+  logic [COUNT_W-1:0] remaining;
+  logic [COUNT_W-1:0] count_next;
+  logic [CACHE_DEPTH-1:0] base_is;
+  logic [CACHE_DEPTH-1:0] free_slot;
   logic hit_a;
   logic hit_b;
   logic [63:0] block_data;
@@ -108,17 +113,52 @@ module ftm_free_list
     end
   end
 
+  // Decode the cache level
+  always_comb begin
+    for (int j = 0; j <= CACHE_DEPTH; j++) begin
+      count_is[j] = (count == COUNT_W'(j));
+    end
+  end
+
   // Restock from the top of the cache
+  // Every empty offer takes a cell while the cache has one, so the number
+  // taken is the smaller of the two counts.
   always_comb begin
     for (int k = 0; k < NUM_DIRS; k++) begin
-      top_cell[k] = slot[4'(count - COUNT_W'(k + 1))];
+      top_cell[k] = '0;
+      for (int i = 0; i + k + 1 <= CACHE_DEPTH; i++) begin
+        if (count_is[i + k + 1]) begin
+          top_cell[k] = top_cell[k] | slot[i];
+        end
+      end
     end
-    pops = '0;
+    empties = '0;
     offers = '0;
     for (int d = 0; d < NUM_DIRS; d++) begin
       restock[d] = empty_offer[d] && ({3'd0, rank[d]} < count);
-      pops = pops + 3'(restock[d]);
+      empties = empties + 3'(empty_offer[d]);
       offers = offers + 3'(offer_valid[d]);
+    end
+    for (int k = 0; k <= NUM_DIRS; k++) begin
+      pops_are[k] = ((empties == 3'(k)) && (count >= COUNT_W'(k))) || (count_is[k] && (empties > 3'(k)));
+    end
+  end
+
+  // Find the slot above the cells that stay
+  always_comb begin
+    remaining = '0;
+    for (int k = 0; k <= NUM_DIRS; k++) begin
+      if (pops_are[k]) begin
+        remaining = remaining | (count - COUNT_W'(k));
+      end
+    end
+    for (int i = 0; i < CACHE_DEPTH; i++) begin
+      base_is[i] = 1'b0;
+      for (int k = 0; k <= NUM_DIRS; k++) begin
+        if (i + k <= CACHE_DEPTH) begin
+          base_is[i] = base_is[i] || (pops_are[k] && count_is[i + k]);
+        end
+      end
     end
   end
 
@@ -165,7 +205,9 @@ module ftm_free_list
   assign release_push = release_valid && release_ready;
   assign free_ready = init_done && !response_due && ((count + COUNT_W'(release_push)) < COUNT_W'(CACHE_DEPTH));
   assign free_push = free_valid && free_ready;
-  assign base = count - COUNT_W'(pops);
+
+  // Put a free above a release of the same cycle
+  assign free_slot = release_push ? {base_is[CACHE_DEPTH-2:0], 1'b0} : base_is;
 
   // Shift the cache for a spill or a block
   always_comb begin
@@ -189,13 +231,26 @@ module ftm_free_list
     end else begin
       slot_next = slot;
       for (int i = 0; i < CACHE_DEPTH; i++) begin
-        if (release_push && (base == COUNT_W'(i))) begin
+        if (release_push && base_is[i]) begin
           slot_next[i] = release_cell;
         end
-        if (free_push && ((base + COUNT_W'(release_push)) == COUNT_W'(i))) begin
+        if (free_push && free_slot[i]) begin
           slot_next[i] = free_cell;
         end
       end
+    end
+  end
+
+  // Count the cached cells
+  // A spill needs a full cache and a block needs a cycle without pushes,
+  // so only one of the three changes comes on top of the restocks.
+  always_comb begin
+    if (take) begin
+      count_next = remaining - COUNT_W'(BLOCK_CELLS);
+    end else if (insert) begin
+      count_next = remaining + COUNT_W'(BLOCK_CELLS);
+    end else begin
+      count_next = remaining + COUNT_W'(release_push) + COUNT_W'(free_push);
     end
   end
 
@@ -209,8 +264,7 @@ module ftm_free_list
       rotate <= '0;
     end else begin
       slot <= slot_next;
-      count <= count - COUNT_W'(pops) + COUNT_W'(release_push) + COUNT_W'(free_push)
-        + (insert ? COUNT_W'(BLOCK_CELLS) : '0) - (take ? COUNT_W'(BLOCK_CELLS) : '0);
+      count <= count_next;
       rotate <= rotate + 1'b1;
     end
   end

@@ -29,34 +29,28 @@ module ftm_link_table
 );
 
   localparam int DEPTH = 8;
-  localparam int INDEX_W = 3;
   localparam int SIDE_BANKS = NUM_BANKS - NP_FIRST_BANK;
 
-  // Pick the first set bit at or after a start index, wrapping
-  function automatic logic [INDEX_W-1:0] pick_from(input logic [DEPTH-1:0] request, input logic [INDEX_W-1:0] start);
-    logic [INDEX_W-1:0] index;
-    logic found;
-    index = start;
-    found = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (!found && request[INDEX_W'(start + INDEX_W'(k))]) begin
-        index = INDEX_W'(start + INDEX_W'(k));
-        found = 1'b1;
-      end
+  // Pick the lowest set bit as a one-hot vector
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] request);
+    logic [DEPTH-1:0] first;
+    logic below;
+    below = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      first[e] = request[e] && !below;
+      below = below || request[e];
     end
-    return index;
+    return first;
   endfunction
 
-  // Pick the lowest set bit
-  function automatic logic [INDEX_W-1:0] pick_lowest(input logic [DEPTH-1:0] request);
-    logic [INDEX_W-1:0] index;
-    index = '0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (request[k]) begin
-        index = INDEX_W'(k);
-      end
+  // Mark the entries above a one-hot pick
+  function automatic logic [DEPTH-1:0] above(input logic [DEPTH-1:0] pick);
+    logic [DEPTH-1:0] mask;
+    mask[0] = 1'b0;
+    for (int e = 1; e < DEPTH; e++) begin
+      mask[e] = mask[e-1] || pick[e-1];
     end
-    return index;
+    return mask;
   endfunction
 
   logic [DEPTH-1:0] valid;
@@ -70,13 +64,12 @@ module ftm_link_table
   logic [DEPTH-1:0] retired;
   logic [DEPTH-1:0] check_match;
   logic [DEPTH-1:0] waiting_release;
-  logic [INDEX_W-1:0] release_index;
-  logic [INDEX_W-1:0] create_index;
-  logic [NUM_BANKS-1:0] inflight;
-  logic [NUM_BANKS-1:0][INDEX_W-1:0] inflight_index;
-  logic [NUM_BANKS-1:0][INDEX_W-1:0] rotate;
+  logic [DEPTH-1:0] release_pick;
+  logic [DEPTH-1:0] create_pick;
+  logic [NUM_BANKS-1:0][DEPTH-1:0] inflight;
+  logic [NUM_BANKS-1:0][DEPTH-1:0] rotate;
   logic [NUM_BANKS-1:0][DEPTH-1:0] candidate;
-  logic [NUM_BANKS-1:0][INDEX_W-1:0] chosen;
+  logic [NUM_BANKS-1:0][DEPTH-1:0] chosen;
 
   // Find retired entries and the free slot
   always_comb begin
@@ -87,10 +80,19 @@ module ftm_link_table
   end
 
   assign full = &valid;
-  assign create_index = pick_lowest(~valid);
-  assign release_index = pick_lowest(waiting_release);
+  assign create_pick = lowest(~valid);
+  assign release_pick = lowest(waiting_release);
   assign release_valid = |waiting_release;
-  assign release_cell = target[release_index];
+
+  // Release the lowest waiting entry
+  always_comb begin
+    release_cell = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (release_pick[e]) begin
+        release_cell = release_cell | target[e];
+      end
+    end
+  end
 
   // Hold a free whose link write is still out
   always_comb begin
@@ -118,7 +120,15 @@ module ftm_link_table
   end
 
   // Offer one side write per bank
+  // Entries above the last one written to a bank go first, and the chosen
+  // entry is one-hot so that its fields are gathered without an index.
   always_comb begin
+    logic [DEPTH-1:0] later;
+    logic [CELL_W-1:0] chosen_target;
+    logic [CELL_W-1:0] chosen_first;
+    logic [LEN_W-1:0] chosen_len;
+    logic [1:0] chosen_next_cell_hi;
+    logic [7:0] chosen_check;
     logic [63:0] new_meta;
     logic [63:0] old_meta;
     candidate = '0;
@@ -127,18 +137,33 @@ module ftm_link_table
     write_req = '0;
     for (int b = NP_FIRST_BANK; b < NUM_BANKS; b++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        candidate[b][e] = valid[e] && !done[e][b - NP_FIRST_BANK] && !(inflight[b] && (inflight_index[b] == INDEX_W'(e)));
+        candidate[b][e] = valid[e] && !done[e][b - NP_FIRST_BANK] && !inflight[b][e];
       end
-      chosen[b] = pick_from(candidate[b], rotate[b]);
-      old_meta = next_cell_meta({next_cell_hi[chosen[b]], 8'd0});
-      new_meta = next_packet_meta(first[chosen[b]], len[chosen[b]]) | old_meta;
+      later = candidate[b] & rotate[b];
+      chosen[b] = (|later) ? lowest(later) : lowest(candidate[b]);
+      chosen_target = '0;
+      chosen_first = '0;
+      chosen_len = '0;
+      chosen_next_cell_hi = '0;
+      chosen_check = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (chosen[b][e]) begin
+          chosen_target = chosen_target | target[e];
+          chosen_first = chosen_first | first[e];
+          chosen_len = chosen_len | len[e];
+          chosen_next_cell_hi = chosen_next_cell_hi | next_cell_hi[e];
+          chosen_check = chosen_check | check[e][8*(b - NP_FIRST_BANK) +: 8];
+        end
+      end
+      old_meta = next_cell_meta({chosen_next_cell_hi, 8'd0});
+      new_meta = next_packet_meta(chosen_first, chosen_len) | old_meta;
       write_valid[b] = |candidate[b];
       write_req[b].valid = |candidate[b];
       write_req[b].op = OP_SIDE;
-      write_req[b].addr = target[chosen[b]];
+      write_req[b].addr = chosen_target;
       write_req[b].meta = new_meta[8*b +: 8];
       write_req[b].old_meta = old_meta[8*b +: 8];
-      write_req[b].old_check = check[chosen[b]][8*(b - NP_FIRST_BANK) +: 8];
+      write_req[b].old_check = chosen_check;
     end
   end
 
@@ -146,16 +171,37 @@ module ftm_link_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inflight <= '0;
-      inflight_index <= '0;
       rotate <= '0;
     end else begin
       for (int b = NP_FIRST_BANK; b < NUM_BANKS; b++) begin
         if (write_taken[b]) begin
-          inflight[b] <= 1'b1;
-          inflight_index[b] <= chosen[b];
-          rotate[b] <= chosen[b] + 1'b1;
+          inflight[b] <= chosen[b];
+          rotate[b] <= above(chosen[b]);
         end else if (write_granted[b]) begin
-          inflight[b] <= 1'b0;
+          inflight[b] <= '0;
+        end
+      end
+    end
+  end
+
+  // Write the new entry's fields into the free slot
+  // The fields of a free slot mean nothing, so they are written in every
+  // cycle and only the valid flag waits for the create.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= '0;
+      first <= '0;
+      len <= '0;
+      next_cell_hi <= '0;
+      check <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (create_pick[e]) begin
+          target[e] <= create_target;
+          first[e] <= create_first;
+          len[e] <= create_len;
+          next_cell_hi[e] <= create_next_cell_hi;
+          check[e] <= create_check;
         end
       end
     end
@@ -165,11 +211,6 @@ module ftm_link_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
-      target <= '0;
-      first <= '0;
-      len <= '0;
-      next_cell_hi <= '0;
-      check <= '0;
       done <= '0;
       held <= '0;
     end else begin
@@ -181,24 +222,19 @@ module ftm_link_table
           held[e] <= 1'b1;
         end
         for (int b = NP_FIRST_BANK; b < NUM_BANKS; b++) begin
-          if (write_granted[b] && inflight[b] && (inflight_index[b] == INDEX_W'(e))) begin
+          if (write_granted[b] && inflight[b][e]) begin
             done[e][b - NP_FIRST_BANK] <= 1'b1;
           end
         end
-      end
-      if (release_valid && release_ready) begin
-        valid[release_index] <= 1'b0;
-        held[release_index] <= 1'b0;
-      end
-      if (create_valid && !full) begin
-        valid[create_index] <= 1'b1;
-        target[create_index] <= create_target;
-        first[create_index] <= create_first;
-        len[create_index] <= create_len;
-        next_cell_hi[create_index] <= create_next_cell_hi;
-        check[create_index] <= create_check;
-        done[create_index] <= '0;
-        held[create_index] <= 1'b0;
+        if (release_valid && release_ready && release_pick[e]) begin
+          valid[e] <= 1'b0;
+          held[e] <= 1'b0;
+        end
+        if (create_valid && create_pick[e]) begin
+          valid[e] <= 1'b1;
+          done[e] <= '0;
+          held[e] <= 1'b0;
+        end
       end
     end
   end

@@ -42,6 +42,15 @@ module ftm_queue_mgr
   localparam int EXPECT_DEPTH = 4;
   localparam int EXPECT_W = 2;
 
+  // Packet fields kept through the enqueue stage
+  typedef struct packed {
+    logic [CELL_W-1:0] first;
+    logic [LEN_W-1:0] len;
+    logic [CELLS_W-1:0] cells;
+    logic [1:0] next_cell_hi;
+    logic [47:0] check;
+  } stage_t;
+
   // Map a class beyond the configured ones to the last
   function automatic logic [2:0] class_index(input logic [2:0] cls);
     logic [2:0] index;
@@ -52,12 +61,21 @@ module ftm_queue_mgr
     return index;
   endfunction
 
+  // Decode a class into one bit per configured class
+  function automatic logic [NUM_CLASSES-1:0] class_select(input logic [2:0] cls);
+    logic [NUM_CLASSES-1:0] select;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      select[c] = (class_index(cls) == 3'(c));
+    end
+    return select;
+  endfunction
+
   // Count the cells of a packet
   function automatic logic [CELLS_W-1:0] cells_of(input logic [LEN_W-1:0] len);
     return CELLS_W'(len[LEN_W-1:6]) + CELLS_W'(|len[5:0]);
   endfunction
 
-  // Pick the lowest set bit as a one-hot vector
+  // Pick the lowest set bit of eight as a one-hot vector
   function automatic logic [2*NUM_DIRS-1:0] first_port(input logic [2*NUM_DIRS-1:0] request);
     logic [2*NUM_DIRS-1:0] first;
     logic below;
@@ -69,19 +87,16 @@ module ftm_queue_mgr
     return first;
   endfunction
 
-  // Pick the first set bit at or after a start index, wrapping
-  function automatic logic [1:0] pick_lane(input logic [NUM_DIRS-1:0] request, input logic [1:0] start);
-    logic [1:0] index;
-    logic found;
-    index = start;
-    found = 1'b0;
-    for (int k = 0; k < NUM_DIRS; k++) begin
-      if (!found && request[2'(start + 2'(k))]) begin
-        index = 2'(start + 2'(k));
-        found = 1'b1;
-      end
+  // Pick the lowest set bit of four as a one-hot vector
+  function automatic logic [NUM_DIRS-1:0] first_lane(input logic [NUM_DIRS-1:0] request);
+    logic [NUM_DIRS-1:0] first;
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < NUM_DIRS; i++) begin
+      first[i] = request[i] && !below;
+      below = below || request[i];
     end
-    return index;
+    return first;
   endfunction
 
   // Queue state
@@ -95,36 +110,47 @@ module ftm_queue_mgr
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][1:0] tail_next_cell_hi;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][CELL_W:0] cell_count;
 
+  // Enqueue offers, one set per lane
+  logic [NUM_DIRS-1:0] offer_valid;
+  logic [NUM_DIRS-1:0][1:0] offer_dir;
+  logic [NUM_DIRS-1:0][2:0] offer_class;
+  logic [NUM_DIRS-1:0][CELLS_W-1:0] offer_cells;
+  logic [NUM_CLASSES-1:0][CELL_W:0] limit;
+  logic [NUM_DIRS-1:0][2:0] lane_class;
+  logic [NUM_DIRS-1:0][CELL_W:0] lane_limit;
+  logic [NUM_DIRS-1:0][CELL_W:0] lane_cells;
+  logic [NUM_DIRS-1:0] lane_over;
+  logic [NUM_DIRS-1:0][CELL_W:0] lane_room;
+  logic [NUM_DIRS-1:0][NUM_DIRS-1:0][NUM_CLASSES-1:0] lane_target;
+
   // Enqueue stage
   logic enq_busy;
-  logic [1:0] enq_lane;
-  enq_t enq_stage;
+  logic [NUM_DIRS-1:0] enq_lane;
+  stage_t enq_stage;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_target;
-  logic enq_nonempty;
   logic [CELL_W-1:0] enq_tail_first;
   logic [47:0] enq_tail_check;
   logic [1:0] enq_tail_next_cell_hi;
   logic enq_over;
   logic [CELL_W:0] enq_room;
-  logic [1:0] enq_rotate;
+  logic [NUM_DIRS-1:0] enq_above;
   logic [NUM_DIRS-1:0] enq_request;
-  logic [1:0] enq_pick;
-  logic [2:0] enq_pick_class;
-  logic [CELL_W:0] enq_pick_limit;
+  logic [NUM_DIRS-1:0] enq_above_request;
+  logic [NUM_DIRS-1:0] enq_pick;
+  logic [NUM_DIRS-1:0] enq_after;
   logic enq_load;
+  stage_t pick_stage;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] pick_target;
+  logic pick_over;
+  logic [CELL_W:0] pick_room;
   logic enq_complete;
-  logic enq_pass;
   logic enq_fire;
-  logic [1:0] enq_dir;
-  logic [2:0] enq_cls;
   logic [CELL_W:0] enq_count;
   logic [CELL_W:0] enq_count_next;
-  logic enq_onto_empty;
 
   // Dequeue and link answers
   logic [NUM_DIRS-1:0] deq_hold;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] deq_select;
-  logic [NUM_DIRS-1:0][2:0] deq_cls;
   logic [NUM_DIRS-1:0][CELL_W-1:0] deq_tail;
   logic [NUM_DIRS-1:0][CELL_W:0] deq_count;
   logic [NUM_DIRS-1:0] deq_fire;
@@ -132,19 +158,25 @@ module ftm_queue_mgr
   logic [NUM_DIRS-1:0][LEN_W-1:0] deq_len;
   logic [NUM_DIRS-1:0] deq_single;
   logic [NUM_DIRS-1:0] deq_wait;
+  logic [NUM_DIRS-1:0] deq_meets_enq;
+  logic [NUM_DIRS-1:0][CELL_W:0] deq_count_left;
+  logic [NUM_DIRS-1:0][CELL_W:0] deq_count_joined;
   logic [NUM_DIRS-1:0][CELL_W:0] deq_count_next;
   logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0] expect_use;
-  logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0][2:0] expect_class;
+  logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0][NUM_CLASSES-1:0] expect_class;
   logic [NUM_DIRS-1:0][EXPECT_W-1:0] expect_read;
   logic [NUM_DIRS-1:0][EXPECT_W-1:0] expect_write;
   logic [NUM_DIRS-1:0][EXPECT_W:0] expect_count;
   logic [NUM_DIRS-1:0] link_pop;
   logic [NUM_DIRS-1:0] link_apply;
-  logic [NUM_DIRS-1:0][2:0] link_cls;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] link_select;
   logic [NUM_DIRS-1:0] link_lost;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] deq_here;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_here;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] link_here;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] onto_empty;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_head;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_linked;
 
   // Pending link table
   logic table_full;
@@ -203,18 +235,84 @@ module ftm_queue_mgr
 
   assign q_head_len = head_len;
 
-  // Pick the next enqueue, round robin over lanes
-  always_comb begin
-    enq_request = enq_valid & {NUM_DIRS{active}};
-    if (enq_busy) begin
-      enq_request[enq_lane] = 1'b0;
+  // Register the lanes' offers and the limits
+  // A lane holds its enqueue until enq_ready, so a registered offer is
+  // still valid, with the same class and size, in the next cycle. An offer
+  // answered in this cycle is not kept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= '0;
+      offer_dir <= '0;
+      offer_class <= '0;
+      offer_cells <= '0;
+      limit <= '0;
+    end else begin
+      offer_valid <= enq_valid & ~enq_ready;
+      for (int l = 0; l < NUM_DIRS; l++) begin
+        offer_dir[l] <= enq[l].dir;
+        offer_class[l] <= enq[l].cls;
+        offer_cells[l] <= enq[l].cells;
+      end
+      limit <= qlimit;
     end
   end
 
-  assign enq_pick = pick_lane(enq_request, enq_rotate);
-  assign enq_pick_class = class_index(enq[enq_pick].cls);
-  assign enq_pick_limit = qlimit[enq_pick_class];
+  // Check every lane's offer against its limit
+  // Each lane's room is found beside the others, so the round-robin pick
+  // only selects a finished result.
+  always_comb begin
+    for (int l = 0; l < NUM_DIRS; l++) begin
+      lane_class[l] = class_index(offer_class[l]);
+      lane_limit[l] = '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (lane_class[l] == 3'(c)) begin
+          lane_limit[l] = limit[c];
+        end
+      end
+      lane_cells[l] = (CELL_W + 1)'(offer_cells[l]);
+      lane_over[l] = lane_cells[l] > lane_limit[l];
+      lane_room[l] = lane_limit[l] - lane_cells[l];
+      for (int d = 0; d < NUM_DIRS; d++) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          lane_target[l][d][c] = (offer_dir[l] == 2'(d)) && (lane_class[l] == 3'(c));
+        end
+      end
+    end
+  end
+
+  // Pick the next enqueue, round robin over lanes
+  // The lanes above the last one served go first.
+  always_comb begin
+    enq_request = offer_valid & {NUM_DIRS{active}} & ~(enq_lane & {NUM_DIRS{enq_busy}});
+    enq_above_request = enq_request & enq_above;
+    enq_pick = (|enq_above_request) ? first_lane(enq_above_request) : first_lane(enq_request);
+    enq_after = '0;
+    for (int l = 1; l < NUM_DIRS; l++) begin
+      enq_after[l] = enq_after[l-1] || enq_pick[l-1];
+    end
+  end
+
   assign enq_load = (!enq_busy || enq_complete) && (|enq_request);
+
+  // Select the picked lane's offer
+  always_comb begin
+    pick_stage = '0;
+    pick_target = '0;
+    pick_over = 1'b0;
+    pick_room = '0;
+    for (int l = 0; l < NUM_DIRS; l++) begin
+      if (enq_pick[l]) begin
+        pick_stage.first = pick_stage.first | enq[l].first;
+        pick_stage.len = pick_stage.len | enq[l].len;
+        pick_stage.cells = pick_stage.cells | offer_cells[l];
+        pick_stage.next_cell_hi = pick_stage.next_cell_hi | enq[l].next_cell_hi;
+        pick_stage.check = pick_stage.check | enq[l].check;
+        pick_target = pick_target | lane_target[l];
+        pick_over = pick_over | lane_over[l];
+        pick_room = pick_room | lane_room[l];
+      end
+    end
+  end
 
   // Register the enqueue with its queue and its room under the limit
   always_ff @(posedge clk or negedge rst_n) begin
@@ -225,20 +323,15 @@ module ftm_queue_mgr
       enq_target <= '0;
       enq_over <= 1'b0;
       enq_room <= '0;
-      enq_rotate <= '0;
+      enq_above <= '0;
     end else if (enq_load) begin
       enq_busy <= 1'b1;
       enq_lane <= enq_pick;
-      enq_stage <= enq[enq_pick];
-      enq_stage.cls <= enq_pick_class;
-      for (int d = 0; d < NUM_DIRS; d++) begin
-        for (int c = 0; c < NUM_CLASSES; c++) begin
-          enq_target[d][c] <= (enq[enq_pick].dir == 2'(d)) && (enq_pick_class == 3'(c));
-        end
-      end
-      enq_over <= (CELL_W + 1)'(enq[enq_pick].cells) > enq_pick_limit;
-      enq_room <= enq_pick_limit - (CELL_W + 1)'(enq[enq_pick].cells);
-      enq_rotate <= enq_pick + 1'b1;
+      enq_stage <= pick_stage;
+      enq_target <= pick_target;
+      enq_over <= pick_over;
+      enq_room <= pick_room;
+      enq_above <= enq_after;
     end else if (enq_complete) begin
       enq_busy <= 1'b0;
     end
@@ -247,7 +340,6 @@ module ftm_queue_mgr
   // Read the target queue
   always_comb begin
     enq_count = '0;
-    enq_nonempty = 1'b0;
     enq_tail_first = '0;
     enq_tail_check = '0;
     enq_tail_next_cell_hi = '0;
@@ -255,7 +347,6 @@ module ftm_queue_mgr
       for (int c = 0; c < NUM_CLASSES; c++) begin
         if (enq_target[d][c]) begin
           enq_count = enq_count | cell_count[d][c];
-          enq_nonempty = enq_nonempty | nonempty[d][c];
           enq_tail_first = enq_tail_first | tail_first[d][c];
           enq_tail_check = enq_tail_check | tail_check[d][c];
           enq_tail_next_cell_hi = enq_tail_next_cell_hi | tail_next_cell_hi[d][c];
@@ -264,41 +355,37 @@ module ftm_queue_mgr
     end
   end
 
-  // Check the queue limit and answer the lane
+  // Check the queue limit in every queue at once
   // The limit is checked against the count at the start of the cycle, so
-  // a dequeue of the same queue in that cycle is not yet counted.
-  assign enq_dir = enq_stage.dir;
-  assign enq_cls = enq_stage.cls;
+  // a dequeue of the same queue in that cycle is not yet counted. Only the
+  // target queue can pass, so each queue decides its own update without
+  // waiting for the others.
   assign enq_complete = enq_busy && !table_full;
-  assign enq_pass = !enq_over && (enq_count <= enq_room);
-  assign enq_fire = enq_complete && enq_pass;
-  assign enq_count_next = enq_count + (CELL_W + 1)'(enq_stage.cells);
 
   always_comb begin
-    enq_ready = '0;
-    enq_ok = '0;
-    enq_ready[enq_lane] = enq_complete;
-    enq_ok[enq_lane] = enq_fire;
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        enq_here[d][c] = enq_complete && !enq_over && enq_target[d][c] && (cell_count[d][c] <= enq_room);
+      end
+    end
   end
 
-  // Treat the queue as empty after a dequeue or a lost link in this cycle
-  assign enq_onto_empty = !enq_nonempty
-    || (deq_fire[enq_dir] && (deq_cls[enq_dir] == enq_cls) && deq_single[enq_dir])
-    || (link_lost[enq_dir] && (link_cls[enq_dir] == enq_cls));
+  assign enq_fire = |enq_here;
+  assign enq_count_next = enq_count + (CELL_W + 1)'(enq_stage.cells);
+
+  // Answer the lane
+  assign enq_ready = enq_lane & {NUM_DIRS{enq_complete}};
+  assign enq_ok = enq_lane & {NUM_DIRS{enq_fire}};
 
   // Hold each dequeue for a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deq_hold <= '0;
-      deq_cls <= '0;
       deq_select <= '0;
     end else begin
       for (int d = 0; d < NUM_DIRS; d++) begin
         deq_hold[d] <= active && deq_valid[d];
-        deq_cls[d] <= class_index(deq_class[d]);
-        for (int c = 0; c < NUM_CLASSES; c++) begin
-          deq_select[d][c] <= (class_index(deq_class[d]) == 3'(c));
-        end
+        deq_select[d] <= class_select(deq_class[d]);
       end
     end
   end
@@ -321,10 +408,18 @@ module ftm_queue_mgr
         end
       end
       deq_single[d] = (deq_head[d] == deq_tail[d]);
-      deq_count_next[d] = deq_count[d] - (CELL_W + 1)'(cells_of(deq_len[d]));
-      if (enq_fire && (enq_dir == 2'(d)) && (enq_cls == deq_cls[d])) begin
-        deq_count_next[d] = deq_count_next[d] + (CELL_W + 1)'(enq_stage.cells);
-      end
+    end
+  end
+
+  // Count the cells left after a dequeue
+  // Both sums are ready before the enqueue's limit check decides which one
+  // the queue takes.
+  always_comb begin
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      deq_meets_enq[d] = |(enq_here[d] & deq_select[d]);
+      deq_count_left[d] = deq_count[d] - (CELL_W + 1)'(cells_of(deq_len[d]));
+      deq_count_joined[d] = deq_count_left[d] + (CELL_W + 1)'(enq_stage.cells);
+      deq_count_next[d] = deq_meets_enq[d] ? deq_count_joined[d] : deq_count_left[d];
     end
   end
 
@@ -340,7 +435,7 @@ module ftm_queue_mgr
     for (int d = 0; d < NUM_DIRS; d++) begin
       link_pop[d] = link_valid[d] && (expect_count[d] != '0);
       link_apply[d] = link_pop[d] && expect_use[d][expect_read[d]];
-      link_cls[d] = expect_class[d][expect_read[d]];
+      link_select[d] = expect_class[d][expect_read[d]];
       link_lost[d] = link_apply[d] && !link_ok[d];
     end
   end
@@ -356,7 +451,7 @@ module ftm_queue_mgr
       for (int d = 0; d < NUM_DIRS; d++) begin
         if (deq_fire[d]) begin
           expect_use[d][expect_write[d]] <= deq_wait[d];
-          expect_class[d][expect_write[d]] <= deq_cls[d];
+          expect_class[d][expect_write[d]] <= deq_select[d];
           expect_write[d] <= expect_write[d] + 1'b1;
         end
         if (link_pop[d]) begin
@@ -372,8 +467,18 @@ module ftm_queue_mgr
     for (int d = 0; d < NUM_DIRS; d++) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
         deq_here[d][c] = deq_fire[d] && deq_select[d][c];
-        enq_here[d][c] = enq_fire && enq_target[d][c];
-        link_here[d][c] = link_apply[d] && (link_cls[d] == 3'(c));
+        link_here[d][c] = link_apply[d] && link_select[d][c];
+      end
+    end
+  end
+
+  // Treat a queue as empty after a dequeue or a lost link in this cycle
+  always_comb begin
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        onto_empty[d][c] = !nonempty[d][c] || (deq_here[d][c] && deq_single[d]) || (link_here[d][c] && !link_ok[d]);
+        enq_head[d][c] = enq_here[d][c] && onto_empty[d][c];
+        enq_linked[d][c] = enq_here[d][c] && !onto_empty[d][c];
       end
     end
   end
@@ -393,7 +498,7 @@ module ftm_queue_mgr
       for (int d = 0; d < NUM_DIRS; d++) begin
         for (int c = 0; c < NUM_CLASSES; c++) begin
           // Move the head
-          if (enq_here[d][c] && enq_onto_empty) begin
+          if (enq_head[d][c]) begin
             nonempty[d][c] <= 1'b1;
             head_known[d][c] <= 1'b1;
             head_first[d][c] <= enq_stage.first;
@@ -455,7 +560,7 @@ module ftm_queue_mgr
   ftm_link_table u_link_table (
     .clk(clk),
     .rst_n(rst_n),
-    .create_valid(enq_fire && !enq_onto_empty),
+    .create_valid(|enq_linked),
     .create_target(enq_tail_first),
     .create_first(enq_stage.first),
     .create_len(enq_stage.len),
