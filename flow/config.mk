@@ -54,6 +54,7 @@ export POST_FLOORPLAN_TCL = $(FREESIA_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(FREESIA_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(FREESIA_FLOW)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FREESIA_FLOW)/macros.tcl
+export TAPCELL_TCL = $(FREESIA_FLOW)/tapcell.tcl
 export MACRO_PLACE_HALO = $(FLOOR_MACRO_HALO) $(FLOOR_MACRO_HALO)
 export PDN_TCL = $(FREESIA_FLOW)/pdn.tcl
 

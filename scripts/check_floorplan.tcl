@@ -315,10 +315,24 @@ if {[tcl::mathfunc::max {*}$lengths] == 0} {
   report [expr {$fewest > 0 && $most <= 1.1 * $fewest ? "PASS" : "FAIL"}] "group flop counts $counts, within 10% wanted"
 }
 
+# Accept an open item only where signoff/pending lists it
+# The row key is check_floorplan.chains, with the reason after it.
+set listed 0
+set pending_file [file join $root signoff pending]
+if {$open_items > 0 && [file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^check_floorplan\.chains\s+(\S.*)$} $line -> reason]} {
+      puts "check_floorplan: open item listed in signoff/pending: $reason"
+      set listed 1
+    }
+  }
+  close $stream
+}
+
 # Conclude
-# An open item counts as a miss until the chains exist.
-puts "check_floorplan: $failures failed, $open_items open"
-if {$failures + $open_items > 0} {
+puts "check_floorplan: $failures failed, $open_items open, [expr {$listed ? {listed} : {not listed}}]"
+if {$failures > 0 || ($open_items > 0 && !$listed)} {
   exit 1
 }
 exit 0

@@ -250,6 +250,7 @@
     ecc_expect(0, 0, 0);
     backlog(68, 140);
     backlog(73, 130);
+    backlog(81, 120);
     single_queue_65();
     drops_expect(0, 0, 0, 0, 0, 0);
     ecc_expect(0, 0, 0);
