@@ -6,7 +6,8 @@ requirements and the plan. Each finding below was shown with a failing
 case, and the plan was changed as stated. Cases 10 to 13 came later, from
 working the specification through and from the protocol models, and
 changed the descriptor layout and the free list. The last column names the
-bench run (by its plusargs), script or model that covers each case.
+bench run (by its ``+test`` name), script or model run that covers each
+case, and what it does not cover yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,11 @@ bench run (by its plusargs), script or model that covers each case.
        enqueue. Next-packet fields live in first cells, outside bank 0. A
        short last cell writes only its data beats. The specification gives
        the slot budget per bank at 64 bytes and at the worst length
-     - ``doc/slot_budget.tcl``, ``workload`` at 64 bytes, ``mixed`` with
-       68-byte packets and diagnostic reads while SCRUB_WORDS advances
+     - ``doc/slot_budget.tcl``, ``workload`` (64 bytes at line rate with
+       diagnostic reads while SCRUB_WORDS advances), ``mixed`` (68-byte
+       packets with diagnostic reads while SCRUB_WORDS advances, and a
+       68-byte backlog with at least 78% of the words at every transmit
+       port and reads of bank 1 within 200 cycles)
    * - 2
      - Free-list refill was too slow. One pop per link read gave one cell
        per 6 cycles against 0.25 to 0.47 cells per cycle needed, so after
@@ -39,8 +43,9 @@ bench run (by its plusargs), script or model that covers each case.
      - High
      - The free list is threaded in blocks. One read of a carrier's word
        gives six free cells, and one write stores as many
-     - ``drops`` (drain, then all four lanes to one direction at 64 and 68
-       bytes, no DROP_FULL while cells are free), message model
+     - ``drops`` (a full buffer drops only with fewer than 32 cells free,
+       then a drain and all four lanes to one direction at 64 and 68 bytes
+       with no drop), ``model/murphi/run.sh`` (message model)
    * - 3
      - Unwritten SRAM was scrubbed. A random word decodes as a double error
        about two times in three, so the first pass raised ``irq`` on a
@@ -49,8 +54,9 @@ bench run (by its plusargs), script or model that covers each case.
      - The initialisation pass writes a valid codeword to every word after
        each core reset and builds the free list. Receive lanes hold ready
        low and error counting starts only after it
-     - Four-state Icarus run, ``resets`` (error counters read zero after
-       the pass)
+     - ``tests/fourstate/run.sh``, ``resets`` (counters and IRQ_STATUS
+       read zero after the pass), ``registers`` (counters zero after the
+       pass)
    * - 4
      - A scrub write-back overwrote newer data. The scrubber read a word,
        a lane wrote a new beat there, and the corrected old word landed
@@ -60,8 +66,9 @@ bench run (by its plusargs), script or model that covers each case.
        address was selected after the scrub read. The scrubber keeps one
        word per bank between read and write-back, since the pipeline model
        showed that a second read of the same address re-arms the check
-     - Pipeline model (``pipeline``, ``pipeline_scrub_reread``), ``ecc``
-       with SCRUB_INTERVAL 0 under traffic and injected single errors
+     - ``model/murphi/run.sh`` (``pipeline``, ``pipeline_scrub_reread``),
+       ``races`` (SCRUB_INTERVAL 0 under traffic with single errors
+       injected, no double error counted)
    * - 5
      - A link write raced the dequeue. A lane read a packet's link before
        the write landed and the queue lost every later packet. A read
@@ -71,8 +78,9 @@ bench run (by its plusargs), script or model that covers each case.
      - Every link write stays pending until all its bank writes are
        selected. A dequeue takes the new head from a pending entry. A cell
        with a pending write is held when freed
-     - Message and pipeline models, ``races`` with single-packet queues
-       and ``tx<d>_ready`` toggling
+     - ``model/murphi/run.sh`` (message and pipeline models), ``races``
+       (single-packet queues with ``tx<d>_ready`` random, and the join
+       sweep)
    * - 6
      - A double error on a link broke a list. On the free-list head it
        handed out a live cell twice or stranded about 1,000 cells, and on a
@@ -83,7 +91,8 @@ bench run (by its plusargs), script or model that covers each case.
        the loss is counted and ``irq`` is raised. Unreachable cells return
        only with a reset, a limit that the specification states
      - ``ecc`` (double errors injected into one and into both copies of a
-       link), message model with one fault
+       next-cell link and of a next-packet field), ``model/murphi/run.sh``
+       (``messages_faults``)
    * - 7
      - Shaper rates waited for a strobe. After a core reset with the modem
        already at profile 5, the shapers ran at reset rates until the next
@@ -91,7 +100,9 @@ bench run (by its plusargs), script or model that covers each case.
      - Medium
      - The rate update also runs when the initialisation pass ends and on
        a write to the rate tables
-     - ``resets`` with a non-zero profile held and no strobe, and ``priority``
+     - ``priority`` (profile 5 held through the core reset with no strobe,
+       rate measured at the port). Not covered yet: a rate-table write
+       during an update
    * - 8
      - A shift group spanned two unbalanced trees. Core flops of a group
        had about 2.45 ns of insertion and ``hclk`` flops about 1.1 ns, a
@@ -100,8 +111,8 @@ bench run (by its plusargs), script or model that covers each case.
      - Medium
      - In the test modes both trees are built to one insertion target,
        with the ``hclk`` tree padded. Chain ends lie in the core domain
-     - Skew and insertion script per domain and per shift group in the
-       shift mode
+     - Planned: a skew and insertion script, per domain and per shift
+       group in the shift mode
    * - 9
      - Hold and instance counts were low. SRAM data pins need 1.05 to
        1.09 ns of hold at the slow corner, about two delay cells a pin, and
@@ -111,7 +122,8 @@ bench run (by its plusargs), script or model that covers each case.
      - Hold is budgeted at 1.1 ns on data pins and the masks are tied high.
        The class count is set on the synthesised count and the final count
        is reported beside it
-     - Hold-share script in every mode, and the runs table
+     - ``scripts/count_cells.sh`` for the synthesised count. Planned: a
+       hold-share script in every mode
    * - 10
      - Links in bank 1 with 73- to 80-byte packets. Such a packet's last
        cell fills banks 0 and 1, which then carry 6.74 lane slots per frame.
@@ -119,8 +131,9 @@ bench run (by its plusargs), script or model that covers each case.
        manager falls behind and the scrubber starves
      - High
      - Next-packet fields are placed in banks 2 to 7 only
-     - ``doc/slot_budget.tcl``, ``mixed`` with 73- and 80-byte packets at
-       line rate while SCRUB_WORDS advances
+     - ``doc/slot_budget.tcl``, ``mixed`` (73-byte backlog at line rate
+       with reads of bank 1 within 200 cycles). Not covered yet: 80-byte
+       packets
    * - 11
      - A link read half old and half new after the pending entry retires.
        With the entry checked when the lane's answer arrives, the entry can
@@ -131,7 +144,8 @@ bench run (by its plusargs), script or model that covers each case.
        entry gives the head at once, and the lane's answer is ignored.
        Without a pending entry every write was selected before the lane's
        reads
-     - Pipeline model (``pipeline``, ``pipeline_answer_late``), ``races``
+     - ``model/murphi/run.sh`` (``pipeline``, ``pipeline_answer_late``),
+       ``races`` (the join sweep)
    * - 12
      - Link latency cut transmit throughput with 65-byte packets. A packet
        of 65 bytes needs two bank-0 slots in its 17 cycles, and a lane owns
@@ -142,8 +156,8 @@ bench run (by its plusargs), script or model that covers each case.
      - Copy A of the next-cell link is placed in banks 0 and 2, so it is in
        the lane 5 cycles after the bank-2 read, in time to register the
        next bank-0 request
-     - ``mixed`` with 65-byte packets back to back, throughput measured at
-       the transmit ports
+     - ``mixed`` (65-byte packets into one queue at line rate, at least
+       78% of the words at the transmit port)
    * - 13
      - A double error in a free-list block lost the buffer. With one copy,
        a flagged block ended the list and every cell behind it, up to the
@@ -154,6 +168,6 @@ bench run (by its plusargs), script or model that covers each case.
        list, is counted in BLOCK_LOST and raises ``irq``. The message model
        also fixed that a spill waits while a refill is out, and that a
        refill waits until both block copies are written
-     - ``ecc`` (double error injected into one and into both copies of a
-       block), message model (``messages_faults``,
+     - ``ecc`` (double error injected into the bank-4 copy and into both
+       copies of a block), ``model/murphi/run.sh`` (``messages_faults``,
        ``messages_spill_in_refill``, ``messages_refill_in_spill``)

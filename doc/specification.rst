@@ -17,7 +17,10 @@ next packet for each transmit lane, and the shaper rates follow the modem's
 adaptive-modulation profile.
 
 The block is one flat level, ``freesia_tm``, in IHP SG13G2 with the kit's
-standard cells and 16 SRAM macros. It is sized at about 32,000 instances.
+standard cells and 16 SRAM macros. It was planned at about 32,000
+instances. The flow's first synthesis at 4 classes gave 133,380 logic
+cells, buffers and ties aside, and the floorplan below is derived from that
+figure.
 The ports and registers are specified in the interface specification, and
 this document refers to them by name.
 
@@ -86,10 +89,10 @@ Every kit cell that the RTL names sits behind a wrapper:
 ``ftm_sram_1024x64``, ``ftm_sram_1024x16``, ``ftm_clock_gate``,
 ``ftm_clock_mux``, ``ftm_sync`` and ``ftm_reset_sync``.
 
-``NUM_CLASSES`` sets the number of class queues per direction (4 to 8,
-planned 8). It is chosen after the first synthesis so that the synthesised
-count, buffers and ties aside, comes nearest 32,000 instances. Throughput
-does not depend on it. A class value at or above ``NUM_CLASSES`` is taken
+``NUM_CLASSES`` sets the number of class queues per direction and is 4. It
+was set after the first synthesis to the value from 4 to 8 whose
+synthesised count, buffers and ties aside, comes nearest 32,000 instances.
+Throughput does not depend on it. A class value at or above ``NUM_CLASSES`` is taken
 as ``NUM_CLASSES - 1``. Class 0 has the highest priority.
 
 Buffer organisation
@@ -183,7 +186,9 @@ Bank slot schedule
 ------------------
 
 The banks give 512 bits per cycle against the 256 that the eight lanes
-need. A 3-bit frame counter advances every cycle. In frame cycle *t*, lane
+need. Every bank and every lane has its own 3-bit slot frame counter. All
+of them are reset together by the core reset and step every cycle, so they
+always agree, and none has to reach across the die. In frame cycle *t*, lane
 port *p* owns bank (*p* + *t*) mod 8, where ports 0 to 3 are the receive
 lanes and ports 4 to 7 the transmit lanes. Each port therefore visits the
 banks in increasing order on consecutive cycles and owns every bank once
@@ -368,7 +373,8 @@ written and whether it was cancelled.
      - Registers at the pins. The data inputs need up to 1.1 ns of hold at
        the slow corner and 0.5 ns at the fast corner, which takes about two
        delay cells per pin. They are counted against the 10% hold-buffer
-       limit, and the hold-share script reports the figure in every mode
+       limit. A hold-share script, planned but not written yet, is to
+       report the figure in every mode
    * - Capture to correct register
      - Syndrome over 80 bits, decode and correction in one cycle
    * - Transport
@@ -398,10 +404,14 @@ Enqueue
 ~~~~~~~
 
 A receive lane raises its enqueue after every beat of the packet has been
-selected and the first cell's check bytes are known. The queue manager
-accepts at most one enqueue per cycle, in round-robin order over the lanes.
-It refuses an enqueue when the queue's cell count plus the packet's cells
-exceeds ``QLIMIT`` of the class, and the lane then frees the packet's cells.
+selected and the first cell's check bytes are known, and holds it until
+``enq_ready``. The queue manager registers the lanes' offers and the queue
+limits before it compares them, so it answers an enqueue at the earliest
+two cycles after ``enq_valid`` rises, and a ``QLIMIT`` write takes effect
+one cycle after the register itself changes. It accepts at most one enqueue per cycle,
+in round-robin order over the lanes. It refuses an enqueue when the queue's
+cell count plus the packet's cells exceeds ``QLIMIT`` of the class, and the
+lane then frees the packet's cells.
 On an empty queue the packet becomes head and tail. On a non-empty queue the
 queue manager enters a link write (the new packet's first cell and length,
 into the old tail's first cell) in the 8-entry pending-link table and issues
@@ -619,10 +629,12 @@ therefore shifts at 10 MHz and no two groups' edges coincide, which bounds
 the shift current. In ``func`` and ``capture`` every gate is open.
 
 There are 16 chains, four in each group, with lengths within 10% and group
-flop counts within 10%. The scan script assigns flops to groups and chains
-by placement, moves each flop's clock pin to its group's gate, and inserts a
-lockup latch (``sg13g2_dllrq_1``) wherever a chain passes from one clock
-domain to the other. Chains begin and end on core-domain flops, and none
+flop counts within 10%. A scan script will assign flops to groups and
+chains by placement, move each flop's clock pin to its group's gate, and
+insert a lockup latch (``sg13g2_dllrq_1``) wherever a chain passes from one
+clock domain to the other. That script is not written yet. The flow now
+only replaces every flop by its scan twin, and each ``scan_out`` bit still
+follows its ``scan_in`` bit. Chains begin and end on core-domain flops, and none
 ends on the first stage of a synchroniser. The phase counter and the reset
 synchronisers stay out of the chains, and in scan mode the reset
 synchronisers pass the reset input straight through. In the test modes both
@@ -637,6 +649,9 @@ Floorplan
 
 The outline is a 3.5:1 rectangle with its long axis east-west, between the
 demodulator row on the north edge and the modulator row on the south edge.
+The figures below come from the flow's synthesis and floorplan of the second
+placed run. The flow's floorplan step computes the core from them, so a
+later change of the logic keeps the die until the recorded area is changed.
 
 .. list-table:: Area and outline
    :header-rows: 1
@@ -648,16 +663,20 @@ demodulator row on the north edge and the modulator row on the south edge.
      - 784.48 x 336.46 um = 0.2639 mm2, eight of them 2.1116 mm2
    * - 1024x16 SRAM
      - 236.80 x 336.46 um = 0.0797 mm2, eight of them 0.6374 mm2
-   * - Standard cells after clock tree and repair
-     - 1.0 mm2, assumed (about 32,000 instances at about 31 um2 on
-       average), which the first synthesis fixes
+   * - Standard cells after synthesis at 4 classes
+     - 2.128 mm2 (133,380 cells, buffers and ties aside), not the 1.0 mm2
+       first assumed
+   * - Allowance for scan, clock trees and repair
+     - 1.55 times the synthesis area. Placement alone took the cells to
+       1.30 times it on the first placed run, and the trees and repair add
+       15 to 20% more
    * - Core at 52% utilisation
-     - (2.749 + 1.0) / 0.52 = 7.21 mm2
-   * - Core height and width at 3.5:1
-     - sqrt(7.21 / 3.5) = 1.435 mm, and 3.5 x 1.435 = 5.023 mm
+     - (2.749 + 1.55 x 2.128) / 0.52 = 11.63 mm2
+   * - Die at 3.5:1 with a 17.5 um core margin
+     - 6,461 x 1,846 um, core 6,426 x 1,811 um (11.64 mm2)
 
 Utilisation counts standard cells and macros over the core, as the placer
-and the sign-off figure do.
+and the sign-off figure do. The die height is rounded up to 2 um.
 
 .. list-table:: Bands from north to south
    :header-rows: 1
@@ -667,47 +686,76 @@ and the sign-off figure do.
      - Height
      - Contents
    * - North logic
-     - 196 um
-     - Receive lanes 0 to 3 from west to east under their pins, classifier
-       at the centre
+     - 190 um
+     - Receive lane pins, clock and reset pins at the centre
    * - North SRAM strip
      - 336.46 um
-     - Banks 0 to 3, each a 1024x64 and a 1024x16 side by side,
-       orientation R0 so that the pins face south
+     - Banks 0 to 3, orientation R0 so that the pins face south
    * - Centre channel
-     - 370 um
-     - Bank slices under their macros, write and read buses, queue manager
-       and scrubber at the centre
+     - about 758 um
+     - Bank slices, write and read buses, queue manager and scrubber
    * - South SRAM strip
      - 336.46 um
      - Banks 4 to 7, orientation MX so that the pins face north
    * - South logic
-     - 196 um
-     - Schedulers and transmit lanes 0 to 3 from west to east above their
-       pins
+     - 190 um
+     - Transmit lane and modulation status pins
 
-The two SRAM strips take 672.9 um of the 1,435 um height. The centre channel
-is given 370 um for the bank slices and buses, and the rest is split evenly
-between the two logic bands. Across the width, a region 250 um wide at the
-west end holds the AHB slave, the bridge, the registers and test control
-beside their pins. One bank is 1,021.28 um wide, so four banks take
-4,085.1 um. The remaining 688 um gives three vertical channels of 160 um
-between banks and about 104 um at each end of a strip. The vertical
-channels carry the lanes' buses across the strips, since the SRAMs block
-Metal1 to Metal4 and only Metal5 crosses them.
+The two logic bands are fixed at 190 um, the SRAM strips at the macro
+height, and the centre channel takes the rest of the 1,811 um core height.
+The strips are snapped to the cell rows, so the channel can differ from
+758 um by a row. The flow sets no placement regions, so the bands hold the
+logic only as far as the pins and the SRAMs draw it there.
+
+Across the width, a region 250 um wide at the west end of the core holds the
+AHB slave, the bridge, the registers and test control beside their pins on
+the west edge (AHB-Lite and ``irq`` on the upper part, the test ports on the
+lower part). East of it the lanes' pins take a quarter of the width each,
+lane 0 in the west. A bank is its data SRAM with the side SRAM 20 um to the
+east, 1,041.28 um in all. The spare width is shared out evenly so that every
+bank has a channel to its east of (6,426 - 250 - 4 x 1,041.28) / 4 = 502.7 um,
+and the banks stand at a pitch of 1,544 um from the west region. The channel
+would not be narrower than 160 um on a smaller core. The vertical channels
+carry the lanes' buses across the strips, since the SRAMs block Metal1 to
+Metal4 and only Metal5 crosses them.
+
+Each bank has a placement blockage over both SRAMs and the gap between them,
+extended by a 20 um halo on every side. The cell rows are cut with the same
+20 um halo around each SRAM, and row pieces under 30 um are removed.
 
 Power grid
 ~~~~~~~~~~
 
-Signals use Metal1 to Metal5. The grid uses Metal1 followpins, TopMetal1
-straps running north-south, TopMetal2 straps running east-west, and Metal5
-straps across each SRAM's Metal4 supply pins. Six TopMetal2 taps per rail
-feed the block, spaced evenly along the long axis at about 837 um pitch
-(centres near 419, 1,256, 2,093, 2,930, 3,767 and 4,604 um from the west
-edge). Static drop must stay within 2% per rail at 1.25 times the worse of
-two workloads, full traffic (all directions both ways, 64-byte packets,
+Signals are routed on Metal2 to Metal5. The SRAMs' supplies (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) join the core's VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Layer
+     - Width and pitch
+     - Use
+   * - Metal1
+     - 0.44 um
+     - Followpins along the cell rows
+   * - TopMetal1
+     - 2.2 um at 75.6 um
+     - Straps running north-south, offset 13.6 um
+   * - TopMetal2
+     - 2.2 um at 75.6 um
+     - Straps running east-west, offset 13.6 um, ending in supply pins on
+       the die edge
+   * - Metal5
+     - 2.0 um at 25 um
+     - Over each SRAM, across its Metal4 supply pins and up to TopMetal1.
+       The 25 um pitch puts a VDD stripe over the short ``VDD!`` pins in
+       either orientation
+
+Static drop must stay within 2% per rail at 1.25 times the worse of two
+workloads, full traffic (all directions both ways, 64-byte packets,
 scrubbing) and shift with random patterns. Drop is linear in current, so
 the bar at each workload's own power is 1.6%. Shift toggles every flop,
 including configuration registers that traffic leaves still, so both
-workloads are analysed. The workload bench run gives the traffic activity,
-and the scan shift simulation the shift activity.
+workloads are analysed. The ``workload`` bench run gives the traffic
+activity and the ``shift_power`` run the shift activity.

@@ -9,9 +9,18 @@ few scripts of the project's own. Sign-off checks are run by the
 Bench runs
 ----------
 
-The testbench drives ``freesia_tm`` only through its ports and checks every
-packet that leaves against a reference model. Each run is named by its
-plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The testbench drives ``freesia_tm`` only through its ports. Every packet
+that leaves is compared with a reference model, word by word, and must leave
+on the direction that the model's classifier gives, in order within its
+queue and within 200 cycles of the order of arrival across lanes of the same
+class. A transmit word offered without ``tx<d>_ready`` must stay unchanged
+until it is taken. During a core reset no lane may raise ``rx<d>_ready`` or
+``tx<d>_valid``, and ``rx<d>_ready`` must stay low for 1,024 cycles after
+the release. Every AHB ERROR response must take exactly two cycles. Each run
+is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Note that ``tx<d>_bytes`` and ``tx<d>_error`` are judged only on the last
+word of a packet. On the other words they are not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -19,54 +28,138 @@ plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
    * - Run
      - What it checks
-   * - ``test=workload``
-     - All four directions both ways with 64-byte packets back to back and
-       scrubbing on. Measures sustained throughput on all eight lanes (goal
-       1000 words per thousand cycles) and gives the activity for power
-   * - ``test=mixed``
-     - Lengths from 64 to 2,000 bytes, including 65, 68, 73, 80 and 81
-       bytes at line rate, with AHB diagnostic reads during traffic and
-       SCRUB_WORDS advancing. Checks at least 80% of line rate at every
-       length and full rate with 65-byte packets
-   * - ``test=classify``
-     - VLAN, PCP and DSCP mapping, table misses, untagged and non-IP
-       packets, and table writes while traffic is classified
-   * - ``test=priority``
-     - Strict priority between classes, shaper rates from CAPACITY and
-       SHARE, modulation strobes, and rate-table writes during an update
-   * - ``test=ecc``
-     - Single and double errors injected through INJ_CTRL into data words,
-       into one and both copies of a next-cell link, a next-packet field and
-       a free-list block. Checks correction, ``tx<d>_error``, the counters,
-       IRQ_STATUS and ``irq``, and the scrubber at SCRUB_INTERVAL 0
-   * - ``test=drops``
-     - Every drop cause and its counter, queue limits, a full buffer, and a
-       drain followed by all four lanes to one direction at 64 and 68
-       bytes with no DROP_FULL while cells are free
-   * - ``test=races``
-     - Single-packet queues with ``tx<d>_ready`` toggling, packets joining a
-       queue in the cycle its last packet leaves, and the model
-       counterexamples below
-   * - ``test=resets``
-     - Each reset alone in mid-traffic, an access in the first cycle after
-       each reset ends, error counters zero after the pass, and rates
-       following a non-zero profile with no strobe
-   * - ``test=shift_power``
-     - Random patterns shifted with ``scan_mode`` and ``scan_en`` high, for
-       the shift activity of the IR-drop analysis
-   * - ``test=registers``
-     - Reset values, access types, ERROR on other sizes, unlisted
-       addresses, counter clear against increment and W1C against set
+   * - ``workload``
+     - Every receive lane at one word per cycle with 64-byte packets, each to
+       one other direction through four VLAN entries and four classes, with
+       the scrubber at its reset interval. During a 4,000-cycle window the
+       diagnostic port reads all eight banks without a pause, and each read
+       must return the spare cell's zero word. The run prints the least word
+       count of the eight lane ports in the window as
+       ``FIGURE throughput_permille`` and the window's times for the power
+       analysis. The bench does not fail on the figure, and sign-off compares
+       it with the goal of 1,000. After the drain SCRUB_WORDS must have
+       advanced, every drop and error counter must be zero and RX_PACKETS and
+       TX_PACKETS must match the packets sent
+   * - ``mixed``
+     - Twenty listed lengths from 64 to 2,000 bytes (among them 65, 66 to 73,
+       97, 127 to 129 and 1,999), then random lengths, at 78% of the words,
+       with fragments of up to 8 to 44 words and five priority values. Then
+       68-byte packets at the same rate while the diagnostic port reads the
+       banks without a pause and SCRUB_WORDS must advance. Then three
+       backlog phases of 68, 73 and 81 bytes: every receive lane runs at line
+       rate while the transmit lanes hold ``tx<d>_ready`` low for 800 cycles,
+       and after the release each transmit lane must send at least 780 words
+       in a 1,000-cycle window. Diagnostic reads of bank 1 run all through
+       each phase, and each must end within 200 cycles, counted from the
+       DIAG_CTRL write to the poll that finds it done. Every bank is then read
+       at idle within the same bound. Last, 65-byte packets from one lane
+       into one queue at line rate, where transmit lane 2 must send at least
+       780 words in 2,000 cycles. No drop and no ECC error is allowed.
+       Not covered yet: 80-byte packets, a throughput check at the listed
+       lengths, and full rate (rather than 78%) with 65-byte packets
+   * - ``classify``
+     - Headers sent in batches that hold one packet per direction and class,
+       behind plug packets that fill the transmit lanes, then released with
+       strict priority, so that the order and the egress direction show the
+       class and the direction of each packet. Covers the reset tables, VLAN
+       hits, a wrong upper VID, an invalid entry, misses, PCP and DSCP maps,
+       other ethertypes and CLS_DEFAULT, tables changed between batches, and
+       class values above ``NUM_CLASSES - 1``, which must clamp. Not covered
+       yet: table writes while traffic is classified (every write is made
+       with the lanes idle), and a lookup that races a table write and must
+       see a whole entry
+   * - ``priority``
+     - Four rounds of strict priority on every direction with the shapers
+       opened wide, classes sent in descending, ascending and random order.
+       Shaper rates measured at the transmit port over 19 packet intervals
+       and compared with a cycle model within 2% plus 8 cycles: shares 64
+       and 32 of 16384, shares 45, 31, 62 and 27 (odd multiples of 1/64
+       byte per cycle), and direction 2 at profile 5, which ``mod2_profile``
+       held through the core reset with no strobe. A slow profile on
+       direction 3 must hold a second packet for 200 cycles, and after a
+       strobe to profile 2 the next packet must start within 64 cycles. Not
+       covered yet: a rate-table write during an update, and the
+       specification's 16-cycle limit from a strobe to the shapers, which
+       the 64-cycle bound covers only loosely
+   * - ``ecc``
+     - With the scrubber off wherever errors are counted. A free-list block with its bank-4 copy
+       flagged, which the refill must read from bank 5, and with both copies
+       flagged, which must count BLOCK_LOST and lose exactly the cells from
+       the carrier up until a core reset restores 1,020 free cells. Single
+       and double errors injected through INJ_CTRL into a diagnostic write,
+       into packet data, into copy A and both copies of a next-cell link,
+       into copy A and both copies of a next-packet field and into copy B of
+       a next-packet field. Each case checks the corrected or flagged data,
+       ``tx<d>_error`` on the last word, ECC_SBE, ECC_DBE, LINK_LOST,
+       IRQ_STATUS, ``irq`` against IRQ_ENABLE, and the free cells in STATUS
+       (3 cells lost behind a next-cell link, 2 packets behind a next-packet
+       field). The next-cell link cases are repeated on every transmit lane
+       with links above cell 255
+   * - ``drops``
+     - A sequence gap, a damaged fragment, ``rx<d>_sop`` inside a packet
+       and lengths of 60, 63, 2,001 and 2,100 bytes, each dropped and
+       counted, and words outside a packet, which must be ignored. A queue limit of 4 cells refusing exactly
+       the packets over it while another class goes on, a 256-byte packet
+       accepted and a 257-byte one refused by an empty queue at that limit.
+       Every queue filled to a limit of 5 cells, which must refuse the next
+       packet. A buffer filled with 2,000-byte packets, which may drop only
+       with fewer than 32 cells free, then a drain, then all four lanes at
+       line rate to direction 0 with 64- and 68-byte packets and no drop.
+       Long packets refused, cut and damaged on every lane, after which
+       STATUS must show 1,020 free cells
+   * - ``races``
+     - Packets of 64 to 192 bytes from every lane to every direction at 35%
+       of the words with ``tx<d>_ready`` random, so that queues hold one
+       packet. A join sweep, in which a packet follows the head of a
+       single-packet queue 0 to 40 cycles after it, while two packets of
+       another class keep the transmit lane busy. Then the scrubber at
+       SCRUB_INTERVAL 0 under traffic, with single errors injected into the
+       next write of random banks, where ECC_SBE plus SCRUB_SBE must reach
+       the number injected, ECC_DBE and SCRUB_DBE must stay zero and
+       SCRUB_WORDS must advance
+   * - ``resets``
+     - Traffic at 60% of the words throughout. An ``hresetn`` pulse timed
+       to cut a read, after which the first access must end with ERROR or the
+       right data, and SCRUB_INTERVAL and DIAG_DATA_LO keep their values. A
+       core reset with a read open, which must end with ERROR, as must a read
+       and a write during the reset and the access in the first cycle after
+       it. Registers must answer within 100 cycles of the release (the
+       specification's 16 cycles are bounded only loosely) and accept writes
+       during the initialisation pass. A diagnostic read started during the
+       pass must wait and end after it. After the pass every counter and
+       IRQ_STATUS must read zero and traffic must run with no drop
+   * - ``shift_power``
+     - ``scan_out`` zero outside scan mode. In the shift mode with ``rst_n``
+       low, ``rx<d>_ready`` and ``tx<d>_valid`` must stay low, and the
+       initialisation pass must take four test-clock cycles per core cycle,
+       within an eighth. Then 4,000 test-clock cycles of random ``scan_in``,
+       whose window the run prints for the shift activity of the IR-drop
+       analysis, and each ``scan_out`` bit must repeat its ``scan_in`` bit
+       after a fixed number of shifts of up to 800. The run passes with
+       unstitched chains, where each output follows its input at once.
+       Not covered yet: chain contents, and the capture mode
+   * - ``registers``
+     - Reset values of every register and table entry, the read-write field
+       masks of every register and table (entries above ``NUM_CLASSES``
+       reading zero), ID and STATUS ignoring writes, INJ_CTRL arming and
+       clearing, IRQ_STATUS write-one-to-clear, counters clearing on a
+       write, ERROR for every ``hsize`` but a word with nothing changed, and
+       unmapped addresses reading zero. CTRL stops and restarts the
+       scrubber, the scrub rate at idle must be one word every
+       SCRUB_INTERVAL + 5 cycles within 2 words (intervals 0, 6 and 40), and
+       every bank must be read within 200 cycles right after link writes.
+       Not covered yet: a counter clear in the same cycle as an increment,
+       and an IRQ_STATUS clear in the same cycle as a set
 
 Test cases from the model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample that a model variant finds becomes a case of the
-``races`` run, or of the run named. The bench cannot force the internal
-timing, so each case sets up the traffic that makes the race likely and
-repeats it with several phases of the 8-cycle frame. Each passes when every
-packet leaves in order with the data written, no packet is lost, and
-STATUS shows 1,024 free cells once traffic stops.
+Each counterexample that a model variant found is matched with a case of a
+bench run. The bench cannot force the internal timing, so each case sets up
+traffic that makes the race likely, and it passes when every packet leaves
+in order with the data written and no packet is lost or doubled. A case
+that does not load the banks that the counterexample needs is marked as not
+covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -80,36 +173,37 @@ STATUS shows 1,024 free cells once traffic stops.
        one cycle later, and bank 3's link word is held off by busy slots
        until after the transmit lane has read it. The entry retires before
        the lane's answer, which is half old and half new
-     - ``races``: one queue holding one packet, a second packet joining one
-       to three cycles before the head is dequeued, while the other three
-       directions load banks 2 to 7 at line rate
+     - ``races``: the join sweep, a packet joining 0 to 40 cycles after the
+       head of a single-packet queue. Not covered yet: the other directions
+       loading banks 2 to 7 at line rate meanwhile
    * - ``messages_answer_late``
      - The same race at message level, where the lane reads the zero link
        before the write lands
-     - Covered by the case above
+     - The case above
    * - ``pipeline_free_early``
      - The transmit lane frees the old tail's first cell while its link
        write waits for a slot, a receive lane reuses it, and the late side
        write lands on the new packet
-     - ``races``: single-packet queues drained as fast as they fill, with a
-       nearly empty buffer so that freed cells are reused at once, and
-       banks 2 to 7 loaded
+     - ``races``: short packets at 35% of the words with ``tx<d>_ready``
+       random, so queues hold one packet and the buffer stays nearly empty.
+       Not covered yet: banks 2 to 7 loaded beside it
    * - ``pipeline_scrub_reread``
      - The scrubber reads a word, a lane writes it, the scrubber reads it
        again before its write-back, and the older write-back lands
-     - ``ecc``: SCRUB_INTERVAL 0, single errors injected into words that
-       are rewritten under traffic
+     - ``races``: SCRUB_INTERVAL 0 under traffic with single errors
+       injected
    * - ``messages_spill_in_refill``
      - A spill during a refill links the new block to the block being read,
        so the refill skips it and cells still listed are handed out
-     - ``drops``: traffic that keeps the cache at its refill level while
-       one direction drains, so frees and refills meet
+     - ``drops``: the drain after a full buffer and the following traffic
+       of all four lanes to one direction, where frees and refills meet. The
+       bench cannot tell whether a spill met a refill
    * - ``messages_refill_in_spill``
      - A refill reads a carrier from bank 4 while its bank-5 copy is still
        waiting, the carrier is handed out, and the late copy lands on live
        data
-     - ``drops``: the same traffic with banks 4 and 5 loaded by 97-byte
-       packets
+     - Not covered yet. No case loads banks 4 and 5 while the free list
+       spills and refills
 
 Protocol models
 ---------------
@@ -245,25 +339,33 @@ Scripts of the project
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
    * - Script
      - What it checks
-   * - Four-state Icarus run
-     - No control output is unknown after reset
-   * - Scan shift simulation
-     - A pattern shifts through every one of the 16 chains in its group's
-       phase, with lockup latches at domain crossings
-   * - Skew and insertion script
-     - Skew per domain and per shift group within 0.6 ns and insertion at
-       most 3.0 ns, in every mode
-   * - Hold-share script
-     - Hold buffers under 10% of cell area in every mode
-   * - Floorplan check
-     - Outline ratio, utilisation, keep-outs, pin sides, macro
-       orientation, chains and routing layers of the placed design
+   * - ``tests/fourstate/run.sh``
+     - A four-state Icarus simulation of the RTL with the kit's cell and SRAM
+       models, in which no control output is unknown after reset
+   * - ``scripts/check_floorplan.tcl``
+     - On the placed database and the flow's settings: utilisation, outline
+       ratio, macro strips and orientation, keep-outs, pin sides, routing
+       layers and scan flops. Chain lengths and groups are reported as open
+       until the chains are stitched
+   * - ``scripts/count_cells.sh``
+     - The cell count of a plain synthesis at a given ``NUM_CLASSES``
    * - ``model/murphi/run.sh``
      - The protocol models above
    * - ``doc/slot_budget.tcl``
      - The slot budget of the specification, for every length from 64 to
        2,000 bytes
+
+These scripts are planned and do not exist yet:
+
+- a scan shift simulation, in which a pattern shifts through every one of
+  the 16 chains in its group's phase, with lockup latches at domain
+  crossings
+- a skew and insertion script, for skew per domain and per shift group
+  within 0.6 ns and insertion of at most 3.0 ns in every mode
+- a hold-share script, for hold buffers under 10% of cell area in every
+  mode
+- a utilisation script for the final database
