@@ -23,12 +23,13 @@ COLOURS = [
     (r"^u_classifier", (0, 191, 255)),
     (r"^u_(regs|ahb|test_ctrl|core_reset|fabric_reset)", (218, 165, 32)),
 ]
-OTHER = (160, 160, 160)
+OTHER = (200, 200, 200)
 BACKGROUND = (255, 255, 255)
 CORE = (235, 235, 235)
 
 
 def colour_of(name):
+    name = name.replace("\\", "")
     for pattern, colour in COLOURS:
         if re.search(pattern, name):
             return colour

@@ -1,0 +1,37 @@
+CI
+==
+
+``.ci/run`` installs the Debian packages it uses and runs ``make -j3 ci``:
+the bench with lock and design, the mutants, the four-state check, the flow
+through placement, ``signoff run --early`` on the placed database and the
+floorplan check. The stages were timed one by one in the development runs,
+not as one CI run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Source
+   * - ``signoff`` lock, design, bench
+     - about 1 min
+     - ``make bench`` at commit ``8a6b12a``
+   * - ``signoff`` mutants (5 cores)
+     - 11.5 to 14.5 min
+     - mutant runs of ``runs/003-mutants.rst``
+   * - Four-state check
+     - about 2 min
+     - ``make fourstate``
+   * - Synthesis, floorplan and placement (8 threads)
+     - about 52 min
+     - ``runs/004-second-placement.rst``
+   * - ``signoff run --early`` on the placed database
+     - 6 to 12 min
+     - first and second placement
+   * - Floorplan check
+     - about 2 min
+     - second placement
+
+With three jobs side by side, the flow's chain sets the time: about an hour,
+three times the 20 minutes that CI aims at. The placement of 133,000 logic
+cells is most of it, so CI comes down with the design's size.

@@ -1,0 +1,51 @@
+Freesia-TM runs
+===============
+
+One row for each run that decided something. Timing is at the slow corner
+with ideal clocks before the clock tree. Area is standard-cell area without
+the SRAMs (2.75 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - ``clk`` WNS (ns)
+     - ``clk`` TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - `First synthesis <001-first-synthesis.rst>`_
+     - ``fc9435e``
+     - synthesis (Yosys, default script)
+     -
+     -
+     -
+     -
+     -
+     - 2.05 (4 classes), 2.48 (8 classes)
+   * - `First placement <002-first-placement.rst>`_
+     - working tree of about 16:55, 8 classes
+     - detailed placement
+     - -1.236
+     - -2,008
+     - -0.610
+     - 1.16 (weighted, global placement)
+     - not routed
+     - 3.37 at placement
+   * - `Second placement <004-second-placement.rst>`_
+     - ``8a6b12a``, 4 classes
+     - detailed placement
+     - -2.149
+     - -261.3
+     - -0.592
+     - not read
+     - not routed
+     - 2.66 at placement
+
+Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
+
+The picture ``placement.png`` is made from the second placement's
+``3_place.odb`` by ``scripts/layout_picture.py``.
