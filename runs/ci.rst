@@ -26,8 +26,9 @@ not as one CI run:
      - about 52 min
      - ``runs/004-second-placement.rst``
    * - ``signoff run --early`` on the placed database
-     - 6 to 12 min
-     - first and second placement
+     - about 7 min
+     - second placement: lock, exceptions, constrained (26 of 26) and sdc
+       (31 of 31) pass in all three modes
    * - Floorplan check
      - about 2 min
      - second placement

@@ -28,7 +28,7 @@ timing repair, with ideal clocks.
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
 | Every bench run passes | 10 of 10 runs, 15 of 15 items | `make bench` |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30, 19 of 20 | `make mutants`, [runs/003](runs/003-mutants.rst) |
-| Coverage: 90% of lines and branches (required from RTL freeze) | 97.9% lines, 96.4% branches | `make coverage` |
+| Coverage: 90% of lines and branches (required from RTL freeze) | 97.9% lines, 96.1% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
 | About 32,000 instances (locked ceiling 64,000) | 133,380 logic cells at 4 classes | flow synthesis, [runs/001](runs/001-first-synthesis.rst) |
 | Utilisation 52% | 46.6% at placement, before the tree and repair | [runs/004](runs/004-second-placement.rst) |
