@@ -1,4 +1,4 @@
-// AHB-Lite master and register helpers
+// AHB-Lite master and register tasks
 
   bit ahb_check_error_shape = 1'b1;
   bit irq_check = 1'b0;

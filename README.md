@@ -64,8 +64,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   moved the draw ([runs/003](runs/003-mutants.rst)).
 - The grid is not yet fed by the six TopMetal2 taps per rail that the IR
   target names.
-- Scan chains, clock trees, routing, GDS and the full sign-off run are the
-  next milestone.
+- Scan chains, clock trees, routing, GDS and the full sign-off run are
+  still to come.
 
 The design is not signed off.
 
