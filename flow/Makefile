@@ -7,7 +7,10 @@ WORK ?= $(ROOT)/build/flow
 NUM_CORES = 8
 export TMPDIR ?= /tmp
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Run the flow's stages one at a time, even under a parallel make
+# Its makefile is not safe under a job server: a floorplan run inside
+# make -j3 stopped after its first step with no message.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final clean
