@@ -33,6 +33,15 @@ not as one CI run:
      - about 2 min
      - second placement
 
-With three jobs side by side, the flow's chain sets the time: about an hour,
-three times the 20 minutes that CI aims at. The placement of 133,000 logic
-cells is most of it, so CI comes down with the design's size.
+A run of ``.ci/run`` on a fresh clone of commit ``f9d314c``, with an empty
+``HOME`` and ``CI=true``, passed in 39 minutes (from 20:58 to 21:37 on this
+machine): lock, design and bench pass, mutants stand open on their pending
+row, the four-state check passes, the early run passes lock, exceptions,
+constrained and sdc, and the floorplan check passes with the chains listed
+open. The flow's chain sets the time, about twice the 20 minutes that CI aims
+at. The placement of 133,000 logic cells is most of it, so CI comes down with
+the design's size.
+
+An earlier fresh-clone run stopped after the first floorplan step with no
+message when the flow's makefile ran under the top-level ``make -j3``; the
+flow is now always called with ``-j1``.
