@@ -30,7 +30,10 @@ export SLOW_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # Synthesis
+# The own script gates the clocks of enabled registers (flow/synth.tcl).
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FREESIA_FLOW)/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 8
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1

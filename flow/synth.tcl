@@ -1,0 +1,43 @@
+# Synthesis with clock gating
+
+# Read the canonical design and the cell libraries
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Run the coarse and fine passes flat
+# Flattened names join the instance path with a period, as the constraints expect.
+scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
+set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$extra_map
+synth -top $::env(DESIGN_NAME) -run fine: {*}$extra_map
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Gate the clocks of enabled registers
+# Each set of at least eight flops that share a clock and an enable gets one
+# sg13g2_slgcp_1, which takes the enable multiplexer off every flop. The test
+# enable SCE is tied low here and joined to scan_en by the scan script.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# Map latches and flops
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Map the logic
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Report and write the netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
