@@ -39,11 +39,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The PRE_FLOORPLAN hook sizes the die from the first full synthesis's logic area at 4 classes
-# (133,380 cells, buffers and ties aside), this utilisation and an allowance for scan, the clock
-# trees and repair. Placement alone took the cells to 1.30 times the synthesis area on the first
-# placed run, and the tree and repair add 15 to 20% more, so the allowance is 1.55.
-export FLOOR_LOGIC_AREA = 2128467
+# The PRE_FLOORPLAN hook sizes the die from the synthesis's logic area (buffers and ties aside),
+# this utilisation and an allowance for scan, the clock trees and repair. Placement alone took
+# the cells to 1.30 times the synthesis area on the first placed run, and the tree and repair
+# add 15 to 20% more, so the allowance is 1.55.
 export FLOOR_UTILISATION = 52
 export FLOOR_GROWTH = 1.55
 export FLOOR_ASPECT = 3.5

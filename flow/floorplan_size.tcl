@@ -16,13 +16,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the recorded synthesis area once there is one
-# FLOOR_LOGIC_AREA holds the first full synthesis's figure, so that later RTL changes keep the die.
-if {[info exists ::env(FLOOR_LOGIC_AREA)]} {
-  puts "Floorplan: synthesis logic area [format %.0f $logic_area] um2, sized for the recorded $::env(FLOOR_LOGIC_AREA) um2"
-  set logic_area $::env(FLOOR_LOGIC_AREA)
-}
-
 # Size the core for the target utilisation
 # The allowance covers scan flops, the clock trees and timing repair.
 set growth $::env(FLOOR_GROWTH)
