@@ -25,107 +25,162 @@ module ftm_bank
   output bank_rsp_t rsp
 );
 
+  // Form the codeword of a request
+  // A side write changes only the meta byte, so by linearity the new check
+  // byte is the old one plus the check bits of the meta difference. Both
+  // kinds share the check bits of the new meta byte.
+  function automatic logic [79:0] codeword(input bank_req_t request);
+    logic [7:0] base;
+    if (request.op == OP_SIDE) begin
+      base = request.old_check ^ hsiao_check(64'd0, request.old_meta);
+    end else begin
+      base = hsiao_check(request.data, 8'd0);
+    end
+    return {base ^ hsiao_check(64'd0, request.meta), request.meta, request.data};
+  endfunction
+
   // Decode owner one cycle ahead
   // The frame counter steps every cycle, so the owner for the next cycle is
-  // registered here. The one-hot copy drives the request multiplexer and the
-  // binary copy only forms the tag.
+  // registered here. The binary copy only forms the tag.
   logic [2:0] owner;
-  logic [NUM_PORTS-1:0] owner_onehot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner <= 3'(BANK);
-      owner_onehot <= NUM_PORTS'(1) << BANK;
     end else begin
       owner <= 3'(BANK) - frame - 3'd1;
-      owner_onehot <= NUM_PORTS'(1) << (3'(BANK) - frame - 3'd1);
+    end
+  end
+
+  // Copy the one-hot owner per field group
+  // Copy 0 drives the control and meta fields, copies 1 to 4 one 16-bit lane
+  // of data each, so that no register drives the whole multiplexer. The block
+  // is kept because synthesis would otherwise merge the identical registers.
+  localparam int COPIES = 5;
+
+  logic [NUM_PORTS-1:0] owner_onehot [COPIES];
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < COPIES; c++) begin
+        owner_onehot[c] <= NUM_PORTS'(1) << BANK;
+      end
+    end else begin
+      for (int c = 0; c < COPIES; c++) begin
+        owner_onehot[c] <= NUM_PORTS'(1) << (3'(BANK) - frame - 3'd1);
+      end
     end
   end
 
   // Pick the owner's request
+  localparam int REQ_W = $bits(bank_req_t);
+
   bank_req_t owner_req;
+  logic [REQ_W-1:0] owner_select;
 
   always_comb begin
     owner_req = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      owner_req = owner_req | (port_req[p] & {$bits(bank_req_t){owner_onehot[p]}});
+      owner_select = {{13{owner_onehot[0][p]}},
+                      {16{owner_onehot[4][p]}},
+                      {16{owner_onehot[3][p]}},
+                      {16{owner_onehot[2][p]}},
+                      {16{owner_onehot[1][p]}},
+                      {24{owner_onehot[0][p]}}};
+      owner_req = owner_req | (port_req[p] & owner_select);
     end
   end
 
-  // Grant by priority
-  logic init_gnt;
-  logic owner_gnt;
+  // Pick the fallback request by priority
+  logic init_pick;
+  logic qm_pick;
+  logic ahb_pick;
+  logic scrub_pick;
+  bank_req_t fallback_req;
+  logic [3:0] fallback_tag;
 
-  assign init_gnt = init_req.valid;
-  assign owner_gnt = !init_req.valid && owner_req.valid;
-  assign qm_gnt = !init_req.valid && !owner_req.valid && qm_req.valid;
-  assign ahb_gnt = !init_req.valid && !owner_req.valid && !qm_req.valid && ahb_req.valid;
-  assign scrub_gnt = !init_req.valid && !owner_req.valid && !qm_req.valid && !ahb_req.valid && scrub_req.valid;
+  assign init_pick = init_req.valid;
+  assign qm_pick = !init_req.valid && qm_req.valid;
+  assign ahb_pick = !init_req.valid && !qm_req.valid && ahb_req.valid;
+  assign scrub_pick = !init_req.valid && !qm_req.valid && !ahb_req.valid && scrub_req.valid;
 
-  // Multiplex the granted request
-  // The grants are exclusive, so an AND-OR keeps the wide multiplexer flat.
-  localparam int REQ_W = $bits(bank_req_t);
-
-  bank_req_t selected;
-  logic [3:0] selected_tag;
-
-  assign selected = ({REQ_W{init_gnt}} & init_req)
-                  | ({REQ_W{owner_gnt}} & owner_req)
-                  | ({REQ_W{qm_gnt}} & qm_req)
-                  | ({REQ_W{ahb_gnt}} & ahb_req)
-                  | ({REQ_W{scrub_gnt}} & scrub_req);
+  assign fallback_req = ({REQ_W{init_pick}} & init_req)
+                      | ({REQ_W{qm_pick}} & qm_req)
+                      | ({REQ_W{ahb_pick}} & ahb_req)
+                      | ({REQ_W{scrub_pick}} & scrub_req);
 
   always_comb begin
-    if (init_gnt) begin
-      selected_tag = TAG_INIT;
-    end else if (owner_gnt) begin
-      selected_tag = {1'b0, owner};
-    end else if (qm_gnt) begin
-      selected_tag = TAG_QM;
-    end else if (ahb_gnt) begin
-      selected_tag = TAG_AHB;
+    if (init_pick) begin
+      fallback_tag = TAG_INIT;
+    end else if (qm_pick) begin
+      fallback_tag = TAG_QM;
+    end else if (ahb_pick) begin
+      fallback_tag = TAG_AHB;
     end else begin
-      selected_tag = TAG_SCRUB;
+      fallback_tag = TAG_SCRUB;
     end
   end
 
-  // Decode the operation
+  // Decode both operations
+  logic owner_read;
+  logic owner_write;
+  logic owner_side;
+  logic fallback_read;
+  logic fallback_write;
+  logic fallback_side;
+
+  assign owner_read = owner_req.op == OP_READ;
+  assign owner_write = owner_req.op == OP_WRITE;
+  assign owner_side = owner_req.op == OP_SIDE;
+  assign fallback_read = fallback_req.valid && fallback_req.op == OP_READ;
+  assign fallback_write = fallback_req.valid && fallback_req.op == OP_WRITE;
+  assign fallback_side = fallback_req.valid && fallback_req.op == OP_SIDE;
+
+  // Choose the error injection of each candidate
+  // Only writes from a lane port or AHB take a whole-word injection.
+  logic inj_ready;
+  logic owner_take;
+  logic fallback_take;
+  logic inj_used;
+
+  assign inj_ready = inj_arm && !inj_used;
+  assign owner_take = inj_ready && (inj_side ? owner_side : owner_write);
+  assign fallback_take = inj_ready && (inj_side ? fallback_side : fallback_write && ahb_pick);
+
+  // Encode both candidates
+  logic [79:0] owner_word;
+  logic [79:0] fallback_word;
+
+  assign owner_word = codeword(owner_req) ^ (inj_mask & {80{owner_take}});
+  assign fallback_word = codeword(fallback_req) ^ (inj_mask & {80{fallback_take}});
+
+  // Grant the owner last
+  // The owner's valid crosses the die from its lane, so it only chooses
+  // between the two finished candidates.
+  logic owner_gnt;
   logic is_read;
   logic is_write;
   logic is_side;
-
-  assign is_read = selected.valid && selected.op == OP_READ;
-  assign is_write = selected.valid && selected.op == OP_WRITE;
-  assign is_side = selected.valid && selected.op == OP_SIDE;
-
-  // Encode check bits
-  logic [7:0] full_check;
-  logic [7:0] side_check;
-
-  // A side write changes only the meta byte, so by linearity the new check
-  // byte is the old one plus the check bits of the meta difference.
-  assign full_check = hsiao_check(selected.data, selected.meta);
-  assign side_check = selected.old_check ^ hsiao_check(64'd0, selected.old_meta ^ selected.meta);
-
-  // Choose the error injection
-  logic inj_whole_kind;
-  logic inj_side_kind;
   logic inj_take;
-  logic inj_used;
+  logic [79:0] selected_word;
+  logic selected_valid;
+  logic [CELL_W-1:0] selected_addr;
+  logic [3:0] selected_tag;
 
-  assign inj_whole_kind = is_write && (owner_gnt || ahb_gnt);
-  assign inj_side_kind = is_side;
-  assign inj_take = inj_arm && !inj_used && (inj_side ? inj_side_kind : inj_whole_kind);
+  assign owner_gnt = owner_req.valid && !init_req.valid;
+  assign qm_gnt = qm_pick && !owner_req.valid;
+  assign ahb_gnt = ahb_pick && !owner_req.valid;
+  assign scrub_gnt = scrub_pick && !owner_req.valid;
 
-  // Form the codeword
-  logic [79:0] codeword;
-
-  always_comb begin
-    codeword = {is_side ? side_check : full_check, selected.meta, selected.data};
-    if (inj_take) begin
-      codeword = codeword ^ inj_mask;
-    end
-  end
+  assign is_read = owner_gnt ? owner_read : fallback_read;
+  assign is_write = owner_gnt ? owner_write : fallback_write;
+  assign is_side = owner_gnt ? owner_side : fallback_side;
+  assign inj_take = owner_gnt ? owner_take : fallback_take;
+  assign selected_word = owner_gnt ? owner_word : fallback_word;
+  assign selected_valid = owner_gnt || fallback_req.valid;
+  assign selected_addr = owner_gnt ? owner_req.addr : fallback_req.addr;
+  assign selected_tag = owner_gnt ? {1'b0, owner} : fallback_tag;
 
   // Hold off injection until the arm drops
   // The arm is a level from the register block, so one arming must not
@@ -144,14 +199,23 @@ module ftm_bank
   logic [CELL_W-1:0] scrub_addr;
   logic scrub_dirty;
   logic scrub_read;
-  logic scrub_write;
+  logic fallback_cancel;
   logic cancel;
   logic commit_write;
 
   assign scrub_read = scrub_gnt && scrub_req.op == OP_READ;
-  assign scrub_write = scrub_gnt && scrub_req.op == OP_WRITE;
-  assign cancel = scrub_write && (scrub_dirty || scrub_req.addr != scrub_addr);
-  assign commit_write = is_write && !cancel;
+  assign fallback_cancel = scrub_pick && scrub_req.op == OP_WRITE && (scrub_dirty || scrub_req.addr != scrub_addr);
+  assign cancel = fallback_cancel && !owner_req.valid;
+  assign commit_write = owner_gnt ? owner_write : fallback_write && !fallback_cancel;
+
+  // Find writes behind the scrub read
+  logic owner_hit;
+  logic fallback_hit;
+  logic dirty_hit;
+
+  assign owner_hit = (owner_write || owner_side) && owner_req.addr == scrub_addr;
+  assign fallback_hit = (fallback_write || fallback_side) && !scrub_pick && fallback_req.addr == scrub_addr;
+  assign dirty_hit = owner_gnt ? owner_hit : fallback_hit;
 
   // Track writes behind the scrub read
   // The flag starts set, so a write-back that follows no scrub read is dropped.
@@ -162,7 +226,7 @@ module ftm_bank
     end else if (scrub_read) begin
       scrub_addr <= scrub_req.addr;
       scrub_dirty <= 1'b0;
-    end else if ((is_write || is_side) && !scrub_gnt && selected.addr == scrub_addr) begin
+    end else if (dirty_hit) begin
       scrub_dirty <= 1'b1;
     end
   end
@@ -200,8 +264,8 @@ module ftm_bank
       issue_write <= is_write || is_side;
       issue_side <= is_side;
       issue_cancel <= cancel;
-      if (selected.valid) begin
-        issue_addr <= selected.addr;
+      if (selected_valid) begin
+        issue_addr <= selected_addr;
         issue_tag <= selected_tag;
       end
     end
@@ -217,10 +281,10 @@ module ftm_bank
       side_wdata <= '0;
     end else begin
       if (is_write) begin
-        data_wdata <= codeword[63:0];
+        data_wdata <= selected_word[63:0];
       end
       if (is_write || is_side) begin
-        side_wdata <= codeword[79:64];
+        side_wdata <= selected_word[79:64];
       end
     end
   end
