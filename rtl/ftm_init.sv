@@ -48,23 +48,47 @@ module ftm_init
   end
 
   // Register a whole-word write for every bank
+  bank_req_t [NUM_BANKS-1:0] request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      init_req <= '0;
+      request <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        init_req[b].valid <= running;
-        init_req[b].op <= OP_WRITE;
-        init_req[b].addr <= addr;
-        init_req[b].meta <= 8'd0;
-        init_req[b].old_meta <= 8'd0;
-        init_req[b].old_check <= 8'd0;
+        request[b].op <= OP_WRITE;
+        request[b].addr <= addr;
+        request[b].meta <= 8'd0;
+        request[b].old_meta <= 8'd0;
+        request[b].old_check <= 8'd0;
         if ((b == BLOCK_BANK_A || b == BLOCK_BANK_B) && is_carrier) begin
-          init_req[b].data <= block;
+          request[b].data <= block;
         end else begin
-          init_req[b].data <= 64'd0;
+          request[b].data <= 64'd0;
         end
       end
+    end
+  end
+
+  // Register the valid once per bank
+  // The valid leads every bank's priority, so each bank gets its own register
+  // to be placed beside it. The block is kept because synthesis would
+  // otherwise merge the identical registers into one that drives all eight.
+  logic [NUM_BANKS-1:0] request_valid;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= {NUM_BANKS{running}};
+    end
+  end
+
+  // Drive the requests
+  always_comb begin
+    init_req = request;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      init_req[b].valid = request_valid[b];
     end
   end
 
