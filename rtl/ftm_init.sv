@@ -73,14 +73,18 @@ module ftm_init
   // The valid leads every bank's priority, so each bank gets its own register
   // to be placed beside it. The block is kept because synthesis would
   // otherwise merge the identical registers into one that drives all eight.
-  logic [NUM_BANKS-1:0] request_valid;
+  logic request_valid [NUM_BANKS];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid <= '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        request_valid[b] <= 1'b0;
+      end
     end else begin
-      request_valid <= {NUM_BANKS{running}};
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        request_valid[b] <= running;
+      end
     end
   end
 
