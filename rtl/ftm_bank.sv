@@ -74,6 +74,8 @@ module ftm_bank
   end
 
   // Pick the owner's request
+  // The select widths follow the field order of bank_req_t (valid, op and
+  // address, the data from bit 63 down, then the three meta bytes).
   localparam int REQ_W = $bits(bank_req_t);
 
   bank_req_t owner_req;
