@@ -434,10 +434,11 @@ module freesia_tm
   logic [NUM_DIRS-1:0] ev_drop_sop;
   logic [NUM_DIRS-1:0] ev_drop_length;
   logic [NUM_DIRS-1:0] ev_cell_link_lost;
-  logic [NUM_DIRS-1:0][7:0][15:0] capacity;
-  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][8:0] share;
-  logic [NUM_CLASSES-1:0][LEN_W-1:0] bucket;
-  logic [NUM_DIRS-1:0] rate_write;
+  logic [NUM_DIRS-1:0] shaper_write;
+  logic [NUM_DIRS-1:0] shaper_read;
+  logic [4:0] shaper_index;
+  logic [15:0] shaper_wdata;
+  logic [NUM_DIRS-1:0][15:0] shaper_rdata;
 
   for (genvar d = 0; d < NUM_DIRS; d++) begin : g_dir
     logic [2:0] rx_frame;
@@ -537,10 +538,11 @@ module freesia_tm
       .init_done(init_done),
       .mod_profile(mod_profile[d]),
       .mod_change(mod_change[d]),
-      .capacity(capacity[d]),
-      .share(share[d]),
-      .bucket(bucket),
-      .rate_write(rate_write[d]),
+      .shaper_write(shaper_write[d]),
+      .shaper_read(shaper_read[d]),
+      .shaper_index(shaper_index),
+      .shaper_wdata(shaper_wdata),
+      .shaper_rdata(shaper_rdata[d]),
       .q_ready(q_ready[d]),
       .q_head_len(q_head_len[d]),
       .lane_ready(pkt_ready[d]),
@@ -635,11 +637,12 @@ module freesia_tm
     .default_class(default_class),
     .untagged_dir(untagged_dir),
     .miss_dir(miss_dir),
-    .capacity(capacity),
-    .share(share),
-    .bucket(bucket),
     .qlimit(qlimit),
-    .rate_write(rate_write),
+    .shaper_write(shaper_write),
+    .shaper_read(shaper_read),
+    .shaper_index(shaper_index),
+    .shaper_wdata(shaper_wdata),
+    .shaper_rdata(shaper_rdata),
     .inj_arm(inj_arm),
     .inj_side(inj_side),
     .inj_mask(inj_mask),

@@ -26,11 +26,12 @@ module ftm_regs
   output logic [2:0] default_class,
   output logic [1:0] untagged_dir,
   output logic [1:0] miss_dir,
-  output logic [NUM_DIRS-1:0][7:0][15:0] capacity,
-  output logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][8:0] share,
-  output logic [NUM_CLASSES-1:0][LEN_W-1:0] bucket,
   output logic [NUM_CLASSES-1:0][CELL_W:0] qlimit,
-  output logic [NUM_DIRS-1:0] rate_write,
+  output logic [NUM_DIRS-1:0] shaper_write,
+  output logic [NUM_DIRS-1:0] shaper_read,
+  output logic [4:0] shaper_index,
+  output logic [15:0] shaper_wdata,
+  input  logic [NUM_DIRS-1:0][15:0] shaper_rdata,
   output logic [NUM_BANKS-1:0] inj_arm,
   output logic inj_side,
   output logic [79:0] inj_mask,
@@ -93,14 +94,16 @@ module ftm_regs
   localparam logic [10:0] BLOCK_QLIMIT = 11'h028;
   localparam logic [10:0] BLOCK_BUCKET = 11'h029;
 
+  // Name the shaper tables held in the schedulers
+  localparam logic [1:0] TABLE_CAPACITY = 2'd0;
+  localparam logic [1:0] TABLE_SHARE = 2'd1;
+  localparam logic [1:0] TABLE_BUCKET = 2'd2;
+
   // Set the reset values
   localparam logic [31:0] ID_VALUE = 32'h46544D01;
   localparam logic [3:0] IRQ_ENABLE_RESET = 4'hE;
   localparam logic [15:0] SCRUB_INTERVAL_RESET = 16'd64;
-  localparam logic [15:0] CAPACITY_RESET = 16'd16384;
-  localparam logic [8:0] SHARE_RESET = 9'd256;
   localparam logic [CELL_W:0] QLIMIT_RESET = (CELL_W + 1)'(NUM_CELLS);
-  localparam logic [LEN_W-1:0] BUCKET_RESET = '1;
 
   typedef enum logic [1:0] {
     DIAG_IDLE,
@@ -111,26 +114,26 @@ module ftm_regs
 
   logic [13:0] word;
   logic write_strobe;
+  logic read_strobe;
   logic table_hit;
   logic counter_hit;
   logic capacity_hit;
   logic share_hit;
   logic qlimit_hit;
   logic bucket_hit;
+  logic shaper_hit;
+  logic [1:0] shaper_table;
+  logic shaper_request;
+  logic [1:0] shaper_wait;
+  logic [15:0] shaper_value;
   logic [4:0] counter_index;
   logic [1:0] array_dir;
   logic [2:0] array_index;
   logic class_valid;
   logic [31:0] read_value;
   logic unused_inputs;
-  logic capacity_write;
-  logic share_write;
   logic qlimit_write;
-  logic bucket_write;
-  logic [NUM_DIRS*8*16-1:0] capacity_bits;
-  logic [NUM_DIRS*NUM_CLASSES*9-1:0] share_bits;
   logic [NUM_CLASSES*(CELL_W+1)-1:0] qlimit_bits;
-  logic [NUM_CLASSES*LEN_W-1:0] bucket_bits;
   logic [NUM_COUNTERS*32-1:0] counter_bits;
 
   logic [3:0] irq_status;
@@ -188,6 +191,7 @@ module ftm_regs
   // Decode the address
   assign word = reg_addr[15:2];
   assign write_strobe = reg_req && reg_write;
+  assign read_strobe = reg_req && !reg_write;
   assign table_hit = word[13:6] == BLOCK_VLAN || word[13:6] == BLOCK_DSCP || word[13:3] == BLOCK_PCP;
   assign counter_hit = word >= WORD_COUNTER_BASE && word < WORD_COUNTER_BASE + 14'(NUM_COUNTERS);
   assign counter_index = 5'(word - WORD_COUNTER_BASE);
@@ -198,6 +202,8 @@ module ftm_regs
   assign array_dir = word[4:3];
   assign array_index = word[2:0];
   assign class_valid = 32'(array_index) < NUM_CLASSES;
+  assign shaper_hit = capacity_hit || ((share_hit || bucket_hit) && class_valid);
+  assign shaper_request = read_strobe && shaper_hit;
 
   // Address the classifier tables
   assign tbl_select = word[7:6] - 2'd1;
@@ -206,10 +212,7 @@ module ftm_regs
   assign tbl_write = write_strobe && table_hit;
 
   // Flatten the tables for reading
-  assign capacity_bits = capacity;
-  assign share_bits = share;
   assign qlimit_bits = qlimit;
-  assign bucket_bits = bucket;
   assign counter_bits = counter;
 
   // Select the read word
@@ -219,14 +222,8 @@ module ftm_regs
       read_value = tbl_rdata;
     end else if (counter_hit) begin
       read_value = counter_bits[32 * counter_index +: 32];
-    end else if (capacity_hit) begin
-      read_value[15:0] = capacity_bits[16 * {array_dir, array_index} +: 16];
-    end else if (share_hit && class_valid) begin
-      read_value[8:0] = share_bits[9 * (NUM_CLASSES * 32'(array_dir) + 32'(array_index)) +: 9];
     end else if (qlimit_hit && class_valid) begin
       read_value[CELL_W:0] = qlimit_bits[(CELL_W + 1) * array_index +: CELL_W + 1];
-    end else if (bucket_hit && class_valid) begin
-      read_value[LEN_W-1:0] = bucket_bits[LEN_W * array_index +: LEN_W];
     end else begin
       case (word)
         WORD_ID: read_value = ID_VALUE;
@@ -263,14 +260,50 @@ module ftm_regs
     end
   end
 
-  // Answer one cycle after the request
+  // Send shaper table accesses to the schedulers
+  // BUCKET is shared, so a write goes to every scheduler and a read to
+  // scheduler 0 alone.
+  assign shaper_table = capacity_hit ? TABLE_CAPACITY : (share_hit ? TABLE_SHARE : TABLE_BUCKET);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shaper_write <= '0;
+      shaper_read <= '0;
+      shaper_index <= '0;
+      shaper_wdata <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DIRS; d++) begin
+        shaper_write[d] <= write_strobe && shaper_hit && (bucket_hit || array_dir == 2'(d));
+        shaper_read[d] <= shaper_request && (bucket_hit ? d == 0 : array_dir == 2'(d));
+      end
+      shaper_index <= {shaper_table, array_index};
+      shaper_wdata <= reg_wdata[15:0];
+    end
+  end
+
+  // Wait for the scheduler's answer
+  // A table read takes a cycle to the scheduler, a cycle there and a cycle
+  // back, so it is acknowledged three cycles after the request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shaper_wait <= '0;
+    end else begin
+      shaper_wait <= {shaper_wait[0], |shaper_read};
+    end
+  end
+
+  assign shaper_value = shaper_rdata[0] | shaper_rdata[1] | shaper_rdata[2] | shaper_rdata[3];
+
+  // Answer the request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= reg_req;
-      if (reg_req && !reg_write) begin
+      reg_ack <= (reg_req && !shaper_request) || shaper_wait[1];
+      if (shaper_wait[1]) begin
+        reg_rdata <= {16'd0, shaper_value};
+      end else if (read_strobe) begin
         reg_rdata <= read_value;
       end
     end
@@ -311,61 +344,15 @@ module ftm_regs
     end
   end
 
-  // Decode the table writes
-  assign capacity_write = write_strobe && capacity_hit;
-  assign share_write = write_strobe && share_hit && class_valid;
-  assign qlimit_write = write_strobe && qlimit_hit && class_valid;
-  assign bucket_write = write_strobe && bucket_hit && class_valid;
-
-  // Write the rate tables
-  for (genvar d = 0; d < NUM_DIRS; d++) begin : g_rate_dir
-    for (genvar p = 0; p < 8; p++) begin : g_capacity
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          capacity[d][p] <= CAPACITY_RESET;
-        end else if (capacity_write && array_dir == d && array_index == p) begin
-          capacity[d][p] <= reg_wdata[15:0];
-        end
-      end
-    end
-
-    for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_share
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          share[d][c] <= SHARE_RESET;
-        end else if (share_write && array_dir == d && array_index == c) begin
-          share[d][c] <= reg_wdata[8:0];
-        end
-      end
-    end
-  end
-
   // Write the class limits
+  assign qlimit_write = write_strobe && qlimit_hit && class_valid;
+
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         qlimit[c] <= QLIMIT_RESET;
       end else if (qlimit_write && array_index == c) begin
         qlimit[c] <= reg_wdata[CELL_W:0];
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bucket[c] <= BUCKET_RESET;
-      end else if (bucket_write && array_index == c) begin
-        bucket[c] <= reg_wdata[LEN_W-1:0];
-      end
-    end
-  end
-
-  // Signal new rates to the schedulers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rate_write <= '0;
-    end else begin
-      for (int d = 0; d < NUM_DIRS; d++) begin
-        rate_write[d] <= ((capacity_write || share_write) && array_dir == 2'(d)) || bucket_write;
       end
     end
   end

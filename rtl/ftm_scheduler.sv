@@ -10,10 +10,11 @@ module ftm_scheduler
   input  logic init_done,
   input  logic [2:0] mod_profile,
   input  logic mod_change,
-  input  logic [7:0][15:0] capacity,
-  input  logic [NUM_CLASSES-1:0][8:0] share,
-  input  logic [NUM_CLASSES-1:0][LEN_W-1:0] bucket,
-  input  logic rate_write,
+  input  logic shaper_write,
+  input  logic shaper_read,
+  input  logic [4:0] shaper_index,
+  input  logic [15:0] shaper_wdata,
+  output logic [15:0] shaper_rdata,
   input  logic [NUM_CLASSES-1:0] q_ready,
   input  logic [NUM_CLASSES-1:0][LEN_W-1:0] q_head_len,
   input  logic lane_ready,
@@ -21,10 +22,28 @@ module ftm_scheduler
   output logic [2:0] deq_class
 );
 
+  // Name the shaper tables
+  localparam logic [1:0] TABLE_CAPACITY = 2'd0;
+  localparam logic [1:0] TABLE_SHARE = 2'd1;
+  localparam logic [1:0] TABLE_BUCKET = 2'd2;
+
+  // Set the reset values
+  localparam logic [15:0] CAPACITY_RESET = 16'd16384;
+  localparam logic [8:0] SHARE_RESET = 9'd256;
+  localparam logic [LEN_W-1:0] BUCKET_RESET = '1;
+
   localparam int CREDIT_W = 24;
   localparam int SUM_W = 26;
   localparam logic signed [SUM_W-1:0] CREDIT_FLOOR = -(SUM_W'(1) <<< (CREDIT_W - 1));
 
+  logic table_write;
+  logic table_read;
+  logic [4:0] table_index;
+  logic [15:0] table_wdata;
+  logic [15:0] table_value;
+  logic [7:0][15:0] capacity;
+  logic [NUM_CLASSES-1:0][8:0] share;
+  logic [NUM_CLASSES-1:0][LEN_W-1:0] bucket;
   logic change_seen;
   logic [2:0] profile_seen;
   logic init_seen;
@@ -37,7 +56,6 @@ module ftm_scheduler
   logic [2:0] operand_class;
   logic [15:0] operand_capacity;
   logic [8:0] operand_share;
-  logic [16:0] scaled;
   logic [15:0] rate_value;
   logic [NUM_CLASSES-1:0][15:0] rate;
   logic [NUM_CLASSES-1:0][CREDIT_W-1:0] credit;
@@ -48,6 +66,84 @@ module ftm_scheduler
   logic grant_recent;
   logic [NUM_CLASSES-1:0] grant_class;
   logic [LEN_W-1:0] grant_len;
+
+  // Capture the table port
+  // The register block sits at the far end of the die, so the port enters
+  // these registers before any decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_write <= 1'b0;
+      table_read <= 1'b0;
+      table_index <= '0;
+      table_wdata <= '0;
+    end else begin
+      table_write <= shaper_write;
+      table_read <= shaper_read;
+      table_index <= shaper_index;
+      table_wdata <= shaper_wdata;
+    end
+  end
+
+  // Write the capacity of each profile
+  for (genvar p = 0; p < 8; p++) begin : g_capacity
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capacity[p] <= CAPACITY_RESET;
+      end else if (table_write && table_index == {TABLE_CAPACITY, 3'(p)}) begin
+        capacity[p] <= table_wdata;
+      end
+    end
+  end
+
+  // Write the share and bucket of each class
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_table
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        share[c] <= SHARE_RESET;
+      end else if (table_write && table_index == {TABLE_SHARE, 3'(c)}) begin
+        share[c] <= table_wdata[8:0];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bucket[c] <= BUCKET_RESET;
+      end else if (table_write && table_index == {TABLE_BUCKET, 3'(c)}) begin
+        bucket[c] <= table_wdata[LEN_W-1:0];
+      end
+    end
+  end
+
+  // Select the entry asked for
+  always_comb begin
+    table_value = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (table_index == {TABLE_CAPACITY, 3'(p)}) begin
+        table_value = capacity[p];
+      end
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (table_index == {TABLE_SHARE, 3'(c)}) begin
+        table_value = 16'(share[c]);
+      end
+      if (table_index == {TABLE_BUCKET, 3'(c)}) begin
+        table_value = 16'(bucket[c]);
+      end
+    end
+  end
+
+  // Answer a table read
+  // Only the direction asked drives a nonzero word, so the register block
+  // can merge the four answers with an OR.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shaper_rdata <= '0;
+    end else if (table_read) begin
+      shaper_rdata <= table_value;
+    end else begin
+      shaper_rdata <= '0;
+    end
+  end
 
   // Register the modulation inputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,7 +162,7 @@ module ftm_scheduler
   // The profile is taken again when init_done rises, because the modem may
   // have changed it while the core was in reset.
   assign init_rise = init_done && !init_seen;
-  assign update_start = change_seen || init_rise || rate_write;
+  assign update_start = change_seen || init_rise || table_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,9 +203,8 @@ module ftm_scheduler
   end
 
   // Scale the capacity by the share
-  // A share above 256 can exceed 16 bits, so the rate saturates.
-  assign scaled = 17'((25'(operand_capacity) * 25'(operand_share)) >> 8);
-  assign rate_value = scaled[16] ? 16'hffff : scaled[15:0];
+  // Only the low 16 bits of the scaled product are kept.
+  assign rate_value = 16'((24'(operand_capacity) * 24'(operand_share)) >> 8);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
