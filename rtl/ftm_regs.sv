@@ -283,7 +283,7 @@ module ftm_regs
 
   // Wait for the scheduler's answer
   // A table read takes a cycle to the scheduler, a cycle there and a cycle
-  // back, so it is acknowledged three cycles after the request.
+  // back, so it is acknowledged three cycles later than other reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shaper_wait <= '0;

@@ -108,11 +108,17 @@ module ctrl_tb
   logic [2:0] default_class;
   logic [1:0] untagged_dir;
   logic [1:0] miss_dir;
+  logic [NUM_CLASSES-1:0][CELL_W:0] qlimit;
+  logic [NUM_DIRS-1:0] shaper_write;
+  logic [NUM_DIRS-1:0] shaper_read;
+  logic [4:0] shaper_index;
+  logic [15:0] shaper_wdata;
+  logic [NUM_DIRS-1:0][15:0] shaper_rdata;
   logic [NUM_DIRS-1:0][7:0][15:0] capacity;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][8:0] share;
-  logic [NUM_CLASSES-1:0][LEN_W-1:0] bucket;
-  logic [NUM_CLASSES-1:0][CELL_W:0] qlimit;
-  logic [NUM_DIRS-1:0] rate_write;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][LEN_W-1:0] bucket;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][15:0] rate;
+  logic [NUM_DIRS-1:0] deq_valid;
   logic [NUM_BANKS-1:0] inj_arm;
   logic inj_side;
   logic [79:0] inj_mask;
@@ -238,11 +244,12 @@ module ctrl_tb
     .default_class(default_class),
     .untagged_dir(untagged_dir),
     .miss_dir(miss_dir),
-    .capacity(capacity),
-    .share(share),
-    .bucket(bucket),
     .qlimit(qlimit),
-    .rate_write(rate_write),
+    .shaper_write(shaper_write),
+    .shaper_read(shaper_read),
+    .shaper_index(shaper_index),
+    .shaper_wdata(shaper_wdata),
+    .shaper_rdata(shaper_rdata),
     .inj_arm(inj_arm),
     .inj_side(inj_side),
     .inj_mask(inj_mask),
@@ -265,6 +272,36 @@ module ctrl_tb
     .ev_scrub_sbe(ev_scrub_sbe),
     .ev_scrub_dbe(ev_scrub_dbe)
   );
+
+  // Hold the shaper tables in four idle schedulers
+  for (genvar d = 0; d < NUM_DIRS; d++) begin : g_scheduler
+    logic [2:0] deq_class;
+
+    ftm_scheduler #(
+      .NUM_CLASSES(NUM_CLASSES)
+    ) u_scheduler (
+      .clk(core_gclk[d]),
+      .rst_n(core_rst_n),
+      .init_done(init_done),
+      .mod_profile(3'd0),
+      .mod_change(1'b0),
+      .shaper_write(shaper_write[d]),
+      .shaper_read(shaper_read[d]),
+      .shaper_index(shaper_index),
+      .shaper_wdata(shaper_wdata),
+      .shaper_rdata(shaper_rdata[d]),
+      .q_ready('0),
+      .q_head_len('0),
+      .lane_ready(1'b1),
+      .deq_valid(deq_valid[d]),
+      .deq_class(deq_class)
+    );
+
+    assign capacity[d] = u_scheduler.capacity;
+    assign share[d] = u_scheduler.share;
+    assign bucket[d] = u_scheduler.bucket;
+    assign rate[d] = u_scheduler.rate;
+  end
 
   // Report a failed check
   task automatic check(input logic condition, input string message);
@@ -382,9 +419,19 @@ module ctrl_tb
     end
   end
 
+  // Tell a read of the scheduler tables
+  function automatic logic shaper_address(input logic [15:0] address);
+    if (address[15:8] == 8'h04) begin
+      return address[7] == 1'b0 || 32'(address[4:2]) < NUM_CLASSES;
+    end
+    return address[15:5] == 11'h029 && 32'(address[4:2]) < NUM_CLASSES;
+  endfunction
+
   // Watch the register port
+  // A read of the scheduler tables is answered four cycles after the
+  // request, every other access one cycle after it.
   int reg_requests = 0;
-  logic reg_req_last = 1'b0;
+  int ack_countdown = 0;
   int rate_writes [NUM_DIRS];
 
   initial begin
@@ -395,15 +442,18 @@ module ctrl_tb
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      reg_req_last <= 1'b0;
+      ack_countdown <= 0;
     end else begin
-      reg_req_last <= reg_req;
-      check(reg_ack == reg_req_last, "reg_ack is not one cycle after reg_req");
+      check(reg_ack == (ack_countdown == 1), "reg_ack is not on time");
       if (reg_req) begin
+        check(ack_countdown <= 1, "reg_req while an access is open");
         reg_requests <= reg_requests + 1;
+        ack_countdown <= (!reg_write && shaper_address(reg_addr)) ? 4 : 1;
+      end else if (ack_countdown > 0) begin
+        ack_countdown <= ack_countdown - 1;
       end
       for (int d = 0; d < NUM_DIRS; d++) begin
-        if (rate_write[d]) begin
+        if (shaper_write[d]) begin
           rate_writes[d] <= rate_writes[d] + 1;
         end
       end
@@ -615,14 +665,14 @@ module ctrl_tb
     check(inj_arm == '0 && inj_side == 1'b0 && inj_mask == 80'd1, "injection outputs after reset");
     for (int d = 0; d < NUM_DIRS; d++) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        check(share[d][c] == 9'd256, "share output after reset");
+        check(share[d][c] == 9'd256 && bucket[d][c] == 11'd2047, "share and bucket after reset");
       end
       for (int p = 0; p < 8; p++) begin
-        check(capacity[d][p] == 16'd16384, "capacity output after reset");
+        check(capacity[d][p] == 16'd16384, "capacity after reset");
       end
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      check(qlimit[c] == 11'd1024 && bucket[c] == 11'd2047, "limit outputs after reset");
+      check(qlimit[c] == 11'd1024, "limit outputs after reset");
     end
     read_reg(16'h0034, value);
     check(value == 0, "unlisted 0x034 reads 0");
@@ -682,7 +732,7 @@ module ctrl_tb
     write_reg(16'h0034, 32'hFFFFFFFF);
     expect_reg(16'h0034, 32'h0);
 
-    // Check that rate tables pulse rate_write
+    // Check that rate table writes reach their scheduler
     for (int d = 0; d < NUM_DIRS; d++) begin
       for (int p = 0; p < 8; p++) begin
         for (int k = 0; k < NUM_DIRS; k++) begin
@@ -690,9 +740,9 @@ module ctrl_tb
         end
         write_read(ADDR_CAPACITY + 16'(32 * d + 4 * p), 32'(16'h1000 + 16'(d * 256 + p)) | 32'hFFFF0000, 32'hFFFF);
         core_cycles(2);
-        check(capacity[d][p] == 16'h1000 + 16'(d * 256 + p), "capacity output");
+        check(capacity[d][p] == 16'h1000 + 16'(d * 256 + p), "capacity in the scheduler");
         for (int k = 0; k < NUM_DIRS; k++) begin
-          check(rate_writes[k] == rate_before[k] + (k == d ? 1 : 0), "capacity write pulses its direction's rate_write");
+          check(rate_writes[k] == rate_before[k] + (k == d ? 1 : 0), "capacity write goes to its direction alone");
         end
       end
       for (int c = 0; c < 8; c++) begin
@@ -703,13 +753,25 @@ module ctrl_tb
         expect_reg(ADDR_SHARE + 16'(32 * d + 4 * c), c < NUM_CLASSES ? 32'(d * 64 + c * 3 + 1) : 32'd0);
         core_cycles(2);
         if (c < NUM_CLASSES) begin
-          check(share[d][c] == 9'(d * 64 + c * 3 + 1), "share output");
+          check(share[d][c] == 9'(d * 64 + c * 3 + 1), "share in the scheduler");
         end
         for (int k = 0; k < NUM_DIRS; k++) begin
-          check(rate_writes[k] == rate_before[k] + ((k == d && c < NUM_CLASSES) ? 1 : 0), "share write pulses its direction's rate_write");
+          check(rate_writes[k] == rate_before[k] + ((k == d && c < NUM_CLASSES) ? 1 : 0), "share write goes to its direction alone");
         end
       end
     end
+
+    // Check the rates of profile 0, and that only the low 16 bits are kept
+    write_reg(ADDR_CAPACITY, 32'hFFFF);
+    write_reg(ADDR_SHARE, 32'h1FF);
+    core_cycles(20);
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        check(rate[d][c] == 16'((32'(capacity[d][0]) * 32'(share[d][c])) >> 8), $sformatf("rate of direction %0d class %0d", d, c));
+      end
+    end
+    check(rate[0][0] == 16'd65278, $sformatf("rate keeps the low 16 bits, read %0d from %0d and %0d", rate[0][0], capacity[0][0], share[0][0]));
+
     for (int c = 0; c < 8; c++) begin
       for (int k = 0; k < NUM_DIRS; k++) begin
         rate_before[k] = rate_writes[k];
@@ -720,10 +782,13 @@ module ctrl_tb
       expect_reg(ADDR_BUCKET + 16'(4 * c), c < NUM_CLASSES ? 32'(1500 + c) : 32'd0);
       core_cycles(2);
       if (c < NUM_CLASSES) begin
-        check(qlimit[c] == 11'(100 + c) && bucket[c] == 11'(1500 + c), "limit outputs");
+        check(qlimit[c] == 11'(100 + c), "limit outputs");
+        for (int k = 0; k < NUM_DIRS; k++) begin
+          check(bucket[k][c] == 11'(1500 + c), "bucket in every scheduler");
+        end
       end
       for (int k = 0; k < NUM_DIRS; k++) begin
-        check(rate_writes[k] == rate_before[k] + (c < NUM_CLASSES ? 1 : 0), "bucket write pulses every rate_write");
+        check(rate_writes[k] == rate_before[k] + (c < NUM_CLASSES ? 1 : 0), "bucket write goes to every direction");
       end
     end
 

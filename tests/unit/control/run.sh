@@ -9,7 +9,7 @@ cd "$root"
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl="rtl/ftm_pkg.sv rtl/ftm_sync.sv rtl/ftm_reset_sync.sv rtl/ftm_clock_gate.sv rtl/ftm_clock_mux.sv
-     rtl/ftm_test_ctrl.sv rtl/ftm_ahb_slave.sv rtl/ftm_ahb_bridge.sv rtl/ftm_regs.sv"
+     rtl/ftm_test_ctrl.sv rtl/ftm_ahb_slave.sv rtl/ftm_ahb_bridge.sv rtl/ftm_regs.sv rtl/ftm_scheduler.sv"
 
 # Build and run with the full and the smallest class count
 for classes in 8 4; do
