@@ -134,7 +134,6 @@ module ftm_regs
   logic unused_inputs;
   logic qlimit_write;
   logic [NUM_CLASSES*(CELL_W+1)-1:0] qlimit_bits;
-  logic [NUM_COUNTERS*32-1:0] counter_bits;
 
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
@@ -213,7 +212,6 @@ module ftm_regs
 
   // Flatten the tables for reading
   assign qlimit_bits = qlimit;
-  assign counter_bits = counter;
 
   // Select the read word
   always_comb begin
@@ -221,7 +219,11 @@ module ftm_regs
     if (table_hit) begin
       read_value = tbl_rdata;
     end else if (counter_hit) begin
-      read_value = counter_bits[32 * counter_index +: 32];
+      for (int i = 0; i < NUM_COUNTERS; i++) begin
+        if (counter_index == 5'(i)) begin
+          read_value = counter[i];
+        end
+      end
     end else if (qlimit_hit && class_valid) begin
       read_value[CELL_W:0] = qlimit_bits[(CELL_W + 1) * array_index +: CELL_W + 1];
     end else begin
@@ -438,16 +440,16 @@ module ftm_regs
   // A write clears the counter, and events of that same cycle still count.
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
     logic clear;
-    logic [31:0] base;
     logic [32:0] sum;
 
     assign clear = write_strobe && counter_hit && counter_index == 5'(i);
-    assign base = clear ? '0 : counter[i];
-    assign sum = {1'b0, base} + {29'd0, increment[i]};
+    assign sum = {1'b0, counter[i]} + {29'd0, increment[i]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[i] <= '0;
+      end else if (clear) begin
+        counter[i] <= {28'd0, increment[i]};
       end else if (sum[32]) begin
         counter[i] <= '1;
       end else begin

@@ -40,6 +40,8 @@ module ftm_scheduler
   logic table_read;
   logic [4:0] table_index;
   logic [15:0] table_wdata;
+  logic [2:0] table_entry;
+  logic entry_valid;
   logic [15:0] table_value;
   logic [7:0][15:0] capacity;
   logic [NUM_CLASSES-1:0][8:0] share;
@@ -115,21 +117,17 @@ module ftm_scheduler
   end
 
   // Select the entry asked for
+  assign table_entry = table_index[2:0];
+  assign entry_valid = 32'(table_entry) < NUM_CLASSES;
+
   always_comb begin
     table_value = '0;
-    for (int p = 0; p < 8; p++) begin
-      if (table_index == {TABLE_CAPACITY, 3'(p)}) begin
-        table_value = capacity[p];
-      end
-    end
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      if (table_index == {TABLE_SHARE, 3'(c)}) begin
-        table_value = 16'(share[c]);
-      end
-      if (table_index == {TABLE_BUCKET, 3'(c)}) begin
-        table_value = 16'(bucket[c]);
-      end
-    end
+    case (table_index[4:3])
+      TABLE_CAPACITY: table_value = capacity[table_entry];
+      TABLE_SHARE: table_value[8:0] = entry_valid ? share[table_entry] : '0;
+      TABLE_BUCKET: table_value[LEN_W-1:0] = entry_valid ? bucket[table_entry] : '0;
+      default: table_value = '0;
+    endcase
   end
 
   // Answer a table read
