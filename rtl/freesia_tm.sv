@@ -509,6 +509,7 @@ module freesia_tm
       .pkt_first(pkt_first[d]),
       .pkt_len(pkt_len[d]),
       .pkt_ready(pkt_ready[d]),
+      .deq_valid(deq_valid[d]),
       .bank_req(port_req[NUM_DIRS + d]),
       .rsp(rsp),
       .link_valid(link_valid[d]),

@@ -40,7 +40,7 @@ module ftm_queue_mgr
 );
 
   localparam int EXPECT_DEPTH = 4;
-  localparam int EXPECT_W = 2;
+  localparam int EXPECT_W = 3;
 
   // Packet fields kept through the enqueue stage
   typedef struct packed {
@@ -148,29 +148,33 @@ module ftm_queue_mgr
   logic [CELL_W:0] enq_count;
   logic [CELL_W:0] enq_count_next;
 
-  // Dequeue and link answers
+  // Dequeue, its second stage and link answers
   logic [NUM_DIRS-1:0] deq_hold;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] deq_select;
   logic [NUM_DIRS-1:0][CELL_W-1:0] deq_tail;
-  logic [NUM_DIRS-1:0][CELL_W:0] deq_count;
   logic [NUM_DIRS-1:0] deq_fire;
   logic [NUM_DIRS-1:0][CELL_W-1:0] deq_head;
   logic [NUM_DIRS-1:0][LEN_W-1:0] deq_len;
   logic [NUM_DIRS-1:0] deq_single;
-  logic [NUM_DIRS-1:0] deq_wait;
-  logic [NUM_DIRS-1:0] deq_meets_enq;
-  logic [NUM_DIRS-1:0][CELL_W:0] deq_count_left;
-  logic [NUM_DIRS-1:0][CELL_W:0] deq_count_joined;
-  logic [NUM_DIRS-1:0][CELL_W:0] deq_count_next;
+  logic [NUM_DIRS-1:0] after_valid;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] after_select;
+  logic [NUM_DIRS-1:0][CELL_W-1:0] after_head;
+  logic [NUM_DIRS-1:0][LEN_W-1:0] after_len;
+  logic [NUM_DIRS-1:0][CELLS_W-1:0] after_cells;
+  logic [NUM_DIRS-1:0] after_single;
+  logic [NUM_DIRS-1:0] after_wait;
+  logic [NUM_DIRS-1:0][CELL_W:0] after_count;
+  logic [NUM_DIRS-1:0] after_meets_enq;
+  logic [NUM_DIRS-1:0][CELL_W:0] after_count_left;
+  logic [NUM_DIRS-1:0][CELL_W:0] after_count_joined;
+  logic [NUM_DIRS-1:0][CELL_W:0] after_count_next;
   logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0] expect_use;
   logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0][NUM_CLASSES-1:0] expect_class;
-  logic [NUM_DIRS-1:0][EXPECT_W-1:0] expect_read;
-  logic [NUM_DIRS-1:0][EXPECT_W-1:0] expect_write;
-  logic [NUM_DIRS-1:0][EXPECT_W:0] expect_count;
+  logic [NUM_DIRS-1:0][EXPECT_W-1:0] expect_count;
   logic [NUM_DIRS-1:0] link_pop;
   logic [NUM_DIRS-1:0] link_apply;
-  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] link_select;
   logic [NUM_DIRS-1:0] link_lost;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] after_here;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] deq_here;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_here;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] link_here;
@@ -397,45 +401,75 @@ module ftm_queue_mgr
       deq_head[d] = '0;
       deq_len[d] = '0;
       deq_tail[d] = '0;
-      deq_count[d] = '0;
       for (int c = 0; c < NUM_CLASSES; c++) begin
         if (deq_select[d][c]) begin
           deq_fire[d] = deq_fire[d] | (deq_hold[d] && nonempty[d][c] && head_known[d][c]);
           deq_head[d] = deq_head[d] | head_first[d][c];
           deq_len[d] = deq_len[d] | head_len[d][c];
           deq_tail[d] = deq_tail[d] | tail_first[d][c];
-          deq_count[d] = deq_count[d] | cell_count[d][c];
         end
       end
       deq_single[d] = (deq_head[d] == deq_tail[d]);
     end
   end
 
-  // Count the cells left after a dequeue
-  // Both sums are ready before the enqueue's limit check decides which one
-  // the queue takes.
-  always_comb begin
-    for (int d = 0; d < NUM_DIRS; d++) begin
-      deq_meets_enq[d] = |(enq_here[d] & deq_select[d]);
-      deq_count_left[d] = deq_count[d] - (CELL_W + 1)'(cells_of(deq_len[d]));
-      deq_count_joined[d] = deq_count_left[d] + (CELL_W + 1)'(enq_stage.cells);
-      deq_count_next[d] = deq_meets_enq[d] ? deq_count_joined[d] : deq_count_left[d];
+  // Register the packet for the lane and the second stage
+  // The packet leaves on a register because the lane is far away. The new
+  // head and the cell count are settled in the next cycle, while the queue
+  // shows an unknown head.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_valid <= '0;
+      after_select <= '0;
+      after_head <= '0;
+      after_len <= '0;
+      after_cells <= '0;
+      after_single <= '0;
+    end else begin
+      after_valid <= deq_fire;
+      for (int d = 0; d < NUM_DIRS; d++) begin
+        if (deq_fire[d]) begin
+          after_select[d] <= deq_select[d];
+          after_head[d] <= deq_head[d];
+          after_len[d] <= deq_len[d];
+          after_cells[d] <= cells_of(deq_len[d]);
+          after_single[d] <= deq_single[d];
+        end
+      end
     end
   end
 
-  // Wait for the lane's link unless the table answers now
-  assign deq_wait = deq_fire & ~deq_single & ~lookup_hit;
+  assign pkt_valid = after_valid;
+  assign pkt_first = after_head;
+  assign pkt_len = after_len;
 
-  assign pkt_valid = deq_fire;
-  assign pkt_first = deq_head;
-  assign pkt_len = deq_len;
+  // Wait for the lane's link unless the table answers now
+  assign after_wait = after_valid & ~after_single & ~lookup_hit;
+
+  // Count the cells left after a dequeue
+  // The count drops one cycle after the dequeue. An enqueue of the same
+  // queue in that cycle adds its cells to the same sum.
+  always_comb begin
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      after_count[d] = '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (after_select[d][c]) begin
+          after_count[d] = after_count[d] | cell_count[d][c];
+        end
+      end
+      after_meets_enq[d] = |(enq_here[d] & after_select[d]);
+      after_count_left[d] = after_count[d] - (CELL_W + 1)'(after_cells[d]);
+      after_count_joined[d] = after_count_left[d] + (CELL_W + 1)'(enq_stage.cells);
+      after_count_next[d] = after_meets_enq[d] ? after_count_joined[d] : after_count_left[d];
+    end
+  end
 
   // Expect one link answer per packet sent, in order
+  // The oldest note is always in place 0, so an answer needs no index.
   always_comb begin
     for (int d = 0; d < NUM_DIRS; d++) begin
       link_pop[d] = link_valid[d] && (expect_count[d] != '0);
-      link_apply[d] = link_pop[d] && expect_use[d][expect_read[d]];
-      link_select[d] = expect_class[d][expect_read[d]];
+      link_apply[d] = link_pop[d] && expect_use[d][0];
       link_lost[d] = link_apply[d] && !link_ok[d];
     end
   end
@@ -444,20 +478,37 @@ module ftm_queue_mgr
     if (!rst_n) begin
       expect_use <= '0;
       expect_class <= '0;
-      expect_read <= '0;
-      expect_write <= '0;
       expect_count <= '0;
     end else begin
       for (int d = 0; d < NUM_DIRS; d++) begin
-        if (deq_fire[d]) begin
-          expect_use[d][expect_write[d]] <= deq_wait[d];
-          expect_class[d][expect_write[d]] <= deq_select[d];
-          expect_write[d] <= expect_write[d] + 1'b1;
-        end
+        logic [EXPECT_DEPTH-1:0] use_next;
+        logic [EXPECT_DEPTH-1:0][NUM_CLASSES-1:0] class_next;
+        logic [EXPECT_W-1:0] count_next;
+        use_next = expect_use[d];
+        class_next = expect_class[d];
+        count_next = expect_count[d];
+
+        // Drop the answered note
         if (link_pop[d]) begin
-          expect_read[d] <= expect_read[d] + 1'b1;
+          for (int i = 0; i < EXPECT_DEPTH - 1; i++) begin
+            use_next[i] = use_next[i+1];
+            class_next[i] = class_next[i+1];
+          end
+          use_next[EXPECT_DEPTH-1] = 1'b0;
+          class_next[EXPECT_DEPTH-1] = '0;
+          count_next = count_next - 1'b1;
         end
-        expect_count[d] <= expect_count[d] + (EXPECT_W + 1)'(deq_fire[d]) - (EXPECT_W + 1)'(link_pop[d]);
+
+        // Add a note for the packet sent
+        if (after_valid[d]) begin
+          use_next[count_next[EXPECT_W-2:0]] = after_wait[d];
+          class_next[count_next[EXPECT_W-2:0]] = after_select[d];
+          count_next = count_next + 1'b1;
+        end
+
+        expect_use[d] <= use_next;
+        expect_class[d] <= class_next;
+        expect_count[d] <= count_next;
       end
     end
   end
@@ -467,7 +518,8 @@ module ftm_queue_mgr
     for (int d = 0; d < NUM_DIRS; d++) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
         deq_here[d][c] = deq_fire[d] && deq_select[d][c];
-        link_here[d][c] = link_apply[d] && link_select[d][c];
+        after_here[d][c] = after_valid[d] && after_select[d][c];
+        link_here[d][c] = link_apply[d] && expect_class[d][0][c];
       end
     end
   end
@@ -507,13 +559,13 @@ module ftm_queue_mgr
             if (deq_here[d][c]) begin
               if (deq_single[d]) begin
                 nonempty[d][c] <= 1'b0;
-                head_known[d][c] <= 1'b0;
-              end else if (lookup_hit[d]) begin
-                head_first[d][c] <= lookup_first[d];
-                head_len[d][c] <= lookup_len[d];
-              end else begin
-                head_known[d][c] <= 1'b0;
               end
+              head_known[d][c] <= 1'b0;
+            end
+            if (after_here[d][c] && !after_single[d] && lookup_hit[d]) begin
+              head_known[d][c] <= 1'b1;
+              head_first[d][c] <= lookup_first[d];
+              head_len[d][c] <= lookup_len[d];
             end
             if (link_here[d][c]) begin
               if (link_ok[d]) begin
@@ -537,8 +589,8 @@ module ftm_queue_mgr
           // Count the cells
           if (link_here[d][c] && !link_ok[d]) begin
             cell_count[d][c] <= enq_here[d][c] ? (CELL_W + 1)'(enq_stage.cells) : '0;
-          end else if (deq_here[d][c]) begin
-            cell_count[d][c] <= deq_count_next[d];
+          end else if (after_here[d][c]) begin
+            cell_count[d][c] <= after_count_next[d];
           end else if (enq_here[d][c]) begin
             cell_count[d][c] <= enq_count_next;
           end
@@ -567,7 +619,7 @@ module ftm_queue_mgr
     .create_next_cell_hi(enq_tail_next_cell_hi),
     .create_check(enq_tail_check),
     .full(table_full),
-    .lookup_cell(deq_head),
+    .lookup_cell(after_head),
     .lookup_hit(lookup_hit),
     .lookup_first(lookup_first),
     .lookup_len(lookup_len),

@@ -12,6 +12,7 @@ module ftm_tx_lane
   input  logic [CELL_W-1:0] pkt_first,
   input  logic [LEN_W-1:0] pkt_len,
   output logic pkt_ready,
+  input  logic deq_valid,
   output bank_req_t bank_req,
   input  bank_rsp_t [NUM_BANKS-1:0] rsp,
   output logic link_valid,
@@ -33,18 +34,18 @@ module ftm_tx_lane
 );
 
   // Sustained rate of one busy queue, with tx_ready high and no shaping.
-  // When the first cell's bank-0 read is selected in cycle s, link_valid
-  // pulses at s+9 with copy A in the transport register. The head is known
-  // again at s+12, the grant follows at s+13 and pkt_valid at s+14, so the
-  // next packet is read from bank-0 slot s+16. A pkt_valid at s+15 is still
-  // in time, because it goes straight into the request register. A packet of
-  // N cells needs max(16, 8N) cycles of reads and ceil(len/4) of output:
+  // When the first cell's bank-0 read is selected in cycle s, copy A is in
+  // the transport register at s+9 and link_valid leaves its register at
+  // s+10. The head is known again at s+11, deq_valid follows at s+12,
+  // pkt_valid at s+14 and the waiting register at s+15, which plans bank-0
+  // slot s+16 with no cycle to spare. A packet of N cells needs
+  // max(16, 8N) cycles of reads and ceil(len/4) of output:
   //   64 bytes: 16 cycles of reads, 16 words, 100 %
   //   65 and 68 bytes: 16 cycles of reads, 17 words, 100 %
   //   128 bytes: 16 cycles of reads, 32 words, 100 %
   //   2000 bytes: 256 cycles of reads, 500 words, 100 %
-  // A head known two cycles later costs a frame, so 64 bytes reach 67 %
-  // (16 of 24 cycles) and 65 or 68 bytes 71 % (17 of 24).
+  // A head known one cycle later costs a frame, so 64 bytes would reach
+  // 67 % (16 of 24 cycles) and 65 or 68 bytes 71 % (17 of 24).
 
   localparam int BUFFER_DEPTH = 16;
   localparam int PIPE_STAGES = 5;
@@ -142,6 +143,7 @@ module ftm_tx_lane
   logic link_at_a;
   logic link_at_b;
   logic link_lost;
+  logic [1:0] deq_flight;
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
   logic [4:0] buffer_used;
@@ -179,15 +181,10 @@ module ftm_tx_lane
     candidate_first = 1'b0;
     case (read_state)
       READ_IDLE: begin
-        candidate = wait_valid || pkt_valid;
+        candidate = wait_valid;
         candidate_first = 1'b1;
-        if (wait_valid) begin
-          candidate_cell = wait_first;
-          candidate_rest = wait_len;
-        end else begin
-          candidate_cell = pkt_first;
-          candidate_rest = pkt_len;
-        end
+        candidate_cell = wait_first;
+        candidate_rest = wait_len;
       end
       READ_LINK: begin
         candidate = link_a_event && cell_a_clean;
@@ -260,14 +257,16 @@ module ftm_tx_lane
     end
   end
 
-  // Hold one waiting packet
+  // Register every new packet as the waiting one
+  // The packet comes from the far queue manager, so it enters a register
+  // before any decision. pkt_ready keeps the register free for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
       wait_first <= '0;
       wait_len <= '0;
     end else begin
-      if (pkt_valid && !(start && (read_state == READ_IDLE) && !wait_valid)) begin
+      if (pkt_valid) begin
         wait_valid <= 1'b1;
         wait_first <= pkt_first;
         wait_len <= pkt_len;
@@ -277,7 +276,18 @@ module ftm_tx_lane
     end
   end
 
-  assign pkt_ready = !wait_valid;
+  // Count a granted packet until it is waiting
+  // pkt_valid comes two cycles after the scheduler's deq_valid, so the
+  // grant is remembered for those two cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deq_flight <= '0;
+    end else begin
+      deq_flight <= {deq_flight[0], deq_valid};
+    end
+  end
+
+  assign pkt_ready = !wait_valid && !deq_valid && (deq_flight == 2'b00);
 
   // Register the bank request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -368,15 +378,27 @@ module ftm_tx_lane
   assign cell_b_clean = !bad_now[1] && !bad_now[7];
   assign link_lost = link_b_event && !cell_b_clean;
 
-  // Return the next-packet field
+  // Return the next-packet field from a register
+  // The queue manager is far away, so the answer leaves the lane one cycle
+  // after the descriptor bytes arrive.
   assign next_a_clean = !bad_now[2] && !bad_now[3] && !bad_now[4];
   assign next_b_clean = !bad_now[5] && !bad_now[6] && !bad_now[7];
   assign link_at_a = transport_tag.valid && transport_tag.first && (transport_tag.beat == 3'd4) && next_a_clean;
   assign link_at_b = transport_tag.valid && transport_tag.first && (transport_tag.beat == 3'd7) && !next_a_clean;
-  assign link_valid = link_at_a || link_at_b;
-  assign link_ok = link_at_a || next_b_clean;
-  assign link_cell = link_at_a ? next_packet_cell_a(descriptor_now) : next_packet_cell_b(descriptor_now);
-  assign link_len = link_at_a ? next_packet_len_a(descriptor_now) : next_packet_len_b(descriptor_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+      link_ok <= 1'b0;
+      link_cell <= '0;
+      link_len <= '0;
+    end else begin
+      link_valid <= link_at_a || link_at_b;
+      link_ok <= link_at_a || next_b_clean;
+      link_cell <= link_at_a ? next_packet_cell_a(descriptor_now) : next_packet_cell_b(descriptor_now);
+      link_len <= link_at_a ? next_packet_len_a(descriptor_now) : next_packet_len_b(descriptor_now);
+    end
+  end
 
   // Fill the beat buffer
   // A lost link ends the packet on the later word of the cell's last beat.

@@ -161,6 +161,9 @@ module queue_mgr_tb;
   int deq_cycle [NUM_DIRS];
   logic [NUM_DIRS-1:0] deq_pending;
   int deq_pending_class [NUM_DIRS];
+  logic [NUM_DIRS-1:0] deq_taken;
+  int deq_taken_class [NUM_DIRS];
+  packet_t deq_taken_packet [NUM_DIRS];
   int tx_busy_until [NUM_DIRS];
   int tx_start;
 
@@ -489,37 +492,19 @@ module queue_mgr_tb;
         end
       end
 
-      // Check dequeues, whose packet comes in the same cycle or the next
+      // Check dequeues
+      // A dequeue takes effect in the cycle after deq_valid, and its packet
+      // leaves in the cycle after that.
       for (int d = 0; d < NUM_DIRS; d++) begin
-        int c;
-        logic same_cycle;
-        c = -1;
-        same_cycle = 1'b0;
         if (pkt_valid[d]) begin
-          if (deq_pending[d]) begin
-            c = deq_pending_class[d];
-            deq_pending[d] = 1'b0;
-          end else if (deq_valid[d]) begin
-            c = int'(deq_class[d]);
-            same_cycle = 1'b1;
-          end else begin
+          if (!deq_taken[d]) begin
             fail($sformatf("packet on %0d without a dequeue", d));
-          end
-        end else if (deq_pending[d]) begin
-          fail($sformatf("dequeue on %0d gave no packet", d));
-          deq_pending[d] = 1'b0;
-        end
-        if (deq_valid[d] && !same_cycle) begin
-          deq_pending[d] = 1'b1;
-          deq_pending_class[d] = int'(deq_class[d]);
-        end
-        if (c >= 0) begin
-          if (queue_model[d][c].size() == 0) begin
-            fail($sformatf("dequeue of empty queue %0d.%0d", d, c));
           end else begin
             sent_t record;
             packet_t packet;
-            packet = queue_model[d][c].pop_front();
+            int c;
+            c = deq_taken_class[d];
+            packet = deq_taken_packet[d];
             if (pkt_first[d] != packet.first || pkt_len[d] != packet.len) begin
               fail($sformatf("queue %0d.%0d sent %0d/%0d, expected %0d/%0d", d, c, pkt_first[d], pkt_len[d], packet.first, packet.len));
             end
@@ -543,6 +528,25 @@ module queue_mgr_tb;
             tx_busy_until[d] = tx_start + ((int'(packet.len) / 4 > 8 * int'(packet.count)) ? int'(packet.len) / 4 : 8 * int'(packet.count));
             count_sent++;
           end
+        end else if (deq_taken[d]) begin
+          fail($sformatf("dequeue on %0d gave no packet", d));
+        end
+        deq_taken[d] = 1'b0;
+        if (deq_pending[d]) begin
+          int c;
+          c = deq_pending_class[d];
+          deq_pending[d] = 1'b0;
+          if (queue_model[d][c].size() == 0) begin
+            fail($sformatf("dequeue of empty queue %0d.%0d", d, c));
+          end else begin
+            deq_taken[d] = 1'b1;
+            deq_taken_class[d] = c;
+            deq_taken_packet[d] = queue_model[d][c].pop_front();
+          end
+        end
+        if (deq_valid[d]) begin
+          deq_pending[d] = 1'b1;
+          deq_pending_class[d] = int'(deq_class[d]);
         end
       end
 
@@ -578,7 +582,7 @@ module queue_mgr_tb;
             fail($sformatf("enqueue on lane %0d answered %0d, expected %0d", d, enq_ok[d], expect_ok));
           end
           if (enq_ok[d]) begin
-            if (deq_valid[enq[d].dir] && int'(deq_class[enq[d].dir]) == c) begin
+            if (deq_taken[enq[d].dir] && deq_taken_class[enq[d].dir] == c) begin
               count_same_cycle++;
             end
             model_enqueue(int'(enq[d].dir), c, rx_packet[d]);
@@ -742,7 +746,7 @@ module queue_mgr_tb;
       // Schedule dequeues
       next_deq = '0;
       for (int d = 0; d < NUM_DIRS; d++) begin
-        if (dequeue_enable && !deq_valid[d] && sent[d].size() + int'(deq_pending[d]) < 2 && cycle + 16 >= tx_busy_until[d] && chance(dequeue_percent)) begin
+        if (dequeue_enable && !deq_valid[d] && sent[d].size() + int'(deq_pending[d]) + int'(deq_taken[d]) < 2 && cycle + 16 >= tx_busy_until[d] && chance(dequeue_percent)) begin
           int ready_list [$];
           ready_list.delete();
           for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -777,7 +781,7 @@ module queue_mgr_tb;
       busy = 1'b0;
       for (int d = 0; d < NUM_DIRS; d++) begin
         busy = busy || rx_state[d] != RX_IDLE || rx_release[d].size() != 0 || tx_release[d].size() != 0;
-        busy = busy || sent[d].size() != 0 || free_presented[d] || free_presented[NUM_DIRS + d] || deq_valid[d] || deq_pending[d];
+        busy = busy || sent[d].size() != 0 || free_presented[d] || free_presented[NUM_DIRS + d] || deq_valid[d] || deq_pending[d] || deq_taken[d];
         for (int c = 0; c < NUM_CLASSES; c++) begin
           busy = busy || queue_model[d][c].size() != 0;
         end
@@ -917,6 +921,7 @@ module queue_mgr_tb;
     end
     rx_spare_valid = '0;
     deq_pending = '0;
+    deq_taken = '0;
     free_presented = '0;
     loss_seen = 1'b0;
     block_flag_next = 1'b0;

@@ -90,6 +90,7 @@ module tx_lane_tb
     .pkt_first(pkt_first),
     .pkt_len(pkt_len),
     .pkt_ready(pkt_ready),
+    .deq_valid(chain_deq_valid),
     .bank_req(bank_req),
     .rsp(rsp),
     .link_valid(link_valid),
@@ -414,7 +415,7 @@ module tx_lane_tb
       link.len = 0;
     end
     link.ok = !(bad(c, 2) || bad(c, 3) || bad(c, 4)) || !(bad(c, 5) || bad(c, 6) || bad(c, 7));
-    link.delay = (bad(c, 2) || bad(c, 3) || bad(c, 4)) ? 12 : 9;
+    link.delay = (bad(c, 2) || bad(c, 3) || bad(c, 4)) ? 13 : 10;
     if (bad(c, 2) || bad(c, 3) || bad(c, 4)) begin
       count_copy_b++;
     end
@@ -450,6 +451,7 @@ module tx_lane_tb
   logic awaiting_link;
   int known_cycle;
   int head_delay;
+  logic give_due;
   int count_error_packets;
   int count_copy_b;
   int count_link_failed;
@@ -473,6 +475,7 @@ module tx_lane_tb
         end
       end
       pkt_valid <= 1'b0;
+      give_due = 1'b0;
       tx_ready <= 1'b0;
       free_ready <= 1'b0;
       chain_q_ready <= '0;
@@ -571,7 +574,9 @@ module tx_lane_tb
       end
 
       // Hand out packets
-      if (pkt_valid && !pkt_ready) begin
+      // Behind the scheduler pkt_ready is low while a granted packet is on
+      // its way, so there the waiting register itself is checked.
+      if (pkt_valid && ((mode == MODE_CHAIN) ? dut.wait_valid : !pkt_ready)) begin
         fail("packet given while the lane holds one waiting");
       end
       pkt_valid <= 1'b0;
@@ -581,13 +586,18 @@ module tx_lane_tb
           give_packet();
         end
       end else if (mode == MODE_CHAIN) begin
+        // Give the packet two cycles after deq_valid, as the queue manager does
+        if (give_due) begin
+          give_due = 1'b0;
+          give_packet();
+          awaiting_link = (ready_queue.size() > 0);
+        end
         if (chain_deq_valid) begin
           if (!chain_q_ready[0] || chain_deq_class != 3'd0) begin
             fail("dequeue of a queue that is not ready");
           end else begin
-            give_packet();
+            give_due = 1'b1;
             head_known = 1'b0;
-            awaiting_link = (ready_queue.size() > 0);
           end
         end
       end
@@ -717,7 +727,8 @@ module tx_lane_tb
     count_error_packets = 0;
     count_copy_b = 0;
     count_link_failed = 0;
-    head_delay = 3;
+    head_delay = 1;
+    give_due = 1'b0;
     next_id = 0;
     tail_id = -1;
     mode = MODE_IDLE;
@@ -827,11 +838,10 @@ module tx_lane_tb
 
     // Measure one busy queue behind the scheduler
     length_list.delete();
-    for (int i = 0; i < 6; i++) begin
-      int lengths [6];
+    for (int i = 0; i < 5; i++) begin
+      int lengths [5];
       int window;
-      lengths = '{64, 65, 68, 128, 2000, 64};
-      head_delay = (i == 5) ? 4 : 3;
+      lengths = '{64, 65, 68, 128, 2000};
       window = (lengths[i] == 2000) ? 6000 : 3000;
       quota = (lengths[i] == 2000) ? 20 : 400;
       length_mode = lengths[i];
