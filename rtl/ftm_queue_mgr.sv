@@ -151,7 +151,7 @@ module ftm_queue_mgr
   // Dequeue, its second stage and link answers
   logic [NUM_DIRS-1:0] deq_hold;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] deq_select;
-  logic [NUM_DIRS-1:0][CELL_W-1:0] deq_tail;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] head_is_tail;
   logic [NUM_DIRS-1:0] deq_fire;
   logic [NUM_DIRS-1:0][CELL_W-1:0] deq_head;
   logic [NUM_DIRS-1:0][LEN_W-1:0] deq_len;
@@ -168,7 +168,6 @@ module ftm_queue_mgr
   logic [NUM_DIRS-1:0][CELL_W:0] after_count_left;
   logic [NUM_DIRS-1:0][CELL_W:0] after_count_joined;
   logic [NUM_DIRS-1:0][CELL_W:0] after_count_next;
-  logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0] expect_use;
   logic [NUM_DIRS-1:0][EXPECT_DEPTH-1:0][NUM_CLASSES-1:0] expect_class;
   logic [NUM_DIRS-1:0][EXPECT_W-1:0] expect_count;
   logic [NUM_DIRS-1:0] link_pop;
@@ -180,7 +179,9 @@ module ftm_queue_mgr
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] link_here;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] onto_empty;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_head;
-  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] enq_linked;
+  logic [NUM_DIRS-1:0] link_cuts_target;
+  logic enq_onto_empty;
+  logic enq_linked;
 
   // Pending link table
   logic table_full;
@@ -395,21 +396,23 @@ module ftm_queue_mgr
   end
 
   // Send the head packet of the held queue
+  // Every queue compares its head with its tail beside the others, so the
+  // held class only selects the result.
   always_comb begin
     for (int d = 0; d < NUM_DIRS; d++) begin
-      deq_fire[d] = 1'b0;
+      deq_single[d] = 1'b0;
       deq_head[d] = '0;
       deq_len[d] = '0;
-      deq_tail[d] = '0;
       for (int c = 0; c < NUM_CLASSES; c++) begin
+        head_is_tail[d][c] = (head_first[d][c] == tail_first[d][c]);
+        deq_here[d][c] = deq_hold[d] && deq_select[d][c] && nonempty[d][c] && head_known[d][c];
         if (deq_select[d][c]) begin
-          deq_fire[d] = deq_fire[d] | (deq_hold[d] && nonempty[d][c] && head_known[d][c]);
+          deq_single[d] = deq_single[d] | head_is_tail[d][c];
           deq_head[d] = deq_head[d] | head_first[d][c];
           deq_len[d] = deq_len[d] | head_len[d][c];
-          deq_tail[d] = deq_tail[d] | tail_first[d][c];
         end
       end
-      deq_single[d] = (deq_head[d] == deq_tail[d]);
+      deq_fire[d] = |deq_here[d];
     end
   end
 
@@ -465,48 +468,43 @@ module ftm_queue_mgr
   end
 
   // Expect one link answer per packet sent, in order
-  // The oldest note is always in place 0, so an answer needs no index.
+  // The oldest note is always in place 0, so an answer needs no index. A
+  // note holds the queue that uses the answer, or nothing, and every place
+  // above the count is empty.
   always_comb begin
     for (int d = 0; d < NUM_DIRS; d++) begin
       link_pop[d] = link_valid[d] && (expect_count[d] != '0);
-      link_apply[d] = link_pop[d] && expect_use[d][0];
+      link_apply[d] = link_valid[d] && (|expect_class[d][0]);
       link_lost[d] = link_apply[d] && !link_ok[d];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expect_use <= '0;
       expect_class <= '0;
       expect_count <= '0;
     end else begin
       for (int d = 0; d < NUM_DIRS; d++) begin
-        logic [EXPECT_DEPTH-1:0] use_next;
         logic [EXPECT_DEPTH-1:0][NUM_CLASSES-1:0] class_next;
         logic [EXPECT_W-1:0] count_next;
-        use_next = expect_use[d];
         class_next = expect_class[d];
         count_next = expect_count[d];
 
         // Drop the answered note
         if (link_pop[d]) begin
           for (int i = 0; i < EXPECT_DEPTH - 1; i++) begin
-            use_next[i] = use_next[i+1];
             class_next[i] = class_next[i+1];
           end
-          use_next[EXPECT_DEPTH-1] = 1'b0;
           class_next[EXPECT_DEPTH-1] = '0;
           count_next = count_next - 1'b1;
         end
 
         // Add a note for the packet sent
         if (after_valid[d]) begin
-          use_next[count_next[EXPECT_W-2:0]] = after_wait[d];
-          class_next[count_next[EXPECT_W-2:0]] = after_select[d];
+          class_next[count_next[EXPECT_W-2:0]] = after_select[d] & {NUM_CLASSES{after_wait[d]}};
           count_next = count_next + 1'b1;
         end
 
-        expect_use[d] <= use_next;
         expect_class[d] <= class_next;
         expect_count[d] <= count_next;
       end
@@ -517,9 +515,8 @@ module ftm_queue_mgr
   always_comb begin
     for (int d = 0; d < NUM_DIRS; d++) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        deq_here[d][c] = deq_fire[d] && deq_select[d][c];
         after_here[d][c] = after_valid[d] && after_select[d][c];
-        link_here[d][c] = link_apply[d] && expect_class[d][0][c];
+        link_here[d][c] = link_valid[d] && expect_class[d][0][c];
       end
     end
   end
@@ -528,12 +525,29 @@ module ftm_queue_mgr
   always_comb begin
     for (int d = 0; d < NUM_DIRS; d++) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        onto_empty[d][c] = !nonempty[d][c] || (deq_here[d][c] && deq_single[d]) || (link_here[d][c] && !link_ok[d]);
+        onto_empty[d][c] = !nonempty[d][c] || (deq_here[d][c] && head_is_tail[d][c]) || (link_here[d][c] && !link_ok[d]);
         enq_head[d][c] = enq_here[d][c] && onto_empty[d][c];
-        enq_linked[d][c] = enq_here[d][c] && !onto_empty[d][c];
       end
     end
   end
+
+  // Decide whether the enqueue needs a link write
+  // The lane's answer arrives late in the cycle from far away, so its part
+  // is prepared from registers and joined last.
+  always_comb begin
+    enq_onto_empty = 1'b0;
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      link_cuts_target[d] = |(expect_class[d][0] & enq_target[d]);
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        enq_onto_empty = enq_onto_empty || (enq_target[d][c] && (!nonempty[d][c] || (deq_here[d][c] && head_is_tail[d][c])));
+      end
+    end
+    for (int d = 0; d < NUM_DIRS; d++) begin
+      enq_onto_empty = enq_onto_empty || (link_valid[d] && !link_ok[d] && link_cuts_target[d]);
+    end
+  end
+
+  assign enq_linked = enq_fire && !enq_onto_empty;
 
   // Update every queue
   always_ff @(posedge clk or negedge rst_n) begin
@@ -557,7 +571,7 @@ module ftm_queue_mgr
             head_len[d][c] <= enq_stage.len;
           end else begin
             if (deq_here[d][c]) begin
-              if (deq_single[d]) begin
+              if (head_is_tail[d][c]) begin
                 nonempty[d][c] <= 1'b0;
               end
               head_known[d][c] <= 1'b0;
@@ -612,7 +626,7 @@ module ftm_queue_mgr
   ftm_link_table u_link_table (
     .clk(clk),
     .rst_n(rst_n),
-    .create_valid(|enq_linked),
+    .create_valid(enq_linked),
     .create_target(enq_tail_first),
     .create_first(enq_stage.first),
     .create_len(enq_stage.len),
