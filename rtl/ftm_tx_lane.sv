@@ -47,7 +47,13 @@ module ftm_tx_lane
   // A head known one cycle later costs a frame, so 64 bytes would reach
   // 67 % (16 of 24 cycles) and 65 or 68 bytes 71 % (17 of 24).
 
+  // Size the beat buffer for two cells
+  // A cell starts only with room for all its beats, because the bank
+  // pipeline cannot stall. A 65- to 72-byte packet keeps line rate only if
+  // its second cell and the next packet's first cell start while the first
+  // cell still waits to be sent, which takes two cells of room.
   localparam int BUFFER_DEPTH = 16;
+  localparam int ENTRY_W = $clog2(BUFFER_DEPTH);
   localparam int PIPE_STAGES = 5;
 
   typedef enum logic [1:0] {
@@ -70,7 +76,7 @@ module ftm_tx_lane
   // Describe a read in the bank pipeline
   typedef struct packed {
     logic valid;
-    logic [3:0] entry;
+    logic [ENTRY_W-1:0] entry;
     logic [2:0] beat;
     logic first;
     logic sop;
@@ -144,9 +150,9 @@ module ftm_tx_lane
   logic link_at_b;
   logic link_lost;
   logic [1:0] deq_flight;
-  logic [4:0] write_pointer;
-  logic [4:0] read_pointer;
-  logic [4:0] buffer_used;
+  logic [ENTRY_W-1:0] write_pointer;
+  logic [ENTRY_W-1:0] read_pointer;
+  logic [ENTRY_W:0] buffer_used;
   logic [BUFFER_DEPTH-1:0][63:0] buffer_data;
   logic [BUFFER_DEPTH-1:0] buffer_full;
   logic [BUFFER_DEPTH-1:0] buffer_sop;
@@ -154,7 +160,7 @@ module ftm_tx_lane
   logic [BUFFER_DEPTH-1:0] buffer_eop_word;
   logic [BUFFER_DEPTH-1:0] buffer_bad;
   logic [BUFFER_DEPTH-1:0][1:0] buffer_bytes;
-  logic [3:0] head;
+  logic [ENTRY_W-1:0] head;
   logic [63:0] head_data;
   logic half;
   logic head_eop;
@@ -202,8 +208,7 @@ module ftm_tx_lane
   assign candidate_plan = plan_cell(candidate_rest, candidate_first);
 
   // Check room for the whole cell and its free
-  assign buffer_used = write_pointer - read_pointer;
-  assign space_ok = ({1'b0, buffer_used} + 6'(candidate_plan.final_beat)) < 6'(BUFFER_DEPTH);
+  assign space_ok = ((ENTRY_W + 1)'(buffer_used) + (ENTRY_W + 1)'(candidate_plan.final_beat)) < (ENTRY_W + 1)'(BUFFER_DEPTH);
   assign free_ok = (free_count == 2'd0) || ((free_count == 2'd1) && !free_push);
 
   // Start a cell or continue its beats
@@ -215,7 +220,7 @@ module ftm_tx_lane
   // Tag the read for the buffer
   always_comb begin
     issue_tag.valid = issue;
-    issue_tag.entry = write_pointer[3:0];
+    issue_tag.entry = write_pointer;
     issue_tag.beat = slot_bank;
     issue_tag.first = beat_plan.first;
     issue_tag.sop = beat_plan.first && (slot_bank == 3'd0);
@@ -299,8 +304,17 @@ module ftm_tx_lane
       request_valid <= issue;
       request_last <= issue && final_beat;
       if (issue) begin
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= (write_pointer == ENTRY_W'(BUFFER_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
+    end
+  end
+
+  // Count the beats read and not yet sent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_used <= '0;
+    end else begin
+      buffer_used <= buffer_used + (ENTRY_W + 1)'(issue) - (ENTRY_W + 1)'(retire);
     end
   end
 
@@ -402,7 +416,7 @@ module ftm_tx_lane
 
   // Fill the beat buffer
   // A lost link ends the packet on the later word of the cell's last beat.
-  assign head = read_pointer[3:0];
+  assign head = read_pointer;
   assign head_data = buffer_data[head];
   assign head_eop = buffer_eop[head] && (buffer_eop_word[head] == half);
   assign load = buffer_full[head] && (!tx_valid || tx_ready);
@@ -456,7 +470,7 @@ module ftm_tx_lane
         packet_bad <= !head_eop && (packet_bad || buffer_bad[head]);
         half <= !retire;
         if (retire) begin
-          read_pointer <= read_pointer + 5'd1;
+          read_pointer <= (read_pointer == ENTRY_W'(BUFFER_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
         end
       end else if (tx_ready) begin
         tx_valid <= 1'b0;
