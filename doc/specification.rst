@@ -422,16 +422,18 @@ Dequeue and the link answer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The scheduler's grant dequeues the head packet, and the queue manager passes
-it to the transmit lane one cycle later. If the head is also the tail, the
-queue becomes empty. Otherwise the new head is the old head's next-packet
-field, taken by this rule:
+it to the transmit lane from a register two cycles after ``deq_valid``. If
+the head is also the tail, the queue becomes empty. Otherwise the head is
+unknown for at least one cycle, and the new head is the old head's
+next-packet field, taken by this rule:
 
-- If the pending-link table holds a write to the old head's first cell at
-  the moment of the dequeue, the new head is taken from that entry at once.
-- Otherwise every bank write of that field was selected before the dequeue,
-  so the transmit lane's reads, which come later, return the new field. The
-  head stays unknown until the lane returns it, and the queue is not
-  eligible meanwhile.
+- If the pending-link table holds a write to the old head's first cell in
+  the cycle in which the packet leaves for the lane, the new head is taken
+  from that entry at once.
+- Otherwise every bank write of that field was selected before the packet
+  left, so the transmit lane's reads, which come later, return the new
+  field. The head stays unknown until the lane returns it, and the queue is
+  not eligible meanwhile.
 
 The transmit lane returns the next-packet field of every packet it is
 given, in order, and the queue manager keeps a note per lane of which
