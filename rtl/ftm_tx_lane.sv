@@ -12,6 +12,7 @@ module ftm_tx_lane
   input  logic [CELL_W-1:0] pkt_first,
   input  logic [LEN_W-1:0] pkt_len,
   output logic pkt_ready,
+  input  logic deq_valid,
   output bank_req_t bank_req,
   input  bank_rsp_t [NUM_BANKS-1:0] rsp,
   output logic link_valid,
@@ -33,20 +34,26 @@ module ftm_tx_lane
 );
 
   // Sustained rate of one busy queue, with tx_ready high and no shaping.
-  // When the first cell's bank-0 read is selected in cycle s, link_valid
-  // pulses at s+9 with copy A in the transport register. The head is known
-  // again at s+12, the grant follows at s+13 and pkt_valid at s+14, so the
-  // next packet is read from bank-0 slot s+16. A pkt_valid at s+15 is still
-  // in time, because it goes straight into the request register. A packet of
-  // N cells needs max(16, 8N) cycles of reads and ceil(len/4) of output:
+  // When the first cell's bank-0 read is selected in cycle s, copy A is in
+  // the transport register at s+9 and link_valid leaves its register at
+  // s+10. The head is known again at s+11, deq_valid follows at s+12,
+  // pkt_valid at s+14 and the waiting register at s+15, which plans bank-0
+  // slot s+16 with no cycle to spare. A packet of N cells needs
+  // max(16, 8N) cycles of reads and ceil(len/4) of output:
   //   64 bytes: 16 cycles of reads, 16 words, 100 %
   //   65 and 68 bytes: 16 cycles of reads, 17 words, 100 %
   //   128 bytes: 16 cycles of reads, 32 words, 100 %
   //   2000 bytes: 256 cycles of reads, 500 words, 100 %
-  // A head known two cycles later costs a frame, so 64 bytes reach 67 %
-  // (16 of 24 cycles) and 65 or 68 bytes 71 % (17 of 24).
+  // A head known one cycle later costs a frame, so 64 bytes would reach
+  // 67 % (16 of 24 cycles) and 65 or 68 bytes 71 % (17 of 24).
 
+  // Size the beat buffer for two cells
+  // A cell starts only with room for all its beats, because the bank
+  // pipeline cannot stall. A 65- to 72-byte packet keeps line rate only if
+  // its second cell and the next packet's first cell start while the first
+  // cell still waits to be sent, which takes two cells of room.
   localparam int BUFFER_DEPTH = 16;
+  localparam int ENTRY_W = $clog2(BUFFER_DEPTH);
   localparam int PIPE_STAGES = 5;
 
   typedef enum logic [1:0] {
@@ -69,7 +76,7 @@ module ftm_tx_lane
   // Describe a read in the bank pipeline
   typedef struct packed {
     logic valid;
-    logic [3:0] entry;
+    logic [ENTRY_W-1:0] entry;
     logic [2:0] beat;
     logic first;
     logic sop;
@@ -142,9 +149,10 @@ module ftm_tx_lane
   logic link_at_a;
   logic link_at_b;
   logic link_lost;
-  logic [4:0] write_pointer;
-  logic [4:0] read_pointer;
-  logic [4:0] buffer_used;
+  logic [1:0] deq_flight;
+  logic [ENTRY_W-1:0] write_pointer;
+  logic [ENTRY_W-1:0] read_pointer;
+  logic [ENTRY_W:0] buffer_used;
   logic [BUFFER_DEPTH-1:0][63:0] buffer_data;
   logic [BUFFER_DEPTH-1:0] buffer_full;
   logic [BUFFER_DEPTH-1:0] buffer_sop;
@@ -152,7 +160,7 @@ module ftm_tx_lane
   logic [BUFFER_DEPTH-1:0] buffer_eop_word;
   logic [BUFFER_DEPTH-1:0] buffer_bad;
   logic [BUFFER_DEPTH-1:0][1:0] buffer_bytes;
-  logic [3:0] head;
+  logic [ENTRY_W-1:0] head;
   logic [63:0] head_data;
   logic half;
   logic head_eop;
@@ -179,15 +187,10 @@ module ftm_tx_lane
     candidate_first = 1'b0;
     case (read_state)
       READ_IDLE: begin
-        candidate = wait_valid || pkt_valid;
+        candidate = wait_valid;
         candidate_first = 1'b1;
-        if (wait_valid) begin
-          candidate_cell = wait_first;
-          candidate_rest = wait_len;
-        end else begin
-          candidate_cell = pkt_first;
-          candidate_rest = pkt_len;
-        end
+        candidate_cell = wait_first;
+        candidate_rest = wait_len;
       end
       READ_LINK: begin
         candidate = link_a_event && cell_a_clean;
@@ -205,8 +208,7 @@ module ftm_tx_lane
   assign candidate_plan = plan_cell(candidate_rest, candidate_first);
 
   // Check room for the whole cell and its free
-  assign buffer_used = write_pointer - read_pointer;
-  assign space_ok = ({1'b0, buffer_used} + 6'(candidate_plan.final_beat)) < 6'(BUFFER_DEPTH);
+  assign space_ok = ((ENTRY_W + 1)'(buffer_used) + (ENTRY_W + 1)'(candidate_plan.final_beat)) < (ENTRY_W + 1)'(BUFFER_DEPTH);
   assign free_ok = (free_count == 2'd0) || ((free_count == 2'd1) && !free_push);
 
   // Start a cell or continue its beats
@@ -218,7 +220,7 @@ module ftm_tx_lane
   // Tag the read for the buffer
   always_comb begin
     issue_tag.valid = issue;
-    issue_tag.entry = write_pointer[3:0];
+    issue_tag.entry = write_pointer;
     issue_tag.beat = slot_bank;
     issue_tag.first = beat_plan.first;
     issue_tag.sop = beat_plan.first && (slot_bank == 3'd0);
@@ -260,14 +262,16 @@ module ftm_tx_lane
     end
   end
 
-  // Hold one waiting packet
+  // Register every new packet as the waiting one
+  // The packet comes from the far queue manager, so it enters a register
+  // before any decision. pkt_ready keeps the register free for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
       wait_first <= '0;
       wait_len <= '0;
     end else begin
-      if (pkt_valid && !(start && (read_state == READ_IDLE) && !wait_valid)) begin
+      if (pkt_valid) begin
         wait_valid <= 1'b1;
         wait_first <= pkt_first;
         wait_len <= pkt_len;
@@ -277,7 +281,18 @@ module ftm_tx_lane
     end
   end
 
-  assign pkt_ready = !wait_valid;
+  // Count a granted packet until it is waiting
+  // pkt_valid comes two cycles after the scheduler's deq_valid, so the
+  // grant is remembered for those two cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deq_flight <= '0;
+    end else begin
+      deq_flight <= {deq_flight[0], deq_valid};
+    end
+  end
+
+  assign pkt_ready = !wait_valid && !deq_valid && (deq_flight == 2'b00);
 
   // Register the bank request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -289,8 +304,17 @@ module ftm_tx_lane
       request_valid <= issue;
       request_last <= issue && final_beat;
       if (issue) begin
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= (write_pointer == ENTRY_W'(BUFFER_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
+    end
+  end
+
+  // Count the beats read and not yet sent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_used <= '0;
+    end else begin
+      buffer_used <= buffer_used + (ENTRY_W + 1)'(issue) - (ENTRY_W + 1)'(retire);
     end
   end
 
@@ -368,19 +392,31 @@ module ftm_tx_lane
   assign cell_b_clean = !bad_now[1] && !bad_now[7];
   assign link_lost = link_b_event && !cell_b_clean;
 
-  // Return the next-packet field
+  // Return the next-packet field from a register
+  // The queue manager is far away, so the answer leaves the lane one cycle
+  // after the descriptor bytes arrive.
   assign next_a_clean = !bad_now[2] && !bad_now[3] && !bad_now[4];
   assign next_b_clean = !bad_now[5] && !bad_now[6] && !bad_now[7];
   assign link_at_a = transport_tag.valid && transport_tag.first && (transport_tag.beat == 3'd4) && next_a_clean;
   assign link_at_b = transport_tag.valid && transport_tag.first && (transport_tag.beat == 3'd7) && !next_a_clean;
-  assign link_valid = link_at_a || link_at_b;
-  assign link_ok = link_at_a || next_b_clean;
-  assign link_cell = link_at_a ? next_packet_cell_a(descriptor_now) : next_packet_cell_b(descriptor_now);
-  assign link_len = link_at_a ? next_packet_len_a(descriptor_now) : next_packet_len_b(descriptor_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+      link_ok <= 1'b0;
+      link_cell <= '0;
+      link_len <= '0;
+    end else begin
+      link_valid <= link_at_a || link_at_b;
+      link_ok <= link_at_a || next_b_clean;
+      link_cell <= link_at_a ? next_packet_cell_a(descriptor_now) : next_packet_cell_b(descriptor_now);
+      link_len <= link_at_a ? next_packet_len_a(descriptor_now) : next_packet_len_b(descriptor_now);
+    end
+  end
 
   // Fill the beat buffer
   // A lost link ends the packet on the later word of the cell's last beat.
-  assign head = read_pointer[3:0];
+  assign head = read_pointer;
   assign head_data = buffer_data[head];
   assign head_eop = buffer_eop[head] && (buffer_eop_word[head] == half);
   assign load = buffer_full[head] && (!tx_valid || tx_ready);
@@ -434,7 +470,7 @@ module ftm_tx_lane
         packet_bad <= !head_eop && (packet_bad || buffer_bad[head]);
         half <= !retire;
         if (retire) begin
-          read_pointer <= read_pointer + 5'd1;
+          read_pointer <= (read_pointer == ENTRY_W'(BUFFER_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
         end
       end else if (tx_ready) begin
         tx_valid <= 1'b0;
