@@ -67,9 +67,12 @@ export POST_GLOBAL_PLACE_TCL = $(FREESIA_FLOW)/check_place.tcl
 export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constraints/freesia_tm_$(m).sdc)
 
 # Clock tree
+# The hook places the root muxes and group gates before the builder runs. Buffers 300 um apart
+# gave the lowest insertion of 100, 200 and 300 on the 133k-cell placement.
+export PRE_CTS_TCL = $(FREESIA_FLOW)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FREESIA_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
