@@ -118,13 +118,17 @@ proc group_of {net} {
 }
 
 # Collect the rising-edge latency at every register clock pin
-# A flop samples on the rise and a low-transparent lockup latch closes on it. The late latency is
-# kept, so that one derate applies to every pin.
+# A flop samples on the rise and a low-transparent lockup latch closes on it. Clock gates hold a
+# latch too but are no sinks of the tree. The late latency is kept, so that one derate applies to
+# every pin.
 sta::worst_slack_cmd max
 set arrivals {}
 set macro_pins 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    continue
+  }
   if {[[[$iterm getInst] getMaster] isBlock]} {
     incr macro_pins
   }
@@ -151,7 +155,7 @@ foreach pin [all_registers -clock_pins] {
     }
   }
 }
-puts "clock_report: [llength [all_registers -clock_pins]] register clock pins, $macro_pins of them on SRAMs"
+puts "clock_report: register and SRAM clock pins counted, $macro_pins of them on SRAMs"
 
 # Judge each domain and each group of it
 # A domain is a clock of the mode. Its pins below group gate g form group g, whose rows also show
