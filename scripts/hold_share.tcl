@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
 # Every mode runs on the same cells, so the whole hold-buffer area is held to the limit in each.
 # The buffers on paths that the mode times for hold are shown beside it.
 set limit $::env(HOLD_SHARE_LIMIT)
-set mode [file rootname [file tail $::env(HOLD_REPORT_SDC)]]
+set mode [regsub {^freesia_tm_} [file rootname [file tail $::env(HOLD_REPORT_SDC)]] {}]
 set share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
 set timed_share [expr {$cell_area > 0 ? 100.0 * $timed_area / $cell_area : 0.0}]
 set figure [format "%s %.2f%% (%d hold buffers, %.0f of %.0f um2), %.2f%% on paths timed for hold in this mode (%d buffers)" \
