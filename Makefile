@@ -35,6 +35,7 @@ units:
 	bash tests/unit/queue_mgr/run.sh build/unit/queue_mgr
 	bash tests/unit/tx_lane/run.sh build/unit/tx_lane
 	bash tests/unit/control/run.sh build/unit/control
+	bash tests/unit/rx_lane/run.sh build/unit/rx_lane
 
 # Flow stages, each saving its database under build/flow
 synth floorplan place cts route final:

@@ -58,6 +58,7 @@ module ftm_classifier
   logic ipv4;
   logic [11:0] vid;
   vlan_entry_t entry;
+  vlan_entry_t read_entry;
   logic vlan_hit;
   logic [1:0] lookup_dir;
   logic [2:0] raw_class;
@@ -161,9 +162,7 @@ module ftm_classifier
     end else if (tbl_write) begin
       case (tbl_select)
         TABLE_VLAN: begin
-          vlan_table[tbl_index].valid <= tbl_wdata[31];
-          vlan_table[tbl_index].vid_hi <= tbl_wdata[13:8];
-          vlan_table[tbl_index].dir <= tbl_wdata[1:0];
+          vlan_table[tbl_index] <= {tbl_wdata[31], tbl_wdata[13:8], tbl_wdata[1:0]};
         end
         TABLE_DSCP: begin
           dscp_map[tbl_index] <= tbl_wdata[2:0];
@@ -182,13 +181,15 @@ module ftm_classifier
   assign unused_bits = ^{tbl_wdata[30:14], tbl_wdata[7:3], picked_header[12]};
 
   // Read the selected entry
+  assign read_entry = vlan_table[tbl_index];
+
   always_comb begin
     tbl_rdata = '0;
     case (tbl_select)
       TABLE_VLAN: begin
-        tbl_rdata[31] = vlan_table[tbl_index].valid;
-        tbl_rdata[13:8] = vlan_table[tbl_index].vid_hi;
-        tbl_rdata[1:0] = vlan_table[tbl_index].dir;
+        tbl_rdata[31] = read_entry.valid;
+        tbl_rdata[13:8] = read_entry.vid_hi;
+        tbl_rdata[1:0] = read_entry.dir;
       end
       TABLE_DSCP: begin
         tbl_rdata[2:0] = dscp_map[tbl_index];

@@ -29,6 +29,8 @@ module ftm_rx_beat_buffer
   // Mark the banks whose meta byte holds part of a next-cell link
   localparam logic [63:0] LINK_BITS = next_cell_meta('1);
 
+  // Pool the entries for all banks. At line rate no more than eight beats wait at once, at any
+  // packet length: a beat of a link bank waits for the next cell, the others only for their slot.
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] current;
@@ -59,10 +61,7 @@ module ftm_rx_beat_buffer
   end
 
   // Put a new beat in the lowest free entry
-  always_comb begin
-    target = ~valid & (valid + ENTRIES'(1));
-  end
-
+  assign target = ~valid & (valid + ENTRIES'(1));
   assign space = !(&valid);
 
   // Spread the link over the meta bytes of the closing cell

@@ -57,7 +57,7 @@ module ftm_rx_cell_list
   assign head_state = segment_state[segment_head];
   assign head_count = segment_count[segment_head];
 
-  // Drop a kept segment at once, free the others a cell a cycle
+  // Release a queued segment at once, free the others a cell a cycle
   assign keep_now = segment_present && (head_state == SEGMENT_KEEP);
   assign free_valid = segment_present && (head_state == SEGMENT_FREE);
   assign free_cell = ring[head];

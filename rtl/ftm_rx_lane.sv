@@ -46,11 +46,13 @@ module ftm_rx_lane
   output logic ev_drop_length
 );
 
-  // Sustained input rate with back-to-back packets of one length, as measured by the unit
-  // testbench (the queue manager answering at once). Bank 0 is written once a cell, in one
-  // slot of eight cycles, and a cell's link beats wait for the word that starts the next cell.
-  //   64 bytes: 100.0 %   65 bytes:  94.1 %   68 bytes:  94.1 %
-  //   73 bytes: 100.0 %   128 bytes: 100.0 %  2000 bytes: 100.0 %
+  // Sustained input rate with back-to-back packets of one length, measured by the unit testbench
+  // on four lanes, with cells granted in the cycle they are asked for and one enqueue a cycle:
+  //   64, 65, 68, 73, 128 and 2000 bytes: 100 % (one word every cycle, rx_ready stays high)
+  // Bank 0 takes one beat a cell in one slot of eight cycles, so a 65-byte packet (17 words, two
+  // bank-0 beats) still fits, but both of its bank-0 beats wait for its last word. The common beat
+  // pool and the second finished-packet record absorb that burst; with one record the rate at 65
+  // to 68 bytes falls to about 96.6 %.
 
   // Longest packet in words
   localparam int MAX_WORDS = MAX_LEN / 4;
@@ -63,8 +65,6 @@ module ftm_rx_lane
     logic [1:0] dir;
     logic [2:0] cls;
     logic [1:0] link_hi;
-    logic [47:0] check;
-    logic [5:0] have;
     logic generation;
   } finished_t;
 
@@ -113,6 +113,9 @@ module ftm_rx_lane
   logic finished_head;
   logic finished_slot;
   finished_t offered;
+  finished_t finished_entry;
+  logic [1:0][47:0] finished_check;
+  logic [1:0][5:0] finished_have;
   logic generation;
 
   logic sequence_gap;
@@ -197,7 +200,8 @@ module ftm_rx_lane
   // Check the fragment sequence
   assign sequence_gap = head.first && seq_known && (head.seq != seq_expected);
 
-  // Decide what happens to the packet in progress
+  // Decide what happens to the packet in progress. A damaged start of packet drops the old packet
+  // as a start-of-packet drop and the new one as an error drop.
   assign drop_old_seq = active && sequence_gap;
   assign drop_old_sop = active && !sequence_gap && head.sop;
   assign drop_old_error = active && !sequence_gap && !head.sop && head.error;
@@ -216,12 +220,12 @@ module ftm_rx_lane
   assign too_short = word_live && head.eop && (eop_length < LEN_W'(MIN_LEN));
   assign kept = word_live && !too_long && !too_short;
 
-  // Bind the word's cell, from the preallocated one
+  // Bind the word's cell, from the preallocated one, or drop the packet when no cell is left
   assign beat_done = kept && (word_index[0] || head.eop);
   assign cell_unbound = cells_held == CELLS_W'(word_index[8:4]);
   assign bind_needed = beat_done && cell_unbound;
   assign bind_possible = pre_valid && list_space;
-  assign drop_full = bind_needed && !pre_valid && !alloc_gnt && buffer_empty;
+  assign drop_full = bind_needed && !pre_valid && buffer_empty;
   assign stays = kept && !drop_full;
   assign binding = stays && cell_unbound && bind_possible;
 
@@ -440,50 +444,62 @@ module ftm_rx_lane
   assign enq_taken = enq_valid && enq_ready;
   assign offered = finished[finished_head];
   assign finished_slot = finished_valid[finished_head] ? !finished_head : finished_head;
+  assign finished_entry.first = first_cell;
+  assign finished_entry.len = eop_length;
+  assign finished_entry.cells = cells_held + CELLS_W'(cell_unbound);
+  assign finished_entry.dir = packet_dir;
+  assign finished_entry.cls = packet_class;
+  assign finished_entry.link_hi = (cell_unbound && (cells_held == CELLS_W'(1))) ? pre_cell[CELL_W-1 -: 2] : first_link_hi;
+  assign finished_entry.generation = generation;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_finished
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        finished[slot] <= '0;
+        finished_check[slot] <= '0;
+        finished_have[slot] <= '0;
+        finished_valid[slot] <= 1'b0;
+      end else begin
+        // Collect check bytes still on their way
+        for (int i = 0; i < 6; i++) begin
+          if (finished_hit[slot][i]) begin
+            finished_check[slot][8*i +: 8] <= echo[NP_FIRST_BANK + i].check;
+            finished_have[slot][i] <= 1'b1;
+          end
+        end
+
+        // Fill the free record from a last word at the head; it counts once the word completes the packet
+        if ((finished_slot == 1'(slot)) && !finished_valid[slot] && head_valid && head.eop) begin
+          finished[slot] <= finished_entry;
+          finished_check[slot] <= check_merged;
+          finished_have[slot] <= have_merged;
+        end
+
+        // Take over the packet at its last word, and give the record back when it is taken
+        if (advance && complete && (finished_slot == 1'(slot))) begin
+          finished_valid[slot] <= 1'b1;
+        end else if (enq_taken && (finished_head == 1'(slot))) begin
+          finished_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finished <= '0;
-      finished_valid <= 2'b00;
       finished_head <= 1'b0;
       generation <= 1'b0;
       enq_valid <= 1'b0;
     end else begin
-      // Collect check bytes still on their way
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int i = 0; i < 6; i++) begin
-          if (finished_hit[slot][i]) begin
-            finished[slot].check[8*i +: 8] <= echo[NP_FIRST_BANK + i].check;
-            finished[slot].have[i] <= 1'b1;
-          end
-        end
-      end
-
       // Offer the oldest packet once every beat is sent and the check bytes are known
       if (enq_taken) begin
         enq_valid <= 1'b0;
-        finished_valid[finished_head] <= 1'b0;
         finished_head <= !finished_head;
-      end else if (finished_valid[finished_head] && (&offered.have) && !older_pending[offered.generation]) begin
+      end else if (finished_valid[finished_head] && (&finished_have[finished_head]) && !older_pending[offered.generation]) begin
         enq_valid <= 1'b1;
       end
 
-      // Fill the free record from a last word at the head; it counts once the word completes the packet
-      if (!finished_valid[finished_slot] && head_valid && head.eop) begin
-        finished[finished_slot].first <= first_cell;
-        finished[finished_slot].len <= eop_length;
-        finished[finished_slot].cells <= cells_held + CELLS_W'(cell_unbound);
-        finished[finished_slot].dir <= packet_dir;
-        finished[finished_slot].cls <= packet_class;
-        finished[finished_slot].link_hi <= (cell_unbound && (cells_held == CELLS_W'(1))) ? pre_cell[CELL_W-1 -: 2] : first_link_hi;
-        finished[finished_slot].check <= check_merged;
-        finished[finished_slot].have <= have_merged;
-        finished[finished_slot].generation <= generation;
-      end
-
-      // Take over the packet at its last word
       if (advance && complete) begin
-        finished_valid[finished_slot] <= 1'b1;
         generation <= !generation;
       end
     end
@@ -495,7 +511,7 @@ module ftm_rx_lane
   assign enq.len = offered.len;
   assign enq.cells = offered.cells;
   assign enq.next_cell_hi = offered.link_hi;
-  assign enq.check = offered.check;
+  assign enq.check = finished_check[finished_head];
 
   // Pulse the events
   always_ff @(posedge clk or negedge rst_n) begin
