@@ -4,7 +4,7 @@ module ftm_rx_beat_buffer
   import ftm_pkg::*;
 #(
   parameter int PORT = 0,
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 7
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -15,26 +15,25 @@ module ftm_rx_beat_buffer
   input  logic [63:0] fill_data,
   input  logic [CELL_W-1:0] fill_cell,
   input  logic fill_last,
-  input  logic fill_generation,
   input  logic close,
   input  logic close_continued,
   input  logic [CELL_W-1:0] close_link,
   input  logic discard,
   input  logic complete,
   output logic space,
-  output logic [1:0] older_pending,
+  output logic older_pending,
   output bank_req_t bank_req
 );
 
   // Mark the banks whose meta byte holds part of a next-cell link
   localparam logic [63:0] LINK_BITS = next_cell_meta('1);
 
-  // Pool the entries for all banks. At line rate no more than eight beats wait at once, at any
-  // packet length: a beat of a link bank waits for the next cell, the others only for their slot.
+  // Pool the entries for all banks. With 64-byte packets a beat waits only for its slot and about
+  // five wait at once. A beat of a link bank also waits for the next cell, so longer packets can
+  // find the pool full and lose a few percent of the rate.
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] current;
-  logic [ENTRIES-1:0] generation;
   logic [ENTRIES-1:0][2:0] bank;
   logic [ENTRIES-1:0][CELL_W-1:0] beat_cell;
   logic [ENTRIES-1:0][7:0] meta;
@@ -76,7 +75,6 @@ module ftm_rx_beat_buffer
         valid[e] <= 1'b0;
         ready[e] <= 1'b0;
         current[e] <= 1'b0;
-        generation[e] <= 1'b0;
         meta[e] <= '0;
       end else begin
         // Free the entry once its beat is in the request register
@@ -105,7 +103,6 @@ module ftm_rx_beat_buffer
           valid[e] <= 1'b1;
           ready[e] <= !link_beat || fill_last;
           current[e] <= !complete;
-          generation[e] <= fill_generation;
           meta[e] <= '0;
         end
       end
@@ -125,15 +122,8 @@ module ftm_rx_beat_buffer
     end
   end
 
-  // Report beats of finished packets not yet sent, by generation
-  always_comb begin
-    older_pending = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (valid[e] && !current[e]) begin
-        older_pending[generation[e]] = 1'b1;
-      end
-    end
-  end
+  // Report beats of the finished packet not yet sent
+  assign older_pending = |(valid & ~current);
 
   // Select the leaving beat
   always_comb begin

@@ -19,8 +19,8 @@ module ftm_rx_cell_list
   input  logic free_ready
 );
 
-  // Size the ring for a longest packet waiting for its enqueue and four cells of the next
-  localparam int DEPTH = 36;
+  // Size the ring for a longest packet. The next packet waits for the enqueue answer of a longest one.
+  localparam int DEPTH = (MAX_LEN + 63) / 64;
   localparam int SEGMENTS = 4;
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int SEGMENT_W = $clog2(SEGMENTS);
@@ -39,9 +39,7 @@ module ftm_rx_cell_list
   logic [SEGMENT_W-1:0] segment_head;
   logic [SEGMENT_W-1:0] segment_tail;
   logic [SEGMENT_W:0] segment_used;
-  logic [1:0][SEGMENT_W-1:0] wait_index;
-  logic [1:0] wait_count;
-  logic wait_slot;
+  logic [SEGMENT_W-1:0] wait_index;
   logic segment_present;
   logic [1:0] head_state;
   logic [CELLS_W-1:0] head_count;
@@ -79,9 +77,6 @@ module ftm_rx_cell_list
   assign head_sum = (INDEX_W + 1)'(head) + (INDEX_W + 1)'(released);
   assign head_next = (head_sum >= (INDEX_W + 1)'(DEPTH)) ? INDEX_W'(head_sum - (INDEX_W + 1)'(DEPTH)) : INDEX_W'(head_sum);
 
-  // Queue the waiting segments in enqueue order
-  assign wait_slot = !resolve && (wait_count != 2'd0);
-
   // Report room for a cell and for a segment
   assign space = used != (INDEX_W + 1)'(DEPTH);
   assign close_space = segment_used != (SEGMENT_W + 1)'(SEGMENTS);
@@ -116,7 +111,6 @@ module ftm_rx_cell_list
       segment_tail <= '0;
       segment_used <= '0;
       wait_index <= '0;
-      wait_count <= 2'd0;
     end else begin
       // Count down the segment being freed
       if (free_now) begin
@@ -130,7 +124,7 @@ module ftm_rx_cell_list
 
       // Apply the enqueue answer to the waiting segment
       if (resolve) begin
-        segment_state[wait_index[0]] <= resolve_keep ? SEGMENT_KEEP : SEGMENT_FREE;
+        segment_state[wait_index] <= resolve_keep ? SEGMENT_KEEP : SEGMENT_FREE;
       end
 
       // Close a segment behind the newest cells
@@ -140,16 +134,10 @@ module ftm_rx_cell_list
         segment_tail <= segment_tail + SEGMENT_W'(1);
       end
 
-      // Keep the waiting segments in enqueue order
-      if (resolve) begin
-        wait_index[0] <= wait_index[1];
-      end
-
+      // Remember the one segment that waits for its enqueue
       if (close && close_wait) begin
-        wait_index[wait_slot] <= segment_tail;
+        wait_index <= segment_tail;
       end
-
-      wait_count <= wait_count + 2'(close && close_wait) - 2'(resolve);
 
       // Track the number of open segments
       segment_used <= segment_used + (SEGMENT_W + 1)'(close) - (SEGMENT_W + 1)'(segment_done);

@@ -48,34 +48,31 @@ module ftm_rx_lane
 
   // Sustained input rate with back-to-back packets of one length, measured by the unit testbench
   // on four lanes, with cells granted in the cycle they are asked for and one enqueue a cycle:
-  //   64, 65, 68, 73, 128 and 2000 bytes: 100 % (one word every cycle, rx_ready stays high)
-  // Bank 0 takes one beat a cell in one slot of eight cycles, so a 65-byte packet (17 words, two
-  // bank-0 beats) still fits, but both of its bank-0 beats wait for its last word. The common beat
-  // pool and the second finished-packet record absorb that burst; with one record the rate at 65
-  // to 68 bytes falls to about 96.6 %.
+  //   64 bytes: 100 %   65 to 68 bytes: 96.6 %   73 and 76 bytes: 95.0 %   2000 bytes: 97.9 %
+  // The lane keeps one finished packet and seven beats, which is all that 64-byte packets need.
+  // A 65-byte packet's two bank-0 beats both wait for its last word, and the next packet's last
+  // word then waits for the enqueue. A longest packet fills the cell list until its enqueue.
 
-  // Longest packet in words
+  // Longest packet and shortest whole packet in words
   localparam int MAX_WORDS = MAX_LEN / 4;
+  localparam int MIN_WORDS = MIN_LEN / 4;
 
   // Finished packet waiting for its enqueue
   typedef struct packed {
     logic [CELL_W-1:0] first;
     logic [LEN_W-1:0] len;
-    logic [CELLS_W-1:0] cells;
     logic [1:0] dir;
     logic [2:0] cls;
     logic [1:0] link_hi;
-    logic generation;
   } finished_t;
 
   // Word of the radio interface as it waits for the packet stage
   typedef struct packed {
     logic [31:0] data;
-    logic first;
+    logic gap;
     logic sop;
     logic eop;
     logic [1:0] bytes;
-    logic [3:0] seq;
     logic error;
   } word_t;
 
@@ -92,6 +89,11 @@ module ftm_rx_lane
   logic [3:0] seq_expected;
   logic active;
   logic [8:0] packet_words;
+  logic words_header;
+  logic words_below_min;
+  logic words_at_min;
+  logic words_full;
+  logic unbound;
   logic [31:0] half;
   logic [CELLS_W-1:0] cells;
   logic [CELL_W-1:0] cell_now;
@@ -108,17 +110,12 @@ module ftm_rx_lane
   logic pre_valid;
   logic [CELL_W-1:0] pre_cell;
 
-  finished_t [1:0] finished;
-  logic [1:0] finished_valid;
-  logic finished_head;
-  logic finished_slot;
-  finished_t offered;
+  finished_t finished;
+  logic finished_valid;
   finished_t finished_entry;
-  logic [1:0][47:0] finished_check;
-  logic [1:0][5:0] finished_have;
-  logic generation;
+  logic [47:0] finished_check;
+  logic [5:0] finished_have;
 
-  logic sequence_gap;
   logic drop_old_seq;
   logic drop_old_sop;
   logic drop_old_error;
@@ -149,22 +146,33 @@ module ftm_rx_lane
   logic [63:0] fill_data;
   logic [CELL_W-1:0] fill_cell;
   logic beat_space;
-  logic [1:0] older_pending;
+  logic older_pending;
   logic list_space;
   logic segment_space;
   logic [5:0] echo_mine;
   logic [5:0] current_hit;
-  logic [1:0][5:0] finished_hit;
+  logic [5:0] finished_hit;
   logic enq_taken;
 
   // Gather the arriving word
   assign arriving.data = rx_data;
-  assign arriving.first = rx_first;
+  assign arriving.gap = rx_first && seq_known && (rx_seq != seq_expected);
   assign arriving.sop = rx_sop;
   assign arriving.eop = rx_eop;
   assign arriving.bytes = rx_bytes;
-  assign arriving.seq = rx_seq;
   assign arriving.error = rx_error;
+
+  // Follow the fragment sequence as words arrive. Every word taken is processed in order, so the
+  // check gives the same answer here as at the packet stage and keeps the compare off its path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_known <= 1'b0;
+      seq_expected <= 4'd0;
+    end else if (take && rx_first) begin
+      seq_known <= 1'b1;
+      seq_expected <= rx_seq + 4'd1;
+    end
+  end
 
   // The fragment end adds nothing: the sequence number is checked on the first word.
   logic unused_last;
@@ -197,32 +205,29 @@ module ftm_rx_lane
     end
   end
 
-  // Check the fragment sequence
-  assign sequence_gap = head.first && seq_known && (head.seq != seq_expected);
-
   // Decide what happens to the packet in progress. A damaged start of packet drops the old packet
   // as a start-of-packet drop and the new one as an error drop.
-  assign drop_old_seq = active && sequence_gap;
-  assign drop_old_sop = active && !sequence_gap && head.sop;
-  assign drop_old_error = active && !sequence_gap && !head.sop && head.error;
+  assign drop_old_seq = active && head.gap;
+  assign drop_old_sop = active && !head.gap && head.sop;
+  assign drop_old_error = active && !head.gap && !head.sop && head.error;
   assign drop_old = drop_old_seq || drop_old_sop || drop_old_error;
-  assign continues = active && !sequence_gap && !head.sop && !head.error;
+  assign continues = active && !head.gap && !head.sop && !head.error;
 
   // Place the word in its packet
   assign word_index = head.sop ? 9'd0 : packet_words;
   assign cells_held = head.sop ? '0 : cells;
   assign word_live = continues || (head.sop && !head.error);
 
-  // Check the length
+  // Check the length from the word count decoded one word ahead
   assign last_bytes = (head.bytes == 2'd0) ? 3'd4 : {1'b0, head.bytes};
   assign eop_length = {word_index, 2'b00} + LEN_W'(last_bytes);
-  assign too_long = continues && (packet_words >= 9'(MAX_WORDS));
-  assign too_short = word_live && head.eop && (eop_length < LEN_W'(MIN_LEN));
+  assign too_long = continues && words_full;
+  assign too_short = word_live && head.eop && (head.sop || words_below_min || (words_at_min && (head.bytes != 2'd0)));
   assign kept = word_live && !too_long && !too_short;
 
   // Bind the word's cell, from the preallocated one, or drop the packet when no cell is left
   assign beat_done = kept && (word_index[0] || head.eop);
-  assign cell_unbound = cells_held == CELLS_W'(word_index[8:4]);
+  assign cell_unbound = head.sop || unbound;
   assign bind_needed = beat_done && cell_unbound;
   assign bind_possible = pre_valid && list_space;
   assign drop_full = bind_needed && !pre_valid && buffer_empty;
@@ -232,7 +237,7 @@ module ftm_rx_lane
   // Finish a beat on an odd word or on the packet's last word
   assign fill = beat_done && !drop_full;
   assign complete = fill && head.eop;
-  assign header_word = stays && (word_index == 9'd3);
+  assign header_word = stays && !head.sop && words_header;
 
   // Collect the drops of the packet the lane was building
   assign drop_current = drop_old || (continues && !stays);
@@ -250,7 +255,7 @@ module ftm_rx_lane
     if (header_word && cls_req) begin
       stall = 1'b1;
     end
-    if (complete && ((&finished_valid) || !cls_known)) begin
+    if (complete && (finished_valid || !cls_known)) begin
       stall = 1'b1;
     end
     if ((push_free || complete) && !segment_space) begin
@@ -279,7 +284,6 @@ module ftm_rx_lane
     .fill_data(fill_data),
     .fill_cell(fill_cell),
     .fill_last(head.eop),
-    .fill_generation(generation),
     .close(advance && (link_close || complete)),
     .close_continued(link_close),
     .close_link(pre_cell),
@@ -307,27 +311,31 @@ module ftm_rx_lane
     .free_ready(free_ready)
   );
 
-  // Track the packet in progress
+  // Track the packet in progress. The word count is decoded one word ahead for the length checks,
+  // and the unbound flag says that the next word's cell has no number yet.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_known <= 1'b0;
-      seq_expected <= 4'd0;
       active <= 1'b0;
       packet_words <= '0;
+      words_header <= 1'b0;
+      words_below_min <= 1'b1;
+      words_at_min <= 1'b0;
+      words_full <= 1'b0;
+      unbound <= 1'b1;
       cells <= '0;
       cell_now <= '0;
       first_cell <= '0;
       first_link_hi <= 2'd0;
     end else if (advance) begin
-      if (head.first) begin
-        seq_known <= 1'b1;
-        seq_expected <= head.seq + 4'd1;
-      end
-
       active <= stays && !head.eop;
 
       if (stays) begin
         packet_words <= word_index + 9'd1;
+        words_header <= word_index == 9'd2;
+        words_below_min <= word_index < 9'(MIN_WORDS - 2);
+        words_at_min <= word_index == 9'(MIN_WORDS - 2);
+        words_full <= word_index >= 9'(MAX_WORDS - 1);
+        unbound <= (word_index[3:0] == 4'hF) || (cell_unbound && !binding);
         cells <= cells_held + CELLS_W'(binding);
       end
 
@@ -418,8 +426,7 @@ module ftm_rx_lane
   for (genvar b = NP_FIRST_BANK; b < NUM_BANKS; b++) begin : g_echo
     assign echo_mine[b - NP_FIRST_BANK] = echo[b].valid && (echo[b].tag == 4'(PORT)) && !echo[b].side && !echo[b].cancelled;
     assign current_hit[b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == first_cell) && (cells != '0);
-    assign finished_hit[0][b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == finished[0].first) && finished_valid[0];
-    assign finished_hit[1][b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == finished[1].first) && finished_valid[1];
+    assign finished_hit[b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == finished.first) && finished_valid;
     assign check_merged[8*(b - NP_FIRST_BANK) +: 8] = current_hit[b - NP_FIRST_BANK] ? echo[b].check : check[8*(b - NP_FIRST_BANK) +: 8];
   end
 
@@ -440,78 +447,61 @@ module ftm_rx_lane
     end
   end
 
-  // Keep up to two finished packets, offering the older one first
+  // Describe the packet that the last word completes
   assign enq_taken = enq_valid && enq_ready;
-  assign offered = finished[finished_head];
-  assign finished_slot = finished_valid[finished_head] ? !finished_head : finished_head;
   assign finished_entry.first = first_cell;
   assign finished_entry.len = eop_length;
-  assign finished_entry.cells = cells_held + CELLS_W'(cell_unbound);
   assign finished_entry.dir = packet_dir;
   assign finished_entry.cls = packet_class;
   assign finished_entry.link_hi = (cell_unbound && (cells_held == CELLS_W'(1))) ? pre_cell[CELL_W-1 -: 2] : first_link_hi;
-  assign finished_entry.generation = generation;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_finished
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        finished[slot] <= '0;
-        finished_check[slot] <= '0;
-        finished_have[slot] <= '0;
-        finished_valid[slot] <= 1'b0;
-      end else begin
-        // Collect check bytes still on their way
-        for (int i = 0; i < 6; i++) begin
-          if (finished_hit[slot][i]) begin
-            finished_check[slot][8*i +: 8] <= echo[NP_FIRST_BANK + i].check;
-            finished_have[slot][i] <= 1'b1;
-          end
-        end
-
-        // Fill the free record from a last word at the head; it counts once the word completes the packet
-        if ((finished_slot == 1'(slot)) && !finished_valid[slot] && head_valid && head.eop) begin
-          finished[slot] <= finished_entry;
-          finished_check[slot] <= check_merged;
-          finished_have[slot] <= have_merged;
-        end
-
-        // Take over the packet at its last word, and give the record back when it is taken
-        if (advance && complete && (finished_slot == 1'(slot))) begin
-          finished_valid[slot] <= 1'b1;
-        end else if (enq_taken && (finished_head == 1'(slot))) begin
-          finished_valid[slot] <= 1'b0;
-        end
-      end
-    end
-  end
-
+  // Keep one finished packet until its enqueue is answered
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finished_head <= 1'b0;
-      generation <= 1'b0;
+      finished <= '0;
+      finished_check <= '0;
+      finished_have <= '0;
+      finished_valid <= 1'b0;
       enq_valid <= 1'b0;
     end else begin
-      // Offer the oldest packet once every beat is sent and the check bytes are known
-      if (enq_taken) begin
-        enq_valid <= 1'b0;
-        finished_head <= !finished_head;
-      end else if (finished_valid[finished_head] && (&finished_have[finished_head]) && !older_pending[offered.generation]) begin
-        enq_valid <= 1'b1;
+      // Collect check bytes still on their way
+      for (int i = 0; i < 6; i++) begin
+        if (finished_hit[i]) begin
+          finished_check[8*i +: 8] <= echo[NP_FIRST_BANK + i].check;
+          finished_have[i] <= 1'b1;
+        end
       end
 
+      // Load the record from a last word at the head, so that it waits for no stall decision
+      if (!finished_valid && head_valid && head.eop) begin
+        finished <= finished_entry;
+        finished_check <= check_merged;
+        finished_have <= have_merged;
+      end
+
+      // Take over the packet at its last word, and give the record back when it is taken
       if (advance && complete) begin
-        generation <= !generation;
+        finished_valid <= 1'b1;
+      end else if (enq_taken) begin
+        finished_valid <= 1'b0;
+      end
+
+      // Offer the packet once every beat is sent and the check bytes are known
+      if (enq_taken) begin
+        enq_valid <= 1'b0;
+      end else if (finished_valid && (&finished_have) && !older_pending) begin
+        enq_valid <= 1'b1;
       end
     end
   end
 
-  assign enq.dir = offered.dir;
-  assign enq.cls = offered.cls;
-  assign enq.first = offered.first;
-  assign enq.len = offered.len;
-  assign enq.cells = offered.cells;
-  assign enq.next_cell_hi = offered.link_hi;
-  assign enq.check = finished_check[finished_head];
+  assign enq.dir = finished.dir;
+  assign enq.cls = finished.cls;
+  assign enq.first = finished.first;
+  assign enq.len = finished.len;
+  assign enq.cells = CELLS_W'(finished.len[LEN_W-1:6]) + CELLS_W'(finished.len[5:0] != 6'd0);
+  assign enq.next_cell_hi = finished.link_hi;
+  assign enq.check = finished_check;
 
   // Pulse the events
   always_ff @(posedge clk or negedge rst_n) begin
