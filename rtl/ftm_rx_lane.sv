@@ -426,7 +426,7 @@ module ftm_rx_lane
   for (genvar b = NP_FIRST_BANK; b < NUM_BANKS; b++) begin : g_echo
     assign echo_mine[b - NP_FIRST_BANK] = echo[b].valid && (echo[b].tag == 4'(PORT)) && !echo[b].side && !echo[b].cancelled;
     assign current_hit[b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == first_cell) && (cells != '0);
-    assign finished_hit[b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == finished.first) && finished_valid;
+    assign finished_hit[b - NP_FIRST_BANK] = echo_mine[b - NP_FIRST_BANK] && (echo[b].addr == finished.first);
     assign check_merged[8*(b - NP_FIRST_BANK) +: 8] = current_hit[b - NP_FIRST_BANK] ? echo[b].check : check[8*(b - NP_FIRST_BANK) +: 8];
   end
 
@@ -464,7 +464,8 @@ module ftm_rx_lane
       finished_valid <= 1'b0;
       enq_valid <= 1'b0;
     end else begin
-      // Collect check bytes still on their way
+      // Collect check bytes still on their way. An empty record may collect too, because the
+      // record is loaded whole before it counts.
       for (int i = 0; i < 6; i++) begin
         if (finished_hit[i]) begin
           finished_check[8*i +: 8] <= echo[NP_FIRST_BANK + i].check;
