@@ -140,10 +140,10 @@ case, and what it does not cover yet.
        retire between the lane's reads of two link words, and the queue
        manager takes the lane's mixed answer as the new head
      - High
-     - The queue manager decides at the moment of the dequeue. A pending
-       entry gives the head at once, and the lane's answer is ignored.
-       Without a pending entry every write was selected before the lane's
-       reads
+     - The queue manager decides in the cycle in which the packet leaves
+       for the lane. A pending entry gives the head at once, and the lane's
+       answer is ignored. Without a pending entry every write was selected
+       before the lane's reads
      - ``model/murphi/run.sh`` (``pipeline``, ``pipeline_answer_late``),
        ``races`` (the join sweep)
    * - 12

@@ -269,8 +269,8 @@ module ftm_scheduler
   end
 
   // Register the grant
-  // Two quiet cycles follow a grant, because pkt_valid may come one cycle
-  // after deq_valid and pkt_ready falls only in the cycle after pkt_valid.
+  // Two quiet cycles follow a grant. The transmit lane also holds pkt_ready
+  // low for two cycles after deq_valid, until the packet reaches it.
   assign grant = (|eligible) && lane_ready && !deq_valid && !grant_recent;
 
   always_ff @(posedge clk or negedge rst_n) begin
