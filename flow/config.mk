@@ -63,7 +63,7 @@ export PDN_TCL = $(FREESIA_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(FREESIA_FLOW)/check_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FREESIA_FLOW)/post_global_place.tcl
 export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constraints/freesia_tm_$(m).sdc)
 
 # Clock tree
