@@ -310,7 +310,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       [$lockup findITerm D] connect $previous_net
       [$lockup findITerm GATE_N] connect $previous_clock
       [$lockup findITerm RESET_B] connect [output_net $block [$high findITerm L_HI] "${name}_reset"]
-      set previous_net [output_net $block [$lockup findITerm Q] $name]
+      set previous_net [output_net $block [$lockup findITerm Q] "${name}_out"]
       incr lockups
     }
 
