@@ -226,105 +226,207 @@ foreach inst $flops {
 set text "[llength $scan_flops] scan flops, [llength $plain_names] plain flops outside the test control and reset synchronisers"
 report [expr {[llength $plain_names] == 0 && [llength $scan_flops] > 0 ? "PASS" : "FAIL"}] $text
 
-# Follow a net back to its driving instance
+# Find the cell output that drives a net
 proc driver_of {net} {
   if {$net eq "NULL"} {
     return NULL
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+      return $iterm
     }
   }
   return NULL
 }
 
-# Find the data input of a single-input cell or of the scan output gate
-proc through_pin {inst} {
+# List a cell's connected inputs
+proc inputs_of {inst} {
+  set inputs {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
     }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] eq "scan_mode"} {
-      continue
-    }
-    return $iterm
   }
-  return NULL
+  return $inputs
 }
 
-# Find the group gate that clocks a flop
-proc clock_group {inst} {
-  set iterm [$inst findITerm CLK]
-  for {set depth 0} {$depth < 40 && $iterm ne "NULL"} {incr depth} {
-    set driver [driver_of [$iterm getNet]]
-    if {$driver eq "NULL"} {
-      return -1
-    }
-    if {[regexp {g_group\\?\[([0-3])\\?\]} [$driver getName] -> group] && [[$driver getMaster] getName] eq "sg13g2_lgcp_1"} {
-      return $group
-    }
-    set iterm [through_pin $driver]
+# Find the input port behind a net, through buffers
+# Answers are kept by net, since the scan enable and the clocks reach thousands of flops.
+set port_of_net [dict create]
+proc source_port {net} {
+  if {[dict exists $::port_of_net $net]} {
+    return [dict get $::port_of_net $net]
   }
-  return -1
+  set start $net
+  set port ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}}]
+    if {[llength $bterms] > 0} {
+      set port [lindex $bterms 0]
+      break
+    }
+    set output [driver_of $net]
+    if {$output eq "NULL" || [llength [inputs_of [$output getInst]]] != 1} {
+      break
+    }
+    set net [[lindex [inputs_of [$output getInst]] 0] getNet]
+  }
+  dict set ::port_of_net $start $port
+  return $port
+}
+
+# Find the group gate that clocks a pin
+# The trace passes buffers, inverters and the clock gates from synthesis, and gives the domain and group.
+set clock_of_net [dict create]
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  if {[dict exists $::clock_of_net $net]} {
+    return [dict get $::clock_of_net $net]
+  }
+  set start $net
+  set found {none -1}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set output [driver_of $net]
+    if {$output eq "NULL"} {
+      break
+    }
+    set inst [$output getInst]
+    if {[regexp {^u_test_ctrl\.g_group\\?\[([0-3])\\?\]\.u_(core|fabric)_gate\.} [$inst getName] -> group domain]} {
+      set found [list $domain $group]
+      break
+    }
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength [inputs_of $inst]] == 1} {
+      set net [[lindex [inputs_of $inst] 0] getNet]
+    } else {
+      break
+    }
+  }
+  dict set ::clock_of_net $start $found
+  return $found
 }
 
 # Trace the chains
-# Each chain runs back from scan_out through its flops' SI pins to scan_in.
+# Each chain runs back from scan_out through its flops' SCD pins and lockup latches to scan_in.
+# At the output gate the trace leaves the scan_mode side.
 set lengths {}
 set group_flops {0 0 1 0 2 0 3 0}
-set mixed 0
+set chained [dict create]
+set chain_faults {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   if {$bterm eq "NULL"} {
     report FAIL "scan_out\[$chain\] does not exist"
     continue
   }
-  set length 0
-  set groups {}
-  set inst [driver_of [$bterm getNet]]
-  for {set depth 0} {$depth < 100000 && $inst ne "NULL"} {incr depth} {
-    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
-      incr length
-      lappend groups [clock_group $inst]
-      set inst [driver_of [[$inst findITerm SCD] getNet]]
+  set elements {}
+  set port ""
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 100000 && $net ne "NULL"} {incr depth} {
+    set ports [lmap pin [$net getBTerms] {expr {[$pin getIoType] eq "INPUT" ? [$pin getName] : [continue]}}]
+    if {[llength $ports] > 0} {
+      set port [lindex $ports 0]
+      break
+    }
+    set output [driver_of $net]
+    if {$output eq "NULL"} {
+      break
+    }
+    set inst [$output getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      lappend elements [list [$inst getName] flop {*}[clock_group [$inst findITerm CLK]] [source_port [[$inst findITerm SCE] getNet]]]
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match sg13g2_dllrq* $master]} {
+      lappend elements [list [$inst getName] lockup {*}[clock_group [$inst findITerm GATE_N]] ""]
+      set net [[$inst findITerm D] getNet]
     } else {
-      set iterm [through_pin $inst]
-      set inst [expr {$iterm eq "NULL" ? "NULL" : [driver_of [$iterm getNet]]}]
+      set inputs [lmap pin [inputs_of $inst] {expr {[source_port [$pin getNet]] eq "scan_mode" ? [continue] : $pin}}]
+      set net [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
     }
   }
+  set elements [lreverse $elements]
+  set flops [lmap element $elements {expr {[lindex $element 1] eq "flop" ? $element : [continue]}}]
+  set length [llength $flops]
   lappend lengths $length
-  set groups [lsort -unique $groups]
-  if {$length > 0 && [llength $groups] == 1} {
-    dict incr group_flops [lindex $groups 0] $length
-  } elseif {$length > 0} {
-    incr mixed
+  if {$length == 0} {
+    continue
+  }
+  if {$port ne "scan_in\[$chain\]"} {
+    lappend chain_faults "chain $chain begins at '$port', not at scan_in\[$chain\]"
+  }
+
+  # Check the chain's group, ends, enables and domain changes
+  set groups [lsort -unique [lmap element $elements {lindex $element 3}]]
+  if {[llength $groups] == 1 && $groups >= 0} {
+    dict incr group_flops $groups $length
+  } else {
+    lappend chain_faults "chain $chain spans groups [join $groups {, }]"
+  }
+  if {[lindex $flops 0 2] ne "core" || [lindex $flops end 2] ne "core"} {
+    lappend chain_faults "chain $chain does not begin and end on core flops"
+  }
+  if {[regexp {\.first(\$|$)} [lindex $flops end 0]]} {
+    lappend chain_faults "chain $chain ends on the synchroniser stage [lindex $flops end 0]"
+  }
+  foreach element $flops {
+    dict set chained [lindex $element 0] 1
+    if {[lindex $element 4] ne "scan_en"} {
+      lappend chain_faults "[lindex $element 0] of chain $chain has its scan enable off scan_en"
+    }
+  }
+  set previous ""
+  set latch ""
+  foreach element $elements {
+    if {[lindex $element 1] eq "lockup"} {
+      set latch $element
+      continue
+    }
+    set change [expr {$previous ne "" && [lindex $previous 2] ne [lindex $element 2]}]
+    if {$change && ($latch eq "" || [lindex $latch 2] ne [lindex $previous 2])} {
+      lappend chain_faults "chain $chain passes from [lindex $previous 0] to [lindex $element 0] without a lockup latch on the launching clock"
+    } elseif {!$change && $latch ne ""} {
+      lappend chain_faults "lockup latch [lindex $latch 0] of chain $chain stands where the domain does not change"
+    }
+    set previous $element
+    set latch ""
   }
 }
+
+# Judge the chains against the scan targets
 if {[tcl::mathfunc::max {*}$lengths] == 0} {
   report OPEN "chains not stitched yet: every scan_out still follows its scan_in"
 } else {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   report [expr {$shortest > 0 && $longest <= 1.1 * $shortest ? "PASS" : "FAIL"}] "chain lengths $shortest to $longest, within 10% wanted"
-  report [expr {$mixed == 0 ? "PASS" : "FAIL"}] "$mixed chains span more than one group"
   set counts [dict values $group_flops]
   set fewest [tcl::mathfunc::min {*}$counts]
   set most [tcl::mathfunc::max {*}$counts]
-  report [expr {$fewest > 0 && $most <= 1.1 * $fewest ? "PASS" : "FAIL"}] "group flop counts $counts, within 10% wanted"
+  report [expr {$fewest > 0 && $most <= 1.1 * $fewest ? "PASS" : "FAIL"}] "group flop counts [join $counts {, }], within 10% wanted"
+  set unchained [llength [lmap inst $scan_flops {expr {[dict exists $chained [$inst getName]] ? [continue] : $inst}}]]
+  report [expr {$unchained == 0 ? "PASS" : "FAIL"}] "$unchained scan flops on no chain"
+  foreach fault [lrange $chain_faults 0 19] {
+    puts "check_floorplan:      $fault"
+  }
+  report [expr {[llength $chain_faults] == 0 ? "PASS" : "FAIL"}] "[llength $chain_faults] faults in chain groups, ends, scan enables and lockup latches"
 }
 
 # Accept an open item only where signoff/pending lists it
-# The row key is check_floorplan.chains, with the reason after it.
+# The row key is check_floorplan.chains, with the reason after it. Once the chains exist the row must go.
 set listed 0
 set pending_file [file join $root signoff pending]
-if {$open_items > 0 && [file exists $pending_file]} {
+if {[file exists $pending_file]} {
   set stream [open $pending_file]
   foreach line [split [read $stream] "\n"] {
     if {[regexp {^check_floorplan\.chains\s+(\S.*)$} $line -> reason]} {
-      puts "check_floorplan: open item listed in signoff/pending: $reason"
       set listed 1
+      if {$open_items > 0} {
+        puts "check_floorplan: open item listed in signoff/pending: $reason"
+      } else {
+        report FAIL "signoff/pending still lists check_floorplan.chains, but the chains are stitched"
+      }
     }
   }
   close $stream
