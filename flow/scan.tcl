@@ -291,6 +291,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set previous_domain core
   set previous_clock NULL
   set lockups 0
+  set position 0
   foreach flop [lindex $chains $chain] {
     lassign $flop inst domain
     if {[[$inst findITerm SCD] getNet] ne "NULL"} {
@@ -316,7 +317,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
     [$inst findITerm SCD] connect $previous_net
     [$inst findITerm SCE] connect $scan_enable
-    set previous_net [output_net $block [$inst findITerm Q] "[$inst getName]_scan"]
+    set previous_net [output_net $block [$inst findITerm Q] "scan_chain_${chain}_link_$position"]
+    incr position
     set previous_domain $domain
     set previous_clock [[$inst findITerm CLK] getNet]
   }
@@ -337,3 +339,6 @@ if {[tcl::mathfunc::max {*}$counts] > 1.1 * [tcl::mathfunc::min {*}$counts]} {
   error "scan: group flop counts $counts differ by more than 10%"
 }
 puts "scan: 16 chains of $shortest to $longest flops, groups of [join $counts {, }] flops"
+
+# Connect the supplies of the new cells
+global_connect
