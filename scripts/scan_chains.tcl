@@ -22,6 +22,7 @@ proc driver {net} {
 
 # Find the port behind a net, through buffers
 # Answers are kept by net, because the scan enable and clock nets are shared by thousands of flops.
+set port_of_net [dict create]
 proc source_port {net} {
   if {[dict exists $::port_of_net $net]} {
     return [dict get $::port_of_net $net]
@@ -30,10 +31,9 @@ proc source_port {net} {
   dict set ::port_of_net $net $port
   return $port
 }
-set port_of_net [dict create]
 
 proc find_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
@@ -54,6 +54,7 @@ proc find_port {net} {
 
 # Find the group gate that clocks a pin
 # Buffers, inverters and synthesis clock gates are passed on the way to the test control's gates.
+set clock_of_net [dict create]
 proc clock_of {iterm} {
   set net [$iterm getNet]
   if {![dict exists $::clock_of_net $net]} {
@@ -61,7 +62,6 @@ proc clock_of {iterm} {
   }
   return [dict get $::clock_of_net $net]
 }
-set clock_of_net [dict create]
 
 proc find_clock {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
