@@ -178,6 +178,55 @@ foreach entry [lsort -integer -index 0 [lmap unit $units {list [dict get $unit x
   }
 }
 
+# Move the SRAM clocks to the core gate of the group they lie in
+# The SRAMs are disabled in the test modes, so only the clock trees see this.
+set group_middle {}
+foreach group {0 1 2 3} {
+  set xs [lmap flop [dict get $group_flops $group] {lindex $flop 2}]
+  dict set group_middle $group [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+}
+foreach group {0 1 2 3} {
+  foreach iterm [loads [[[dict get $group_gates core $group] findITerm GCLK] getNet]] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set x [lindex [centre [$iterm getInst]] 0]
+    set nearest [lindex [lsort -integer -index 1 [lmap {target middle} $group_middle {list $target [expr {abs($middle - $x)}]}]] 0 0]
+    reconnect $iterm [[[dict get $group_gates core $nearest] findITerm GCLK] getNet]
+  }
+}
+
+# Move each group gate beside the middle of its loads
+# Placement put the gates beside the flops that the RTL gave them. The gate goes to the load nearest
+# the centre of its new loads, so that it stays on placeable ground and its tree starts inside its group.
+dict for {domain gates} $group_gates {
+  dict for {group gate} $gates {
+    set sinks [loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $sinks {
+      lassign [centre [$iterm getInst]] sink_x sink_y
+      set x [expr {$x + $sink_x / [llength $sinks]}]
+      set y [expr {$y + $sink_y / [llength $sinks]}]
+    }
+    set nearest [lindex $sinks 0]
+    set best Inf
+    foreach iterm $sinks {
+      lassign [centre [$iterm getInst]] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best && ![[[$iterm getInst] getMaster] isBlock]} {
+        set best $distance
+        set nearest $iterm
+      }
+    }
+    $gate setLocation {*}[[$nearest getInst] getLocation]
+    puts "scan: group $group $domain gate placed at [lmap value [[$nearest getInst] getLocation] {expr {$value / 1000.0}}] um, [llength $sinks] loads"
+  }
+}
+
 # Join the test enable of every synthesis clock gate to scan_en
 # Synthesis ties it low, so a tie cell left without loads goes.
 set scan_enable [port_net $block scan_en]
