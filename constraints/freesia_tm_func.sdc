@@ -50,7 +50,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 10.0 -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
-# Bound the scan inputs
-# scan_in is only read in the test modes. A bound keeps its paths constrained in this mode.
-set_max_delay 10.0 -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# Time the scan inputs against the core clock
+# The budget is the test modes' 12.5 ns. scan_en is 0 in this mode, so every scan flop takes D and
+# no register captures scan_in, and the setup check from it is cut. scripts/scan_chains.tcl checks
+# that every chain flop's SCE is driven from scan_en. The hold check stays.
+set scan_in_timing [at_mean_arrival clk]
+set_input_delay {*}$scan_in_timing -max 12.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_in_timing -min 0.0 [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]

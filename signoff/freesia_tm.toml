@@ -43,6 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched by placement"
 
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_chain_*_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core and the fabric clock, open while the launching clock is low"
+
 # Fabric to core crossings
 [[crossing]]
 scheme = "synchroniser"
