@@ -44,8 +44,17 @@ the SRAMs (2.75 mm2).
      - not read
      - not routed
      - 2.66 at placement
+   * - `Third placement <005-third-placement.rst>`_
+     - ``46240ed``, 4 classes, clock gating
+     - detailed placement
+     - -0.250
+     - -0.9
+     - not repaired
+     - not read
+     - not routed
+     - 2.40 at placement (47.5% utilisation)
 
 Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
 
-The picture ``placement.png`` is made from the second placement's
+The picture ``placement.png`` is made from the third placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``.
