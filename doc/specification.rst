@@ -400,6 +400,35 @@ held by its head and tail registers, the head packet's length and whether it
 is known, the tail's first-cell check bytes and next-cell bits, and its cell
 count. Each packet is a linked list of cells.
 
+Receive rate
+~~~~~~~~~~~~
+
+A receive lane packs words into beats in a pool of seven beat entries and
+keeps one finished packet while the next one arrives. It takes one word
+every cycle with 64-byte packets without end. At other lengths a cell must
+wait for its bank-0 slot, and the receive lane's unit testbench
+(``tests/unit/rx_lane``) measured these input rates, each with
+``rx<d>_valid`` always high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet length (bytes)
+     - Input rate
+   * - 64
+     - 100%
+   * - 65 to 68
+     - 96.6%
+   * - 73 to 76
+     - 95.0%, the lowest measured
+   * - 1,999 to 2,000
+     - 97.9%
+   * - mixed, 64 to 260
+     - 98.5%
+
+Every length is above the 2.5 Gb/s of the fastest radio link (78% of one
+word per cycle).
+
 Enqueue
 ~~~~~~~
 
@@ -574,6 +603,12 @@ Clocks, resets and modes
      - 25 ns
      - Every register in the test modes
 
+Synthesis gates the clock of every set of at least eight registers that
+share an enable with an ``sg13g2_slgcp_1``, which takes the enable
+multiplexer off each of them (654 gates at commit ``0af782e``). These gates
+sit below the group gates described under test clock control, and their
+test enable is driven by ``scan_en``, so that shift clocks every register.
+
 The resets are ``rst_n`` for the core and ``hresetn`` for the fabric
 domain. Each is asserted asynchronously and released through a two-flop
 reset synchroniser of its own domain.
@@ -631,12 +666,17 @@ therefore shifts at 10 MHz and no two groups' edges coincide, which bounds
 the shift current. In ``func`` and ``capture`` every gate is open.
 
 There are 16 chains, four in each group, with lengths within 10% and group
-flop counts within 10%. A scan script will assign flops to groups and
-chains by placement, move each flop's clock pin to its group's gate, and
-insert a lockup latch (``sg13g2_dllrq_1``) wherever a chain passes from one
-clock domain to the other. That script is not written yet. The flow now
-only replaces every flop by its scan twin, and each ``scan_out`` bit still
-follows its ``scan_in`` bit. Chains begin and end on core-domain flops, and none
+flop counts within 10%. The scan script (``flow/scan.tcl``) runs after
+global placement. It cuts the die into four slices from west to east with
+equal flop counts, one group each, and moves each flop's clock pin, or the
+clock pin of the synthesis gate above it, to its group's gate. It then cuts
+each group into four bands from south to north and stitches each band back
+and forth along the rows, ending near the west edge where the scan ports
+are. A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted
+wherever a chain passes from one clock domain to the other, and every
+``SCE`` pin is joined to ``scan_en``. ``scripts/scan_chains.tcl`` writes the
+chain description for the test team from the database and checks these
+rules. Chains begin and end on core-domain flops, and none
 ends on the first stage of a synchroniser. The phase counter and the reset
 synchronisers stay out of the chains, and in scan mode the reset
 synchronisers pass the reset input straight through. In the test modes both
@@ -651,9 +691,9 @@ Floorplan
 
 The outline is a 3.5:1 rectangle with its long axis east-west, between the
 demodulator row on the north edge and the modulator row on the south edge.
-The figures below come from the flow's synthesis and floorplan of the second
-placed run. The flow's floorplan step computes the core from them, so a
-later change of the logic keeps the die until the recorded area is changed.
+The figures below come from the flow's synthesis and floorplan of the
+fourth run (commit ``0af782e``). The floorplan step computes the core from
+the logic area of the synthesis it is given, so the die follows the RTL.
 
 .. list-table:: Area and outline
    :header-rows: 1
@@ -666,16 +706,16 @@ later change of the logic keeps the die until the recorded area is changed.
    * - 1024x16 SRAM
      - 236.80 x 336.46 um = 0.0797 mm2, eight of them 0.6374 mm2
    * - Standard cells after synthesis at 4 classes
-     - 2.128 mm2 (133,380 cells, buffers and ties aside), not the 1.0 mm2
-       first assumed
+     - 1.788 mm2 (95,302 cells, buffers and ties aside, with 654 clock
+       gates), not the 1.0 mm2 first assumed
    * - Allowance for scan, clock trees and repair
      - 1.55 times the synthesis area. Placement alone took the cells to
        1.30 times it on the first placed run, and the trees and repair add
        15 to 20% more
    * - Core at 52% utilisation
-     - (2.749 + 1.55 x 2.128) / 0.52 = 11.63 mm2
+     - (2.749 + 1.55 x 1.788) / 0.52 = 10.62 mm2
    * - Die at 3.5:1 with a 17.5 um core margin
-     - 6,461 x 1,846 um, core 6,426 x 1,811 um (11.64 mm2)
+     - 6,181 x 1,766 um, core 6,146 x 1,731 um (10.64 mm2)
 
 Utilisation counts standard cells and macros over the core, as the placer
 and the sign-off figure do. The die height is rounded up to 2 um.
@@ -694,7 +734,7 @@ and the sign-off figure do. The die height is rounded up to 2 um.
      - 336.46 um
      - Banks 0 to 3, orientation R0 so that the pins face south
    * - Centre channel
-     - about 758 um
+     - about 678 um
      - Bank slices, write and read buses, queue manager and scrubber
    * - South SRAM strip
      - 336.46 um
@@ -704,9 +744,9 @@ and the sign-off figure do. The die height is rounded up to 2 um.
      - Transmit lane and modulation status pins
 
 The two logic bands are fixed at 190 um, the SRAM strips at the macro
-height, and the centre channel takes the rest of the 1,811 um core height.
+height, and the centre channel takes the rest of the 1,731 um core height.
 The strips are snapped to the cell rows, so the channel can differ from
-758 um by a row. The flow sets no placement regions, so the bands hold the
+678 um by a row. The flow sets no placement regions, so the bands hold the
 logic only as far as the pins and the SRAMs draw it there.
 
 Across the width, a region 250 um wide at the west end of the core holds the
@@ -715,8 +755,8 @@ the west edge (AHB-Lite and ``irq`` on the upper part, the test ports on the
 lower part). East of it the lanes' pins take a quarter of the width each,
 lane 0 in the west. A bank is its data SRAM with the side SRAM 20 um to the
 east, 1,041.28 um in all. The spare width is shared out evenly so that every
-bank has a channel to its east of (6,426 - 250 - 4 x 1,041.28) / 4 = 502.7 um,
-and the banks stand at a pitch of 1,544 um from the west region. The channel
+bank has a channel to its east of (6,146 - 250 - 4 x 1,041.28) / 4 = 433.7 um,
+and the banks stand at a pitch of 1,475 um from the west region. The channel
 would not be narrower than 160 um on a smaller core. The vertical channels
 carry the lanes' buses across the strips, since the SRAMs block Metal1 to
 Metal4 and only Metal5 crosses them.
