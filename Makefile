@@ -7,7 +7,8 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 export TMPDIR ?= /tmp
 
 .PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final \
-	early check-floorplan ci signoff clean
+	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
+	utilisation ir-shift signoff clean
 
 # Check the buffer protocol models (outside CI, about five minutes)
 model:
@@ -52,9 +53,47 @@ check-floorplan: place
 # The checks that CI runs on every landing
 ci: bench mutants fourstate early check-floorplan
 
-# Rebuild to GDS and run the whole sign-off
-signoff: final fourstate
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# Print the supply taps of the floorplan for signoff/freesia_tm_common.toml
+power-taps: floorplan
+	POWER_TAPS_DB=$(RESULTS)/2_floorplan.odb openroad -exit -no_init scripts/power_taps.tcl
+
+# Describe and check the scan chains of the final database
+scan-chains: final
+	mkdir -p build/scan
+	SCAN_ODB=$(RESULTS)/6_final.odb SCAN_DOC=build/scan/chains.rst openroad -exit -no_init scripts/scan_chains.tcl
+
+# Shift a flush and a random pattern through every chain of the final netlist
+scan-sim: scan-chains
+	bash tests/scan/run.sh $(RESULTS)/6_final.v build/scan/chains.rst build/scan/sim
+
+# Measure skew and insertion per domain and shift group in every mode
+clock-report: final
+	CLOCK_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/clock_report.tcl
+
+# Measure the hold-buffer share of cell area in every mode
+hold-share: final
+	openroad -exit -no_init scripts/hold_share.tcl
+
+# Measure utilisation on the final database
+utilisation: final
+	openroad -exit -no_init scripts/utilisation.tcl
+
+# Judge power and IR drop for the shift workload
+ir-shift: final
+	signoff run signoff/freesia_tm_shift.toml --only power,ir --out build/signoff/shift -j $(SIGNOFF_CORES)
+
+# Rebuild to GDS and run the whole sign-off and the project's own checks
+# Every step runs even when an earlier one fails, so that one run shows every miss.
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory ir-shift || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory hold-share || status=1; \
+	$(MAKE) --no-print-directory utilisation || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow build/fourstate build/unit build/model
+	rm -rf build/signoff build/flow build/fourstate build/unit build/model build/scan

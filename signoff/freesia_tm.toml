@@ -1,85 +1,10 @@
 # Freesia-TM sign-off configuration
-include = "signoff/freesia_tm.limits.toml"
-design = "design.json"
+include = "signoff/freesia_tm_common.toml"
 
-[files]
-synth = "build/flow/results/ihp-sg13g2/freesia_tm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/freesia_tm/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/freesia_tm/base/6_final.gds"
-
-# Test clock in the functional mode
-# It reaches only the shift phase counter there, which scan_mode holds clear,
-# and keeps the specification's figures for the test clock.
-[[timing.clock]]
-name = "test_clk"
-modes = ["func"]
-period_ns = 25.0
-uncertainty_ns = [0.05, 0.75]
-
-# Kit SRAMs
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/freesia_tm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/freesia_tm_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/freesia_tm_capture.sdc"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and the chains are stitched by placement"
-
-# Lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_chain_*_lockup_*"]
-reason = "lockup latches where a scan chain passes between the core and the fabric clock, open while the launching clock is low"
-
-# Fabric to core crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_bridge.fabric_request"]
-reason = "request level of the bridge's four-phase handshake, taken by a two-flop synchroniser in the core"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_bridge.fabric_write", "u_ahb_bridge.fabric_addr", "u_ahb_bridge.fabric_wdata"]
-reason = "payload held still while the request is high, sampled in the core only on the synchronised request's rising edge"
-
-# Core to fabric crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_bridge.core_ack", "u_ahb_bridge.core_alive", "u_regs.irq_level"]
-reason = "acknowledge, liveness and interrupt levels, each taken by a two-flop synchroniser on hclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_bridge.core_rdata"]
-reason = "read word held still while the acknowledge is high, sampled on hclk only after the synchronised acknowledge"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "both resets assert asynchronously and are released through their domain's reset synchroniser"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift", "capture"]
-reason = "in the test modes the synchronisers are bypassed and the tester drives the raw resets between test-clock pulses"
+# Traffic workload
+# The workload run's steady window (all directions both ways, 64-byte packets,
+# scrubbing) gives the activity for power and IR.
+[power]
+workload = "test=workload"
+from_ns = "bench_workload_start_ns"
+to_ns = "bench_workload_end_ns"
