@@ -53,6 +53,15 @@ the SRAMs (2.75 mm2).
      - not read
      - not routed
      - 2.40 at placement (47.5% utilisation)
+   * - `Fourth placement <006-fourth-placement.rst>`_
+     - ``0af782e``, scan chains stitched
+     - detailed placement
+     - -0.253
+     - -0.8
+     - not repaired
+     - not read
+     - not routed
+     - 2.34 at placement (47.9% utilisation)
 
 Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
 
