@@ -79,6 +79,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_REPORT_SDC)
 set_propagated_clock [all_clocks]
 source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+source [file join $root flow clock_wires.tcl]
 estimate_parasitics -placement
 
 # Find the group gate above a net
