@@ -36,16 +36,3 @@ foreach {name pin} {u_core_mux clk u_fabric_mux hclk} {
   place_on_row $inst [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   puts [format "cts: %s placed beside pin %s at (%.1f, %.1f um)" $name $pin {*}[lmap value [$inst getLocation] {expr {$value / 1000.0}}]]
 }
-
-# Drive each root from a strong buffer beside its mux
-# The tree builder puts its first buffer at the centre of the sinks, which left the mux driving
-# a millimetre of wire. The buffer is held at the mux, and the tree starts from its output.
-foreach {name pin} {u_core_mux clk u_fabric_mux hclk} {
-  set mux [$block findInst "u_test_ctrl.$name.u_mux"]
-  set root [[$mux findITerm X] getNet]
-  lassign [lmap value [$mux getLocation] {expr {$value / 1000.0}}] x y
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$root getName]] -location [list $x $y] -buffer_name ${name}_root -net_name ${name}_root]]
-  set mux_box [$mux getBBox]
-  place_on_row $buffer [expr {[$mux_box xMax] + [[$buffer getMaster] getWidth] / 2}] [expr {([$mux_box yMin] + [$mux_box yMax]) / 2}]
-  puts "cts: [$buffer getName] drives the $pin tree from beside its mux"
-}
