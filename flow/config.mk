@@ -66,12 +66,18 @@ export POST_GLOBAL_PLACE_TCL = $(FREESIA_FLOW)/post_global_place.tcl
 export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constraints/freesia_tm_$(m).sdc)
 
 # Clock tree
-# The hook places the root muxes and group gates before the builder runs. Buffers 300 um apart
-# gave the lowest insertion of 100, 200 and 300 on the 133k-cell placement.
+# The hook holds the root muxes at their pins and sets the clock wires to Metal4 and Metal5 before
+# the builder runs. CTS_ARGS replaces the stock flags, so the fanout limit of 8 is repeated for the
+# register clusters and for the clock-gate clusters, whose default of 4 spread over 1.5 mm. Buffers
+# 600 um apart gave less insertion and skew than 1000 um on the stitched placement.
 export PRE_CTS_TCL = $(FREESIA_FLOW)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 300
+export CTS_BUF_DISTANCE = 600
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
+  -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FREESIA_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
