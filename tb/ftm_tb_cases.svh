@@ -517,3 +517,75 @@
     window_start = -1;
     window_end = -1;
   endtask
+
+  // Plant single errors ahead of the scrubber and read them back corrected
+  // The scrubber starts at address 0 after a core reset and SCRUB_WORDS
+  // counts its words from then, so the words ahead of it are known. While it
+  // passes, diagnostic writes to a far word of bank 1 keep landing between
+  // its reads and write-backs, and none of them may cancel a write-back to
+  // another address. Every planted word must then read back clean.
+  task automatic scrub_write_back();
+    localparam int PLANTED = 32;
+    logic [31:0] words;
+    logic [63:0] data;
+    logic [7:0] meta;
+    int base;
+    int bank;
+    int planted;
+    int noise;
+    reg_write(A_CTRL, 32'd0);
+    reg_read(A_SCRUB_WORDS, words);
+    base = int'(words) / 8 + 2;
+    data = 64'hC3A5_0F1E_5A3C_96E1;
+    meta = 8'h9B;
+
+    // Plant errors in data, meta and check bits
+    reg_write(A_DIAG_DATA_LO, data[31:0]);
+    reg_write(A_DIAG_DATA_HI, data[63:32]);
+    reg_write(A_DIAG_META, {24'd0, meta});
+    planted = 0;
+    for (int k = 0; k < PLANTED; k++) begin
+      bank = (k % 4 == 3) ? 3 : 1;
+      inject(8'(1 << bank), 1'b0, 1'b0, (k * 29) % 80, 0);
+      reg_write(A_DIAG_ADDR, 32'((bank << 12) | (base + k)));
+      diag_run(32'd2, words);
+      planted++;
+    end
+    inject_wait("planted scrub errors");
+    note($sformatf("%0d single errors planted at addresses %0d to %0d, ahead of the scrubber", planted, base, base + PLANTED - 1));
+
+    // Scrub at the highest rate while bank 1 takes diagnostic writes
+    reg_write(A_DIAG_DATA_LO, 32'd0);
+    reg_write(A_DIAG_DATA_HI, 32'd0);
+    reg_write(A_DIAG_META, 32'd0);
+    reg_write(A_DIAG_ADDR, 32'((1 << 12) | SPARE_CELL));
+    reg_write(A_SCRUB_INTERVAL, 32'd0);
+    reg_write(A_CTRL, 32'd1);
+    noise = 0;
+    words = '0;
+    while (int'(words) < 8 * (base + PLANTED)) begin
+      repeat (3) begin
+        reg_write(A_DIAG_CTRL, 32'd2);
+        noise++;
+      end
+      reg_read(A_SCRUB_WORDS, words);
+      if (noise > 3000) begin
+        fail($sformatf("the scrubber reached only word %0d of %0d", words, 8 * (base + PLANTED)));
+      end
+    end
+    reg_write(A_CTRL, 32'd0);
+    diag_run(32'd0, words);
+    reg_write(A_SCRUB_INTERVAL, 32'd64);
+    counter_expect(A_SCRUB_SBE, planted, "SCRUB_SBE after the planted errors");
+    counter_expect(A_SCRUB_DBE, 0, "SCRUB_DBE after the planted errors");
+
+    // Read every planted word back
+    for (int k = 0; k < PLANTED; k++) begin
+      bank = (k % 4 == 3) ? 3 : 1;
+      diag_expect(bank, base + k, data, meta, "word after its single error was scrubbed");
+    end
+    diag_expect(1, SPARE_CELL, 64'd0, 8'd0, "word that took the diagnostic writes");
+    counter_expect(A_ECC_SBE, 0, "ECC_SBE on reading back scrubbed words");
+    reg_write(A_IRQ_STATUS, 32'hF);
+    note($sformatf("%0d scrubbed words read back clean across %0d diagnostic writes to bank 1", planted, noise));
+  endtask

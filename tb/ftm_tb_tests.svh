@@ -592,6 +592,7 @@
     bench_start(140000);
     irq_probe(1'b0, "after initialisation");
     block_cases();
+    scrub_write_back();
 
     // Counts must be exact, so the scrubber stays off
     reg_write(A_CTRL, 32'd0);
