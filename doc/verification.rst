@@ -132,12 +132,13 @@ word of a packet. On the other words they are not covered yet.
      - ``scan_out`` zero outside scan mode. In the shift mode with ``rst_n``
        low, ``rx<d>_ready`` and ``tx<d>_valid`` must stay low, and the
        initialisation pass must take four test-clock cycles per core cycle,
-       within an eighth. Then 4,000 test-clock cycles of random ``scan_in``,
+       within an eighth. Then 8,000 test-clock cycles of random ``scan_in``,
        whose window the run prints for the shift activity of the IR-drop
        analysis, and each ``scan_out`` bit must repeat its ``scan_in`` bit
-       after a fixed number of shifts of up to 800. The run passes with
-       unstitched chains, where each output follows its input at once.
-       Not covered yet: chain contents, and the capture mode
+       after a fixed number of shifts of up to 1,600. On the RTL each output
+       follows its input at once; on a netlist with stitched chains the
+       number of shifts is the chain's length. Not covered: the capture
+       mode
    * - ``registers``
      - Reset values of every register and table entry, the read-write field
        masks of every register and table (entries above ``NUM_CLASSES``

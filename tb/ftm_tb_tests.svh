@@ -1206,9 +1206,10 @@
     end
     @(negedge test_clk);
 
-    // Shift random data for 4000 test clock cycles
+    // Shift random data for 8000 test clock cycles
+    // That is 2000 shifts of each group, enough to pass a pattern through the longest chain.
     start_ns = $realtime;
-    total = 4000;
+    total = 8000;
     for (int t = 0; t < total; t++) begin
       scan_in = 16'($urandom());
       #(test_half - 1.0);
@@ -1228,7 +1229,7 @@
     // Each scan_out must repeat its scan_in after a fixed number of shifts of one group
     for (int i = 0; i < 16; i++) begin
       found_length = -1;
-      for (int length = 0; length <= 800 && found_length < 0; length++) begin
+      for (int length = 0; length <= 1600 && found_length < 0; length++) begin
         for (int group = 0; group < 4 && found_length < 0; group++) begin
           match = 1'b1;
           compared = 0;
@@ -1242,7 +1243,7 @@
         end
       end
       if (found_length < 0) begin
-        fail($sformatf("scan_out[%0d] does not repeat scan_in[%0d] at any chain length up to 800", i, i));
+        fail($sformatf("scan_out[%0d] does not repeat scan_in[%0d] at any chain length up to 1600", i, i));
       end
       if (i == 0 || found_length != 0) begin
         note($sformatf("scan_out[%0d] repeats scan_in[%0d] after %0d shifts", i, i, found_length));
