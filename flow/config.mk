@@ -89,6 +89,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FREESIA_FLOW)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
