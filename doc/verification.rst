@@ -350,8 +350,7 @@ Scripts of the project
    * - ``scripts/check_floorplan.tcl``
      - On the placed database and the flow's settings: utilisation, outline
        ratio, macro strips and orientation, keep-outs, pin sides, routing
-       layers and scan flops. Chain lengths and groups are reported as open
-       until the chains are stitched
+       layers, scan flops, chain lengths and group flop counts
    * - ``scripts/count_cells.sh``
      - The cell count of a plain synthesis at a given ``NUM_CLASSES``
    * - ``model/murphi/run.sh``
@@ -360,13 +359,21 @@ Scripts of the project
      - The slot budget of the specification, for every length from 64 to
        2,000 bytes
 
-These scripts are planned and do not exist yet:
+These checks run on the databases and the final netlist:
 
-- a scan shift simulation, in which a pattern shifts through every one of
-  the 16 chains in its group's phase, with lockup latches at domain
-  crossings
-- a skew and insertion script, for skew per domain and per shift group
-  within 0.6 ns and insertion of at most 3.0 ns in every mode
-- a hold-share script, for hold buffers under 10% of cell area in every
-  mode
-- a utilisation script for the final database
+- ``scripts/scan_chains.tcl``: writes the chain description
+  (``doc/scan_chains.rst``) and checks chain and group lengths within 10%,
+  chain ends on core flops, no end on a synchroniser's first stage, a
+  lockup latch at every domain change and every chain flop's ``SCE`` on
+  ``scan_en``. Seen to fail on ``tests/cases/scan/bypass_lockup.tcl``.
+- ``tests/scan/run.sh``: a scan shift simulation of a netlist under
+  Verilator, with a flush and a random pattern through every chain in its
+  group's phase. It passed on the stitched trial netlist and was seen to
+  fail on a copy with two scan inputs swapped
+  (``tests/cases/scan/swap_scan_input.sh``). It has not run on a routed
+  netlist yet.
+- ``scripts/clock_report.tcl``: skew within 0.6 ns and insertion of at most
+  3.0 ns per domain and per shift group in every mode and corner.
+- ``scripts/hold_share.tcl``: hold buffers under 10% of cell area in every
+  mode.
+- ``scripts/utilisation.tcl``: utilisation within one point of 52%.

@@ -79,9 +79,28 @@ figures (``make bench``, ``make mutants``, ``make coverage``):
    * - Coverage
      - 98.5% of lines, 97.3% of branches
 
-Mutant survivors: the pending-link table's entry 7 in the lookup and its
-rotate on a taken write, the scrubber's single-error test on one response
-bit, bank 4's data SRAM read enable during a write, direction 3's
-``deq_valid`` reset, bank 6's init guard on the queue manager's pick, and
-bank 1's scrub address compare. None of them was given a new test in this
-run.
+Mutant survivors of that draw: the pending-link table's entry 7 in the
+lookup and its rotate on a taken write, the scrubber's single-error test on
+one response bit, bank 4's data SRAM read enable during a write, direction
+3's ``deq_valid`` reset, bank 6's init guard on the queue manager's pick,
+and bank 1's scrub address compare.
+
+The ``ecc`` run then gained a check that scrubbed single errors are written
+back corrected: 32 single errors planted ahead of the scrubber in banks 1
+and 3, the scrubber at its highest rate while bank 1 takes diagnostic writes
+between its reads and write-backs, ``SCRUB_SBE`` = 32, and every planted word
+read back clean. It kills the scrubber and scrub-compare survivors, and the
+draw now catches 27 of 30 over all modules and 18 of 20 in control logic.
+The other five still survive:
+
+- The pending-link table's entry 7 (lookup): the table never held more than
+  6 entries in any run, and the lanes alone cannot fill it, because AHB and
+  the scrubber rank below the queue manager for free slots.
+- The rotate on a taken write in bank 6: it leaves copy B of a next-packet
+  field incomplete, which a reader uses only when copy A is flagged. A test
+  that arms side-write double errors on bank 3 during a backlog would see
+  it; it is not written.
+- Bank 4's read enable held during writes, and bank 6's init guard on the
+  queue manager's pick: neither changes a port in any run.
+- Direction 3's ``deq_valid`` reset: the signal clears at the first edge
+  inside the reset, and every reader of it is held in reset meanwhile.
