@@ -45,3 +45,13 @@ the design's size.
 An earlier fresh-clone run stopped after the first floorplan step with no
 message when the flow's makefile ran under the top-level ``make -j3``; the
 flow is now always called with ``-j1``.
+
+A run of ``.ci/run`` on a fresh clone of commit ``cd166a8``, with an empty
+``HOME`` and ``CI=true``, passed in 40 minutes 20 seconds on this machine,
+while a routing run used 8 other threads: lock (N/A without a lock folder
+beside the clone), design and bench pass, mutants catch 27 of 30 over all
+modules and 18 of 20 in control logic, coverage is 98.9% of lines and 98.2%
+of branches, the four-state check passes, the early run passes exceptions,
+constrained (26 of 26) and sdc (31 of 31), and the floorplan check passes
+with the 16 chains stitched. The placement inside it is most of the time,
+so CI misses its 20-minute aim by about a factor of two.

@@ -30,7 +30,7 @@ repair, with placement parasitics.
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
 | Every bench run passes | 10 of 10 runs, 15 of 15 items | `make bench` |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 18 of 20 | `make mutants` |
-| Coverage: 90% of lines and branches | 98.5% lines, 97.3% branches | `make coverage` |
+| Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
 | About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,302 logic cells at 4 classes, with 654 clock gates; the size check passes | flow synthesis, [runs/006](runs/006-fourth-placement.rst) |
 | Outline 3.5:1, long axis east-west | 6,181 x 1,766 um | [runs/006](runs/006-fourth-placement.rst) |
