@@ -65,5 +65,5 @@ the SRAMs (2.75 mm2).
 
 Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
 
-The picture ``placement.png`` is made from the third placement's
+The picture ``placement.png`` is made from the fourth placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``.
