@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final \
 	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
-	utilisation ir-shift signoff clean
+	utilisation ir-shift handoff signoff clean
 
 # Check the buffer protocol models (outside CI, about five minutes)
 model:
@@ -81,6 +81,14 @@ utilisation: final
 # Judge power and IR drop for the shift workload
 ir-shift: final
 	signoff run signoff/freesia_tm_shift.toml --only power,ir --out build/signoff/shift -j $(SIGNOFF_CORES)
+
+# Collect the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: final
+	$(FLOW) abstract
+	mkdir -p build/handoff
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc build/handoff/
+	cp $(RESULTS)/freesia_tm*.lef $(RESULTS)/freesia_tm*.lib build/handoff/
+	cp build/signoff/freesia_tm/parasitics/*.spef build/handoff/
 
 # Rebuild to GDS and run the whole sign-off and the project's own checks
 # Every step runs even when an earlier one fails, so that one run shows every miss.

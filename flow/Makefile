@@ -13,7 +13,7 @@ export TMPDIR ?= /tmp
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final clean
+.PHONY: synth floorplan place cts route final abstract clean
 
 synth:
 	$(ORFS) synth
@@ -32,6 +32,12 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# Write the block's LEF abstract and Liberty view
+# The flow loads one corner at a time, so each timing view is written in a session of its own.
+abstract: final
+	$(ORFS) generate_abstract CORNERS=fast
+	$(ORFS) generate_abstract CORNERS=slow
 
 clean:
 	rm -rf $(WORK)

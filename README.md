@@ -95,6 +95,7 @@ protocol models.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages under `build/flow` | see `runs/` |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
 | `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | hours |
+| `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet, since no routed database exists | |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database | |
 
 `build/` is scratch space: make it a link to a cache folder if you want
