@@ -1,6 +1,10 @@
 Freesia-TM runs
 ===============
 
+The RTL is frozen at commit ``0af782e``: the fourth placement and every
+later run use it, and a later RTL change needs a reason from a report, a
+review or a failing test, named in the record of the run that follows it.
+
 One row for each run that decided something. Timing is at the slow corner
 with ideal clocks before the clock tree. Area is standard-cell area without
 the SRAMs (2.75 mm2).
