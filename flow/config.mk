@@ -89,6 +89,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
+# The timing-driven router left 10,300, 941, 425 and 255 congested cells after 5, 10, 15 and 20
+# of its stock 30 extra iterations on the first tree, so it is given 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FREESIA_FLOW)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
