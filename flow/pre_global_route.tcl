@@ -1,8 +1,13 @@
-# Clock nets before global routing
+# Global routing set-up
+
+# Apply the routing resources again
+# The flow reads them once, at the floorplan, and keeps them in the database, so a change
+# would otherwise need the whole flow to run again.
+source [file join $::env(FREESIA_FLOW) fastroute.tcl]
 
 # Take the tree's non-default rules off the clock nets
-# With the wider spacing the 7,195 clock nets alone overflowed, and the router spent its extra
-# iterations dropping the rule one net at a time. The tree was sized for single-width wires.
+# The tree builder gives 1,468 clock nets double spacing, and the congested router dropped the
+# rule again one net at a time in its overflow iterations. The tree was sized for single-width wires.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

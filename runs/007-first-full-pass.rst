@@ -23,7 +23,8 @@ its repair:
 
     post_cts: test-clock latency core 4.713 ns, fabric 2.849 ns at the slow corner
     post_cts: after 3 delay cells, core 4.713 ns, fabric 4.628 ns
-    final |  2 | 25 |  14 | 0 | 10 | +0.0% | -0.073 | -149.3 | -0.1 | 1 | g_dir\[0\].u_scheduler.grant_class\[1\]$_DFF_PN0_/D
+       Iter | Removed | Resized | Inserted | Cloned | Pin | Area  |    WNS | StTNS | EnTNS | Viol | Worst
+      final |       2 |      25 |       14 |      0 |  10 | +0.0% | -0.073 | -149.3 |  -0.1 |    1 | g_dir\[0\].u_scheduler.grant_class\[1\]$_DFF_PN0_/D
     [INFO RSZ-0032] Inserted 1385 hold buffers.
 
 ``scripts/clock_report.tcl`` on ``4_cts.odb`` (placement parasitics, one
@@ -69,17 +70,45 @@ repaired database.
 Global routing
 --------------
 
-The first global routing held clock nets to Metal4 and Metal5, to match the
-tree's wire estimate. It spent 20 minutes in the router's overflow
-iterations on the 7,195 clock nets alone (13 of 30 done) and was stopped.
-With clock nets on every signal layer the second attempt did the same for
-another 25 minutes. A trial routing with its messages on showed the cause:
+Four global routing attempts ran on the tree's database. The flow reads
+``flow/fastroute.tcl`` only at the floorplan and keeps its settings in the
+database, so the first three all routed with the floorplan's adjustments
+(0.65 on Metal2, 0.5 on Metal3) and with clock nets on every signal layer,
+although the script had been changed in between to hold clock nets to
+Metal4 and Metal5 and then to lower the adjustments. That was found only
+from the third attempt's log.
 
-.. code-block:: text
+- The first and second attempts were stopped after 20 and 25 minutes in the
+  router's overflow iterations.
+- A trial routing outside the flow, with its messages on, showed the router
+  dropping the tree's double-spacing rule net by net:
 
-    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__173224_
-    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_0_0_g_bank\[1\].u_bank.clk_regs
+  .. code-block:: text
 
-The tree builder gives 1,468 clock nets a double-spacing rule, and the
-router dropped it one net and one iteration at a time.
-``flow/pre_global_route.tcl`` now takes the rule off before routing.
+      [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__173224_
+      [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_0_0_g_bank\[1\].u_bank.clk_regs
+
+  The tree builder gives 1,468 clock nets that rule, and
+  ``flow/pre_global_route.tcl`` now takes it off before routing.
+- The third attempt, without the rule, ran the stock 30 extra iterations
+  in 52 minutes and stopped with congestion. The congestion reports after
+  5, 10, 15, 20 and 25 iterations held 10,300, 941, 425, 255 and 88
+  congested cells; the last 88 were all horizontal, in the centre channel
+  at the mouths of the vertical channel between banks 1 and 2.
+
+  .. code-block:: text
+
+      Metal3          1272114        762435           59.93%             1 /  0 /  5
+      Metal5          2148288        917237           42.70%             1 /  0 / 24
+      Total           5929017       2463643           41.55%             2 /  0 / 29
+      [ERROR GRT-0116] Global routing finished with congestion.
+
+- Two trials outside the flow, without timing, compared the adjustments:
+  with 0.65 and 0.5 the router had done 13 iterations when the other had
+  finished; with 0.4 and 0.3 it reached zero overflow after 17 iterations in
+  6 minutes 39 seconds (demand 31% of the resources).
+
+``flow/pre_global_route.tcl`` now applies ``flow/fastroute.tcl`` again at
+global routing, with 0.4 and 0.3, and the router has 60 extra iterations. A
+fourth attempt with these settings was running when this record was
+written; its outcome is not recorded here.

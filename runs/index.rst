@@ -66,6 +66,15 @@ the SRAMs (2.75 mm2).
      - not read
      - not routed
      - 2.34 at placement (47.9% utilisation)
+   * - `First full pass <007-first-full-pass.rst>`_
+     - ``0af782e``, clock tree, global routing
+     - clock tree and repair; global routing stopped with congestion
+     - -0.073 after the tree's repair (placement parasitics)
+     - -0.1 (endpoints)
+     - met after 1,385 hold buffers
+     - 29 after 30 iterations
+     - not routed
+     - 2.68 after the tree (51.1% utilisation)
 
 Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
 

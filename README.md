@@ -42,7 +42,7 @@ repair, with placement parasitics.
 | Clock insertion at most 3.0 ns | `clk` 3.04 to 3.94 ns at the slow corner (missed), 1.35 to 1.91 ns fast; `hclk` 1.86 to 2.01 ns; shift groups 4.18 to 5.07 ns slow (missed) | [runs/007](runs/007-first-full-pass.rst) |
 | Skew 0.6 ns per domain and shift group | `clk` 0.90 ns slow (missed), 0.56 ns fast; `hclk` 0.15 ns; shift groups 0.49 to 0.90 ns slow | [runs/007](runs/007-first-full-pass.rst) |
 | Hold buffers under 10% of cell area in every mode | 1,385 hold buffers from the tree's repair, +0.4% of cell area; the script's figure is in runs/007 | [runs/007](runs/007-first-full-pass.rst) |
-| Setup and hold met in func, shift and capture at slow and fast corners, routed | not routed yet | [runs/007](runs/007-first-full-pass.rst) |
+| Setup and hold met in func, shift and capture at slow and fast corners, routed | not routed yet; -0.073 ns setup after the tree's repair, hold met there with 1,385 buffers | [runs/007](runs/007-first-full-pass.rst) |
 | Static IR drop 2% per rail at 1.25 times the worse workload | not run yet (needs the routed database) | |
 | DRC and LVS clean | not run yet | |
 
@@ -66,9 +66,12 @@ Open, each with its figure in `runs/`:
   multiplexer at the north centre. Skew in the functional mode is 0.9 ns
   against 0.6 ns, most of it behind the synthesis clock gates.
 - Routing, GDS and the full sign-off run (routed timing in every mode and
-  corner, power, IR for both workloads, DRC, LVS) have not finished. The
-  first global routing spent over half an hour removing overflow on the
-  clock nets alone ([runs/007](runs/007-first-full-pass.rst)).
+  corner, power, IR for both workloads, DRC, LVS) have not been reached.
+  Global routing on the first tree stopped with an overflow of 29 after its
+  30 extra iterations; the routing resources and the clock nets' spacing
+  rule that caused it are changed for the next attempt
+  ([runs/007](runs/007-first-full-pass.rst)). signoff/pending has no rows
+  for the routed checks yet, since they have never run.
 - The SRAMs' inputs get no antenna diodes yet, which the kit's deck would
   miss.
 
