@@ -129,15 +129,17 @@ Modes
 group *g* shifts only on test-clock cycles 4\ *k* + *g*, so apply its
 ``scan_in`` and sample its ``scan_out`` on those cycles. The phase counter
 is cleared while ``scan_mode`` is low, so cycle 0 is the first test-clock
-cycle after ``scan_mode`` rises. The chain description delivered with the
-block gives each chain's group, length and order, and the lockup latches at
-its domain crossings. The SRAMs are disabled in the test modes.
+cycle after ``scan_mode`` rises. The chain description, ``doc/scan_chains.rst``,
+gives each chain's group, length and order, and the lockup latches at its
+domain crossings. It is generated from the database, so take it from the
+same build as the netlist. The SRAMs are disabled in the test modes.
 
 Floorplan edges
 ---------------
 
-The block is a 3.5:1 rectangle with its long axis east-west, about 5.02 mm
-by 1.44 mm of core before the first synthesis fixes it. The receive lane
+The block is a 3.5:1 rectangle with its long axis east-west. At the frozen
+RTL the die is 6,181 x 1,766 um (core 6,146 x 1,731 um); the floorplan step
+derives it from the synthesis, so check the final LEF. The receive lane
 pins of direction *d* lie on the north edge above the lane's quarter, the
 transmit lane and modulation status pins on the south edge below it, in
 direction order from west to east. AHB-Lite, ``test_clk`` and scan pins
@@ -152,8 +154,10 @@ Power
 The block's grid has Metal1 followpins, TopMetal1 straps north-south,
 TopMetal2 straps east-west and Metal5 straps over each SRAM's supply pins.
 Connect the chip grid to six TopMetal2 taps per rail, spaced evenly along
-the long axis at about 837 um (centres near 419, 1,256, 2,093, 2,930, 3,767
-and 4,604 um from the west edge). The block is signed off for 2% static
+the long axis at about 1,024 um. At the frozen RTL they lie at 530, 1,554,
+2,578, 3,603, 4,627 and 5,651 um from the west edge, on the TopMetal2
+straps nearest the centre line (VDD at y = 901.9 um, VSS at 864.1 um), as
+``scripts/power_taps.tcl`` prints them for ``signoff/freesia_tm_common.toml``. The block is signed off for 2% static
 drop per rail from those taps at 1.25 times the worse of full traffic and
 scan shift. The chip's own drop to the taps adds to this, so the chip's
 IR-drop limit has to be shared out between the two levels. Scan shift can
@@ -164,7 +168,9 @@ of both workloads.
 Hand-off views
 --------------
 
-``make`` builds these views from the checkout: GDS, LEF abstract, Liberty
-timing model, the gate netlist, SPEF and the SDC of each mode. The chain description for the
+``make handoff`` builds these views from the checkout into
+``build/handoff``: GDS, LEF abstract, Liberty timing models at the slow and
+fast corners, the gate netlist, SPEF and the SDC. It has not run yet, since
+no routed database exists. The chain description for the
 top-level test team comes with them. Figures that rest on an abstract or
 typical-only SRAM model are marked as estimates in the runs record.
