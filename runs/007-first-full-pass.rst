@@ -109,6 +109,21 @@ from the third attempt's log.
   6 minutes 39 seconds (demand 31% of the resources).
 
 ``flow/pre_global_route.tcl`` now applies ``flow/fastroute.tcl`` again at
-global routing, with 0.4 and 0.3, and the router has 60 extra iterations. A
-fourth attempt with these settings was running when this record was
-written; its outcome is not recorded here.
+global routing, with 0.4 and 0.3, and the router has 60 extra iterations.
+The fourth attempt, with these settings and timing-driven, left 855 and 82
+congested cells after 5 and 10 iterations and none after 19, in 14 minutes
+of routing (commit ``a7ddc8d``):
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2         1314101        463944           35.31%             0 /  0 /  0
+    Metal3         1741860        896690           51.48%             0 /  0 /  0
+    Metal4         1788579        158020            8.83%             0 /  0 /  0
+    Metal5         2148288        662165           30.82%             0 /  0 /  0
+    Total          6992828       2180819           31.19%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 18960480 um
+
+The repair at global routing, detailed routing and everything after it were
+still running, or not yet started, when this record was written, and are
+not recorded here.

@@ -68,11 +68,11 @@ the SRAMs (2.75 mm2).
      - 2.34 at placement (47.9% utilisation)
    * - `First full pass <007-first-full-pass.rst>`_
      - ``0af782e``, clock tree, global routing
-     - clock tree and repair; global routing stopped with congestion
+     - clock tree and repair; global routing (zero overflow at the fourth attempt)
      - -0.073 after the tree's repair (placement parasitics)
      - -0.1 (endpoints)
      - met after 1,385 hold buffers
-     - 29 after 30 iterations
+     - 29 after 30 iterations (third attempt), 0 after 19 (fourth)
      - not routed
      - 2.68 after the tree (51.1% utilisation)
 

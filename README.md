@@ -68,8 +68,9 @@ Open, each with its figure in `runs/`:
 - Routing, GDS and the full sign-off run (routed timing in every mode and
   corner, power, IR for both workloads, DRC, LVS) have not been reached.
   Global routing on the first tree stopped with an overflow of 29 after its
-  30 extra iterations; the routing resources and the clock nets' spacing
-  rule that caused it are changed for the next attempt
+  30 extra iterations; with the routing resources applied again at global
+  routing and the clock nets' spacing rule taken off, the fourth attempt
+  reached zero overflow after 19 iterations
   ([runs/007](runs/007-first-full-pass.rst)). signoff/pending has no rows
   for the routed checks yet, since they have never run.
 - The SRAMs' inputs get no antenna diodes yet, which the kit's deck would
