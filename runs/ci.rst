@@ -55,3 +55,10 @@ of branches, the four-state check passes, the early run passes exceptions,
 constrained (26 of 26) and sdc (31 of 31), and the floorplan check passes
 with the 16 chains stitched. The placement inside it is most of the time,
 so CI misses its 20-minute aim by about a factor of two.
+
+A second fresh-clone run, of commit ``a7ddc8d`` (the routing resources
+applied again at global routing, which the floorplan inside CI also
+reads), passed in 44 minutes 5 seconds with the same results, while a
+global routing run shared the machine: bench 15 of 15, mutants and
+coverage pass, the floorplan check passes with no failure, and the early
+run passes exceptions, constrained and sdc.
