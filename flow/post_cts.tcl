@@ -76,6 +76,8 @@ set_propagated_clock [all_clocks]
 # A shift group holds registers of both trees, and the short fabric tree at the west end would
 # clock them over a nanosecond early. Delay cells ahead of the fabric mux's test input add latency
 # in the test modes only. The first cell's effect sets how many more are needed.
+# Cells and nets take different names: insert_buffer numbers both from one counter, and a cell
+# that shares its name with a net stops a Verilog reader.
 set block [ord::get_db_block]
 set fabric_mux [$block findInst u_test_ctrl.u_fabric_mux.u_mux]
 set pad_pin [get_pins -of_objects [get_cells u_test_ctrl.u_fabric_mux.u_mux] -filter "name == A1"]
@@ -87,13 +89,13 @@ set gap [expr {$core - $fabric}]
 puts [format "post_cts: test-clock latency core %.3f ns, fabric %.3f ns at the slow corner" $core $fabric]
 set wanted 0
 if {$gap > 0.1} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pad_pin -location $pad_location -buffer_name fabric_pad -net_name fabric_pad
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pad_pin -location $pad_location -buffer_name fabric_pad_dly -net_name fabric_pad_net
   lassign [tree_latencies] core fabric
   set step [expr {$gap - ($core - $fabric)}]
   set wanted [expr {$step > 0.05 ? round(($core - $fabric) / $step) : 0}]
 }
 for {set count 0} {$count < $wanted} {incr count} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pad_pin -location $pad_location -buffer_name fabric_pad -net_name fabric_pad
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pad_pin -location $pad_location -buffer_name fabric_pad_dly -net_name fabric_pad_net
 }
 lassign [tree_latencies] core fabric
 puts [format "post_cts: after %d delay cells, core %.3f ns, fabric %.3f ns" [expr {$wanted + ($gap > 0.1)}] $core $fabric]

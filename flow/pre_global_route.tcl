@@ -16,3 +16,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "pre_global_route: non-default rule taken off $cleared nets"
+
+# Give no instance a net's name
+# The written Verilog declares both in one module, and a reader refuses the second. Trees built
+# before flow/post_cts.tcl named its delay cells apart had two such cells.
+set renamed 0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    set new "${name}_cell"
+    while {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $inst rename $new
+    incr renamed
+  }
+}
+puts "pre_global_route: $renamed instances renamed apart from nets"
