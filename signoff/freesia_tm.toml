@@ -6,5 +6,5 @@ include = "signoff/freesia_tm_common.toml"
 # scrubbing) gives the activity for power and IR.
 [power]
 workload = "test=workload"
-from_ns = "bench_workload_start_ns"
-to_ns = "bench_workload_end_ns"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

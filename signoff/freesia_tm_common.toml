@@ -1,5 +1,7 @@
 # Freesia-TM sign-off settings shared by both power workloads
 include = "signoff/freesia_tm.limits.toml"
+# Give each tool four times its time-out: the design is flat, with 130,000 cells
+patience = 4
 design = "design.json"
 
 [files]
@@ -56,6 +58,21 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 what = "latch"
 names = ["scan_chain_*_lockup_*"]
 reason = "lockup latches where a scan chain passes between the core and the fabric clock, open while the launching clock is low"
+
+# Inputs that the design does not read
+# The interface description lists them: the AHB slave takes word transfers only
+# (hsize 2, so haddr[1:0] carry nothing), ignores burst and protection, and
+# treats BUSY as IDLE (htrans[0]); a receive lane checks the fragment sequence on
+# its first word, and the fragment's last word adds nothing.
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
+reason = "AHB-Lite word slave: byte-lane address bits, burst and protection attributes and the BUSY code are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["rx0_last", "rx1_last", "rx2_last", "rx3_last"]
+reason = "the fragment sequence number is checked on the fragment's first word, so its last word changes nothing"
 
 # Fabric to core crossings
 [[crossing]]

@@ -9,5 +9,5 @@ name = "freesia_tm_shift"
 [power]
 mode = "shift"
 workload = "test=shift_power"
-from_ns = "bench_shift_start_ns"
-to_ns = "bench_shift_end_ns"
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"
