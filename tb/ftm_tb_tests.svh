@@ -1135,7 +1135,10 @@
     longint release_cycle;
     int core_count;
     int test_count;
+    bit ready_in_shift;
+    bit stitched;
     watchdog_cycles = 60000;
+    stitched = 1'b0;
     armed = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1183,26 +1186,21 @@
 
     // Time the initialisation pass on the test clock in shift
     // Each group of registers is clocked once every four test-clock cycles,
-    // so the pass takes four test-clock cycles for each core cycle.
+    // so the pass takes four test-clock cycles for each core cycle. Only a
+    // design without stitched chains keeps loading its registers in shift, so
+    // the count is judged after the chains have been measured below.
     rst_n = 1'b1;
     test_count = 0;
-    forever begin
+    ready_in_shift = 1'b0;
+    while (test_count <= 8 * core_count) begin
       scan_in = 16'($urandom());
       #(test_half - 1.0);
       if (rx_ready === 4'b1111) begin
+        ready_in_shift = 1'b1;
         break;
       end
       test_count++;
-      if (test_count > 8 * core_count) begin
-        fail($sformatf("receive lanes not ready within %0d test-clock cycles of the reset in shift", 8 * core_count));
-      end
       @(negedge test_clk);
-    end
-    note($sformatf("receive lanes ready %0d test-clock cycles after the reset in shift, %0d core cycles in function", test_count,
-                   core_count));
-    if (test_count < 4 * INIT_CYCLES_MIN - 4 || test_count < 4 * core_count - core_count / 8 || test_count > 4 * core_count + core_count / 8) begin
-      fail($sformatf("the pass took %0d test-clock cycles in shift, expected four per core cycle, %0d within %0d", test_count,
-                     4 * core_count, core_count / 8));
     end
     @(negedge test_clk);
 
@@ -1248,8 +1246,28 @@
       if (i == 0 || found_length != 0) begin
         note($sformatf("scan_out[%0d] repeats scan_in[%0d] after %0d shifts", i, i, found_length));
       end
+      if (found_length > 0) begin
+        stitched = 1'b1;
+      end
     end
     note("every scan_out followed its scan_in in shift, and was 0 outside scan mode");
+
+    // Judge the pass in shift where no chain is stitched
+    // With chains, shift moves every chain register's data along its chain, so
+    // the pass cannot run; tests/scan judges the group pulses of the netlist.
+    if (stitched) begin
+      note($sformatf("initialisation pass in shift not judged, since the chains are stitched (lanes ready: %0d, after %0d test-clock cycles)",
+                     ready_in_shift, test_count));
+    end else if (!ready_in_shift) begin
+      fail($sformatf("receive lanes not ready within %0d test-clock cycles of the reset in shift", 8 * core_count));
+    end else begin
+      note($sformatf("receive lanes ready %0d test-clock cycles after the reset in shift, %0d core cycles in function", test_count,
+                     core_count));
+      if (test_count < 4 * INIT_CYCLES_MIN - 4 || test_count < 4 * core_count - core_count / 8 || test_count > 4 * core_count + core_count / 8) begin
+        fail($sformatf("the pass took %0d test-clock cycles in shift, expected four per core cycle, %0d within %0d", test_count,
+                       4 * core_count, core_count / 8));
+      end
+    end
   endtask
 
   // Write a pattern and read it back through a mask
