@@ -2,13 +2,15 @@
 
 CONFIG := signoff/freesia_tm.toml
 RESULTS := build/flow/results/ihp-sg13g2/freesia_tm/base
+PARASITICS := build/signoff/freesia_tm/parasitics
+FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 export TMPDIR ?= /tmp
 
 .PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final \
 	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
-	utilisation ir-shift handoff signoff clean
+	utilisation ir-shift handoff pictures signoff clean
 
 # Check the buffer protocol models (outside CI, about five minutes)
 model:
@@ -42,6 +44,12 @@ units:
 synth floorplan place cts route final:
 	$(FLOW) $@
 
+# Build the final database only where it is missing
+# The checks on it depend on the file: the flow's finish stage merges the GDS again on every call,
+# which would rewrite it under a running sign-off.
+$(FINAL):
+	$(FLOW) final
+
 # Judge constraints and taps on the placed database
 early: place
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
@@ -58,7 +66,7 @@ power-taps: floorplan
 	POWER_TAPS_DB=$(RESULTS)/2_floorplan.odb openroad -exit -no_init scripts/power_taps.tcl
 
 # Describe and check the scan chains of the final database
-scan-chains: final
+scan-chains: $(FINAL)
 	mkdir -p build/scan
 	SCAN_ODB=$(RESULTS)/6_final.odb SCAN_DOC=build/scan/chains.rst openroad -exit -no_init scripts/scan_chains.tcl
 
@@ -67,23 +75,30 @@ scan-sim: scan-chains
 	bash tests/scan/run.sh $(RESULTS)/6_final.v build/scan/chains.rst build/scan/sim
 
 # Measure skew and insertion per domain and shift group in every mode
-clock-report: final
-	CLOCK_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/clock_report.tcl
+# It reads the parasitics that signoff extracted from the final layout, so signoff runs first.
+clock-report: $(FINAL)
+	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_SLOW=$(PARASITICS)/slow_1p08V_125C.spef \
+	CLOCK_SPEF_FAST=$(PARASITICS)/fast_1p32V_m40C.spef openroad -exit -no_init scripts/clock_report.tcl
+
+# Draw the final layout for runs/: units by colour from the database, routing layers from the GDS
+pictures: $(FINAL)
+	openroad -python -exit scripts/layout_picture.py $(RESULTS)/6_final.odb runs/final.png 1400
+	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds runs/routed.png 1400
 
 # Measure the hold-buffer share of cell area in every mode
-hold-share: final
+hold-share: $(FINAL)
 	openroad -exit -no_init scripts/hold_share.tcl
 
 # Measure utilisation on the final database
-utilisation: final
+utilisation: $(FINAL)
 	openroad -exit -no_init scripts/utilisation.tcl
 
 # Judge power and IR drop for the shift workload
-ir-shift: final
+ir-shift: $(FINAL)
 	signoff run signoff/freesia_tm_shift.toml --only power,ir --out build/signoff/shift -j $(SIGNOFF_CORES)
 
 # Collect the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff: final
+handoff: $(FINAL)
 	$(FLOW) abstract
 	mkdir -p build/handoff
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc build/handoff/

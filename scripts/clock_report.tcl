@@ -74,13 +74,25 @@ foreach sram $srams {
 read_db $::env(CLOCK_ODB)
 
 # Read the mode and time the built tree
-# Wires are estimated from placement, as in the flow after the tree.
+# CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST name extracted parasitics for a routed database. Without
+# them wires are estimated from placement, as in the flow after the tree.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_REPORT_SDC)
 set_propagated_clock [all_clocks]
-source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
-source [file join $root flow clock_wires.tcl]
-estimate_parasitics -placement
+set spef_variable CLOCK_SPEF_[string toupper $corner]
+if {[info exists ::env($spef_variable)]} {
+  if {![file exists $::env($spef_variable)]} {
+    puts "clock_report: ERROR $spef_variable names $::env($spef_variable), which does not exist"
+    exit 1
+  }
+  read_spef $::env($spef_variable)
+  puts "clock_report: parasitics from $::env($spef_variable)"
+} else {
+  source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+  source [file join $root flow clock_wires.tcl]
+  estimate_parasitics -placement
+  puts "clock_report: parasitics estimated from placement"
+}
 
 # Find the group gate above a net
 # The search climbs through buffers, inverters and enable gates, following an enable gate's CLK.
