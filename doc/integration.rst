@@ -170,7 +170,7 @@ Hand-off views
 
 ``make handoff`` builds these views from the checkout into
 ``build/handoff``: GDS, LEF abstract, Liberty timing models at the slow and
-fast corners, the gate netlist, SPEF and the SDC. It has not run yet, since
-no routed database exists. The chain description for the
+fast corners, the gate netlist, SPEF and the SDC. It has not run yet; the
+first routed database (runs/008) misses timing. The chain description for the
 top-level test team comes with them. Figures that rest on an abstract or
 typical-only SRAM model are marked as estimates in the runs record.

@@ -94,13 +94,12 @@ draw now catches 27 of 30 over all modules and 18 of 20 in control logic.
 The other five still survive:
 
 - The pending-link table's entry 7 (lookup): the table never held more than
-  6 entries in any run, and the lanes alone cannot fill it, because AHB and
-  the scrubber rank below the queue manager for free slots.
-- The rotate on a taken write in bank 6: it leaves copy B of a next-packet
-  field incomplete, which a reader uses only when copy A is flagged. A test
-  that arms side-write double errors on bank 3 during a backlog would see
-  it; it is not written.
+  6 entries in any run.
+- The rotate on a taken write in bank 6.
 - Bank 4's read enable held during writes, and bank 6's init guard on the
   queue manager's pick: neither changes a port in any run.
 - Direction 3's ``deq_valid`` reset: the signal clears at the first edge
   inside the reset, and every reader of it is held in reset meanwhile.
+
+The reasons first given here for the first two were wrong; runs/008 gives
+the ones found when each survivor was applied by hand and traced.

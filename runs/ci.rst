@@ -62,3 +62,13 @@ reads), passed in 44 minutes 5 seconds with the same results, while a
 global routing run shared the machine: bench 15 of 15, mutants and
 coverage pass, the floorplan check passes with no failure, and the early
 run passes exceptions, constrained and sdc.
+
+A fresh-clone run of commit ``c63260f`` (the unread-input list and the
+tools' time-out allowance in the sign-off settings) passed in 42 minutes
+49 seconds while detailed routing used 8 threads: design and bench 15 of 15,
+coverage, mutants (2 of 2 items) and the four-state check pass, and the
+floorplan check and the early run pass. A fresh-clone run of ``57c8e05``
+(the bench's shift run judged only without stitched chains, the Makefile's
+targets on the final database) was stopped after its synthesis, to give
+its memory to the sign-off runs; the bench of that commit passed 15 of 15
+alone, and its netlist runs passed in signoff's gatesim.

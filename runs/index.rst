@@ -76,7 +76,22 @@ the SRAMs (2.75 mm2).
      - not routed
      - 2.68 after the tree (51.1% utilisation)
 
-Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
+   * - `First routed pass <008-first-routed-pass.rst>`_
+     - ``0af782e``, flow ``2a05294``, clock nets on Metal4 and Metal5
+     - GDS; ``signoff`` in groups of checks
+     - see the record (signoff, extracted, every mode and corner)
+     - see the record
+     - see the record
+     - 0 after 23 iterations
+     - see the record
+     - 2.69 routed (51.22% utilisation)
 
-The picture ``placement.png`` is made from the fourth placement's
+Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures
+that the ``record`` check compares.
+
+The pictures ``final.png`` (units by colour, from ``6_final.odb``, by
+``scripts/layout_picture.py``) and ``routed.png`` (Metal2 to TopMetal2 from
+``6_final.gds``, by ``scripts/gds_picture.py``) are made by ``make pictures``
+from the first routed pass; ``placement.png`` is the fourth placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``.

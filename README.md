@@ -11,70 +11,83 @@ modulators. Software reaches it over AHB-Lite on its own clock. It is built
 in IHP SG13G2 for 100 MHz as one flat block, `freesia_tm`, with 16 SRAMs and
 staggered-clock scan.
 
-![Placed design](runs/placement.png)
+![Routed design, units by colour](runs/final.png)
 
-Banks are grey (SRAMs) with their slices in blue, receive lanes green,
-transmit lanes orange, schedulers red, the queue manager purple, the
-classifier light blue and the control and test logic gold; only flops keep
-their unit's name after flat synthesis, so logic gates are light grey.
+![Routed design, Metal2 to TopMetal2](runs/routed.png)
+
+The first picture colours the routed design's cells by unit: banks grey
+(SRAMs) with their slices in blue, receive lanes green, transmit lanes
+orange, schedulers red, the queue manager purple, the classifier light blue
+and the control and test logic gold; only flops keep their unit's name after
+flat synthesis, so logic gates are light grey. The second shows the routing
+layers of the GDS in the kit's colours.
 
 ## Targets and results
 
 Figures come from the RTL of commit `0af782e` (frozen, see below) and the
-runs named in each row. Placement figures are at the slow corner with ideal
-clocks; tree figures are on the database after the clock tree and its
-repair, with placement parasitics.
+runs named in each row. The routed figures come from the first routed pass
+(flow commit `2a05294`, [runs/008](runs/008-first-routed-pass.rst)), judged
+by `signoff` with extracted parasitics.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
-| Every bench run passes | 10 of 10 runs, 15 of 15 items | `make bench` |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 18 of 20 | `make mutants` |
+| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and final netlists | `make bench`, [runs/008](runs/008-first-routed-pass.rst) |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 18 of 20 | `make mutants`, [runs/008](runs/008-first-routed-pass.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
-| About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,302 logic cells at 4 classes, with 654 clock gates; the size check passes | flow synthesis, [runs/006](runs/006-fourth-placement.rst) |
+| About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,266 logic cells; the size check passes | [runs/008](runs/008-first-routed-pass.rst) |
 | Outline 3.5:1, long axis east-west | 6,181 x 1,766 um | [runs/006](runs/006-fourth-placement.rst) |
-| Utilisation 52% | 47.9% at placement, 51.1% after the tree and repair | [runs/006](runs/006-fourth-placement.rst), [runs/007](runs/007-first-full-pass.rst) |
-| Placed timing within 5% of each period (`clk` WNS >= -0.5 ns) | -0.253 ns, TNS -0.8 ns over 6 endpoints | [runs/006](runs/006-fourth-placement.rst) |
-| Placed timing, `hclk` WNS >= -1.0 ns | +8.020 ns | [runs/006](runs/006-fourth-placement.rst) |
-| Placed timing, test modes met | shift groups +5.909 ns and better, capture +7.962 ns | [runs/006](runs/006-fourth-placement.rst) |
-| 16 scan chains within 10%, groups within 10%, lockup latches | 1,353 to 1,375 flops, groups 5,415 to 5,497, 6 lockup latches | [runs/006](runs/006-fourth-placement.rst), `doc/scan_chains.rst` |
-| Clock insertion at most 3.0 ns | `clk` 3.04 to 3.94 ns at the slow corner (missed), 1.35 to 1.91 ns fast; `hclk` 1.86 to 2.01 ns; shift groups 4.18 to 5.07 ns slow (missed) | [runs/007](runs/007-first-full-pass.rst) |
-| Skew 0.6 ns per domain and shift group | `clk` 0.90 ns slow (missed), 0.56 ns fast; `hclk` 0.15 ns; shift groups 0.49 to 0.90 ns slow | [runs/007](runs/007-first-full-pass.rst) |
-| Hold buffers under 10% of cell area in every mode | 1,385 hold buffers from the tree's repair, +0.4% of cell area; the script's figure is in runs/007 | [runs/007](runs/007-first-full-pass.rst) |
-| Setup and hold met in func, shift and capture at slow and fast corners, routed | not routed yet; -0.073 ns setup after the tree's repair, hold met there with 1,385 buffers | [runs/007](runs/007-first-full-pass.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload | not run yet (needs the routed database) | |
-| DRC and LVS clean | not run yet | |
+| Utilisation 52% | 51.22% routed | [runs/008](runs/008-first-routed-pass.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -2.156 ns (slow), func hold -0.141 ns (fast), shift hold -2.438 ns (slow) and -1.268 ns (fast), capture hold -0.686 ns (slow) | [runs/008](runs/008-first-routed-pass.rst) |
+| 16 scan chains within 10%, groups within 10%, lockup latches | 1,353 to 1,375 flops, groups 5,415 to 5,497, 6 lockup latches; shift simulation of every chain passes on the final netlist | [runs/008](runs/008-first-routed-pass.rst), `doc/scan_chains.rst` |
+| Clock insertion at most 3.0 ns | missed: `clk` 3.79 to 4.88 ns routed at the slow corner, 1.63 to 2.31 ns fast; `hclk` 1.79 to 1.98 ns; shift groups 4.54 to 6.14 ns slow | [runs/008](runs/008-first-routed-pass.rst) |
+| Skew 0.6 ns per domain and shift group | missed: `clk` 1.09 ns slow, 0.68 ns fast; `hclk` 0.18 ns; shift groups 0.58 to 1.02 ns slow, 0.30 to 0.59 ns fast | [runs/008](runs/008-first-routed-pass.rst) |
+| Hold buffers under 10% of cell area in every mode | 1.07% (1,759 buffers) | [runs/008](runs/008-first-routed-pass.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.449% (158.1 mW, the worse), shift 0.442% (47.9 mW) | [runs/008](runs/008-first-routed-pass.rst) |
+| DRC and LVS clean | not judged yet: the first DRC run had not finished when this was written, and LVS had not started | [runs/008](runs/008-first-routed-pass.rst) |
 
 ## Status
 
 The RTL is frozen at commit `0af782e`. From here an RTL change needs a
 reason from a report, a review or a failing test, and the runs/ record that
-follows names it.
+follows names it. None has been made since.
 
 Closed: the specification and interface (`doc/`), the two Murphi models of
 the buffer protocol, the full RTL at full size, the self-checking testbench
-and reference model, constraints for the three modes, the flow through
-placement with its own synthesis, floorplan, macro, pin, grid and scan
-scripts, and placed timing in every mode within 5% of each period.
+and reference model, constraints for the three modes, the flow from
+synthesis to GDS with its own synthesis, floorplan, macro, pin, grid, scan
+and clock scripts, placed timing in every mode within 5% of each period,
+the scan chains, utilisation, the hold-buffer share, power and IR drop for
+both workloads.
 
-Open, each with its figure in `runs/`:
+Open, each with its figure in `runs/008` and, for signoff's checks, a row in
+`signoff/pending`:
 
-- Clock trees: insertion is 0.9 ns over the 3.0 ns limit at the slow
-  corner in the functional mode and about 2 ns over in shift, where
-  `test_clk` enters at the west edge and crosses to the core clock's root
-  multiplexer at the north centre. Skew in the functional mode is 0.9 ns
-  against 0.6 ns, most of it behind the synthesis clock gates.
-- Routing, GDS and the full sign-off run (routed timing in every mode and
-  corner, power, IR for both workloads, DRC, LVS) have not been reached.
-  Global routing on the first tree stopped with an overflow of 29 after its
-  30 extra iterations; with the routing resources applied again at global
-  routing and the clock nets' spacing rule taken off, the fourth attempt
-  reached zero overflow after 19 iterations
-  ([runs/007](runs/007-first-full-pass.rst)). signoff/pending has no rows
-  for the routed checks yet, since they have never run.
-- The SRAMs' inputs get no antenna diodes yet, which the kit's deck would
-  miss.
+- Routed timing misses setup by 2.16 ns in the functional mode and hold in
+  every mode (worst -2.44 ns in shift at the slow corner). The routed clock
+  trees are about 0.8 ns slower than the tree's estimate, miss the 3.0 ns
+  insertion and 0.6 ns skew limits, and the fabric padding of the test
+  modes no longer matches the core tree. A trial tree with an own trunk and
+  copied clock gates came nearer with placement parasitics but misses too
+  and is not routed.
+- `signoff run` in one piece was stopped by the machine's out-of-memory
+  handler after 65 minutes (with the IR runs beside it); its checks then ran
+  in four groups. The figures of the power and IR runs are not in
+  `runs/signoff.csv`.
+- DRC and LVS have no verdict yet (the first DRC run was still going).
+- `clocks` fails: clock-pin slew up to 695 ps at the typical corner against
+  150 ps (125 pins), and the capture mode's port registers spread 0.91 ns
+  around their mean against 0.75 ns. `sdc`, `constrained` and `exceptions`
+  pass on the routed database.
+- `rtl` fails: 4,970 of 23,049 registers differ from the RTL, with 321 RTL
+  and 92 netlist registers unpaired; synthesis without clock gating or
+  without state-machine recoding fails alike. `equiv` ties the final
+  netlist to the synthesised one, and the bench passes on both netlists.
+- Electrical limits: 265 slew, 114 capacitance and 108 fanout misses, most
+  of the last on the tree builder's first-level buffers.
+- Five mutant survivors change no port in any run; runs/008 gives each
+  reason, and whether the link table's entry 7 can be reached is not proved.
 
 The design is not signed off.
 
@@ -98,9 +111,10 @@ protocol models.
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages under `build/flow` | see `runs/` |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
-| `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | hours |
-| `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet, since no routed database exists | |
-| `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database | |
+| `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about 4 hours of flow on 8 threads, then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB) |
+| `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet | |
+| `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
+| `make pictures` | The two layout pictures of `runs/` from the final database and GDS | about 1 minute |
 
 `build/` is scratch space: make it a link to a cache folder if you want
 results kept outside the checkout.
@@ -115,6 +129,6 @@ results kept outside the checkout.
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes, and the flow's SDC |
 | `flow/` | Flow settings and Tcl hooks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | Floorplan and scan check, chain description, clock, hold-share and utilisation checks, supply taps, placed timing summary, cell count, layout picture |
+| `scripts/` | Floorplan and scan check, chain description, clock, hold-share and utilisation checks, supply taps, placed timing summary, cell count, layout pictures |
 | `doc/` | Specification, interface, design review, test plan, integration notes |
 | `runs/` | Run table and records |
