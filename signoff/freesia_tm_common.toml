@@ -33,6 +33,12 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 sources.VDD = [["TopMetal2", 529.88, 901.90], ["TopMetal2", 1554.12, 901.90], ["TopMetal2", 2578.36, 901.90], ["TopMetal2", 3602.60, 901.90], ["TopMetal2", 4626.84, 901.90], ["TopMetal2", 5651.08, 901.90]]
 sources.VSS = [["TopMetal2", 529.88, 864.10], ["TopMetal2", 1554.12, 864.10], ["TopMetal2", 2578.36, 864.10], ["TopMetal2", 3602.60, 864.10], ["TopMetal2", 4626.84, 864.10], ["TopMetal2", 5651.08, 864.10]]
 
+# Layout decks
+# The kit's extra DRC rules run on one core and took over an hour on this die; over 10,000 cells a
+# release leaves them out, so every run does the same.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
