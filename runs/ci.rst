@@ -75,8 +75,7 @@ alone, and its netlist runs passed in signoff's gatesim.
 
 A fresh-clone run of commit ``c5edb7d`` (the same content as ``57c8e05``
 and its records) passed in 63 minutes 51 seconds, with exit 0, while the
-flow rebuilt the design from synthesis on 8 other threads and three
-placement trials started beside it: design and bench 15 of 15, coverage,
+flow rebuilt the design from synthesis on 8 other threads: design and bench 15 of 15, coverage,
 mutants and the four-state check pass, the floorplan check passes with no
 fault, and the early run passes exceptions, constrained (26 of 26) and sdc
 (31 of 31).
