@@ -5,6 +5,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep equal flip-flops apart
+# Every flip-flop is kept until mapping ends, because opt_merge joins flip-flops of the same next
+# state, clock and reset whatever their names (a bank's owner bit and a frame counter bit, say), and
+# the rtl check then finds no partner for the register that went (runs/009). Constant ones still go.
+setattr -set keep_apart 1 {t:$aldff} {t:$dff} %u {a:keep} %d
+setattr -set keep 1 {a:keep_apart}
+
 # Run the coarse and fine passes flat
 # Flattened names join the instance path with a period, as the constraints expect.
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
@@ -27,6 +34,11 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+
+# Release the flip-flops kept apart
+# The clean-up after ABC then removes those that nothing reads.
+setattr -unset keep {a:keep_apart}
+setattr -unset keep_apart {a:keep_apart}
 
 # Map the logic
 abc {*}$abc_args

@@ -1,0 +1,151 @@
+RTL check and merged flip-flops
+===============================
+
+The ``rtl`` check failed on the routed database of runs/008. This record
+finds the cause on the synthesised netlist, changes ``flow/synth.tcl`` and
+shows the check passing on the new synthesis. The RTL is unchanged
+(``0af782e``). No layout was built from the new synthesis yet.
+
+How the netlists were judged
+----------------------------
+
+Each synthesis ran the flow's ``synth`` stage in a build folder of its own
+on one or two threads, 5 to 8 minutes each. ``rtl`` reads the final
+netlist from ``files.odb``, so a configuration outside the repository gave
+it the stage's ``1_synth.odb`` and ran ``signoff run ... --only rtl``. The
+committed synthesis (flow ``c5edb7d``) gave 95,266 logic cells, as in
+runs/008, and the check failed as it did on the routed database:
+
+.. code-block:: text
+
+    FAIL  rtl          5 of 6 items passed, 1768 s
+            fail registers: 4967 of 23049 registers' next states differ from the RTL:
+                 g_bank[0].u_bank.data_enable, g_bank[0].u_bank.data_write, ...
+            note: 321 registers of the RTL have no partner: ...
+            note: 92 registers of the final netlist have no partner: ...
+
+You can therefore study the check on a synthesis in about 40 minutes, with
+4.3 GB of memory, instead of a routed pass.
+
+Cause
+-----
+
+Yosys ``opt_merge`` joins flip-flops that have the same next state, clock
+and reset, whatever their names. The RTL has several such pairs across
+registers of different names:
+
+- A bank's owner register is ``BANK - frame - 1``. In bank 0 its bit 0 has
+  the next state ``!frame[0]`` and resets to 0, exactly like bit 0 of the
+  bank's frame counter. The netlist kept one flip-flop,
+  ``g_bank[0].u_bank.owner[0]``, driving the net ``g_bank[0].frame[0]``.
+  Banks 0, 2 and 6 lost a frame counter bit this way, and banks 1, 3, 4 and
+  5 an owner bit.
+- The transmit frame counters of directions 0 and 2 were joined to bits of
+  their lanes' tag pipelines, whose first stage also copies
+  ``cell_plan`` and ``request_valid``.
+- ``u_queue_mgr.active`` was joined to ``g_dir[0].u_scheduler.init_seen``,
+  and the initialisation pass's eight per-bank request words to one.
+
+The check pairs registers by name and then groups the unpaired ones by
+their behaviour. A register that a merge took away has no partner, so the
+registers that read it look different in the proof. The check then took
+the owner, frame and one-hot owner vectors of banks 0, 2 and 6 for a
+recoded state machine, whose codes it could not match (``differs
+registers g_bank[0].frame`` in ``points.txt``). The check's source keeps
+its guesses for merged copies only if every such group matches, so with
+these groups failing it kept none, and every register that the copies feed
+was reported: 348 points differ and 4,619 differ only through registers
+with no partner.
+
+Keeping only the frame counters apart removed the bank points and left
+4,456, now led by the queue manager (``u_queue_mgr.enq_target`` and its
+neighbours, which read ``active``). Keeping only the owner registers apart
+made it worse (5,027), since every frame bit was then taken into an owner
+register. Both trials point at the merges as a whole rather than at one
+unit.
+
+Fix
+---
+
+``flow/synth.tcl`` now marks every flip-flop that the RTL does not already
+keep with ``keep`` before the coarse passes and takes the mark off after
+flip-flop mapping. Two kept cells are never merged, while constant
+flip-flops are still removed and enables are still found for clock gating
+(654 gates, as before). The clean-up after ABC then removes the flip-flops
+that nothing reads. The netlist of the committed script is byte-identical
+to the trial that passed.
+
+.. code-block:: text
+
+    PASS  rtl          7 of 7 items passed, 1703 s
+            pass registers: 22556 of 23241 registers' next states proved equal to the RTL
+            pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+            note: not a full proof: 685 of 70530 compare points rest on 20000 random cycles
+                  (g_bank[0].u_bank.rsp[0], g_bank[0].u_bank.rsp[10], g_bank[0].u_bank.rsp[11] and 682 more)
+
+Results
+-------
+
+Logic cells leave out buffers and ties, and logic area is the floorplan
+script's figure, from which the die is sized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Flip-flops
+     - Logic cells
+     - Logic area (um2)
+     - Die (um)
+     - ``rtl``
+   * - committed (``c5edb7d``)
+     - 22,003
+     - 95,266
+     - 1,788,262
+     - 6181.0 x 1766.0
+     - FAIL, 4,967 of 23,049 differ, 321 and 92 without partner
+   * - frame counters kept
+     - 22,003
+     - 95,753
+     - 1,792,774
+     - 6181.0 x 1766.0
+     - FAIL, 4,456 of 23,109 differ, 316 and 84 without partner
+   * - owner registers kept
+     - 22,003
+     - 95,320
+     - 1,789,187
+     - 6181.0 x 1766.0
+     - FAIL, 5,027 of 23,052 differ, 355 and 129 without partner
+   * - every flip-flop kept, unused ones too
+     - 22,499
+     - 96,692
+     - 1,820,440
+     - 6209.0 x 1774.0
+     - PASS, 22,603 of 23,269 proved, 666 points on random runs
+   * - no flip-flop merged (this change)
+     - 22,216
+     - 96,345
+     - 1,806,052
+     - 6195.0 x 1770.0
+     - PASS, 22,556 of 23,241 proved, 685 points on random runs
+
+The change costs 213 flip-flops (156 of them the initialisation pass's
+request copies, 20 tag pipeline bits, 12 queue manager request bits, 10
+owner and frame bits), 1,079 logic cells and 17,790 um2 of logic area
+(1.0%). The die grows by 14 um in width and 4 um in height.
+
+What was not checked
+--------------------
+
+- No layout was built from the new synthesis. The larger die moves the
+  supply taps, so ``make power-taps`` must print new ``[power]`` sources
+  for ``signoff/freesia_tm_common.toml``, and the scan chains grow by about
+  13 flip-flops each.
+- ``gatesim``, ``equiv`` and the scan tests were not run on the new
+  netlist. ``rtl`` proves it equal to the RTL, with the 685 points above
+  resting on random runs.
+- The two SRAM clock inputs that ``equiv`` reported in the one-piece run of
+  runs/008 belong to the routed database and were not examined.
+- The check's ``read_verilog`` reading of the RTL stops at
+  ``rtl/ftm_pkg.sv`` line 92, so it compares with the ``read_slang``
+  reading alone.
