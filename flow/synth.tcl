@@ -6,10 +6,12 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Keep equal flip-flops apart
-# Every flip-flop is kept until mapping ends, because opt_merge joins flip-flops of the same next
-# state, clock and reset whatever their names (a bank's owner bit and a frame counter bit, say), and
-# the rtl check then finds no partner for the register that went (runs/009). Constant ones still go.
-setattr -set keep_apart 1 {t:$aldff} {t:$dff} %u {a:keep} %d
+# Flip-flops are kept until mapping ends, because opt_merge joins flip-flops of the same next state,
+# clock and reset whatever their names (a bank's owner bit and a frame counter bit, say), and the rtl
+# check then finds no partner for the register that went (runs/009). Constant ones still go. The
+# initialisation pass's per-bank request words may merge, since the check pairs those copies and
+# keeping them would take the logic past the size limit.
+setattr -set keep_apart 1 {t:$aldff} {t:$dff} %u {a:keep} %d {ftm_init*/c:$driver$request*} %d
 setattr -set keep 1 {a:keep_apart}
 
 # Run the coarse and fine passes flat

@@ -41,7 +41,7 @@ registers of different names:
   Banks 0, 2 and 6 lost a frame counter bit this way, and banks 1, 3, 4 and
   5 an owner bit.
 - The transmit frame counters of directions 0 and 2 were joined to bits of
-  their lanes' tag pipelines, whose first stage also copies
+  their lanes' tag pipelines, whose first stage was itself joined to
   ``cell_plan`` and ``request_valid``.
 - ``u_queue_mgr.active`` was joined to ``g_dir[0].u_scheduler.init_seen``,
   and the initialisation pass's eight per-bank request words to one.
@@ -60,34 +60,46 @@ with no partner.
 Keeping only the frame counters apart removed the bank points and left
 4,456, now led by the queue manager (``u_queue_mgr.enq_target`` and its
 neighbours, which read ``active``). Keeping only the owner registers apart
-made it worse (5,027), since every frame bit was then taken into an owner
-register. Both trials point at the merges as a whole rather than at one
+made it worse (5,027), since each frame bit with an owner twin was then
+taken into the owner register. Both trials point at the merges as a whole rather than at one
 unit.
 
 Fix
 ---
 
-``flow/synth.tcl`` now marks every flip-flop that the RTL does not already
-keep with ``keep`` before the coarse passes and takes the mark off after
-flip-flop mapping. Two kept cells are never merged, while constant
-flip-flops are still removed and enables are still found for clock gating
-(654 gates, as before). The clean-up after ABC then removes the flip-flops
-that nothing reads. The netlist of the committed script is byte-identical
-to the trial that passed.
+``flow/synth.tcl`` now marks the flip-flops with ``keep`` before the
+coarse passes and takes the mark off after flip-flop mapping. Two kept
+cells are never merged, while constant flip-flops are still removed and
+enables are still found for clock gating (654 gates, as before). The
+clean-up after ABC then removes the flip-flops that nothing reads. Cells
+that the RTL keeps itself are left as they are.
+
+Keeping every flip-flop apart passed ``rtl`` but gave 96,345 logic cells,
+over the ``size`` limit of 96,000, and a larger die. Of its 213 extra
+flip-flops, 156 are the initialisation pass's request copies. These are
+copies of one register, which the check pairs by behaviour once nothing
+else is merged, so the mark leaves them out. The netlist of the committed
+script is byte-identical to that trial:
 
 .. code-block:: text
 
-    PASS  rtl          7 of 7 items passed, 1703 s
-            pass registers: 22556 of 23241 registers' next states proved equal to the RTL
+    PASS  rtl          7 of 7 items passed, 1531 s
+            pass registers: 22606 of 23248 registers' next states proved equal to the RTL
+            pass clocks: 22032 of 22032 registers' clocks and edges proved equal to the RTL
+            pass macros: 3040 of 3040 macro inputs proved equal to the RTL
             pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
-            note: not a full proof: 685 of 70530 compare points rest on 20000 random cycles
-                  (g_bank[0].u_bank.rsp[0], g_bank[0].u_bank.rsp[10], g_bank[0].u_bank.rsp[11] and 682 more)
+            note: not a full proof: 642 of 70543 compare points rest on 20000 random cycles
+                  (g_bank[0].u_bank.rsp[0], g_bank[0].u_bank.rsp[10], g_bank[0].u_bank.rsp[11] and 639 more)
+    PASS  size         2 of 2 items passed, 54 s
+
+The 642 points are 597 bits of the banks' response registers and 45 of
+their side write data, which the proof leaves undecided.
 
 Results
 -------
 
-Logic cells leave out buffers and ties, and logic area is the floorplan
-script's figure, from which the die is sized.
+Logic cells leave out buffers and ties, as ``size`` counts them, and logic
+area is the floorplan script's figure, from which the die is sized.
 
 .. list-table::
    :header-rows: 1
@@ -122,30 +134,39 @@ script's figure, from which the die is sized.
      - 1,820,440
      - 6209.0 x 1774.0
      - PASS, 22,603 of 23,269 proved, 666 points on random runs
-   * - no flip-flop merged (this change)
+   * - no flip-flop merged
      - 22,216
-     - 96,345
+     - 96,345 (``size`` fails)
      - 1,806,052
      - 6195.0 x 1770.0
      - PASS, 22,556 of 23,241 proved, 685 points on random runs
+   * - request copies merged (this change)
+     - 22,059
+     - 95,701
+     - 1,793,032
+     - 6181.0 x 1766.0
+     - PASS, 22,606 of 23,248 proved, 642 points on random runs
 
-The change costs 213 flip-flops (156 of them the initialisation pass's
-request copies, 20 tag pipeline bits, 12 queue manager request bits, 10
-owner and frame bits), 1,079 logic cells and 17,790 um2 of logic area
-(1.0%). The die grows by 14 um in width and 4 um in height.
+The change costs 56 flip-flops (20 tag pipeline bits, 12 queue manager
+request bits, 10 owner and frame bits, 12 scheduler and transmit lane
+bits and 3 others, less one initialisation request bit), 435 logic cells and 4,770 um2 of logic area (0.27%). The
+die stays at 6181.0 x 1766.0 um, so the supply taps stay where they are.
+Keeping the frame counters alone, with the same flip-flop count, gave 487
+logic cells more, so ABC's mapping moves the cell figure by some hundreds
+for small changes. ``size`` now has 299 cells to spare, against 734 before.
 
 What was not checked
 --------------------
 
-- No layout was built from the new synthesis. The larger die moves the
-  supply taps, so ``make power-taps`` must print new ``[power]`` sources
-  for ``signoff/freesia_tm_common.toml``, and the scan chains grow by about
-  13 flip-flops each.
+- No layout was built from the new synthesis, so the routed database of
+  runs/008 still fails ``rtl``. The scan chains grow by about 4 flip-flops
+  each.
 - ``gatesim``, ``equiv`` and the scan tests were not run on the new
-  netlist. ``rtl`` proves it equal to the RTL, with the 685 points above
+  netlist. ``rtl`` proves it equal to the RTL, with the 642 points above
   resting on random runs.
-- The two SRAM clock inputs that ``equiv`` reported in the one-piece run of
-  runs/008 belong to the routed database and were not examined.
+- The two SRAM clock inputs (``A_CLK`` of banks 1 and 5) that ``rtl`` and
+  the one-piece ``equiv`` run reported on the routed database of runs/008
+  were not examined. The synthesised netlists match all 3,040 macro inputs.
 - The check's ``read_verilog`` reading of the RTL stops at
   ``rtl/ftm_pkg.sv`` line 92, so it compares with the ``read_slang``
   reading alone.

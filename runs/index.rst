@@ -86,7 +86,7 @@ the SRAMs (2.75 mm2).
      - see the record
      - 2.69 routed (51.22% utilisation)
 
-Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
+Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares.
 
