@@ -78,8 +78,8 @@ Keeping every flip-flop apart passed ``rtl`` but gave 96,345 logic cells,
 over the ``size`` limit of 96,000, and a larger die. Of its 213 extra
 flip-flops, 156 are the initialisation pass's request copies. These are
 copies of one register, which the check pairs by behaviour once nothing
-else is merged, so the mark leaves them out. The netlist of the committed
-script is byte-identical to that trial:
+else is merged, so the mark leaves them out. The committed script gives a
+netlist byte-identical to the one judged by these two runs:
 
 .. code-block:: text
 
@@ -149,8 +149,9 @@ area is the floorplan script's figure, from which the die is sized.
 
 The change costs 56 flip-flops (20 tag pipeline bits, 12 queue manager
 request bits, 10 owner and frame bits, 12 scheduler and transmit lane
-bits and 3 others, less one initialisation request bit), 435 logic cells and 4,770 um2 of logic area (0.27%). The
-die stays at 6181.0 x 1766.0 um, so the supply taps stay where they are.
+bits and 3 others, less one initialisation request bit), 435 logic cells
+and 4,770 um2 of logic area (0.27%). The die stays at 6181.0 x 1766.0 um,
+so the supply taps stay where they are.
 Keeping the frame counters alone, with the same flip-flop count, gave 487
 logic cells more, so ABC's mapping moves the cell figure by some hundreds
 for small changes. ``size`` now has 299 cells to spare, against 734 before.
@@ -161,9 +162,9 @@ What was not checked
 - No layout was built from the new synthesis, so the routed database of
   runs/008 still fails ``rtl``. The scan chains grow by about 4 flip-flops
   each.
-- ``gatesim``, ``equiv`` and the scan tests were not run on the new
-  netlist. ``rtl`` proves it equal to the RTL, with the 642 points above
-  resting on random runs.
+- ``gatesim`` passed on the new synthesised netlist (20 of 20 items,
+  876 s, the same netlist standing for the final one). ``equiv`` and the
+  scan tests need a layout and were not run.
 - The two SRAM clock inputs (``A_CLK`` of banks 1 and 5) that ``rtl`` and
   the one-piece ``equiv`` run reported on the routed database of runs/008
   were not examined. The synthesised netlists match all 3,040 macro inputs.
