@@ -71,6 +71,14 @@ export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constrai
 # register clusters and for the clock-gate clusters, whose default of 4 spread over 1.5 mm. Buffers
 # 600 um apart gave less insertion and skew than 1000 um on the stitched placement.
 export PRE_CTS_TCL = $(FREESIA_FLOW)/cts.tcl
+export CTS_GATE_LOADS ?= 4
+export CTS_GATE_SPAN ?= 120
+export CTS_LEAF_LOADS ?= 8
+export CTS_LEAF_SPAN ?= 80
+export CTS_LEVEL_SPANS ?= 300 900
+export CTS_LEAF_CELL ?= sg13g2_buf_8
+export CTS_BRANCH_CELL ?= sg13g2_buf_16
+export CTS_TRUNK_SPACING ?= 1500
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 600
