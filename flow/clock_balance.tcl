@@ -42,13 +42,16 @@ proc branch_of {net} {
   return $branch
 }
 
-# Collect the slow-corner latency of a clock at every register clock pin, by branch
+# Collect the slow-corner latency of a clock at every register clock pin, or at the pins given, by branch
 # Clock gates hold a latch but are no sinks. The result maps each branch to a list of pin and latency.
-proc branch_latencies {clock} {
+proc branch_latencies {clock {pins {}}} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set result {}
-  foreach pin [all_registers -clock_pins] {
+  if {[llength $pins] == 0} {
+    set pins [all_registers -clock_pins]
+  }
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
       continue
@@ -118,6 +121,33 @@ proc insert_delay {pins delay name} {
   return [llength $cells]
 }
 
+# Pad a set of registers to a target latency
+# A cell's delay depends on its load and slew, so the registers are measured again after each
+# round, and the next request is scaled by what the last one achieved, by at most 1.25 since a
+# first cell also takes the wire off the driver before it, for up to five rounds.
+proc pad_to {clock measured insert target name} {
+  set count 0
+  set scale 1.0
+  for {set round 1} {$round <= 5} {incr round} {
+    set entries {}
+    foreach part [dict values [branch_latencies $clock $measured]] {
+      lappend entries {*}$part
+    }
+    lassign [spread $entries] earliest latest mean
+    if {$round > 1} {
+      set scale [expr {min(1.25, max(1.0, $request / max(0.01, $mean - $before)))}]
+    }
+    puts [format "clock_balance: %s round %d, %.3f ns against %.3f ns" $name $round $mean $target]
+    if {$target - $mean < 0.08} {
+      break
+    }
+    set before $mean
+    set request [expr {($target - $mean) * $scale}]
+    incr count [insert_delay $insert $request ${name}_$round]
+  }
+  return $count
+}
+
 # Report the branches of a clock
 proc report_branches {clock latencies} {
   foreach branch [lsort [dict keys $latencies]] {
@@ -156,30 +186,70 @@ dict for {gate middle} $middles {
   incr number
 }
 
-# Bring the registers on each root net to their tree's mean
-# The reset synchronisers hang on the mux outputs, ahead of the group gates. A cell's delay depends
-# on its load and slew, so the padding is measured again and corrected for up to four rounds.
-foreach {tree clock} {core clk fabric hclk} {
-  for {set round 1} {$round <= 4} {incr round} {
-    set latencies [branch_latencies $clock]
-    if {![dict exists $latencies [list $tree root]]} {
-      break
-    }
-    set all {}
-    dict for {branch entries} $latencies {
-      if {[lindex $branch 0] eq $tree && [lindex $branch 1] ne "root"} {
-        lappend all {*}$entries
+# Lift the earliest clusters of each core group
+# Wire lengths leave the clusters nearest a group gate up to 0.3 ns ahead of the group's mean. A cell
+# ahead of the level-1 buffer above such a cluster brings it within CTS_LIFT_NS of the mean.
+set latencies [branch_latencies clk]
+set clusters {}
+set all {}
+dict for {branch entries} $latencies {
+  if {[lindex $branch 0] ne "core" || [lindex $branch 1] eq "root"} {
+    continue
+  }
+  foreach entry $entries {
+    lappend all $entry
+    set node NULL
+    foreach iterm [[[sta::sta_to_db_pin [lindex $entry 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set node [$iterm getInst]
       }
     }
-    lassign [spread $all] earliest latest mean
-    set roots [dict get $latencies [list $tree root]]
-    lassign [spread $roots] root_earliest root_latest root_mean
-    puts [format "clock_balance: round %d, %s root registers %.3f ns against the tree mean %.3f ns" $round $tree $root_mean $mean]
-    if {$mean - $root_mean < 0.1} {
-      break
+    if {$node eq "NULL"} {
+      continue
     }
-    incr padded [insert_delay [lmap entry $roots {lindex $entry 0}] [expr {$mean - $root_mean}] ${tree}_root$round]
+    set input [expr {[$node findITerm CLK] ne "NULL" ? [$node findITerm CLK] : [$node findITerm A]}]
+    set level1 NULL
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set level1 [$iterm getInst]
+      }
+    }
+    if {$level1 ne "NULL" && [string match *_level1_* [$level1 getName]]} {
+      dict lappend clusters [$level1 getName] [lindex $entry 1]
+    }
   }
+}
+lassign [spread $all] earliest latest mean
+set lifted 0
+dict for {name values} $clusters {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set gap [expr {$mean - $::env(CTS_LIFT_NS) - $sum / [llength $values]}]
+  if {$gap > 0.1} {
+    incr lifted [insert_delay [get_pins $name/A] $gap lift$lifted]
+  }
+}
+incr padded $lifted
+puts "clock_balance: $lifted cells lift the earliest of [dict size $clusters] clusters towards the mean $mean ns"
+
+# Bring the registers on each root net to their tree's mean
+# The reset synchronisers hang on the mux outputs, ahead of the group gates.
+foreach {tree clock} {core clk fabric hclk} {
+  set latencies [branch_latencies $clock]
+  if {![dict exists $latencies [list $tree root]]} {
+    continue
+  }
+  set all {}
+  dict for {branch entries} $latencies {
+    if {[lindex $branch 0] eq $tree && [lindex $branch 1] ne "root"} {
+      lappend all {*}$entries
+    }
+  }
+  lassign [spread $all] earliest latest mean
+  set roots [lmap entry [dict get $latencies [list $tree root]] {lindex $entry 0}]
+  incr padded [pad_to $clock $roots $roots $mean ${tree}_root]
 }
 set latencies [branch_latencies clk]
 report_branches clk $latencies
@@ -195,32 +265,27 @@ unset_disable_timing -from A1 -to X $muxes
 # Bring the fabric tree and the phase counter to the core tree's test-clock latency
 # A shift group holds registers of both trees, and the fabric tree at the west end is much shorter.
 # Delay ahead of the fabric mux's test input acts in the test modes only. The phase counter runs
-# straight from test_clk, so in capture it would clock 2 ns before every other register.
-for {set round 1} {$round <= 4} {incr round} {
-  set latencies [branch_latencies test_clk]
-  set parts {core {} fabric {} none {}}
-  dict for {branch entries} $latencies {
-    dict lappend parts [lindex $branch 0] {*}$entries
+# straight from test_clk, so in capture it would clock 2 ns before every other register. Its
+# delay acts in every mode, and the functional constraints time its paths to the group gates'
+# enables from test_clk to clk in 5 ns, so it is brought only within CTS_PHASE_LEAD_NS of the
+# latest core register.
+set latencies [branch_latencies test_clk]
+set parts {core {} fabric {} none {}}
+dict for {branch entries} $latencies {
+  dict lappend parts [lindex $branch 0] {*}$entries
+}
+lassign [spread [dict get $parts core]] core_earliest core_latest core_mean
+foreach {part insert} [list fabric [get_pins u_test_ctrl.u_fabric_mux.u_mux/A1] none {}] {
+  set pins [lmap entry [dict get $parts $part] {lindex $entry 0}]
+  if {[llength $pins] == 0} {
+    continue
   }
-  lassign [spread [dict get $parts core]] core_earliest core_latest core_mean
-  set inserted 0
-  foreach {part pins} [list fabric [get_pins u_test_ctrl.u_fabric_mux.u_mux/A1] none {}] {
-    if {[llength [dict get $parts $part]] == 0} {
-      continue
-    }
-    lassign [spread [dict get $parts $part]] earliest latest mean
-    puts [format "clock_balance: round %d, test clock on the %s registers %.3f ns against the core mean %.3f ns" $round $part $mean $core_mean]
-    if {$part eq "none"} {
-      set pins [lmap entry [dict get $parts none] {lindex $entry 0}]
-    }
-    if {$core_mean - $mean > 0.1} {
-      incr inserted [insert_delay $pins [expr {$core_mean - $mean}] test_${part}$round]
-    }
+  set target $core_mean
+  if {$part eq "none"} {
+    set insert $pins
+    set target [expr {$core_latest - $::env(CTS_PHASE_LEAD_NS)}]
   }
-  incr padded $inserted
-  if {$inserted == 0} {
-    break
-  }
+  incr padded [pad_to test_clk $pins $insert $target test_$part]
 }
 report_branches test_clk [branch_latencies test_clk]
 puts "clock_balance: $padded delay cells in all"

@@ -66,26 +66,23 @@ export POST_GLOBAL_PLACE_TCL = $(FREESIA_FLOW)/post_global_place.tcl
 export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constraints/freesia_tm_$(m).sdc)
 
 # Clock tree
-# The hook holds the root muxes at their pins and sets the clock wires to Metal4 and Metal5 before
-# the builder runs. CTS_ARGS replaces the stock flags, so the fanout limit of 8 is repeated for the
-# register clusters and for the clock-gate clusters, whose default of 4 spread over 1.5 mm. Buffers
-# 600 um apart gave less insertion and skew than 1000 um on the stitched placement.
+# flow/cts.tcl builds every tree before the builder runs: synthesis clock gates copied over their
+# registers, a fanout-8 tree below each group gate, an H trunk to the core group gates and buffered
+# clock pins. The builder is then given only the test clock's pin net, which a buffer drives
+# already, so that it adds nothing. flow/clock_balance.tcl pads groups, root registers and the
+# test-mode paths after the tree.
 export PRE_CTS_TCL = $(FREESIA_FLOW)/cts.tcl
-export CTS_GATE_LOADS ?= 4
-export CTS_GATE_SPAN ?= 120
-export CTS_LEAF_LOADS ?= 8
-export CTS_LEAF_SPAN ?= 80
-export CTS_LEVEL_SPANS ?= 300 900
-export CTS_LEAF_CELL ?= sg13g2_buf_8
-export CTS_BRANCH_CELL ?= sg13g2_buf_16
-export CTS_TRUNK_SPACING ?= 1500
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 600
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
-  -distance_between_buffers $(CTS_BUF_DISTANCE)
+export CTS_GATE_LOADS = 4
+export CTS_GATE_SPAN = 120
+export CTS_LEAF_LOADS = 8
+export CTS_LEAF_SPAN = 80
+export CTS_LEVEL_SPANS = 300 900
+export CTS_LEAF_CELL = sg13g2_buf_8
+export CTS_BRANCH_CELL = sg13g2_buf_16
+export CTS_TRUNK_SPACING = 1500
+export CTS_LIFT_NS = 0.1
+export CTS_PHASE_LEAD_NS = 0.5
+export CTS_ARGS = -clk_nets test_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FREESIA_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -304,3 +304,9 @@ insert_buffer -net [get_nets [[[$fabric_mux findITerm X] getNet] getName]] -buff
 
 # Connect the new cells to the supplies
 global_connect
+
+# Buffer the enables and scan enables of the gate copies
+# Each copy joins its original's enable and scan-enable nets, which then reach up to 40 gates.
+# The clock nets built above are left alone by the repair.
+estimate_parasitics -placement
+repair_design_helper
