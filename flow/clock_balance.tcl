@@ -160,6 +160,7 @@ proc report_branches {clock latencies} {
 
 # Show the clocks through the tree
 set_propagated_clock [all_clocks]
+
 set core_mux [$block findInst u_test_ctrl.u_core_mux.u_mux]
 set fabric_mux [$block findInst u_test_ctrl.u_fabric_mux.u_mux]
 

@@ -74,6 +74,7 @@ export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constrai
 export PRE_CTS_TCL = $(FREESIA_FLOW)/cts.tcl
 export CTS_GATE_LOADS = 4
 export CTS_GATE_SPAN = 120
+export CTS_GATE_LOAD_FF = 28
 export CTS_LEAF_LOADS = 8
 export CTS_LEAF_SPAN = 80
 export CTS_LEVEL_SPANS = 300 900

@@ -128,6 +128,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates synthesis clock gates and $copies copies"
 
+# Split the gate copies with the heaviest loads
+# A copy drives up to four registers over up to 120 um. Where the registers' pins and 1.2 times the
+# half perimeter of clock wire at 0.126 fF/um exceed CTS_GATE_LOAD_FF, half of the registers move
+# to a new copy beside them. 28 fF gives the gate about 200 ps of slew at the slow corner and
+# 130 ps at the typical one, against sign-off's 150 ps.
+set slow_gates {}
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set loads [loads_of [[$gate findITerm GCLK] getNet]]
+  set xs [list [lindex [centre_of $gate] 0]]
+  set ys [list [lindex [centre_of $gate] 1]]
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wire [expr {1.2 * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $loads] > 1 && [llength $loads] * 2.94 + 0.126 * $wire > $::env(CTS_GATE_LOAD_FF)} {
+    lappend slow_gates $gate
+  }
+}
+set split 0
+foreach gate $slow_gates {
+  set loads [loads_of [[$gate findITerm GCLK] getNet]]
+  set half [lindex [split_by_location $loads [expr {([llength $loads] + 1) / 2}]] end]
+  set copy [drive_pins $gate_master "[$gate getName]_split" $half [[$gate findITerm CLK] getNet]]
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  incr split
+}
+puts "cts: $split gate copies split for slew"
+
 # Find the root muxes and the group gates
 set muxes {}
 foreach name {core fabric} {
