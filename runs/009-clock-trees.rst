@@ -1,28 +1,153 @@
 Clock trees by script
 =====================
 
-This run rebuilt the clock trees of the placement in ``3_place.odb`` of flow
-commit ``c5edb7d`` (frozen RTL ``0af782e``) with the scripts of branch
-``tree``, and compared them with the committed flow's tree on the same
-placement. Every figure is from ``scripts/clock_report.tcl`` or
+This run rebuilt the clock trees on the placement ``3_place.odb`` of flow
+commit ``c5edb7d`` (frozen RTL ``0af782e``) with the scripts of this branch,
+and compared them with the committed flow's tree on the same placement.
+Each tree ran as ``make do-cts`` of ORFS on its own flow variant, with
+``flow/post_cts.tcl`` and its repair. Unless a line says otherwise, the
+figures come from ``scripts/clock_report.tcl`` and
 ``scripts/clock_stages.tcl`` with placement parasitics at the slow corner,
-5% derate included, unless a line says otherwise.
+the 5% late derate included.
 
 Where the insertion went
 ------------------------
 
-``scripts/clock_stages.tcl`` prints the cells from the clock pin to the
-latest and the earliest register. On the committed flow's tree (the lead
-build's ``4_cts.odb``) the latest ``clk`` register sat 4.21 ns from the pin:
+``scripts/clock_stages.tcl`` lists the cells from the clock pin to the
+latest and the earliest register. On the committed flow's tree the latest
+``clk`` register sat 4.21 ns from the pin:
 
 .. code-block:: text
 
-       0.008 ns  sg13g2_mux2_2   u_test_ctrl.u_core_mux.u_mux/A0
-       0.710 ns  sg13g2_buf_16   clkbuf_0_core_root/A (net 2 loads, 1238 um)
-       1.734 ns  sg13g2_lgcp_1   u_test_ctrl.g_group[2].u_core_gate.u_gate/CLK
-       2.035 ns  sg13g2_buf_16   delaybuf_73_clk/A
-       2.941 ns  sg13g2_buf_16   clkbuf_regs_2_clk/A
-       3.929 ns  sg13g2_buf_16   clkbuf_leaf_99_g_bank[2].u_bank.clk_regs/A (net 7 loads, 1179 um)
+       0.008 ns  sg13g2_mux2_2    u_test_ctrl.u_core_mux.u_mux/A0
+       0.710 ns  sg13g2_buf_16    clkbuf_0_core_root/A (net 2 loads, 1238 um)
+       1.734 ns  sg13g2_lgcp_1    u_test_ctrl.g_group[2].u_core_gate.u_gate/CLK
+       2.035 ns  sg13g2_buf_16    delaybuf_73_clk/A
+       2.941 ns  sg13g2_buf_16    clkbuf_regs_2_clk/A
+       3.929 ns  sg13g2_buf_16    clkbuf_leaf_99_g_bank[2].u_bank.clk_regs/A (net 7 loads, 1179 um)
        4.207 ns  sg13g2_sdfrbpq_1 g_dir[2].u_rx_lane.seq_expected[0]$_DFFE_PN0P_/CLK
 
-FIGURES
+The root mux drove 1.2 mm of wire to the builder's first buffer (0.7 ns).
+The builder's latency balancing then delayed whole branches with chains of
+``sg13g2_buf_16`` (339 delay buffers): eight of them sat between group
+gate 2 and its register tree, because the builder adds the SRAMs' internal
+clock delay to their pins and balances the registers against it. Below the
+synthesis clock gates, each gate's registers lay up to 1.6 mm apart, so a
+gate fed a tree of its own of up to four levels, and 108 of those trees
+started with a buffer driving 16 registers. With the balancing switched off
+(``-no_insertion_delay``) the same builder reached 3.59 ns and 2.19 ns of
+skew, so the balancing cost 0.6 ns and still left 1.28 ns of skew.
+
+The fix
+-------
+
+``flow/cts.tcl`` now builds every tree before the builder runs:
+
+- Each synthesis clock gate is copied over its registers, at most four
+  within 120 um (half perimeter) a copy, and the copy drives them without a
+  buffer. A copy whose register pins and estimated wire exceed 28 fF is
+  split once more (265 copies), since 136 registers behind such copies
+  reached 167 ps of slew at the typical corner. Holding every copy to 80 um
+  instead took 7,420 copies, and the extra tree loads made the latest
+  register 0.12 ns later.
+- Below each group gate the registers go into clusters of eight within
+  80 um behind an ``sg13g2_buf_8``; the clusters, the gate copies and the
+  SRAM clock pins then go into clusters of at most eight by location,
+  level by level, each behind an ``sg13g2_buf_16``, until eight remain for
+  the buffer beside the group gate. The lower two levels are held to 300
+  and 900 um, since a count alone left clusters 2.5 mm across. Every group
+  has four levels.
+- The core mux sits amid the four group gates, an H trunk (a root buffer
+  and two taps) feeds the gates, and ``clk`` and ``test_clk`` reach the
+  mux through a buffer at the pin and repeaters 1.5 mm apart. The reset
+  synchroniser and the test clock's other loads have buffers of their own,
+  since their wires on the root and pin nets cost every group 0.3 ns and
+  0.15 ns.
+- The builder is then given only the test clock's pin net, which it leaves
+  alone, and ``repair_design`` buffers the copies' enables and scan
+  enables (2,123 buffers in 543 nets).
+
+``flow/clock_balance.tcl``, sourced at the top of ``flow/post_cts.tcl``,
+pads what the trees leave apart: the group gates to the latest group's
+middle latency, the root registers to their tree's mean, and in the test
+view the fabric mux's test input and the phase counter to the core tree.
+Each pad is measured again and corrected, up to five rounds.
+
+Figures
+-------
+
+Three variants ran on the same placement, each with ``make do-cts``: the
+committed flow (the lead build's tree database), ``tree2`` (gate copies
+within 120 um, phase counter padded to the core mean) and ``tree4`` (the
+committed settings of this branch: heavy copies split, phase counter held
+within 0.5 ns of the latest core register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless marked)
+     - Committed flow
+     - ``tree2``
+     - ``tree4``
+   * - ``clk`` insertion, skew (func)
+     - 2.931-4.207, 1.276 ns
+     - 2.051-2.569, 0.518 ns
+     - TREE4_FUNC
+   * - ``clk`` group skew (func)
+     - 0.450-0.885 ns
+     - 0.326-0.463 ns
+     - TREE4_GROUPS
+   * - ``clk`` insertion, skew (func, fast corner)
+     - 1.351-2.021, 0.670 ns
+     - 0.977-1.241, 0.264 ns
+     - TREE4_FAST
+   * - ``hclk`` insertion, skew (func)
+     - 1.791-1.876, 0.084 ns
+     - 1.075-1.239, 0.164 ns
+     - TREE4_HCLK
+   * - Shift groups, insertion and skew
+     - 4.067-5.342, 0.450-0.885 ns
+     - 2.450-2.968, 0.326-0.463 ns
+     - TREE4_SHIFT
+   * - Shift group 0, core and fabric
+     - 4.067-4.576 and 4.548-4.607 ns
+     - 2.450-2.914 and 2.542-2.706 ns
+     - TREE4_GROUP0
+   * - ``test_clk`` in capture, insertion and skew
+     - 0.754-5.342, 4.588 ns
+     - 2.450-2.968, 0.518 ns
+     - TREE4_CAPTURE
+   * - ``scripts/clock_report.tcl`` verdict
+     - FAIL in every mode at the slow corner
+     - PASS in every mode
+     - TREE4_VERDICT
+   * - Clock nets over eight loads
+     - 111 (up to 16)
+     - 0
+     - TREE4_FANOUT
+   * - Clock-pin slew at the typical corner
+     - 331 pins over 150 ps, worst 618 ps
+     - 136 pins over 150 ps, worst 167 ps
+     - TREE4_SLEW
+   * - Hold buffers after the repair (func share)
+     - 1,074 (0.66%)
+     - 524 (0.33%)
+     - TREE4_HOLD
+   * - Setup after the repair
+     - WNS +0.051 ns
+     - WNS -0.504 ns (phase counter to group gate 3's enable), +0.056 ns elsewhere
+     - TREE4_SETUP
+   * - Standard-cell area after the tree
+     - 2.641 mm2 (130,517 cells)
+     - 2.599 mm2 (131,830 cells)
+     - TREE4_AREA
+   * - Tree stage time (``do-cts``)
+     - 12 min 48 s on 8 threads
+     - 37 min on 4 threads
+     - TREE4_TIME
+
+The fast corner and the remaining modes pass in both scripted variants;
+the committed flow's fast-corner ``clk`` domain skew (0.670 ns) and every
+test-mode figure at the slow corner fail.
+
+FIGURES_TAIL

@@ -14,7 +14,7 @@ if {![info exists ::env(WIRE_SOURCE)]} {
   set figures {}
   foreach source {estimate spef} {
     set ::env(WIRE_SOURCE) $source
-    if {[catch {exec openroad -exit -no_init -no_splash -threads 4 [info script] 2>@1} output]} {
+    if {[catch {exec openroad -exit -no_init -no_splash -threads 2 [info script] 2>@1} output]} {
       puts "clock_wire_check: ERROR in the $source session"
       puts $output
       exit 1
