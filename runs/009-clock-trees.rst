@@ -92,62 +92,112 @@ within 0.5 ns of the latest core register).
    * - ``clk`` insertion, skew (func)
      - 2.931-4.207, 1.276 ns
      - 2.051-2.569, 0.518 ns
-     - TREE4_FUNC
+     - 2.119-2.613, 0.494 ns
    * - ``clk`` group skew (func)
      - 0.450-0.885 ns
      - 0.326-0.463 ns
-     - TREE4_GROUPS
+     - 0.355-0.434 ns
    * - ``clk`` insertion, skew (func, fast corner)
      - 1.351-2.021, 0.670 ns
      - 0.977-1.241, 0.264 ns
-     - TREE4_FAST
+     - 0.991-1.311, 0.320 ns
    * - ``hclk`` insertion, skew (func)
      - 1.791-1.876, 0.084 ns
      - 1.075-1.239, 0.164 ns
-     - TREE4_HCLK
+     - 1.075-1.239, 0.164 ns
    * - Shift groups, insertion and skew
      - 4.067-5.342, 0.450-0.885 ns
      - 2.450-2.968, 0.326-0.463 ns
-     - TREE4_SHIFT
+     - 2.524-3.018, 0.355-0.434 ns (group 1 fails by 18 ps)
    * - Shift group 0, core and fabric
      - 4.067-4.576 and 4.548-4.607 ns
      - 2.450-2.914 and 2.542-2.706 ns
-     - TREE4_GROUP0
+     - 2.524-2.879 and 2.652-2.816 ns
    * - ``test_clk`` in capture, insertion and skew
      - 0.754-5.342, 4.588 ns
      - 2.450-2.968, 0.518 ns
-     - TREE4_CAPTURE
+     - 2.502-3.018, 0.516 ns
    * - ``scripts/clock_report.tcl`` verdict
      - FAIL in every mode at the slow corner
      - PASS in every mode
-     - TREE4_VERDICT
+     - FAIL in shift and capture at the slow corner (3.018 ns), PASS elsewhere
    * - Clock nets over eight loads
      - 111 (up to 16)
      - 0
-     - TREE4_FANOUT
+     - 0
    * - Clock-pin slew at the typical corner
      - 331 pins over 150 ps, worst 618 ps
      - 136 pins over 150 ps, worst 167 ps
-     - TREE4_SLEW
+     - 12 pins over 150 ps
    * - Hold buffers after the repair (func share)
      - 1,074 (0.66%)
      - 524 (0.33%)
-     - TREE4_HOLD
+     - 450
    * - Setup after the repair
      - WNS +0.051 ns
      - WNS -0.504 ns (phase counter to group gate 3's enable), +0.056 ns elsewhere
-     - TREE4_SETUP
+     - WNS -0.075 ns (the same path, one endpoint), met elsewhere
    * - Standard-cell area after the tree
      - 2.641 mm2 (130,517 cells)
      - 2.599 mm2 (131,830 cells)
-     - TREE4_AREA
+     - 2.609 mm2 (132,140 cells)
    * - Tree stage time (``do-cts``)
      - 12 min 48 s on 8 threads
      - 37 min on 4 threads
-     - TREE4_TIME
+     - 39 min on 1 thread
 
 The fast corner and the remaining modes pass in both scripted variants;
 the committed flow's fast-corner ``clk`` domain skew (0.670 ns) and every
 test-mode figure at the slow corner fail.
 
-FIGURES_TAIL
+The latest path of ``tree2`` in the functional mode (``tree4`` differs by
+the split copies):
+
+.. code-block:: text
+
+       0.028 ns  sg13g2_buf_16    clk_repeater/A
+       0.232 ns  sg13g2_mux2_2    u_test_ctrl.u_core_mux.u_mux/A0 (net 1 loads, 1087 um)
+       0.483 ns  sg13g2_buf_16    core_trunk_root/A
+       0.734 ns  sg13g2_buf_16    core_trunk_west/A (net 3 loads, 2420 um)
+       0.944 ns  sg13g2_lgcp_1    u_test_ctrl.g_group[1].u_core_gate.u_gate/CLK
+       1.171 ns  sg13g2_buf_16    core_group1_root/A
+       1.485 ns  sg13g2_buf_16    core_group1_level3_4/A (net 5 loads, 2425 um)
+       1.839 ns  sg13g2_buf_16    core_group1_level2_28/A (net 8 loads, 1609 um)
+       2.112 ns  sg13g2_buf_16    core_group1_level1_207/A (net 8 loads, 851 um)
+       2.282 ns  sg13g2_slgcp_1   _350197__copy13/CLK
+       2.569 ns  sg13g2_sdfrbpq_1 u_queue_mgr.u_free_list.spill_cell[7]$_DFFE_PN0P_/CLK
+
+Open items
+----------
+
+- The test modes miss the insertion limit by 18 ps in shift group 1 at
+  the slow corner. ``test_clk`` enters at the west edge, 3.4 mm from the
+  core mux, and its three repeaters cost 0.40 ns more than the 1.1 mm from
+  ``clk``. Every test-mode latency is the functional one plus that
+  difference, and a group tree needs four levels at a fanout of eight, so
+  the scripts leave no more to take out here. A test-clock pin beside
+  ``clk`` would remove most of it; that is a change to the pin plan.
+- The phase counter's clock is delayed so that it stays within 0.5 ns of
+  the latest core register in capture (``CTS_PHASE_LEAD_NS``), which also
+  ends the shift-mode hold misses at the group gates' enables (-2.438 ns at
+  sign-off in runs/008). The functional constraints time its paths to those
+  enables from ``test_clk`` to ``clk`` in 5 ns, and the repair left
+  -0.075 ns on group gate 3's enable. ``scan_mode`` holds the counter clear
+  in that mode; a bound with ``set_max_delay -ignore_clock_latency`` in
+  place of the clock relation, as for the ``hclk`` crossings, would take
+  the path off. The constraints are unchanged here.
+- Twelve registers behind gate copies of four still see 150 to 170 ps at
+  the typical corner with placement parasitics (``CTS_GATE_LOAD_FF`` 28).
+- All figures use the placement estimate of ``flow/clock_wires.tcl``
+  (Metal4 and Metal5). The estimate was not calibrated against extraction:
+  no sign-off SPEF of the routed tree existed while this run was made.
+  ``scripts/clock_wire_check.tcl`` compares the two on a sample of clock
+  nets (``WIRE_ODB``, ``WIRE_SPEF``) and gives the ratios for
+  ``set_wire_rc``.
+- The scripted trees were not routed. Global routing of ``tree2`` had not
+  finished when this was written.
+- The tree stage now takes 39 minutes on one thread, most of it in
+  ``flow/clock_balance.tcl``, which times the whole design after each
+  padding round.
+- The gate copies add 5,910 ``sg13g2_slgcp_1`` cells; ``equiv``,
+  ``structure`` and the scan checks have not run on the new netlist.

@@ -86,6 +86,16 @@ the SRAMs (2.75 mm2).
      - see the record
      - 2.69 routed (51.22% utilisation)
 
+   * - `Clock trees by script <009-clock-trees.rst>`_
+     - ``0af782e``, flow of branch ``tree``
+     - clock tree and its repair (placement parasitics)
+     - -0.075 after the tree's repair (one clock-gate enable)
+     - -0.1 (endpoints)
+     - met after 450 hold buffers
+     - not routed
+     - not routed
+     - 2.61 after the tree (50.5% utilisation)
+
 Other records: `Mutants <003-mutants.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares.
