@@ -33,10 +33,10 @@ The builder's latency balancing then delayed whole branches with chains of
 gate 2 and its register tree, because the builder adds the SRAMs' internal
 clock delay to their pins and balances the registers against it. Below the
 synthesis clock gates, each gate's registers lay up to 1.6 mm apart, so a
-gate fed a tree of its own of up to four levels, and 108 of those trees
-started with a buffer driving 16 registers. With the balancing switched off
-(``-no_insertion_delay``) the same builder reached 3.59 ns and 2.19 ns of
-skew, so the balancing cost 0.6 ns and still left 1.28 ns of skew.
+gate fed a tree of its own of up to four levels, and 111 tree nets drove
+more than eight loads (up to 16). A trial of the builder alone with the
+balancing switched off (``-no_insertion_delay``) reached 3.59 ns with
+2.19 ns of skew, so the balancing cost 0.6 ns and still left 1.28 ns.
 
 The fix
 -------
@@ -51,7 +51,7 @@ The fix
   instead took 7,420 copies, and the extra tree loads made the latest
   register 0.12 ns later.
 - Below each group gate the registers go into clusters of eight within
-  80 um behind an ``sg13g2_buf_8``; the clusters, the gate copies and the
+  80 um behind an ``sg13g2_buf_8``. The clusters, the gate copies and the
   SRAM clock pins then go into clusters of at most eight by location,
   level by level, each behind an ``sg13g2_buf_16``, until eight remain for
   the buffer beside the group gate. The lower two levels are held to 300
@@ -118,7 +118,7 @@ within 0.5 ns of the latest core register).
      - 2.450-2.968, 0.518 ns
      - 2.502-3.018, 0.516 ns
    * - ``scripts/clock_report.tcl`` verdict
-     - FAIL in every mode at the slow corner
+     - FAIL in every mode, at both corners
      - PASS in every mode
      - FAIL in shift and capture at the slow corner (3.018 ns), PASS elsewhere
    * - Clock nets over eight loads
