@@ -194,8 +194,26 @@ Open items
   ``scripts/clock_wire_check.tcl`` compares the two on a sample of clock
   nets (``WIRE_ODB``, ``WIRE_SPEF``) and gives the ratios for
   ``set_wire_rc``.
-- The scripted trees were not routed. Global routing of ``tree2`` had not
-  finished when this was written.
+- Global routing of ``tree2`` (``flow/pre_global_route.tcl`` settings,
+  60 extra iterations, zero overflow after 24, 17 min 38 s), timed with
+  the router's parasitics at the slow corner in the same session:
+
+  .. code-block:: text
+
+      clk       core 0   5281 pins, 2.773-4.073 ns, mean 3.070 ns   (placement 2.051-2.514)
+      clk       core 1   5481 pins, 3.006-4.342 ns, mean 3.797 ns   (placement 2.158-2.569)
+      clk       core 2   5464 pins, 2.279-2.764 ns, mean 2.499 ns   (placement 2.171-2.496)
+      clk       core 3   5479 pins, 2.200-2.797 ns, mean 2.440 ns   (placement 2.067-2.480)
+      test_clk  every register  2.620-5.392 ns
+
+  The east groups stay within 0.3 ns of the placement estimate, the west
+  groups come out 0.7 to 1.8 ns later, so the tree misses both limits at
+  global routing. The cause was not traced in this run. Runs/007 found the
+  router's last congestion in the centre channel at the mouths of the
+  channel between banks 1 and 2, where the trunk's root and west arm and
+  group 1's upper levels run, and clock nets are held to Metal4 and Metal5.
+  Next steps: trace the west nets' routes, and run the balance step again
+  on the router's parasitics after global routing.
 - The tree stage now takes 39 minutes on one thread, most of it in
   ``flow/clock_balance.tcl``, which times the whole design after each
   padding round.
