@@ -233,7 +233,7 @@ dict for {name values} $clusters {
   }
 }
 incr padded $lifted
-puts "clock_balance: $lifted cells lift the earliest of [dict size $clusters] clusters towards the mean $mean ns"
+puts [format "clock_balance: %d cells lift the earliest of %d clusters towards the mean %.3f ns" $lifted [dict size $clusters] $mean]
 
 # Bring the registers on each root net to their tree's mean
 # The reset synchronisers hang on the mux outputs, ahead of the group gates.
