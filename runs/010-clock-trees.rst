@@ -2,7 +2,7 @@ Clock trees by script
 =====================
 
 This run rebuilt the clock trees on the placement ``3_place.odb`` of flow
-commit ``c5edb7d`` (frozen RTL ``0af782e``) with the scripts of flow commit ``92cd915``,
+commit ``c5edb7d`` (frozen RTL ``0af782e``) with the scripts of commit ``db57d57``,
 and compared them with the committed flow's tree on the same placement.
 Each tree ran as ``make do-cts`` of ORFS on its own flow variant, with
 ``flow/post_cts.tcl`` and its repair. Unless a line says otherwise, the

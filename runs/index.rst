@@ -176,7 +176,7 @@ the SRAMs (2.75 mm2).
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `CI <ci.rst>`_.
 =======
    * - `Clock trees by script <010-clock-trees.rst>`_
-     - ``0af782e``, flow ``92cd915`` and the scripted tree
+     - ``0af782e``, flow ``db57d57``
      - clock tree and its repair (placement parasitics)
      - -0.075 after the tree's repair (one clock-gate enable)
      - -0.1 (endpoints)
