@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 export TMPDIR ?= /tmp
 
-.PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final \
+.PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco \
 	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
 	utilisation ir-shift handoff pictures signoff clean
 
@@ -43,6 +43,11 @@ units:
 # Flow stages, each saving its database under build/flow
 synth floorplan place cts route final:
 	$(FLOW) $@
+
+# Repair the final database in every mode, as the flow variant eco
+# It reads the parasitics that signoff extracted from the final layout, so signoff runs first.
+eco: $(FINAL)
+	$(FLOW) eco
 
 # Build the final database only where it is missing
 # The checks on it depend on the file: the flow's finish stage merges the GDS again on every call,

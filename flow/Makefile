@@ -13,7 +13,7 @@ export TMPDIR ?= /tmp
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final abstract clean
+.PHONY: synth floorplan place cts route final eco abstract clean
 
 synth:
 	$(ORFS) synth
@@ -32,6 +32,20 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# Repair the routed database in every mode, as the variant eco
+# flow/eco.tcl reads the final database and sign-off's extracted parasitics, and writes the
+# variant's filled database. The flow's finishing steps then write its final database and GDS.
+SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/freesia_tm/parasitics
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/eco
+eco:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	ECO_SOURCE=$(WORK)/results/ihp-sg13g2/freesia_tm/base/6_final.odb \
+	ECO_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Write the block's LEF abstract and Liberty view
 # The flow loads one corner at a time, so each timing view is written in a session of its own.

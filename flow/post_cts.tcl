@@ -111,8 +111,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Repair in every mode at both corners
+source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
 
 # Legalise the repair cells
 detailed_placement

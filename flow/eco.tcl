@@ -1,0 +1,139 @@
+# Repair of the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Load the routed database with a scene for each mode and corner
+set ::repair_in_modes 1
+source [file join $::env(FREESIA_FLOW) functional_mode.tcl]
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(ECO_SOURCE)
+source [file join $::env(FREESIA_FLOW) layer_rc.tcl]
+
+# Read the extracted parasitics into every scene
+# OpenSTA keeps parasitics by scene, so each file is read once for each mode.
+foreach scene [sta::scenes] {
+  set corner [lindex [split $scene _] end]
+  puts "eco: reading $::env(ECO_SPEF_[string toupper $corner]) for $scene"
+  read_spef -corner $scene $::env(ECO_SPEF_[string toupper $corner])
+}
+
+# Read the flow's constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Note every cell and net as routed
+remove_fillers
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc ::eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [eco_net_pins $net]
+  }
+}
+
+# Repair in every mode
+# The router's settings come first: its incremental mode reroutes what changes from here on.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
+
+# Legalise the new and resized cells around the others
+# Every cell that the repair left alone is locked, so that only new and resized cells move.
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $cells_before $name] 1] eq [$inst getLocation]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "eco: $locked cells locked, [expr {[llength [$block getInsts]] - $locked}] free to move"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Clear the wires of every net whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [eco_net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set cleared 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: [dict size $touched] nets touched, $cleared wires cleared"
+
+# Route the touched nets globally and in detail
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+
+# Repair antennas and route again
+# Rerouted long nets can break the antenna rule again, so the repair repeats up to three times.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the variant's filled database and constraints
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

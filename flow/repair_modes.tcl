@@ -1,0 +1,148 @@
+# Timing repair in every mode
+
+# Write one test mode's constraints with its port budgets resolved
+# The port budgets in constraints/freesia_tm_ports.sdc follow the clock arrival of the register
+# nearest the mean (at_mean_arrival). That measure reads every clock path of the session, and in a
+# session that holds another mode it meets that mode's clocks and stops. Each test mode is therefore
+# read in a session of its own, started from this file with REPAIR_MODES_SDC set, and written out.
+if {[info exists ::env(REPAIR_MODES_SDC)]} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_db $::env(REPAIR_MODES_ODB)
+  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(REPAIR_MODES_SDC)
+  write_sdc -no_timestamp $::env(REPAIR_MODES_OUT)
+  puts "repair_modes: wrote $::env(REPAIR_MODES_OUT)"
+  exit
+}
+
+# Report each mode's worst slack and total negative slack
+proc ::repair_modes_report {when} {
+  foreach scene [sta::scenes] {
+    set mode [expr {[string match *_* $scene] ? [lindex [split $scene _] 0] : "func"}]
+    set corner [lindex [split $scene _] end]
+    set values {}
+    foreach side {max min} {
+      lappend values [expr {1e9 * [sta::worst_slack_scene $scene $side]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    puts [format "repair_modes: %-6s %-7s %-4s setup %7.3f ns (TNS %9.3f)  hold %7.3f ns (TNS %9.3f)" $when $mode $corner {*}$values]
+  }
+}
+
+# Measure the hold buffers' share of cell area
+# repair_timing names each hold buffer "hold" and a number. Fill, decap and SRAMs are left out.
+proc ::repair_modes_hold_area {} {
+  set names {}
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [regexp {fill|decap} [$master getName]]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      lappend names [$inst getName]
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  return [list $names [expr {100.0 * $hold_area / $cell_area}]]
+}
+
+# Count the hold buffers that each mode's hold checks lean on
+# A buffer counts for a mode when it lies on a hold path of that mode with less than 0.1 ns over the
+# margin. A buffer can count for several modes, or for none once later cells have taken its place.
+proc ::repair_modes_hold_use {names} {
+  set counts {}
+  foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast} capture {capture_slow capture_fast}} {
+    set used {}
+    set ends [find_timing_paths -path_delay min -scenes $scenes -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {[string match hold* $name]} {
+          dict set used $name 1
+        }
+      }
+    }
+    dict set counts $mode [dict size $used]
+  }
+  return $counts
+}
+
+# Load the test modes' constraints once a session
+# The flow's own mode is the functional one, with scan_mode and scan_en free (flow/functional_mode.tcl
+# and flow/layer_rc.tcl give every mode its scenes). Commands of an SDC go to the mode of the
+# current scene, so the scene is chosen before each read.
+if {![info exists ::repair_modes_loaded]} {
+  set scratch [file join $::env(OBJECTS_DIR) repair_modes]
+  file mkdir $scratch
+  file delete $scratch/shift.sdc $scratch/capture.sdc
+  write_db [file join $scratch modes.odb]
+  set jobs {}
+  foreach mode {shift capture} {
+    set sdc [file join $::env(FREESIA_ROOT) constraints freesia_tm_$mode.sdc]
+    lappend jobs "env REPAIR_MODES_SDC=$sdc REPAIR_MODES_ODB=$scratch/modes.odb REPAIR_MODES_OUT=$scratch/$mode.sdc\
+      openroad -exit -no_init -no_splash -threads 1 [info script] > $scratch/$mode.log 2>&1 &"
+  }
+  puts "repair_modes: writing the shift and capture constraints in sessions of their own"
+  exec sh -c "[join $jobs \n]\nwait"
+  foreach mode {shift capture} {
+    if {![file exists [file join $scratch $mode.sdc]]} {
+      error "repair_modes: no $mode constraints, see [file join $scratch $mode.log]"
+    }
+    sta::set_cmd_scene ${mode}_slow
+    read_sdc [file join $scratch $mode.sdc]
+  }
+  sta::set_cmd_scene slow
+  file delete [file join $scratch modes.odb]
+  set ::repair_modes_loaded 1
+}
+
+# Hold the functional mode's test inputs low
+# The flow's constraints leave them free, so that shift paths got hold repair before the test modes
+# were timed. With the test modes present the functional mode is timed as sign-off times it.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+repair_modes_report before
+
+# Repair slew, capacitance and fanout in every scene
+set design_args {-verbose}
+if {[info exists ::env(SLEW_MARGIN)]} {
+  lappend design_args -slew_margin $::env(SLEW_MARGIN)
+}
+if {[info exists ::env(CAP_MARGIN)]} {
+  lappend design_args -cap_margin $::env(CAP_MARGIN)
+}
+if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
+  lappend design_args -match_cell_footprint
+}
+repair_design {*}$design_args
+
+# Repair setup and hold in every scene
+lassign [repair_modes_hold_area] holds_before
+set timing_args [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose]
+if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
+  lappend timing_args -match_cell_footprint
+}
+repair_timing {*}$timing_args
+repair_modes_report after
+
+# Report the hold buffers by mode
+lassign [repair_modes_hold_area] holds share
+set use [repair_modes_hold_use $holds]
+puts [format "repair_modes: %d hold buffers, %d of them new, %.2f%% of cell area" [llength $holds] \
+  [expr {[llength $holds] - [llength $holds_before]}] $share]
+puts [format "repair_modes: hold buffers on paths within 0.1 ns of the margin: func %d, shift %d, capture %d" \
+  [dict get $use func] [dict get $use shift] [dict get $use capture]]
+
+# Return the functional mode to the flow's constraints
+unset_case_analysis [get_ports {scan_mode scan_en}]
