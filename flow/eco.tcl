@@ -15,17 +15,24 @@ read_db $::env(ECO_SOURCE)
 source [file join $::env(FREESIA_FLOW) layer_rc.tcl]
 
 # Read the extracted parasitics into every scene
-# OpenSTA keeps parasitics by scene, so each file is read once for each mode.
-foreach scene [sta::scenes] {
-  set corner [lindex [split $scene _] end]
-  puts "eco: reading $::env(ECO_SPEF_[string toupper $corner]) for $scene"
-  read_spef -corner $scene $::env(ECO_SPEF_[string toupper $corner])
+# OpenSTA keeps parasitics by scene, so each file is read once for each mode. Without files the
+# placement estimate stands in, which serves a trial on an unrouted database.
+set extracted [expr {[env_var_exists_and_non_empty ECO_SPEF_SLOW] && [env_var_exists_and_non_empty ECO_SPEF_FAST]}]
+if {$extracted} {
+  foreach scene [sta::scenes] {
+    set spef $::env(ECO_SPEF_[string toupper [lindex [split $scene _] end]])
+    puts "eco: reading $spef for $scene"
+    read_spef -corner $scene $spef
+  }
 }
 
 # Read the flow's constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+if {!$extracted} {
+  estimate_parasitics -placement
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -49,8 +56,17 @@ foreach net [$block getNets] {
 
 # Repair in every mode
 # The router's settings come first: its incremental mode reroutes what changes from here on.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if {$routed} {
+  global_route -start_incremental
+}
 source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
 
 # Legalise the new and resized cells around the others
@@ -107,6 +123,12 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets touched, $cleared wires cleared"
+
+# Stop after the edits on a database without wires
+if {!$routed} {
+  puts "eco: the database has no wires, so it is neither routed nor written"
+  exit
+}
 
 # Route the touched nets globally and in detail
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt

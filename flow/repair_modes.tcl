@@ -22,16 +22,17 @@ if {[info exists ::env(REPAIR_MODES_SDC)]} {
   exit
 }
 
-# Report each mode's worst slack and total negative slack
+# Report each mode's worst slack, total negative slack and failing endpoints
 proc ::repair_modes_report {when} {
   foreach scene [sta::scenes] {
     set mode [expr {[string match *_* $scene] ? [lindex [split $scene _] 0] : "func"}]
     set corner [lindex [split $scene _] end]
     set values {}
     foreach side {max min} {
-      lappend values [expr {1e9 * [sta::worst_slack_scene $scene $side]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+      set failing [llength [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]]
+      lappend values [expr {1e9 * [sta::worst_slack_scene $scene $side]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}] $failing
     }
-    puts [format "repair_modes: %-6s %-7s %-4s setup %7.3f ns (TNS %9.3f)  hold %7.3f ns (TNS %9.3f)" $when $mode $corner {*}$values]
+    puts [format "repair_modes: %-6s %-7s %-4s setup %7.3f ns (TNS %9.3f, %5d ends)  hold %7.3f ns (TNS %9.3f, %5d ends)" $when $mode $corner {*}$values]
   }
 }
 
@@ -78,10 +79,43 @@ proc ::repair_modes_hold_use {names} {
   return $counts
 }
 
+# Repair slew, capacitance and fanout
+# The functional mode still has the flow's constraints here, with scan_mode and scan_en free, so
+# that the nets of the test inputs are held to the limits too. The test modes time the same cells
+# and wires with the same Liberty, so they add no electrical check.
+set design_args {-verbose}
+if {[info exists ::env(SLEW_MARGIN)]} {
+  lappend design_args -slew_margin $::env(SLEW_MARGIN)
+}
+if {[info exists ::env(CAP_MARGIN)]} {
+  lappend design_args -cap_margin $::env(CAP_MARGIN)
+}
+if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
+  lappend design_args -match_cell_footprint
+}
+if {![info exists ::repair_modes_report_only]} {
+  repair_design {*}$design_args
+}
+
+# Hold the functional mode's test inputs low
+# With the test modes timed on their own, the functional mode is timed as sign-off times it.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# Repair setup in the functional mode
+# This runs before the test modes get their constraints. With them loaded, each setup move re-timed
+# all six scenes: on the tree database 30 moves took 25 minutes on 3 threads. The test modes keep
+# 4 ns of setup slack or more, and the hold repair below guards setup in every mode.
+set timing_args [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose]
+if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
+  lappend timing_args -match_cell_footprint
+}
+if {![info exists ::repair_modes_report_only]} {
+  repair_timing -setup {*}$timing_args
+}
+
 # Load the test modes' constraints once a session
-# The flow's own mode is the functional one, with scan_mode and scan_en free (flow/functional_mode.tcl
-# and flow/layer_rc.tcl give every mode its scenes). Commands of an SDC go to the mode of the
-# current scene, so the scene is chosen before each read.
+# Commands of an SDC go to the mode of the current scene, so the scene is chosen before each read.
 if {![info exists ::repair_modes_loaded]} {
   set scratch [file join $::env(OBJECTS_DIR) repair_modes]
   file mkdir $scratch
@@ -106,35 +140,26 @@ if {![info exists ::repair_modes_loaded]} {
   file delete [file join $scratch modes.odb]
   set ::repair_modes_loaded 1
 }
-
-# Hold the functional mode's test inputs low
-# The flow's constraints leave them free, so that shift paths got hold repair before the test modes
-# were timed. With the test modes present the functional mode is timed as sign-off times it.
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_modes_report before
 
-# Repair slew, capacitance and fanout in every scene
-set design_args {-verbose}
-if {[info exists ::env(SLEW_MARGIN)]} {
-  lappend design_args -slew_margin $::env(SLEW_MARGIN)
+# Stop here when only the report is wanted
+if {[info exists ::repair_modes_report_only]} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  return
 }
-if {[info exists ::env(CAP_MARGIN)]} {
-  lappend design_args -cap_margin $::env(CAP_MARGIN)
-}
-if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
-  lappend design_args -match_cell_footprint
-}
-repair_design {*}$design_args
 
-# Repair setup and hold in every scene
+# Repair hold in every mode
 lassign [repair_modes_hold_area] holds_before
-set timing_args [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) -verbose]
-if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
-  lappend timing_args -match_cell_footprint
-}
-repair_timing {*}$timing_args
+repair_timing -hold {*}$timing_args
 repair_modes_report after
+
+# Name the worst hold endpoints left in each scene
+foreach scene [sta::scenes] {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 3 -endpoint_path_count 1 -slack_max 0.0] {
+    puts [format "repair_modes: left in %-12s %7.3f ns  %s to %s" $scene [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+}
 
 # Report the hold buffers by mode
 lassign [repair_modes_hold_area] holds share

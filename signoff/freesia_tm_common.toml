@@ -4,10 +4,16 @@ include = "signoff/freesia_tm.limits.toml"
 patience = 4
 design = "design.json"
 
+# Layout of the flow variant
+# base is the flow's own; eco is the routed database after make eco, read with -D variant=eco
+# and an --out folder of its own, so that base's extracted parasitics stay for the next round.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/freesia_tm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/freesia_tm/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/freesia_tm/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/freesia_tm/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/freesia_tm/$variant/6_final.gds"
 
 # Test clock in the functional mode
 # It reaches only the shift phase counter there, which scan_mode holds clear,
