@@ -89,9 +89,11 @@ export POST_CTS_TCL = $(FREESIA_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # Repair
-# The tree and global-route stages repair in the functional, shift and capture modes at once
-# (flow/repair_modes.tcl). Their scenes must exist before the wire parasitics are set, so two
-# load hooks name the flow's mode and add the test modes' scenes.
+# With REPAIR_ALL_MODES = 1 the tree and global-route stages repair in the functional, shift and
+# capture modes at once (flow/repair_modes.tcl); make eco always does. Their scenes must exist
+# before the wire parasitics are set, so two load hooks name the flow's mode and add the test
+# modes' scenes.
+export REPAIR_ALL_MODES ?= 0
 export PLATFORM_TCL = $(FREESIA_FLOW)/functional_mode.tcl
 export LAYER_PARASITICS_FILE = $(FREESIA_FLOW)/layer_rc.tcl
 export TNS_END_PERCENT = 100

@@ -10,8 +10,15 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair in every mode at both corners
-source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
+# Repair setup and hold at both corners
+# REPAIR_ALL_MODES = 1 repairs the test modes too (flow/repair_modes.tcl). It is off until a fresh
+# session reads its repairs as closed: on its first trial a new session on the written tree
+# database found the functional hold misses open again (runs/011).
+if {$::env(REPAIR_ALL_MODES)} {
+  source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
+} else {
+  repair_timing_helper
+}
 
 # Legalise the repair cells
 detailed_placement

@@ -38,9 +38,11 @@ puts "pre_global_route: $renamed instances renamed apart from nets"
 # Repair in every mode
 # The stage calls these two helpers for its repair after global routing. flow/repair_modes.tcl
 # repairs slew, capacitance and fanout and then setup and hold, in every mode at both corners.
-proc ::repair_design_helper {} {
-  puts "pre_global_route: design repair is left to flow/repair_modes.tcl"
-}
-proc ::repair_timing_helper {args} {
-  source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
+if {$::env(REPAIR_ALL_MODES)} {
+  proc ::repair_design_helper {} {
+    puts "pre_global_route: design repair is left to flow/repair_modes.tcl"
+  }
+  proc ::repair_timing_helper {args} {
+    source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
+  }
 }

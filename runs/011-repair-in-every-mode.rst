@@ -88,7 +88,7 @@ The "before" lines follow the functional setup repair (117 endpoints, 7
 buffers and 13 resized cells, +0.051 ns). ``repair_design`` had found 16
 slew, 2 fanout and 1 capacitance misses and inserted 17 buffers.
 
-That build's own tree database, repaired by the stock ``repair_timing_helper``
+The rebuilt design's tree database (runs/012), repaired by the stock ``repair_timing_helper``
 against the flow's constraints (1,074 hold buffers), read as follows in
 every mode with ``flow/repair_modes.tcl`` in its report-only form (not
 committed, placement parasitics):
@@ -235,3 +235,8 @@ What was not checked
 - The test modes' port budgets come from reference registers chosen with
   placement parasitics at both corners in one session; sign-off chooses its
   own at each corner from the extracted layout.
+
+Until a fresh session reads the repairs as closed, the tree and global-route
+stages keep the stock repair: ``REPAIR_ALL_MODES`` in ``flow/config.mk`` is
+0, and 1 turns the repair in every mode on. ``make eco`` repairs in every
+mode whatever its value.
