@@ -86,95 +86,6 @@ the SRAMs (2.75 mm2).
      - see the record
      - 2.69 routed (51.22% utilisation)
 
-
-The RTL is frozen at commit ``0af782e``: the fourth placement and every
-later run use it, and a later RTL change needs a reason from a report, a
-review or a failing test, named in the record of the run that follows it.
-
-One row for each run that decided something. Timing is at the slow corner
-with ideal clocks before the clock tree. Area is standard-cell area without
-the SRAMs (2.75 mm2).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - RTL commit
-     - Stage reached
-     - ``clk`` WNS (ns)
-     - ``clk`` TNS (ns)
-     - Hold WNS (ns)
-     - Overflow
-     - DRC
-     - Area (mm2)
-   * - `First synthesis <001-first-synthesis.rst>`_
-     - ``fc9435e``
-     - synthesis (Yosys, default script)
-     -
-     -
-     -
-     -
-     -
-     - 2.05 (4 classes), 2.48 (8 classes)
-   * - `First placement <002-first-placement.rst>`_
-     - working tree of about 16:55, 8 classes
-     - detailed placement
-     - -1.236
-     - -2,008
-     - -0.610
-     - 1.16 (weighted, global placement)
-     - not routed
-     - 3.37 at placement
-   * - `Second placement <004-second-placement.rst>`_
-     - ``8a6b12a``, 4 classes
-     - detailed placement
-     - -2.149
-     - -261.3
-     - -0.592
-     - not read
-     - not routed
-     - 2.66 at placement
-   * - `Third placement <005-third-placement.rst>`_
-     - ``46240ed``, 4 classes, clock gating
-     - detailed placement
-     - -0.250
-     - -0.9
-     - not repaired
-     - not read
-     - not routed
-     - 2.40 at placement (47.5% utilisation)
-   * - `Fourth placement <006-fourth-placement.rst>`_
-     - ``0af782e``, scan chains stitched
-     - detailed placement
-     - -0.253
-     - -0.8
-     - not repaired
-     - not read
-     - not routed
-     - 2.34 at placement (47.9% utilisation)
-   * - `First full pass <007-first-full-pass.rst>`_
-     - ``0af782e``, clock tree, global routing
-     - clock tree and repair; global routing (zero overflow at the fourth attempt)
-     - -0.073 after the tree's repair (placement parasitics)
-     - -0.1 (endpoints)
-     - met after 1,385 hold buffers
-     - 29 after 30 iterations (third attempt), 0 after 19 (fourth)
-     - not routed
-     - 2.68 after the tree (51.1% utilisation)
-
-   * - `First routed pass <008-first-routed-pass.rst>`_
-     - ``0af782e``, flow ``2a05294``, clock nets on Metal4 and Metal5
-     - GDS; ``signoff`` in groups of checks
-     - see the record (signoff, extracted, every mode and corner)
-     - see the record
-     - see the record
-     - 0 after 23 iterations
-     - see the record
-     - 2.69 routed (51.22% utilisation)
-
-<<<<<<< HEAD
-Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `CI <ci.rst>`_.
-=======
    * - `Clock trees by script <010-clock-trees.rst>`_
      - ``0af782e``, flow ``db57d57``
      - clock tree and its repair (placement parasitics)
@@ -184,6 +95,15 @@ Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `
      - not routed
      - not routed
      - 2.61 after the tree (50.5% utilisation)
+   * - `Repair in every mode <011-repair-in-every-mode.rst>`_
+     - ``0af782e``, flow ``8fd8af0``
+     - clock tree and its repair in three modes (placement parasitics)
+     - +0.050 (functional, in the repairing session)
+     - 0
+     - shift -1.934 slow, -1.303 fast; func and capture met in the repairing session
+     - not routed
+     - not routed
+     - see the record (3,218 hold buffers, 1.96%)
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
