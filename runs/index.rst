@@ -105,6 +105,16 @@ the SRAMs (2.75 mm2).
      - not routed
      - see the record (3,218 hold buffers, 1.96%)
 
+   * - `Rebuild on a new machine <012-rebuild.rst>`_
+     - ``0af782e``, flow ``c5edb7d`` (that of runs/008)
+     - detailed routing, last antenna round; no GDS when recorded
+     - +0.056 at global routing (router parasitics)
+     - 0 after repair
+     - met after 381 hold buffers at global routing
+     - 0 after 26 iterations
+     - not judged
+     - see the record
+
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares.

@@ -45,7 +45,7 @@ by `signoff` with extracted parasitics.
 | Skew 0.6 ns per domain and shift group | missed: `clk` 1.09 ns slow, 0.68 ns fast; `hclk` 0.18 ns; shift groups 0.58 to 1.02 ns slow, 0.30 to 0.59 ns fast | [runs/008](runs/008-first-routed-pass.rst) |
 | Hold buffers under 10% of cell area in every mode | 1.07% (1,759 buffers) | [runs/008](runs/008-first-routed-pass.rst) |
 | Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.449% (158.1 mW, the worse), shift 0.442% (47.9 mW) | [runs/008](runs/008-first-routed-pass.rst) |
-| DRC and LVS clean | not judged yet: the first DRC run had not finished when this was written, and LVS had not started | [runs/008](runs/008-first-routed-pass.rst) |
+| DRC and LVS clean | not judged yet: the decks had not finished on the routed database of runs/008, nor on the rebuild of runs/012 | [runs/008](runs/008-first-routed-pass.rst), [runs/012](runs/012-rebuild.rst) |
 
 ## Status
 
@@ -61,6 +61,28 @@ and clock scripts, placed timing in every mode within 5% of each period,
 the scan chains, utilisation, the hold-buffer share, power and IR drop for
 both workloads.
 
+Changed in the flow since the routed figures above, and not yet routed:
+
+- Synthesis keeps equal flip-flops apart, so that `signoff`'s `rtl` check
+  pairs every register; on the synthesised netlist it passes, with all
+  3,040 macro inputs proved, for 56 flip-flops and 435 logic cells more
+  (95,701, within the size bar of 96,000)
+  ([runs/009](runs/009-rtl-check.rst)).
+- The clock trees are built by script: synthesis clock gates copied over
+  their registers, a fanout-8 tree below each shift-group gate and an H
+  trunk to the core root. With placement parasitics `clk` has 2.12 to
+  2.61 ns of insertion and 0.49 ns of skew, against 2.93 to 4.21 ns and
+  1.28 ns for the stock builder on the same placement; the test modes miss
+  3.0 ns by 18 ps. A global routing of an earlier form made the west
+  groups 0.7 to 1.8 ns late, which is not yet understood
+  ([runs/010](runs/010-clock-trees.rst)).
+- `flow/repair_modes.tcl` repairs in the functional, shift and capture
+  modes at both corners, and `make eco` repairs the routed database with
+  the parasitics that `signoff` extracted. In the flow stages it is off
+  (`REPAIR_ALL_MODES = 0`), because a fresh session on its tree database
+  read the functional hold misses as open again; `make eco` has run only on
+  a small scan case ([runs/011](runs/011-repair-in-every-mode.rst)).
+
 Open, each with its figure in `runs/008` and, for signoff's checks, a row in
 `signoff/pending`:
 
@@ -68,22 +90,21 @@ Open, each with its figure in `runs/008` and, for signoff's checks, a row in
   every mode (worst -2.44 ns in shift at the slow corner). The routed clock
   trees are about 0.8 ns slower than the tree's estimate, miss the 3.0 ns
   insertion and 0.6 ns skew limits, and the fabric padding of the test
-  modes no longer matches the core tree. A trial tree with an own trunk and
-  copied clock gates came nearer with placement parasitics but misses too
-  and is not routed.
+  modes no longer matches the core tree.
 - `signoff run` in one piece was stopped by the machine's out-of-memory
   handler after 65 minutes (with the IR runs beside it); its checks then ran
   in four groups. The figures of the power and IR runs are not in
   `runs/signoff.csv`.
-- DRC and LVS have no verdict yet (the first DRC run was still going).
+- DRC and LVS have no verdict yet. The design was rebuilt to a routed
+  database on a new machine ([runs/012](runs/012-rebuild.rst)), and the
+  decks had not finished on it when this was written.
 - `clocks` fails: clock-pin slew up to 695 ps at the typical corner against
   150 ps (125 pins), and the capture mode's port registers spread 0.91 ns
   around their mean against 0.75 ns. `sdc`, `constrained` and `exceptions`
   pass on the routed database.
-- `rtl` fails: 4,970 of 23,049 registers differ from the RTL, with 321 RTL
-  and 92 netlist registers unpaired; synthesis without clock gating or
-  without state-machine recoding fails alike. `equiv` ties the final
-  netlist to the synthesised one, and the bench passes on both netlists.
+- `rtl` fails on the routed database of runs/008; its cause, merged
+  flip-flops, is mended in synthesis (above) but no layout has been built
+  from it.
 - Electrical limits: 265 slew, 114 capacitance and 108 fanout misses, most
   of the last on the tree builder's first-level buffers.
 - Five mutant survivors change no port in any run; runs/008 gives each
@@ -112,6 +133,7 @@ protocol models.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages under `build/flow` | see `runs/` |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
 | `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about 4 hours of flow on 8 threads, then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB) |
+| `make eco` | Repair the routed database in every mode with the parasitics of the last `signoff` run, reroute what changed and write the flow variant `eco` (read it with `signoff run signoff/freesia_tm.toml -D variant=eco --out build/signoff/eco`); run so far only on a small scan case | |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet | |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS | about 1 minute |
