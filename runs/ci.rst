@@ -79,3 +79,12 @@ flow rebuilt the design from synthesis on 8 other threads: design and bench 15 o
 mutants and the four-state check pass, the floorplan check passes with no
 fault, and the early run passes exceptions, constrained (26 of 26) and sdc
 (31 of 31).
+
+A fresh-clone run of commit ``92cd915`` (synthesis that keeps flip-flops
+apart) passed in 53 minutes 6 seconds, and one of ``930f022`` (the
+scripted clock trees and the repair in every mode merged, off in the flow
+stages) in 53 minutes 38 seconds, both with exit 0 while a routing run used
+8 other threads: design and bench 15 of 15, coverage, mutants (2 of 2
+items) and the four-state check pass, the floorplan check passes with no
+fault, and the early run passes exceptions, constrained (26 of 26) and sdc
+(31 of 31).
