@@ -15,6 +15,17 @@ synth = "build/flow/results/ihp-sg13g2/freesia_tm/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/freesia_tm/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/freesia_tm/$variant/6_final.gds"
 
+# Bench with SRAM access checks
+# It runs the top-level bench with checks bound to the pins of every bank
+# macro, which see how the banks use their SRAMs where no port shows it.
+# Binding reaches inside the design, so this bench stays apart from the
+# design's own, which alone is judged at a release and on netlists.
+[[extra_bench]]
+top = "freesia_tm_protocol_tb"
+files = ["model/ftm_model_pkg.sv", "tb/freesia_tm_tb.sv", "tests/protocol/ftm_sram_protocol.sv", "tests/protocol/freesia_tm_protocol_tb.sv"]
+inc = ["tb", "model"]
+plusargs = ["+test=workload", "+test=mixed", "+test=classify", "+test=priority", "+test=ecc", "+test=drops", "+test=races", "+test=resets", "+test=shift_power", "+test=registers"]
+
 # Test clock in the functional mode
 # It reaches only the shift phase counter there, which scan_mode holds clear,
 # and keeps the specification's figures for the test clock.
