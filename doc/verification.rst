@@ -206,6 +206,29 @@ covered yet.
      - Not covered yet. No case loads banks 4 and 5 while the free list
        spills and refills
 
+SRAM access checks
+~~~~~~~~~~~~~~~~~~
+
+A second bench, ``freesia_tm_protocol_tb`` in ``tests/protocol``, runs the
+ten runs above with a checker bound to the pins of every data and side
+macro. From the first clock edge at which its macro is disabled, which is
+when the core reset has cleared the bank's issue registers, the checker
+fails the run on either of these:
+
+- A write with the read enable high. The datasheet lists this write-through
+  as an operation of its own, and the bank keeps no word from a write, so
+  it would only spend read power.
+- A read of a word that nothing has written since the checker armed. The
+  initialisation pass must write every word before any requester reads.
+
+The checks reach inside the design through the macros, so this bench is
+not the one that a release or a netlist is judged by. ``signoff`` counts it
+for coverage and mutants (``[[extra_bench]]`` in
+``signoff/freesia_tm_common.toml``). To run it alone, use
+``bash tests/protocol/run.sh [RTL_DIR] [OUT_DIR] [TEST ...]``. Each check
+was seen to fail on a broken copy of the RTL that a script in
+``tests/cases/protocol`` writes.
+
 Protocol models
 ---------------
 

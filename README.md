@@ -33,7 +33,7 @@ by `signoff` with extracted parasitics.
 |---|---|---|
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
 | Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and final netlists | `make bench`, [runs/008](runs/008-first-routed-pass.rst) |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 18 of 20 | `make mutants`, [runs/008](runs/008-first-routed-pass.rst) |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
 | About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,266 logic cells; the size check passes | [runs/008](runs/008-first-routed-pass.rst) |
@@ -107,8 +107,9 @@ Open, each with its figure in `runs/008` and, for signoff's checks, a row in
   from it.
 - Electrical limits: 265 slew, 114 capacitance and 108 fanout misses, most
   of the last on the tree builder's first-level buffers.
-- Five mutant survivors change no port in any run; runs/008 gives each
-  reason, and whether the link table's entry 7 can be reached is not proved.
+- Four mutant survivors change no port and no SRAM pin in any run;
+  runs/013 gives each reason, and whether the link table's entry 7 can be
+  reached is not proved.
 
 The design is not signed off.
 
@@ -125,7 +126,7 @@ protocol models.
 |---|---|---|
 | `make -j3 ci` | The test command of every landing (`.ci/run` calls it): lock, design and bench, mutants, coverage, the four-state check, the flow through placement with the scan chains, `signoff run --early` on the placed database and the floorplan and scan check | see `runs/ci.rst` |
 | `make bench` | Every bench run on the RTL through `signoff` | about 1.5 minutes |
-| `make mutants` | 50 mutants drawn by `signoff`, each run against the bench | about 20 minutes on 3 cores |
+| `make mutants` | 50 mutants drawn by `signoff`, each run against the top-level bench and the SRAM-check bench | about 20 minutes on 3 cores |
 | `make coverage` | Line and branch coverage of the bench | about 2 minutes |
 | `make fourstate` | Four-state reset check in Icarus | about 2 minutes |
 | `make units` | The unit benches of the bank, queue manager, transmit lane, control and receive lane | about 25 minutes |
@@ -147,7 +148,7 @@ results kept outside the checkout.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `freesia_tm` |
 | `tb/`, `model/` | Top-level testbench, reference model, Murphi models in `model/murphi` |
-| `tests/` | Four-state check, unit benches, scan shift simulation, bad inputs for the own checks in `tests/cases` |
+| `tests/` | Four-state check, unit benches, SRAM-check bench, scan shift simulation, bad inputs for the own checks in `tests/cases` |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes, and the flow's SDC |
 | `flow/` | Flow settings and Tcl hooks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
