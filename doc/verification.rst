@@ -116,7 +116,11 @@ word of a packet. On the other words they are not covered yet.
        SCRUB_INTERVAL 0 under traffic, with single errors injected into the
        next write of random banks, where ECC_SBE plus SCRUB_SBE must reach
        the number injected, ECC_DBE and SCRUB_DBE must stay zero and
-       SCRUB_WORDS must advance
+       SCRUB_WORDS must advance. Errors go to any bit in banks 0 and 1 and
+       to data bits in banks 2 to 7, where the side write of a next-packet
+       field may overwrite an error in the meta or check byte before any
+       read. The count was seen to fail on a copy of the RTL that leaves bank
+       7 out of the error counters (``tests/cases/bench``)
    * - ``resets``
      - Traffic at 60% of the words throughout. An ``hresetn`` pulse timed
        to cut a read, after which the first access must end with ERROR or the

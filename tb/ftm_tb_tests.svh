@@ -899,6 +899,7 @@
     logic [31:0] value;
     int injected;
     int bank;
+    int bit_a;
     bench_start(100000);
     irq_settle(1'b0, "after initialisation");
 
@@ -927,7 +928,12 @@
     note("scrubber at interval 0 with single errors injected");
     while (traffic_left[0] > 4 && traffic_left[1] > 4 && traffic_left[2] > 4 && traffic_left[3] > 4) begin
       bank = $urandom_range(7);
-      inject(8'(1 << bank), 1'b0, 1'b0, $urandom_range(79), 0);
+
+      // Keep to data bits in banks 2 to 7
+      // The side write of a next-packet field rewrites the meta and check
+      // bytes of a first cell there, so an error in them may never be read.
+      bit_a = bank < 2 ? $urandom_range(79) : $urandom_range(63);
+      inject(8'(1 << bank), 1'b0, 1'b0, bit_a, 0);
       inject_wait("injection under traffic");
       injected++;
       hclk_cycles($urandom_range(60, 20));
