@@ -96,6 +96,9 @@ repeated with the same seed printed the same log.
    * - ``signoff run ... --only design,bench`` (seed 1)
      - PASS, ``races`` found 26 of 26
      - PASS, ``races`` found 26 of 26
+   * - ``signoff run ... --only mutants -j 2``
+     - PASS, survivors 4, 31, 91 and 104 (runs/013)
+     - PASS in 1,529 s, the same four survivors
 
 Not checked
 -----------
