@@ -115,6 +115,16 @@ the SRAMs (2.75 mm2).
      - not judged
      - see the record
 
+   * - `Second routed pass <014-second-routed-pass.rst>`_
+     - ``0af782e``, flow ``d4c20c6`` (scripted trees, synthesis of runs/009)
+     - GDS; ``signoff`` in three groups of checks
+     - -0.874 at global routing on the phase-counter path of the flow's constraints, met elsewhere; sign-off in the record
+     - -0.9 (one endpoint)
+     - +0.011 at global routing; sign-off in the record
+     - 0 after 21 iterations
+     - see the record
+     - 2.61 routed (50.52% utilisation)
+
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares.

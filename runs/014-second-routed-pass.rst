@@ -1,0 +1,81 @@
+Second routed pass
+==================
+
+This run built the current flow from a clean build folder to GDS with
+``make final`` on 8 threads (commit ``d4c20c6``, frozen RTL ``0af782e``): the
+synthesis that keeps flip-flops apart (runs/009), the scripted clock trees
+(runs/010) and the repair hooks of runs/011 with ``REPAIR_ALL_MODES = 0``.
+Two bench tasks and two fresh-clone CI runs shared the machine during
+detailed routing. ``signoff`` then ran on the result in three groups, each
+with its own ``--out`` folder.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - Synthesis
+     - 95,701 logic cells (the figure of runs/009)
+     - 5 minutes
+   * - Floorplan and placement
+     - die 6,181.0 x 1,766.0 um, as in runs/008
+     - 36 minutes
+   * - Clock tree and repair
+     - ``clk`` groups 2.025 to 2.570 ns, ``hclk`` 1.061 to 1.225 ns,
+       test-clock groups 2.431 to 2.976 ns (placement parasitics, slow
+       corner); 17 delay cells; 557 hold buffers
+     - 29 minutes
+   * - Global routing
+     - zero overflow after 21 extra iterations (14 min 18 s), 17,320,255 um;
+       repair: 49 buffers for slew and capacitance, hold to +0.011 ns;
+       antenna repair 801 to 0 with 516 diodes
+     - 43 minutes
+   * - Detailed routing
+     - violations 67,712, 24,105, 21,327, 618, 3, 1, 0 (5,825 s); five
+       antenna rounds after it found 117, 7, 1, 1 and 1 nets
+     - 3 h 28 min with the antenna rounds
+   * - Fill, reports and GDS
+     - 6_final.odb at 23:39, GDS at 23:57
+     - 19 minutes
+
+The whole build took 5 h 39 min. The flow's own report of the last global
+routing:
+
+.. code-block:: text
+
+    Metal2         1314101        412687           31.40%             0 /  0 /  0
+    Metal3         1741860        767589           44.07%             0 /  0 /  0
+    Metal4         1788579        185439           10.37%             0 /  0 /  0
+    Metal5         2148288        581105           27.05%             0 /  0 /  0
+    Total          6992828       1946820           27.84%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 17320255 um
+
+The flow's setup repair after global routing ended with one failing
+endpoint, the phase counter to group gate 3's enable at -0.874 ns. The
+flow's constraints leave ``scan_en`` free, so they time that path from
+``test_clk`` to ``clk``; sign-off's functional mode holds ``scan_en`` at 0,
+which makes the enable constant, and its test modes time the path within
+``test_clk``.
+
+Own scripts
+-----------
+
+.. code-block:: text
+
+    utilisation: FAIL 50.52% (133210 cells 2614569 um2, 16 macros 2748959 um2, core 10616002 um2), target 52.0% +- 1.0
+    hold_share: PASS func 0.86% (1379 hold buffers, 22515 of 2614569 um2), 0.86% on paths timed for hold in this mode (1371 buffers)
+    hold_share: PASS shift 0.86% (1379 hold buffers, 22515 of 2614569 um2), 0.39% on paths timed for hold in this mode (629 buffers)
+    hold_share: PASS capture 0.86% (1379 hold buffers, 22515 of 2614569 um2), 0.39% on paths timed for hold in this mode (629 buffers)
+    hold_share: PASS in every mode
+    scan_chains: lengths 1367 to 1373, group counts 5481, 5491, 5469, 5484, 0 scan flops on no chain
+    SCAN PASS: 16 chains
+
+Utilisation fell from 51.22% (runs/008) to 50.52%, outside the 52% +- 1
+band: the scripted trees and their repair added less area than the stock
+builder, and the die is still sized by ``FLOOR_GROWTH = 1.55`` from the
+runs/008 flow. The chain description has four lockup latches (chains 2 and
+3), against six in runs/008.
