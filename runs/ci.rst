@@ -88,3 +88,11 @@ stages) in 53 minutes 38 seconds, both with exit 0 while a routing run used
 items) and the four-state check pass, the floorplan check passes with no
 fault, and the early run passes exceptions, constrained (26 of 26) and sdc
 (31 of 31).
+
+A fresh-clone run of commit ``30a7dfc`` (the SRAM-check bench of runs/013
+merged) passed in 45 minutes 14 seconds, and one of ``b66c1e7`` (the races
+run of runs/015 merged) in 41 minutes 3 seconds, both with exit 0, at the
+lowest scheduling priority while detailed routing used 8 other threads:
+design and bench 15 of 15, coverage, mutants and the four-state check
+pass, the floorplan check passes with no fault, and the early run passes
+exceptions, constrained (26 of 26) and sdc (31 of 31).
