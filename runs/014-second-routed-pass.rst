@@ -79,3 +79,27 @@ band: the scripted trees and their repair added less area than the stock
 builder, and the die is still sized by ``FLOOR_GROWTH = 1.55`` from the
 runs/008 flow. The chain description has four lockup latches (chains 2 and
 3), against six in runs/008.
+
+The pictures ``final.png`` and ``routed.png`` are this run's, drawn by
+``make pictures``.
+
+Sign-off
+--------
+
+Three groups ran side by side on the final database: ``--only
+timing,layout`` on 4 jobs (into ``build/signoff/freesia_tm``, whose
+parasitics ``make clock-report`` and ``make eco`` read), ``--only
+logic,function,project`` on 3 and ``--only decks`` on 4, the last started
+once the GDS existed.
+
+.. code-block:: text
+
+    PASS  lock, design, size, structure, bench (15 of 15), coverage (3 of 3), crossings (10 of 10)
+    PASS  equiv        6 of 6 items passed, 1175 s
+    FAIL  antenna      0 of 1 items passed, 491 s
+            fail nets: 1 nets break an antenna rule: net56633 on Metal2 at
+            g_dir[3].u_rx_lane.seq_known$_DFFE_PN0P_/RESET_B (ratio 287.13, at most 200.00)
+
+``equiv`` passed in its group, so its ``tool:`` row of runs/008 is closed;
+the one-piece run in which it had failed was not repeated. The antenna net
+is the one that the flow's fifth and last antenna round left.

@@ -132,5 +132,5 @@ that the ``record`` check compares.
 The pictures ``final.png`` (units by colour, from ``6_final.odb``, by
 ``scripts/layout_picture.py``) and ``routed.png`` (Metal2 to TopMetal2 from
 ``6_final.gds``, by ``scripts/gds_picture.py``) are made by ``make pictures``
-from the first routed pass; ``placement.png`` is the fourth placement's
+from the second routed pass (runs/014); ``placement.png`` is the fourth placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``.
