@@ -36,14 +36,14 @@ by `signoff` with extracted parasitics.
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
-| About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,266 logic cells; the size check passes | [runs/008](runs/008-first-routed-pass.rst) |
+| About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,701 logic cells; the size check passes | [runs/014](runs/014-second-routed-pass.rst) |
 | Outline 3.5:1, long axis east-west | 6,181 x 1,766 um | [runs/006](runs/006-fourth-placement.rst) |
-| Utilisation 52% | 51.22% routed | [runs/008](runs/008-first-routed-pass.rst) |
+| Utilisation 52% | missed: 50.52% routed, against 52% +- 1 | [runs/014](runs/014-second-routed-pass.rst) |
 | Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -2.156 ns (slow), func hold -0.141 ns (fast), shift hold -2.438 ns (slow) and -1.268 ns (fast), capture hold -0.686 ns (slow) | [runs/008](runs/008-first-routed-pass.rst) |
-| 16 scan chains within 10%, groups within 10%, lockup latches | 1,353 to 1,375 flops, groups 5,415 to 5,497, 6 lockup latches; shift simulation of every chain passes on the final netlist | [runs/008](runs/008-first-routed-pass.rst), `doc/scan_chains.rst` |
+| 16 scan chains within 10%, groups within 10%, lockup latches | 1,367 to 1,373 flops, groups 5,469 to 5,491, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/014](runs/014-second-routed-pass.rst), `doc/scan_chains.rst` |
 | Clock insertion at most 3.0 ns | missed: `clk` 3.79 to 4.88 ns routed at the slow corner, 1.63 to 2.31 ns fast; `hclk` 1.79 to 1.98 ns; shift groups 4.54 to 6.14 ns slow | [runs/008](runs/008-first-routed-pass.rst) |
 | Skew 0.6 ns per domain and shift group | missed: `clk` 1.09 ns slow, 0.68 ns fast; `hclk` 0.18 ns; shift groups 0.58 to 1.02 ns slow, 0.30 to 0.59 ns fast | [runs/008](runs/008-first-routed-pass.rst) |
-| Hold buffers under 10% of cell area in every mode | 1.07% (1,759 buffers) | [runs/008](runs/008-first-routed-pass.rst) |
+| Hold buffers under 10% of cell area in every mode | 0.86% (1,379 buffers) | [runs/014](runs/014-second-routed-pass.rst) |
 | Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.449% (158.1 mW, the worse), shift 0.442% (47.9 mW) | [runs/008](runs/008-first-routed-pass.rst) |
 | DRC and LVS clean | not judged yet: the decks had not finished on the routed database of runs/008, nor on the rebuild of runs/012 | [runs/008](runs/008-first-routed-pass.rst), [runs/012](runs/012-rebuild.rst) |
 
