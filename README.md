@@ -25,9 +25,11 @@ layers of the GDS in the kit's colours.
 ## Targets and results
 
 Figures come from the RTL of commit `0af782e` (frozen, see below) and the
-runs named in each row. The routed figures come from the first routed pass
-(flow commit `2a05294`, [runs/008](runs/008-first-routed-pass.rst)), judged
-by `signoff` with extracted parasitics.
+runs named in each row. The routed figures come from the second routed pass
+(flow commit `d4c20c6`, [runs/014](runs/014-second-routed-pass.rst)) where
+the row names it, else from the first (flow commit `2a05294`,
+[runs/008](runs/008-first-routed-pass.rst)), judged by `signoff` with
+extracted parasitics.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -39,13 +41,13 @@ by `signoff` with extracted parasitics.
 | About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,701 logic cells; the size check passes | [runs/014](runs/014-second-routed-pass.rst) |
 | Outline 3.5:1, long axis east-west | 6,181 x 1,766 um | [runs/006](runs/006-fourth-placement.rst) |
 | Utilisation 52% | missed: 50.52% routed, against 52% +- 1 | [runs/014](runs/014-second-routed-pass.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -2.156 ns (slow), func hold -0.141 ns (fast), shift hold -2.438 ns (slow) and -1.268 ns (fast), capture hold -0.686 ns (slow) | [runs/008](runs/008-first-routed-pass.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -1.932 ns (slow), func hold -0.512 ns (slow) and -0.592 ns (typical), shift hold -1.237 ns (slow) and -0.964 ns (fast); func fast and capture not finished when recorded | [runs/014](runs/014-second-routed-pass.rst) |
 | 16 scan chains within 10%, groups within 10%, lockup latches | 1,367 to 1,373 flops, groups 5,469 to 5,491, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/014](runs/014-second-routed-pass.rst), `doc/scan_chains.rst` |
 | Clock insertion at most 3.0 ns | missed: `clk` 3.79 to 4.88 ns routed at the slow corner, 1.63 to 2.31 ns fast; `hclk` 1.79 to 1.98 ns; shift groups 4.54 to 6.14 ns slow | [runs/008](runs/008-first-routed-pass.rst) |
 | Skew 0.6 ns per domain and shift group | missed: `clk` 1.09 ns slow, 0.68 ns fast; `hclk` 0.18 ns; shift groups 0.58 to 1.02 ns slow, 0.30 to 0.59 ns fast | [runs/008](runs/008-first-routed-pass.rst) |
 | Hold buffers under 10% of cell area in every mode | 0.86% (1,379 buffers) | [runs/014](runs/014-second-routed-pass.rst) |
 | Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.449% (158.1 mW, the worse), shift 0.442% (47.9 mW) | [runs/008](runs/008-first-routed-pass.rst) |
-| DRC and LVS clean | not judged yet: the decks had not finished on the routed database of runs/008, nor on the rebuild of runs/012 | [runs/008](runs/008-first-routed-pass.rst), [runs/012](runs/012-rebuild.rst) |
+| DRC and LVS clean | not judged yet: the decks had not finished on runs/008, runs/012 or runs/014 when recorded | [runs/008](runs/008-first-routed-pass.rst), [runs/012](runs/012-rebuild.rst) |
 
 ## Status
 
@@ -58,58 +60,59 @@ the buffer protocol, the full RTL at full size, the self-checking testbench
 and reference model, constraints for the three modes, the flow from
 synthesis to GDS with its own synthesis, floorplan, macro, pin, grid, scan
 and clock scripts, placed timing in every mode within 5% of each period,
-the scan chains, utilisation, the hold-buffer share, power and IR drop for
-both workloads.
+the scan chains, the hold-buffer share, power and IR drop for both
+workloads (runs/008).
 
-Changed in the flow since the routed figures above, and not yet routed:
+The second routed pass ([runs/014](runs/014-second-routed-pass.rst))
+built the current flow to GDS: synthesis that keeps equal flip-flops apart
+([runs/009](runs/009-rtl-check.rst)), the scripted clock trees
+([runs/010](runs/010-clock-trees.rst)) and the repair hooks of
+[runs/011](runs/011-repair-in-every-mode.rst), with repair in every mode
+off in the flow stages (`REPAIR_ALL_MODES = 0`). Global routing ended with
+zero overflow and detailed routing with zero violations. `signoff` ran on
+it in three groups; where a row above still names runs/008, that check had
+not finished on the new layout when this was written, and runs/014 says
+which.
 
-- Synthesis keeps equal flip-flops apart, so that `signoff`'s `rtl` check
-  pairs every register; on the synthesised netlist it passes, with all
-  3,040 macro inputs proved, for 56 flip-flops and 435 logic cells more
-  (95,701, within the size bar of 96,000)
-  ([runs/009](runs/009-rtl-check.rst)).
-- The clock trees are built by script: synthesis clock gates copied over
-  their registers, a fanout-8 tree below each shift-group gate and an H
-  trunk to the core root. With placement parasitics `clk` has 2.12 to
-  2.61 ns of insertion and 0.49 ns of skew, against 2.93 to 4.21 ns and
-  1.28 ns for the stock builder on the same placement; the test modes miss
-  3.0 ns by 18 ps. A global routing of an earlier form made the west
-  groups 0.7 to 1.8 ns late, which is not yet understood
-  ([runs/010](runs/010-clock-trees.rst)).
-- `flow/repair_modes.tcl` repairs in the functional, shift and capture
-  modes at both corners, and `make eco` repairs the routed database with
-  the parasitics that `signoff` extracted. In the flow stages it is off
-  (`REPAIR_ALL_MODES = 0`), because a fresh session on its tree database
-  read the functional hold misses as open again; `make eco` has run only on
-  a small scan case ([runs/011](runs/011-repair-in-every-mode.rst)).
+Open, each with its figure in runs/014 (or runs/008 where runs/014 has
+none) and, for signoff's checks, a row in `signoff/pending`:
 
-Open, each with its figure in `runs/008` and, for signoff's checks, a row in
-`signoff/pending`:
-
-- Routed timing misses setup by 2.16 ns in the functional mode and hold in
-  every mode (worst -2.44 ns in shift at the slow corner). The routed clock
-  trees are about 0.8 ns slower than the tree's estimate, miss the 3.0 ns
-  insertion and 0.6 ns skew limits, and the fabric padding of the test
-  modes no longer matches the core tree.
-- `signoff run` in one piece was stopped by the machine's out-of-memory
-  handler after 65 minutes (with the IR runs beside it); its checks then ran
-  in four groups. The figures of the power and IR runs are not in
-  `runs/signoff.csv`.
-- DRC and LVS have no verdict yet. The design was rebuilt to a routed
-  database on a new machine ([runs/012](runs/012-rebuild.rst)), and the
-  decks had not finished on it when this was written.
-- `clocks` fails: clock-pin slew up to 695 ps at the typical corner against
-  150 ps (125 pins), and the capture mode's port registers spread 0.91 ns
-  around their mean against 0.75 ns. `sdc`, `constrained` and `exceptions`
-  pass on the routed database.
-- `rtl` fails on the routed database of runs/008; its cause, merged
-  flip-flops, is mended in synthesis (above) but no layout has been built
-  from it.
-- Electrical limits: 265 slew, 114 capacitance and 108 fanout misses, most
-  of the last on the tree builder's first-level buffers.
+- Routed timing ([runs/014](runs/014-second-routed-pass.rst)) misses
+  setup by 1.93 ns in the functional mode at the slow corner (594
+  endpoints, receive-lane requests to clock-gate copies' enables) and hold
+  in the functional mode at the slow and typical corners (-0.51 and
+  -0.59 ns) and in shift (-1.24 ns slow, -0.96 ns fast, on input ports and
+  the AHB bridge). Repair in every mode is off in the flow and `make eco`
+  has not run on this database.
+- Electrical limits on runs/014: 262 slew, 104 capacitance and 47 fanout
+  misses at the slow corner; the flow's own repair after global routing
+  saw 27.
+- One antenna net (ratio 287 against 200) is left after the flow's fifth
+  antenna round.
+- `gatesim` fails one run on the final netlist of runs/014: `shift_power`
+  from the second random start; the synthesised netlist passes every run.
+  The cause is not traced.
+- Utilisation is 50.52%, outside the 52% +- 1 band; the die is sized by
+  the runs/008 allowance (`FLOOR_GROWTH`), which the scripted trees no
+  longer fill.
+- DRC and LVS have no verdict: the decks started on the GDS of runs/014
+  at the end of its session.
+- `clocks` failed on runs/008 (clock-pin slew 695 ps against 150 ps, and
+  capture port registers 0.91 ns from the mean against 0.75 ns); on
+  runs/014 it had not run when this was written. The clock report
+  (`make clock-report`) and the shift-workload IR run have not run on
+  runs/014 either.
+- `signoff run` has not run in one piece with `--record` on runs/014, so
+  `runs/signoff.csv` holds the figures of runs/008.
 - Four mutant survivors change no port and no SRAM pin in any run;
   runs/013 gives each reason, and whether the link table's entry 7 can be
   reached is not proved.
+
+Closed on runs/014: `rtl` (the synthesis of runs/009 made it pass, with
+639 of 70,543 compare points resting on 20,000 random cycles rather than a
+proof) and `equiv` (6 of 6); `bench`, `coverage`, `crossings`, `size` and
+`structure` pass, and the scan chains, their shift simulation and the
+hold-buffer share pass the own scripts.
 
 The design is not signed off.
 
