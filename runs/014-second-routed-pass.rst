@@ -103,3 +103,70 @@ once the GDS existed.
 ``equiv`` passed in its group, so its ``tool:`` row of runs/008 is closed;
 the one-piece run in which it had failed was not repeated. The antenna net
 is the one that the flow's fifth and last antenna round left.
+
+The logic and function group also gave:
+
+.. code-block:: text
+
+    FAIL  gatesim      19 of 20 items passed, 2173 s
+            fail final/test=shift_power: fails from seed2: BENCH FAIL shift_power: an ERROR response
+            ended without its first cycle (hresp high, hreadyout low) (at 347952 ns, cycle 34795)
+    FAIL  rtl          7 of 8 items passed, 2214 s
+            fail pending/*: nothing fails under the pending row freesia_tm:rtl: remove the row
+            note: not a full proof: 639 of 70543 compare points rest on 20000 random cycles
+
+So ``rtl`` passes on the layout with the synthesis of runs/009, and its
+row is gone from signoff/pending. The ``gatesim`` miss is new: the same run
+passed on the final netlist of runs/008, and the synthesised netlist passes
+here. It is listed in signoff/pending; its cause was not traced.
+
+Timing, read from each scene's ``sta.tsv`` while the group still ran
+(worst slack and failing endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, slow
+     - -1.932 ns (594), ``_351887__copy10/GATE`` from a receive lane's
+       ``bank_req``
+     - -0.512 ns (52), receive lane 0's ``cell_now`` to its beat buffer
+   * - func, typical
+     - met (+5.367 ns)
+     - -0.592 ns (124), the same paths
+   * - shift, slow
+     - met
+     - -1.237 ns (418), input ports (``rx1_first`` and others) and the
+       AHB bridge's ``fabric_wdata`` to ``reg_wdata``
+   * - shift, fast
+     - met
+     - -0.964 ns (678), the same kinds of path
+   * - func fast, shift typical, capture
+     - not finished when recorded
+     - not finished when recorded
+
+Against runs/008, functional setup is 0.22 ns better and shift hold 1.2 ns
+better at the slow corner; the phase-counter paths of runs/008 no longer
+appear. The shift-mode hold misses are the paths that the flow's
+functional view does not see, which ``make eco`` (repair in every mode on
+the extracted parasitics) is for; it did not run here. The slow-corner
+hold misses inside receive lane 0 point at skew between the routed group
+trees, which the clock report on this database has not measured yet.
+
+Electrical limits at the slow corner in func: 262 slew misses (worst
+5.603 ns against 2.507 ns on the enables of the copies of clock gate
+``_352435_``), 104 capacitance misses (worst 1,202.9 fF against 600 fF on
+``fanout64254``) and 47 fanout misses (22 loads against 8 on
+``fanout64769``). The flow's repair after global routing found 27 slew
+and 27 capacitance misses, so most appear only with extracted wires or
+after the antenna rounds.
+
+What was not run
+----------------
+
+When this record was written the decks (DRC, then LVS) were still
+running, and the timing group had not reached ``clocks``, ``electrical``,
+``slack``'s verdict, power or IR. ``make clock-report``, the shift-workload
+IR run, ``make eco`` and a one-piece ``signoff run --record`` did not run.
