@@ -143,7 +143,14 @@ Timing, read from each scene's ``sta.tsv`` while the group still ran
    * - shift, fast
      - met
      - -0.964 ns (678), the same kinds of path
-   * - func fast, shift typical, capture
+   * - shift, typical
+     - met
+     - -1.076 ns (514), the same kinds of path
+   * - capture, slow
+     - met
+     - -0.986 ns (95), the AHB bridge's ``fabric_wdata`` to ``reg_wdata``;
+       output hold on ``hrdata[1]`` -0.574 ns (35 ports)
+   * - func fast, capture typical and fast
      - not finished when recorded
      - not finished when recorded
 
@@ -166,7 +173,10 @@ after the antenna rounds.
 What was not run
 ----------------
 
+Later in the groups ``power`` passed (5 of 5, activity from the bench
+without cell delays) and so did ``mutants`` (2 of 2, 90.0% by the
+design's own bench alone) and ``goals`` (1 of 1); ``record`` stayed open.
 When this record was written the decks (DRC, then LVS) were still
 running, and the timing group had not reached ``clocks``, ``electrical``,
-``slack``'s verdict, power or IR. ``make clock-report``, the shift-workload
+``slack``'s verdict or IR. ``make clock-report``, the shift-workload
 IR run, ``make eco`` and a one-piece ``signoff run --record`` did not run.
