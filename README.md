@@ -34,7 +34,7 @@ extracted parasitics.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
-| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and final netlists | `make bench`, [runs/008](runs/008-first-routed-pass.rst) |
+| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; missed on netlists: `gatesim` 19 of 20, `shift_power` fails on the final netlist from one random start | `make bench`, [runs/014](runs/014-second-routed-pass.rst) |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
@@ -47,7 +47,7 @@ extracted parasitics.
 | Skew 0.6 ns per domain and shift group | missed: `clk` 1.09 ns slow, 0.68 ns fast; `hclk` 0.18 ns; shift groups 0.58 to 1.02 ns slow, 0.30 to 0.59 ns fast | [runs/008](runs/008-first-routed-pass.rst) |
 | Hold buffers under 10% of cell area in every mode | 0.86% (1,379 buffers) | [runs/014](runs/014-second-routed-pass.rst) |
 | Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.449% (158.1 mW, the worse), shift 0.442% (47.9 mW) | [runs/008](runs/008-first-routed-pass.rst) |
-| DRC and LVS clean | not judged yet: the decks had not finished on runs/008, runs/012 or runs/014 when recorded | [runs/008](runs/008-first-routed-pass.rst), [runs/012](runs/012-rebuild.rst) |
+| DRC and LVS clean | not judged yet: the decks had not finished on runs/008, runs/012 or runs/014 when recorded | [runs/014](runs/014-second-routed-pass.rst) |
 
 ## Status
 
