@@ -175,7 +175,8 @@ What was not run
 
 Later in the groups ``power`` passed (5 of 5, activity from the bench
 without cell delays) and so did ``mutants`` (2 of 2, 90.0% by the
-design's own bench alone) and ``goals`` (1 of 1); ``record`` stayed open.
+design's own bench alone) and ``goals`` (1 of 1); ``record`` stayed open. In the layout group
+``placement`` (3 of 3) and ``grid`` (7 of 7) passed.
 When this record was written the decks (DRC, then LVS) were still
 running, and the timing group had not reached ``clocks``, ``electrical``,
 ``slack``'s verdict or IR. ``make clock-report``, the shift-workload

@@ -112,7 +112,7 @@ none) and, for signoff's checks, a row in `signoff/pending`:
 Closed on runs/014: `rtl` (the synthesis of runs/009 made it pass, with
 639 of 70,543 compare points resting on 20,000 random cycles rather than a
 proof) and `equiv` (6 of 6); `bench`, `coverage`, `crossings`, `size` and
-`structure`, `mutants` (2 of 2), `power` (5 of 5) and `goals` pass, and the scan chains, their shift simulation and the
+`structure`, `mutants` (2 of 2), `power` (5 of 5), `placement`, `grid` and `goals` pass, and the scan chains, their shift simulation and the
 hold-buffer share pass the own scripts.
 
 The design is not signed off.
