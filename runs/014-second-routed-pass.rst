@@ -150,9 +150,14 @@ Timing, read from each scene's ``sta.tsv`` while the group still ran
      - met
      - -0.986 ns (95), the AHB bridge's ``fabric_wdata`` to ``reg_wdata``;
        output hold on ``hrdata[1]`` -0.574 ns (35 ports)
-   * - func fast, capture typical and fast
-     - not finished when recorded
-     - not finished when recorded
+   * - func, fast
+     - met
+     - -0.681 ns (393), bank 3's ``rsp`` to transmit lane 0's
+       ``transport_meta``
+   * - capture, typical and fast
+     - met
+     - -1.029 ns (196) and -0.964 ns (464), the bridge registers; output
+       hold -0.544 ns typical
 
 Against runs/008, functional setup is 0.22 ns better and shift hold 1.2 ns
 better at the slow corner; the phase-counter paths of runs/008 no longer
@@ -176,7 +181,9 @@ What was not run
 Later in the groups ``power`` passed (5 of 5, activity from the bench
 without cell delays) and so did ``mutants`` (2 of 2, 90.0% by the
 design's own bench alone) and ``goals`` (1 of 1); ``record`` stayed open. In the layout group
-``placement`` (3 of 3) and ``grid`` (7 of 7) passed.
+``placement`` (3 of 3), ``grid`` (7 of 7), ``parasitics`` (3 of 3) and
+``corners`` (15 of 15) passed, and ``slack`` (44 of 57 items) and
+``electrical`` (10 of 28) failed, both with the figures above.
 When this record was written the decks (DRC, then LVS) were still
 running, and the timing group had not reached ``clocks``, ``electrical``,
 ``slack``'s verdict or IR. ``make clock-report``, the shift-workload

@@ -41,7 +41,7 @@ extracted parasitics.
 | About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,701 logic cells; the size check passes | [runs/014](runs/014-second-routed-pass.rst) |
 | Outline 3.5:1, long axis east-west | 6,181 x 1,766 um | [runs/006](runs/006-fourth-placement.rst) |
 | Utilisation 52% | missed: 50.52% routed, against 52% +- 1 | [runs/014](runs/014-second-routed-pass.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -1.932 ns (slow), func hold -0.512 ns (slow) and -0.592 ns (typical), shift hold -1.237 ns (slow), -1.076 ns (typical) and -0.964 ns (fast), capture hold -0.986 ns and output hold -0.574 ns (slow); func fast not finished when recorded | [runs/014](runs/014-second-routed-pass.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -1.932 ns (slow), func hold -0.512 ns (slow) and -0.592 ns (typical), shift hold -1.237 ns (slow), -1.076 ns (typical) and -0.964 ns (fast), func hold -0.681 ns (fast), capture hold -0.986 to -1.029 ns and output hold -0.574 ns | [runs/014](runs/014-second-routed-pass.rst) |
 | 16 scan chains within 10%, groups within 10%, lockup latches | 1,367 to 1,373 flops, groups 5,469 to 5,491, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/014](runs/014-second-routed-pass.rst), `doc/scan_chains.rst` |
 | Clock insertion at most 3.0 ns | missed: `clk` 3.79 to 4.88 ns routed at the slow corner, 1.63 to 2.31 ns fast; `hclk` 1.79 to 1.98 ns; shift groups 4.54 to 6.14 ns slow | [runs/008](runs/008-first-routed-pass.rst) |
 | Skew 0.6 ns per domain and shift group | missed: `clk` 1.09 ns slow, 0.68 ns fast; `hclk` 0.18 ns; shift groups 0.58 to 1.02 ns slow, 0.30 to 0.59 ns fast | [runs/008](runs/008-first-routed-pass.rst) |
