@@ -43,6 +43,7 @@ eco:
 	ECO_SOURCE=$(WORK)/results/ihp-sg13g2/freesia_tm/base/6_final.odb \
 	ECO_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+	SETUP_REPAIR_ITERATIONS=40 \
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
