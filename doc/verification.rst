@@ -16,7 +16,9 @@ queue and within 200 cycles of the order of arrival across lanes of the same
 class. A transmit word offered without ``tx<d>_ready`` must stay unchanged
 until it is taken. During a core reset no lane may raise ``rx<d>_ready`` or
 ``tx<d>_valid``, and ``rx<d>_ready`` must stay low for 1,024 cycles after
-the release. Every AHB ERROR response must take exactly two cycles. Each run
+the release. Every AHB ERROR response must take exactly two cycles. After
+scan shift this is judged again only once ``hresetn`` has been low, since
+shift leaves chain data in the AHB slave's state. Each run
 is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Note that ``tx<d>_bytes`` and ``tx<d>_error`` are judged only on the last
