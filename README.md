@@ -43,11 +43,11 @@ extracted parasitics.
 | Utilisation 52% | missed: 50.52% routed, against 52% +- 1 | [runs/014](runs/014-second-routed-pass.rst) |
 | Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -1.932 ns (slow), func hold -0.512 ns (slow) and -0.592 ns (typical), shift hold -1.237 ns (slow), -1.076 ns (typical) and -0.964 ns (fast), func hold -0.681 ns (fast), capture hold -0.986 to -1.029 ns and output hold -0.574 ns | [runs/014](runs/014-second-routed-pass.rst) |
 | 16 scan chains within 10%, groups within 10%, lockup latches | 1,367 to 1,373 flops, groups 5,469 to 5,491, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/014](runs/014-second-routed-pass.rst), `doc/scan_chains.rst` |
-| Clock insertion at most 3.0 ns | missed: `clk` 3.79 to 4.88 ns routed at the slow corner, 1.63 to 2.31 ns fast; `hclk` 1.79 to 1.98 ns; shift groups 4.54 to 6.14 ns slow | [runs/008](runs/008-first-routed-pass.rst) |
-| Skew 0.6 ns per domain and shift group | missed: `clk` 1.09 ns slow, 0.68 ns fast; `hclk` 0.18 ns; shift groups 0.58 to 1.02 ns slow, 0.30 to 0.59 ns fast | [runs/008](runs/008-first-routed-pass.rst) |
+| Clock insertion at most 3.0 ns | missed: `clk` 2.49 to 4.70 ns routed at the slow corner (group 0 late by one long tree net), 1.10 to 2.58 ns fast; `hclk` 1.06 to 1.22 ns; shift groups 2.50 to 5.50 ns slow | [runs/017](runs/017-decks-and-clocks.rst) |
+| Skew 0.6 ns per domain and shift group | missed: `clk` groups 0.558 to 2.073 ns slow, 0.275 to 1.394 ns fast; `hclk` 0.163 ns; shift group 0 2.992 ns slow | [runs/017](runs/017-decks-and-clocks.rst) |
 | Hold buffers under 10% of cell area in every mode | 0.86% (1,379 buffers) | [runs/014](runs/014-second-routed-pass.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.449% (158.1 mW, the worse), shift 0.442% (47.9 mW) | [runs/008](runs/008-first-routed-pass.rst) |
-| DRC and LVS clean | not judged yet: the decks had not finished on runs/008, runs/012 or runs/014 when recorded | [runs/014](runs/014-second-routed-pass.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.550% (VSS, the worse), shift 0.374% (38.5 mW) | [runs/017](runs/017-decks-and-clocks.rst) |
+| DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (133,363 nets, 491 ports) | [runs/017](runs/017-decks-and-clocks.rst) |
 
 ## Status
 
@@ -96,13 +96,12 @@ none) and, for signoff's checks, a row in `signoff/pending`:
 - Utilisation is 50.52%, outside the 52% +- 1 band; the die is sized by
   the runs/008 allowance (`FLOOR_GROWTH`), which the scripted trees no
   longer fill.
-- DRC and LVS have no verdict: the decks started on the GDS of runs/014
-  at the end of its session.
-- `clocks` failed on runs/008 (clock-pin slew 695 ps against 150 ps, and
-  capture port registers 0.91 ns from the mean against 0.75 ns); on
-  runs/014 it had not run when this was written. The clock report
-  (`make clock-report`) and the shift-workload IR run have not run on
-  runs/014 either.
+- `clocks` fails on runs/014 ([runs/017](runs/017-decks-and-clocks.rst)):
+  clock-pin slew 162 ps against 150 ps on 127 pins, port registers
+  0.54 ns from `clk`'s mean in func (limit 0.5) and 1.24 ns from the test
+  clock's mean in capture (limit 0.75). The clock report shows group 0 of
+  `clk` 2.07 ns wide at the slow corner, from one level-3 tree net over
+  1.7 mm wide; the tree script needs a bound on a level's span.
 - `signoff run` has not run in one piece with `--record` on runs/014, so
   `runs/signoff.csv` holds the figures of runs/008.
 - Four mutant survivors change no port and no SRAM pin in any run;
