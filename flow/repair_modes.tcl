@@ -105,9 +105,10 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # This runs before the test modes get their constraints. With them loaded, each setup move re-timed
 # all six scenes: on the tree database 30 moves took 25 minutes on 3 threads. The test modes keep
 # 4 ns of setup slack or more, and the hold repair below guards setup in every mode.
-# On extracted parasitics the repair can only resize (new nets have no parasitics), so an ECO caps
-# its iterations: on the runs/014 database it took WNS from -1.93 to -0.59 ns in the first 20 and
-# then stalled on one endpoint at about 20 s an iteration.
+# On extracted parasitics the repair can only resize (new nets have no parasitics), so an ECO works
+# on the worst endpoints alone with few iterations. On the runs/014 database the full repair took
+# WNS from -1.93 to -0.59 ns in its first 20 iterations and then stalled at about 20 s an iteration,
+# and -max_iterations alone did not stop it.
 set timing_args [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose]
 if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
@@ -115,7 +116,7 @@ if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
 }
 set setup_args $timing_args
 if {[info exists ::env(SETUP_REPAIR_ITERATIONS)]} {
-  lappend setup_args -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+  lappend setup_args -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -repair_tns 0
 }
 if {![info exists ::repair_modes_report_only]} {
   repair_timing -setup {*}$setup_args
