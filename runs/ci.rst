@@ -96,3 +96,11 @@ lowest scheduling priority while detailed routing used 8 other threads:
 design and bench 15 of 15, coverage, mutants and the four-state check
 pass, the floorplan check passes with no fault, and the early run passes
 exceptions, constrained (26 of 26) and sdc (31 of 31).
+
+A fresh-clone run of commit ``5597fff`` (the AHB monitor of runs/016 and
+the records of runs/017) passed in 46 minutes 55 seconds, with exit 0, at
+the lowest scheduling priority while sign-off ran on the ECO variant of
+runs/018: design and bench 15 of 15, coverage (3 of 3), mutants (2 of 2)
+and the four-state check pass, with its bad input caught, the floorplan
+check passes with no fault, and the early run passes exceptions,
+constrained (26 of 26) and sdc (31 of 31).

@@ -34,7 +34,7 @@ extracted parasitics.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
-| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; missed on netlists: `gatesim` 19 of 20, `shift_power` fails on the final netlist from one random start | `make bench`, [runs/014](runs/014-second-routed-pass.rst) |
+| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the ECO's final netlist | `make bench`, [runs/016](runs/016-gatesim-shift-exit.rst), [runs/018](runs/018-eco-in-every-mode.rst) |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
@@ -90,9 +90,6 @@ none) and, for signoff's checks, a row in `signoff/pending`:
   saw 27.
 - One antenna net (ratio 287 against 200) is left after the flow's fifth
   antenna round.
-- `gatesim` fails one run on the final netlist of runs/014: `shift_power`
-  from the second random start; the synthesised netlist passes every run.
-  The cause is not traced.
 - Utilisation is 50.52%, outside the 52% +- 1 band; the die is sized by
   the runs/008 allowance (`FLOOR_GROWTH`), which the scripted trees no
   longer fill.
