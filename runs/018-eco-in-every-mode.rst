@@ -1,0 +1,102 @@
+Repair in every mode on the routed database
+===========================================
+
+``make eco`` repaired the routed database of runs/014 as the flow variant
+``eco`` (``flow/eco.tcl`` at commit ``c0c6df8``, 8 threads).
+It read the parasitics that ``signoff`` had extracted from runs/014 into
+each of six scenes (func, shift and capture at the slow and fast corners),
+repaired slew, capacitance and fanout, then setup in the functional mode,
+then hold in all three modes, legalised the new cells around the locked
+old ones, rerouted the touched nets and repaired antennas. This was its
+first run on the full design.
+
+Setup repair on extracted parasitics
+------------------------------------
+
+The first attempt ran the setup repair on all 681 failing endpoints. It
+took WNS from -1.932 to -0.585 ns in about 20 iterations and then stayed
+there, on ``u_scrubber.request_valid[3]``, at about 20 s an iteration:
+with extracted parasitics every new net lacks parasitics, so each
+rebuffering move failed (RSZ-0075) and only resizing was left. It was
+stopped after 35 minutes. A second attempt with ``-max_iterations 40``
+went past 54 iterations and was stopped too. The ECO now repairs setup on
+the worst endpoints only (``-repair_tns 0``) with ``-max_iterations 40``
+(``SETUP_REPAIR_ITERATIONS`` in ``flow/Makefile``); that took 8 minutes.
+
+The run
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Electrical repair
+     - 65 slew, 53 fanout and 95 capacitance violations found; 30 cells
+       resized, 109 buffers in 197 nets
+   * - Setup repair (func)
+     - 31 cells resized, 8 pin swaps; WNS -1.932 to -0.569 ns at the slow
+       corner
+   * - Hold repair (every mode)
+     - 2,612 new hold buffers, 3,991 in all (2.45% of cell area)
+   * - Legalisation
+     - 133,149 cells locked, 2,798 free to move
+   * - Routing
+     - 4,427 nets touched, 1,706 wires cleared; detailed routing to 0
+       violations; antenna rounds found 100, 3 and 1 nets, and 0 after the
+       third
+   * - Time
+     - 2 h 9 min to the filled database, then the flow's report and GDS
+
+The repairing session's own figures before and after hold repair, on the
+extracted parasitics of runs/014 (new nets without parasitics):
+
+.. code-block:: text
+
+    repair_modes: before func    slow setup  -0.569 ns (TNS   -68.756,   355 ends)  hold  -0.512 ns (TNS   -21.201,    52 ends)
+    repair_modes: before func    fast setup   3.321 ns (TNS     0.000,     0 ends)  hold  -0.681 ns (TNS   -65.430,   416 ends)
+    repair_modes: before shift   slow setup   6.170 ns (TNS     0.000,     0 ends)  hold  -2.035 ns (TNS  -295.770,   466 ends)
+    repair_modes: before shift   fast setup   8.471 ns (TNS     0.000,     0 ends)  hold  -2.158 ns (TNS -1100.140,   900 ends)
+    repair_modes: before capture slow setup   8.347 ns (TNS     0.000,     0 ends)  hold  -0.986 ns (TNS   -55.121,   168 ends)
+    repair_modes: before capture fast setup  10.206 ns (TNS     0.000,     0 ends)  hold  -0.964 ns (TNS  -115.776,   570 ends)
+    repair_modes: after  func    slow setup  -0.569 ns (TNS   -93.574,   476 ends)  hold   0.186 ns (TNS     0.000,     0 ends)
+    repair_modes: after  func    fast setup   2.970 ns (TNS     0.000,     0 ends)  hold   0.016 ns (TNS     0.000,     0 ends)
+    repair_modes: after  shift   slow setup   2.387 ns (TNS     0.000,     0 ends)  hold  -0.370 ns (TNS    -2.020,     9 ends)
+    repair_modes: after  shift   fast setup   7.428 ns (TNS     0.000,     0 ends)  hold  -1.341 ns (TNS  -279.748,   649 ends)
+    repair_modes: after  capture slow setup   4.708 ns (TNS     0.000,     0 ends)  hold   0.213 ns (TNS     0.000,     0 ends)
+    repair_modes: after  capture fast setup   9.080 ns (TNS     0.000,     0 ends)  hold  -0.007 ns (TNS    -0.007,     1 ends)
+
+The shift-mode hold left in the session is of two kinds. The receive-ready
+inputs ``tx1_ready`` to ``tx3_ready`` reach clock-gate enables (up to
+-1.341 ns fast), where the repair would cost the functional setup of the
+same enables. The AHB bridge's ``fabric_addr`` to ``reg_addr`` registers
+(-0.370 ns slow, -1.128 ns fast) cross from the fabric tree to the core
+tree of shift group 0, whose insertion differ by about 1 to 3 ns
+(runs/017). The session's shift constraints resolve their port budgets
+on placement parasitics, so its shift figures differ from sign-off's,
+which are below.
+
+Sign-off
+--------
+
+``signoff`` ran on the variant with ``-D variant=eco`` in three groups,
+each with its own ``--out`` folder.
+
+The logic, function and project group (``--out build/signoff/eco-logic``,
+4 jobs, 41 minutes) on the variant's final netlist:
+
+.. code-block:: text
+
+    PASS  lock, design, size, structure, bench (15 of 15), coverage (3 of 3), crossings (10 of 10)
+    PASS  equiv        6 of 6 items passed, 902 s
+    FAIL  gatesim      20 of 21 items passed, 1703 s
+            fail pending/*: nothing fails under the pending row freesia_tm:gatesim: remove the row
+    PASS  mutants      2 of 2 items passed, 2340 s
+    PASS  rtl          7 of 7 items passed, 2366 s
+    PASS  goals        1 of 1 items passed
+    OPEN  record       0 of 1 items passed
+
+Every gate-level run passes on the ECO's final netlist, with the AHB
+monitor of runs/016, so the ``gatesim`` row is gone from
+``signoff/pending``. ``equiv`` proves the ECO's netlist equal to the
+synthesised one, and ``crossings`` passes with the new buffers.
