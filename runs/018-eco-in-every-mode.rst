@@ -100,3 +100,19 @@ Every gate-level run passes on the ECO's final netlist, with the AHB
 monitor of runs/016, so the ``gatesim`` row is gone from
 ``signoff/pending``. ``equiv`` proves the ECO's netlist equal to the
 synthesised one, and ``crossings`` passes with the new buffers.
+
+Own scripts on the variant's final database:
+
+.. code-block:: text
+
+    utilisation: FAIL 50.94% (136115 cells 2659194 um2, 16 macros 2748959 um2, core 10616002 um2), target 52.0% +- 1.0
+    hold_share: PASS func 2.45% (3991 hold buffers, 65168 of 2659194 um2), 2.25% on paths timed for hold in this mode (3670 buffers)
+    hold_share: PASS shift 2.45% (3991 hold buffers, 65168 of 2659194 um2), 1.96% on paths timed for hold in this mode (3197 buffers)
+    hold_share: PASS capture 2.45% (3991 hold buffers, 65168 of 2659194 um2), 1.96% on paths timed for hold in this mode (3197 buffers)
+    scan_chains: lengths 1367 to 1373, group counts 5481, 5491, 5469, 5484, 0 scan flops on no chain
+    SCAN PASS: 16 chains
+
+The chain description written from the variant equals ``doc/scan_chains.rst``
+but for the variant's name, and the shift simulation passes on every chain
+of the ECO's netlist. The new cells raise utilisation from 50.52% to
+50.94%, still under the band.
