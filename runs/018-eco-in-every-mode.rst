@@ -116,3 +116,107 @@ The chain description written from the variant equals ``doc/scan_chains.rst``
 but for the variant's name, and the shift simulation passes on every chain
 of the ECO's netlist. The new cells raise utilisation from 50.52% to
 50.94%, still under the band.
+
+The timing and layout group (``--out build/signoff/eco``, 6 jobs) gave,
+by 77 minutes:
+
+.. code-block:: text
+
+    PASS  placement, power (5 of 5), grid (7 of 7), parasitics (3 of 3), corners (15 of 15)
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row freesia_tm:antenna: remove the row
+    OPEN  electrical   13 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 75 pins over; worst g_dir[2].u_rx_lane.u_beat_buffer.bank_req[17]$_DFFE_PN0P_/D 3.941 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 69 pins over; worst fanout67804/X 559.6 fF (at most 300)
+    OPEN  slack        51 of 57 items passed
+            fail setup/func/slow_1p08V_125C: -1.5039 ns (at least 0), rx3_data[9] to g_dir[3].u_rx_lane.head[15]$_DFFE_PN0P_/D; 690 of 51175 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.053957 ns (at least 0), g_dir[1].u_tx_lane.tag_pipe[4]$_DFF_PN0_/Q to g_dir[2].u_tx_lane.transport_data[53]$_DFFE_PN0P_/SCD; 1 of 51102 endpoints miss
+            fail setup/shift/slow_1p08V_125C: -0.20622 ns (at least 0), scan_in[11] to g_dir[1].u_rx_lane.u_cell_list.ring[121]$_DFFE_PN0P_/SCD; 1 of 50356 endpoints miss
+            fail hold/shift/fast_1p32V_m40C: -0.053959 ns (at least 0), same path; 3 of 50347 endpoints miss
+            fail hold/capture/fast_1p32V_m40C: -0.053957 ns (at least 0), same path; 2 of 50341 endpoints miss
+            fail output_hold/capture/fast_1p32V_m40C: -0.014625 ns (at least 0), u_ahb_slave.hrdata[1]$_DFFE_PN0P_/Q to hrdata[1]; 1 of 207 endpoints miss
+
+The antenna net of runs/014 is gone, so ``antenna`` passes and its row is
+removed.
+
+.. list-table:: Worst slack from sign-off, before (runs/014) and after the ECO
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func, slow
+     - -1.932 (594)
+     - -1.504 (690)
+     - -0.512 (52)
+     - +0.186
+   * - func, typical
+     - met
+     - +1.237
+     - -0.592 (124)
+     - +0.064
+   * - func, fast
+     - met
+     - +2.737
+     - -0.681 (393)
+     - -0.054 (1)
+   * - shift, slow
+     - met
+     - -0.206 (1)
+     - -1.237 (418)
+     - +0.214
+   * - shift, typical
+     - met
+     - +3.601
+     - -1.076 (514)
+     - +0.064
+   * - shift, fast
+     - met
+     - +5.699
+     - -0.964 (678)
+     - -0.054 (3)
+   * - capture, slow
+     - met
+     - +0.895
+     - -0.986 (95); output -0.574 (35)
+     - +0.214; output +0.507
+   * - capture, typical
+     - met
+     - +4.948
+     - -1.029 (196)
+     - +0.064
+   * - capture, fast
+     - met
+     - +7.247
+     - -0.964 (464)
+     - -0.054 (2); output -0.015 (1)
+
+Slack in ns, failing endpoints in brackets; each cell is the worst over
+the scene's register, latch and output checks of that kind.
+
+Hold is met or within 0.054 ns everywhere, and slew and capacitance
+misses fell from 262 and 104 to 75 and 69 at the slow corner. Functional
+setup is still short by 1.5 ns. Its worst paths start at input ports, and
+on them the ECO put chains of up to eight ``sg13g2_dlygate4sd3_1`` cells,
+for the shift-mode input hold that its session saw:
+
+.. code-block:: text
+
+                                  4.0000    7.0030 v input external delay
+         3   29.9274    0.0583    0.0369    7.0399 v rx3_data[9] (in)
+         1   58.3430    0.3242    0.8933    7.9332 v hold68416/X (sg13g2_dlygate4sd3_1)
+         1   50.5333    0.2861    1.0165    8.9498 v hold68294/X (sg13g2_dlygate4sd3_1)
+         1   40.7871    0.2385    0.9577    9.9075 v hold68417/X (sg13g2_dlygate4sd3_1)
+
+The session timed the new cells without wire parasitics and its shift
+port budgets on placement parasitics, so it saw neither this setup cost
+nor the true shift hold. The other half of the failing endpoints start in
+the queue manager's free list (105) and link table (98). A second round on
+the variant's own parasitics, with the input hold cells sized against the
+functional setup, is the next step; it has not run.
+
+Not finished at the time of writing: ``clocks``, ``ir``, ``routing``,
+``macros`` and the SDC checks in this group, and the decks (DRC and LVS)
+on the variant's GDS, which started at 05:29 in a group of their own.
