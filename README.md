@@ -26,10 +26,10 @@ layers of the GDS in the kit's colours.
 
 Figures come from the RTL of commit `0af782e` (frozen, see below) and the
 runs named in each row. The routed figures come from the second routed pass
-(flow commit `d4c20c6`, [runs/014](runs/014-second-routed-pass.rst)) where
-the row names it, else from the first (flow commit `2a05294`,
-[runs/008](runs/008-first-routed-pass.rst)), judged by `signoff` with
-extracted parasitics.
+(flow commit `d4c20c6`, [runs/014](runs/014-second-routed-pass.rst)), or
+from its repair in every mode, the flow variant `eco`
+([runs/018](runs/018-eco-in-every-mode.rst)), where the row names that
+run, judged by `signoff` with extracted parasitics.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -40,12 +40,12 @@ extracted parasitics.
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
 | About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,701 logic cells; the size check passes | [runs/014](runs/014-second-routed-pass.rst) |
 | Outline 3.5:1, long axis east-west | 6,181 x 1,766 um | [runs/006](runs/006-fourth-placement.rst) |
-| Utilisation 52% | missed: 50.52% routed, against 52% +- 1 | [runs/014](runs/014-second-routed-pass.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -1.932 ns (slow), func hold -0.512 ns (slow) and -0.592 ns (typical), shift hold -1.237 ns (slow), -1.076 ns (typical) and -0.964 ns (fast), func hold -0.681 ns (fast), capture hold -0.986 to -1.029 ns and output hold -0.574 ns | [runs/014](runs/014-second-routed-pass.rst) |
+| Utilisation 52% | missed: 50.94% routed after the ECO (50.52% before), against 52% +- 1 | [runs/018](runs/018-eco-in-every-mode.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed after the ECO: func setup -1.504 ns (slow, 690 endpoints), shift setup -0.206 ns (slow, 1), hold -0.054 ns at the fast corner (1 to 3 endpoints a mode), capture output hold -0.015 ns (fast); met elsewhere. Before the ECO: func setup -1.932 ns, hold down to -1.237 ns | [runs/018](runs/018-eco-in-every-mode.rst), [runs/014](runs/014-second-routed-pass.rst) |
 | 16 scan chains within 10%, groups within 10%, lockup latches | 1,367 to 1,373 flops, groups 5,469 to 5,491, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/014](runs/014-second-routed-pass.rst), `doc/scan_chains.rst` |
 | Clock insertion at most 3.0 ns | missed: `clk` 2.49 to 4.70 ns routed at the slow corner (group 0 late by one long tree net), 1.10 to 2.58 ns fast; `hclk` 1.06 to 1.22 ns; shift groups 2.50 to 5.50 ns slow | [runs/017](runs/017-decks-and-clocks.rst) |
 | Skew 0.6 ns per domain and shift group | missed: `clk` groups 0.558 to 2.073 ns slow, 0.275 to 1.394 ns fast; `hclk` 0.163 ns; shift group 0 2.992 ns slow | [runs/017](runs/017-decks-and-clocks.rst) |
-| Hold buffers under 10% of cell area in every mode | 0.86% (1,379 buffers) | [runs/014](runs/014-second-routed-pass.rst) |
+| Hold buffers under 10% of cell area in every mode | 2.45% (3,991 buffers) after the ECO, 0.86% before | [runs/018](runs/018-eco-in-every-mode.rst) |
 | Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.550% (VSS, the worse), shift 0.374% (38.5 mW) | [runs/017](runs/017-decks-and-clocks.rst) |
 | DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (133,363 nets, 491 ports) | [runs/017](runs/017-decks-and-clocks.rst) |
 
@@ -74,23 +74,26 @@ it in three groups; where a row above still names runs/008, that check had
 not finished on the new layout when this was written, and runs/014 says
 which.
 
-Open, each with its figure in runs/014 (or runs/008 where runs/014 has
-none) and, for signoff's checks, a row in `signoff/pending`:
+`make eco` then repaired the routed database in every mode on the
+extracted parasitics ([runs/018](runs/018-eco-in-every-mode.rst)): 2,612
+hold buffers, 109 buffers and 61 resized cells, rerouted to zero
+violations and zero antenna nets. The variant `eco` is the layout of
+record; `signoff` judges it with `-D variant=eco`.
 
-- Routed timing ([runs/014](runs/014-second-routed-pass.rst)) misses
-  setup by 1.93 ns in the functional mode at the slow corner (594
-  endpoints, receive-lane requests to clock-gate copies' enables) and hold
-  in the functional mode at the slow and typical corners (-0.51 and
-  -0.59 ns), in shift (-1.24 ns slow, -0.96 ns fast, on input ports and
-  the AHB bridge) and in capture (-0.99 ns slow, and -0.57 ns of output
-  hold on `hrdata`). Repair in every mode is off in the flow and `make eco`
-  has not run on this database.
-- Electrical limits on runs/014: 262 slew, 104 capacitance and 47 fanout
-  misses at the slow corner; the flow's own repair after global routing
-  saw 27.
-- One antenna net (ratio 287 against 200) is left after the flow's fifth
-  antenna round.
-- Utilisation is 50.52%, outside the 52% +- 1 band; the die is sized by
+Open, each with its figure in the run named and, for signoff's checks, a
+row in `signoff/pending`:
+
+- Routed timing after the ECO ([runs/018](runs/018-eco-in-every-mode.rst))
+  misses functional setup by 1.50 ns at the slow corner (690 endpoints).
+  The worst paths start at input ports that now carry chains of hold
+  cells, added for the shift-mode input hold, and in the queue manager's
+  free list and link table. Hold misses by 0.054 ns at most (1 to 3
+  endpoints at the fast corner in each mode), shift setup by 0.21 ns on
+  one scan input, and capture output hold by 0.015 ns on `hrdata[1]`. A
+  second ECO round on the variant's own parasitics has not run.
+- Electrical limits after the ECO: 75 slew and 69 capacitance misses at
+  the slow corner (262 and 104 before).
+- Utilisation is 50.94%, outside the 52% +- 1 band; the die is sized by
   the runs/008 allowance (`FLOOR_GROWTH`), which the scripted trees no
   longer fill.
 - `clocks` fails on runs/014 ([runs/017](runs/017-decks-and-clocks.rst)):
@@ -109,7 +112,17 @@ Closed on runs/014: `rtl` (the synthesis of runs/009 made it pass, with
 639 of 70,543 compare points resting on 20,000 random cycles rather than a
 proof) and `equiv` (6 of 6); `bench`, `coverage`, `crossings`, `size` and
 `structure`, `mutants` (2 of 2), `power` (5 of 5), `placement`, `grid` and `goals` pass, and the scan chains, their shift simulation and the
-hold-buffer share pass the own scripts.
+hold-buffer share pass the own scripts. DRC and LVS pass on its GDS, and
+so do `ir` for both workloads, `routing`, `macros`, `sdc`, `constrained`
+and `exceptions` ([runs/017](runs/017-decks-and-clocks.rst)).
+
+Closed on the ECO variant ([runs/018](runs/018-eco-in-every-mode.rst)):
+`antenna`, `gatesim` (20 of 20, with the bench fix of
+[runs/016](runs/016-gatesim-shift-exit.rst)), and again `equiv`, `rtl`,
+`bench`, `coverage`, `crossings`, `mutants`, `power`, `placement`, `grid`,
+`parasitics` and `corners`; the scan chains, their shift simulation and
+the hold share pass the own scripts. Its decks and the rest of its timing
+group had not finished when this was written.
 
 The design is not signed off.
 
@@ -134,7 +147,7 @@ protocol models.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages under `build/flow` | see `runs/` |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
 | `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about 4 hours of flow on 8 threads, then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB) |
-| `make eco` | Repair the routed database in every mode with the parasitics of the last `signoff` run, reroute what changed and write the flow variant `eco` (read it with `signoff run signoff/freesia_tm.toml -D variant=eco --out build/signoff/eco`); run so far only on a small scan case | |
+| `make eco` | Repair the routed database in every mode with the parasitics of the last `signoff` run, reroute what changed and write the flow variant `eco` (read it with `signoff run signoff/freesia_tm.toml -D variant=eco --out build/signoff/eco`); runs/018 took 2 h 9 min on the full design | |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet | |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS | about 1 minute |
