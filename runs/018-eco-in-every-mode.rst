@@ -217,6 +217,21 @@ the queue manager's free list (105) and link table (98). A second round on
 the variant's own parasitics, with the input hold cells sized against the
 functional setup, is the next step; it has not run.
 
-Not finished at the time of writing: ``clocks``, ``ir``, ``routing``,
-``macros`` and the SDC checks in this group, and the decks (DRC and LVS)
-on the variant's GDS, which started at 05:29 in a group of their own.
+The decks ran on the variant's GDS in a group of their own (4 jobs,
+1 h 45 min) and passed:
+
+.. code-block:: text
+
+    PASS  lvs          11 of 11 items passed, 5983 s
+    PASS  drc          3 of 3 items passed, 6278 s
+    lvs  top/freesia_tm: compared 1440549 instances, 136084 nets and 491 ports
+    note: black boxes, not checked inside: RM_IHPSG13_1P_1024x16_c2_bm_bist, RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+    note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    note: density was not checked
+
+``macros`` passed too (11 of 11). When this was written ``clocks``,
+``ir``, ``routing`` and the SDC checks of the timing group had not
+finished on the variant; their verdicts on runs/014 are in runs/017, and
+the ECO changed neither the clock trees nor the grid. No one-piece
+``signoff run --record`` has run on the variant, so ``record`` stays open.
+The layout pictures in runs/ are still those of runs/014.

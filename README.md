@@ -47,7 +47,7 @@ run, judged by `signoff` with extracted parasitics.
 | Skew 0.6 ns per domain and shift group | missed: `clk` groups 0.558 to 2.073 ns slow, 0.275 to 1.394 ns fast; `hclk` 0.163 ns; shift group 0 2.992 ns slow | [runs/017](runs/017-decks-and-clocks.rst) |
 | Hold buffers under 10% of cell area in every mode | 2.45% (3,991 buffers) after the ECO, 0.86% before | [runs/018](runs/018-eco-in-every-mode.rst) |
 | Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.550% (VSS, the worse), shift 0.374% (38.5 mW) | [runs/017](runs/017-decks-and-clocks.rst) |
-| DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (133,363 nets, 491 ports) | [runs/017](runs/017-decks-and-clocks.rst) |
+| DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (136,084 nets, 491 ports) on the ECO variant; also clean on runs/014 | [runs/018](runs/018-eco-in-every-mode.rst), [runs/017](runs/017-decks-and-clocks.rst) |
 
 ## Status
 
@@ -121,8 +121,10 @@ Closed on the ECO variant ([runs/018](runs/018-eco-in-every-mode.rst)):
 [runs/016](runs/016-gatesim-shift-exit.rst)), and again `equiv`, `rtl`,
 `bench`, `coverage`, `crossings`, `mutants`, `power`, `placement`, `grid`,
 `parasitics` and `corners`; the scan chains, their shift simulation and
-the hold share pass the own scripts. Its decks and the rest of its timing
-group had not finished when this was written.
+the hold share pass the own scripts. DRC and LVS pass on its GDS (the
+kit's extra rules and density not run). `clocks`, `ir`, `routing` and
+the SDC checks of its timing group had not finished when this was
+written.
 
 The design is not signed off.
 
