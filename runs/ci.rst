@@ -106,7 +106,8 @@ check passes with no fault, and the early run passes exceptions,
 constrained (26 of 26) and sdc (31 of 31).
 
 A fresh-clone run of commit ``b57b3db`` (the ECO's setup repair limited
-to the worst endpoints, and the records of runs/018) passed with exit 0,
+to the worst endpoints, and the records of runs/018) passed in 39 minutes
+12 seconds, with exit 0,
 at the lowest scheduling priority while sign-off ran on the ECO variant:
 design and bench 15 of 15, coverage (3 of 3), mutants (2 of 2) and the
 four-state check pass, with its bad input caught, the floorplan check
