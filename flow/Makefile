@@ -4,7 +4,8 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 WORK ?= $(ROOT)/build/flow
 # Pin the thread count so that runs repeat exactly
-NUM_CORES = 8
+# 12 of the machine's 15 cores: detailed routing took 97 minutes on 8 (runs/014).
+NUM_CORES = 12
 export TMPDIR ?= /tmp
 
 # Run the flow's stages one at a time, even under a parallel make

@@ -42,9 +42,10 @@ export REMOVE_ABC_BUFFERS = 1
 # The PRE_FLOORPLAN hook sizes the die from the synthesis's logic area (buffers and ties aside),
 # this utilisation and an allowance for scan, the clock trees and repair. Placement alone took
 # the cells to 1.30 times the synthesis area on the first placed run, and the tree and repair
-# add 15 to 20% more, so the allowance is 1.55.
+# add 15 to 20% more. With 1.55 the routed and repaired database of the ECO variant held 50.94%,
+# under the band of 52% +- 1 (runs/018); its cell area fits 52% with 1.49.
 export FLOOR_UTILISATION = 52
-export FLOOR_GROWTH = 1.55
+export FLOOR_GROWTH = 1.49
 export FLOOR_ASPECT = 3.5
 export CORE_MARGIN = 17.5
 export FLOOR_LOGIC_BAND = 190
@@ -77,7 +78,10 @@ export CTS_GATE_SPAN = 120
 export CTS_GATE_LOAD_FF = 28
 export CTS_LEAF_LOADS = 8
 export CTS_LEAF_SPAN = 80
-export CTS_LEVEL_SPANS = 300 900
+# The third level is capped too: uncapped, one level-3 buffer of clk group 0 drove seven buffers
+# spread over 1.7 by 1.0 mm and gave them 1.65 ns more insertion than the group's other branches
+# on the extracted parasitics (runs/017).
+export CTS_LEVEL_SPANS = 300 900 900
 export CTS_LEAF_CELL = sg13g2_buf_8
 export CTS_BRANCH_CELL = sg13g2_buf_16
 export CTS_TRUNK_SPACING = 1500
