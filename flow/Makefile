@@ -34,20 +34,28 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Repair the routed database in every mode, as the variant eco
-# flow/eco.tcl reads the final database and sign-off's extracted parasitics, and writes the
-# variant's filled database. The flow's finishing steps then write its final database and GDS.
+# Repair the routed database in every mode, as a flow variant
+# flow/eco.tcl reads the final database of the variant ECO_FROM and sign-off's parasitics of it,
+# and writes the filled database of the variant ECO_VARIANT. The flow's finishing steps then write
+# its final database and GDS. A second round repairs the first's result on its own parasitics:
+#   make eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/eco/parasitics
+# The hold repair keeps HOLD_SETUP_MARGIN of setup slack: it times its new cells without wire
+# parasitics, and on runs/018 chains of up to eight delay cells at input ports, each with 30 to
+# 58 fF of extracted load, cost the functional setup 1.5 ns that the session had not seen.
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
 SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/freesia_tm/parasitics
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_VARIANT)
 eco:
+	test "$(ECO_FROM)" != "$(ECO_VARIANT)"
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	ECO_SOURCE=$(WORK)/results/ihp-sg13g2/freesia_tm/base/6_final.odb \
-	ECO_SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
-	ECO_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-	SETUP_REPAIR_ITERATIONS=40 \
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_SOURCE=$(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_FROM)/6_final.odb \
+	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef \
+	SETUP_REPAIR_ITERATIONS=40 HOLD_SETUP_MARGIN=0.5 \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # Write the block's LEF abstract and Liberty view
 # The flow loads one corner at a time, so each timing view is written in a session of its own.

@@ -14,7 +14,15 @@ if {[info exists ::env(REPAIR_MODES_SDC)]} {
   }
   read_db $::env(REPAIR_MODES_ODB)
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
-  estimate_parasitics -placement
+  # An ECO resolves the budgets on sign-off's extracted parasitics, as sign-off does; with placement
+  # estimates the ECO of runs/018 saw shift hold misses at input ports that sign-off did not.
+  if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+    }
+  } else {
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built 1
   read_sdc $::env(REPAIR_MODES_SDC)
   write_sdc -no_timestamp $::env(REPAIR_MODES_OUT)
@@ -157,8 +165,13 @@ if {[info exists ::repair_modes_report_only]} {
 }
 
 # Repair hold in every mode
+# HOLD_SETUP_MARGIN, where set, replaces the setup margin that the hold repair keeps.
 lassign [repair_modes_hold_area] holds_before
-repair_timing -hold {*}$timing_args
+set hold_args $timing_args
+if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
+  lset hold_args 1 $::env(HOLD_SETUP_MARGIN)
+}
+repair_timing -hold {*}$hold_args
 repair_modes_report after
 
 # Name the worst hold endpoints left in each scene
