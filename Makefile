@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco \
 	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
-	utilisation ir-shift handoff pictures signoff clean
+	utilisation ir-shift handoff pictures signoff restore-mtimes clean
 
 # Check the buffer protocol models (outside CI, about five minutes)
 model:
@@ -39,6 +39,10 @@ units:
 	bash tests/unit/tx_lane/run.sh build/unit/tx_lane
 	bash tests/unit/control/run.sh build/unit/control
 	bash tests/unit/rx_lane/run.sh build/unit/rx_lane
+
+# Date every tracked file by its last commit, so that a fresh checkout keeps the saved stages in build/
+restore-mtimes:
+	bash scripts/restore_mtimes.sh
 
 # Flow stages, each saving its database under build/flow
 synth floorplan place cts route final:

@@ -148,14 +148,18 @@ protocol models.
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages under `build/flow` | see `runs/` |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
-| `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about 4 hours of flow on 8 threads, then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB) |
-| `make eco` | Repair the routed database in every mode with the parasitics of the last `signoff` run, reroute what changed and write the flow variant `eco` (read it with `signoff run signoff/freesia_tm.toml -D variant=eco --out build/signoff/eco`); runs/018 took 2 h 9 min on the full design | |
+| `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about 5.5 hours of flow on 8 threads (runs/014; the flow now runs on 12), then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB) |
+| `make eco` | Repair the routed database in every mode with the parasitics of the last `signoff` run, reroute what changed and write the flow variant `eco` (read it with `signoff run signoff/freesia_tm.toml -D variant=eco --out build/signoff/eco`); runs/018 took 2 h 9 min on the full design. A second round on the variant's own parasitics: `make eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/eco/parasitics` (not run yet) | |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet | |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS | about 1 minute |
 
 `build/` is scratch space: make it a link to a cache folder if you want
-results kept outside the checkout.
+results kept outside the checkout. A fresh checkout dates every file at
+the checkout, so the flow would take the stages saved in such a folder for
+stale; `make restore-mtimes` dates each tracked file by its last commit
+first, so that a stage is redone only when a commit or an edit changed one
+of its inputs.
 
 ## Layout of the repository
 
