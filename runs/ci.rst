@@ -113,3 +113,12 @@ design and bench 15 of 15, coverage (3 of 3), mutants (2 of 2) and the
 four-state check pass, with its bad input caught, the floorplan check
 passes, and the early run passes exceptions, constrained and sdc. The
 later commits change only runs/ and the README.
+
+Fresh-clone runs of ``10a1c7a`` (die for 52% utilisation, level-3 clock
+clusters capped, 12 flow threads) and ``141935e`` (``make eco`` by
+variant, ``make restore-mtimes``) passed, in 20 minutes 14 seconds and
+25 minutes 11 seconds, with exit 0, at the lowest scheduling priority
+beside the flow run of runs/019: design 14 of 14, bench 15 of 15,
+coverage 3 of 3, mutants 2 of 2, the four-state check with its bad input
+caught, the floorplan check, and exceptions, constrained (26 of 26) and
+sdc (31 of 31). The later commits change only runs/ and the README.

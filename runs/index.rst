@@ -125,6 +125,16 @@ the SRAMs (2.75 mm2).
      - see the record
      - 2.61 routed (50.52% utilisation)
 
+   * - `Third routed pass <019-third-routed-pass.rst>`_
+     - ``0af782e``, flow ``10a1c7a`` (growth 1.49, level-3 clusters capped, 12 threads)
+     - GDS; ``signoff`` not finished when recorded
+     - -0.792 at global routing, flow's view with scan inputs free (649 endpoints); +3.415 with them held at 0 on placement parasitics
+     - see the record
+     - +0.050 at global routing
+     - 0
+     - 0 after detailed routing
+     - 2.63 routed (51.56% utilisation)
+
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares.

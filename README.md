@@ -126,6 +126,13 @@ kit's extra rules and density not run). `clocks`, `ir`, `routing` and
 the SDC checks of its timing group had not finished when this was
 written.
 
+A third routed pass ([runs/019](runs/019-third-routed-pass.rst)) rebuilt
+the layout from an empty build folder with the die sized for 52%
+(utilisation 51.56%, inside the band) and the third clock-tree level
+capped at 900 um. Its sign-off had not finished when this was written, so
+the figures above are still those of runs/014 and runs/018, and the ECO
+variant of runs/018 stays the layout of record.
+
 The design is not signed off.
 
 ## Using the repository
