@@ -175,12 +175,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spread the single-load buffers of a tree along their wire
+# A cluster of one node gives a chain of buffers, each placed on its only load, so that the whole
+# wire from the level above runs unbuffered: in runs/020 a chain of three in clk group 0 sat on a
+# gate copy 1.76 mm from its driver, and that wire alone took 1.1 ns on the extracted parasitics.
+# Each chain buffer moves to the middle of its driver and its load, repeatedly, so that the chain
+# ends up evenly spaced along the way and repeats the wire. It acts only with CTS_SPREAD_CHAINS = 1:
+# the trial of runs/020 has not been routed.
+proc spread_chains {prefix} {
+  if {![info exists ::env(CTS_SPREAD_CHAINS)] || !$::env(CTS_SPREAD_CHAINS)} {
+    return
+  }
+  set block [ord::get_db_block]
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}_level* [$inst getName]]} {
+      continue
+    }
+    set loads [loads_of [[$inst findITerm X] getNet]]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL"} {
+      lappend chain [list $inst $driver [lindex $loads 0]]
+    }
+  }
+  for {set round 0} {$round < 30} {incr round} {
+    foreach link $chain {
+      lassign $link inst driver load
+      lassign [centre_of $driver] xd yd
+      lassign [pin_location $load] xl yl
+      set master [$inst getMaster]
+      $inst setLocation [expr {($xd + $xl) / 2 - [$master getWidth] / 2}] [expr {($yd + $yl) / 2 - [$master getHeight] / 2}]
+    }
+  }
+  if {[llength $chain] > 0} {
+    puts "cts: $prefix tree has [llength $chain] single-load buffers, spread along their wires"
+  }
+}
+
 # Build the tree below each group gate
 # Registers go in clusters of CTS_LEAF_LOADS within CTS_LEAF_SPAN um, each behind a leaf buffer.
 # Leaf buffers, gate copies and SRAM clock pins then go in clusters of at most eight by location,
-# level by level, until eight remain for the buffer beside the group gate. CTS_LEVEL_SPANS caps
-# the span of the lower levels' clusters, since a count alone left clusters 2.5 mm across where
-# the registers thin out. Every level of a group has the same number of cells.
+# level by level. CTS_LEVEL_SPANS caps the span of the lower levels' clusters, since a count alone
+# left clusters 2.5 mm across where the registers thin out. Above the capped levels a cluster holds
+# at most CTS_TOP_LOADS nodes (eight where unset), until that many remain for the buffer beside
+# the group gate: with eight, each level-4 buffer of runs/020 drove six or seven buffers up to
+# 1.9 mm away, 1.0 to 1.4 pF of extracted load, and the farthest of them got its clock 1.1 ns after
+# the wire's start. Every level of a group has the same number of cells.
 proc build_tree {gate prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -206,12 +254,14 @@ proc build_tree {gate prefix} {
     lappend nodes [$leaf findITerm A]
     incr count
   }
+  set top_loads [expr {[info exists ::env(CTS_TOP_LOADS)] ? $::env(CTS_TOP_LOADS) : 8}]
   set level 1
-  while {[llength $nodes] > 8} {
+  while {[llength $nodes] > $top_loads} {
     set next {}
     set number 0
-    set span [expr {$level <= [llength $::env(CTS_LEVEL_SPANS)] ? [lindex $::env(CTS_LEVEL_SPANS) [expr {$level - 1}]] * $dbu : 0}]
-    foreach part [split_by_location $nodes 8 $span] {
+    set capped [expr {$level <= [llength $::env(CTS_LEVEL_SPANS)]}]
+    set span [expr {$capped ? [lindex $::env(CTS_LEVEL_SPANS) [expr {$level - 1}]] * $dbu : 0}]
+    foreach part [split_by_location $nodes [expr {$capped ? 8 : $top_loads}] $span] {
       set branch [drive_pins $branch_master ${prefix}_level${level}_$number $part $gate_net]
       lappend next [$branch findITerm A]
       incr number
@@ -220,6 +270,7 @@ proc build_tree {gate prefix} {
     incr level
   }
   set root [drive_pins $branch_master ${prefix}_root $nodes $gate_net]
+  spread_chains $prefix
   lassign [centre_of $root] x y
   $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y + [[$gate getMaster] getHeight] / 2}]
   $gate setPlacementStatus PLACED
