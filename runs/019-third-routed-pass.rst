@@ -117,10 +117,10 @@ in every mode, and a routed layout is what it needs.
 Pictures
 --------
 
-``final.png`` and ``routed.png`` are this run's, drawn by
+``final.png`` and ``routed.png`` were this run's, drawn by
 ``scripts/layout_picture.py`` from ``6_final.odb`` and by
 ``scripts/gds_picture.py`` from ``6_final.gds`` (the commands of
-``make pictures``).
+``make pictures``), until runs/020 drew its ECO variant in their place.
 
 Sign-off
 --------
@@ -133,6 +133,7 @@ own ``--out`` folder: ``--only timing,layout`` on 6 jobs
 ``signoff/pending`` and the README still give the figures of runs/014 and
 runs/018, and the layout of record is still the ECO variant of runs/018
 until the new layout is signed off and repaired.
+The same layout was rebuilt and signed off in runs/020.
 
 What was not run
 ----------------

@@ -122,3 +122,12 @@ beside the flow run of runs/019: design 14 of 14, bench 15 of 15,
 coverage 3 of 3, mutants 2 of 2, the four-state check with its bad input
 caught, the floorplan check, and exceptions, constrained (26 of 26) and
 sdc (31 of 31). The later commits change only runs/ and the README.
+
+A fresh-clone run of ``7926d33`` (the tree options ``CTS_TOP_LOADS`` and
+``CTS_SPREAD_CHAINS``, off unless set, and ``scripts/clock_groute.tcl``)
+passed in 21 minutes 55 seconds, with exit 0, at the lowest scheduling
+priority beside sign-off on the ECO variant of runs/020: design 14 of 14,
+bench 15 of 15, coverage 3 of 3, mutants 2 of 2, the four-state check with
+its bad input caught, the floorplan check, and exceptions, constrained and
+sdc. The later commits change only runs/, doc/scan_chains.rst,
+signoff/pending and the README.

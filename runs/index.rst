@@ -135,12 +135,22 @@ the SRAMs (2.75 mm2).
      - 0 after detailed routing
      - 2.63 routed (51.56% utilisation)
 
+   * - `Sign-off of the third routed pass <020-signoff-third-pass.rst>`_
+     - ``0af782e``, flow ``10a1c7a`` rebuilt at ``d571781``; ECO variant ``eco``
+     - GDS, ECO in every mode; ``signoff`` timing, layout, decks and logic groups on both
+     - -2.935 (sign-off, func slow); -1.990 after the ECO
+     - -1015 (sign-off, func slow); -610.8 after the ECO
+     - -1.294 (shift); -0.401 after the ECO
+     - 0
+     - 0 (590 rules) after the ECO; LVS clean
+     - 2.66 routed after the ECO (51.92% utilisation)
+
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares.
 
 The pictures ``final.png`` (units by colour, from ``6_final.odb``, by
 ``scripts/layout_picture.py``) and ``routed.png`` (Metal2 to TopMetal2 from
-``6_final.gds``, by ``scripts/gds_picture.py``) are made by ``make pictures``
-from the second routed pass (runs/014); ``placement.png`` is the fourth placement's
+``6_final.gds``, by ``scripts/gds_picture.py``) are drawn by the commands of
+``make pictures`` from the ECO variant of runs/020, the layout of record; ``placement.png`` is the fourth placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``.

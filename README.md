@@ -25,29 +25,30 @@ layers of the GDS in the kit's colours.
 ## Targets and results
 
 Figures come from the RTL of commit `0af782e` (frozen, see below) and the
-runs named in each row. The routed figures come from the second routed pass
-(flow commit `d4c20c6`, [runs/014](runs/014-second-routed-pass.rst)), or
-from its repair in every mode, the flow variant `eco`
-([runs/018](runs/018-eco-in-every-mode.rst)), where the row names that
-run, judged by `signoff` with extracted parasitics.
+runs named in each row. The routed figures come from the third routed pass
+(flow commit `10a1c7a`, [runs/019](runs/019-third-routed-pass.rst), rebuilt
+and signed off in [runs/020](runs/020-signoff-third-pass.rst)) and from its
+repair in every mode, the flow variant `eco` (runs/020), judged by
+`signoff` with extracted parasitics. Rows that name an older run were not
+measured again.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
-| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the ECO's final netlist | `make bench`, [runs/016](runs/016-gatesim-shift-exit.rst), [runs/018](runs/018-eco-in-every-mode.rst) |
+| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the ECO's final netlist | `make bench`, [runs/020](runs/020-signoff-third-pass.rst) |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
-| About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,701 logic cells; the size check passes | [runs/014](runs/014-second-routed-pass.rst) |
+| About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,701 logic cells; the size check passes | [runs/020](runs/020-signoff-third-pass.rst) |
 | Outline 3.5:1, long axis east-west | 6,181 x 1,766 um | [runs/006](runs/006-fourth-placement.rst) |
-| Utilisation 52% | missed: 50.94% routed after the ECO (50.52% before), against 52% +- 1 | [runs/018](runs/018-eco-in-every-mode.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed after the ECO: func setup -1.504 ns (slow, 690 endpoints), shift setup -0.206 ns (slow, 1), hold -0.054 ns at the fast corner (1 to 3 endpoints a mode), capture output hold -0.015 ns (fast); met elsewhere. Before the ECO: func setup -1.932 ns, hold down to -1.237 ns | [runs/018](runs/018-eco-in-every-mode.rst), [runs/014](runs/014-second-routed-pass.rst) |
-| 16 scan chains within 10%, groups within 10%, lockup latches | 1,367 to 1,373 flops, groups 5,469 to 5,491, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/014](runs/014-second-routed-pass.rst), `doc/scan_chains.rst` |
-| Clock insertion at most 3.0 ns | missed: `clk` 2.49 to 4.70 ns routed at the slow corner (group 0 late by one long tree net), 1.10 to 2.58 ns fast; `hclk` 1.06 to 1.22 ns; shift groups 2.50 to 5.50 ns slow | [runs/017](runs/017-decks-and-clocks.rst) |
-| Skew 0.6 ns per domain and shift group | missed: `clk` groups 0.558 to 2.073 ns slow, 0.275 to 1.394 ns fast; `hclk` 0.163 ns; shift group 0 2.992 ns slow | [runs/017](runs/017-decks-and-clocks.rst) |
-| Hold buffers under 10% of cell area in every mode | 2.45% (3,991 buffers) after the ECO, 0.86% before | [runs/018](runs/018-eco-in-every-mode.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.550% (VSS, the worse), shift 0.374% (38.5 mW) | [runs/017](runs/017-decks-and-clocks.rst) |
-| DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (136,084 nets, 491 ports) on the ECO variant; also clean on runs/014 | [runs/018](runs/018-eco-in-every-mode.rst), [runs/017](runs/017-decks-and-clocks.rst) |
+| Utilisation 52% | 51.92% routed after the ECO (51.56% before), against 52% +- 1 | [runs/020](runs/020-signoff-third-pass.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed after the ECO: func setup -1.990 ns (slow, 1,231 endpoints); hold -0.185 ns at the fast corner in func (2) and capture (9), -0.401 ns in shift (fast, 41) and -0.184 ns (typical, 4); met elsewhere, capture output hold included. Before the ECO: func setup -2.935 ns, hold down to -1.294 ns | [runs/020](runs/020-signoff-third-pass.rst) |
+| 16 scan chains within 10%, groups within 10%, lockup latches | 1,361 to 1,379 flops, groups 5,447 to 5,516, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/020](runs/020-signoff-third-pass.rst), `doc/scan_chains.rst` |
+| Clock insertion at most 3.0 ns | missed: `clk` 2.61 to 4.28 ns routed at the slow corner, 1.17 to 2.32 ns fast; `hclk` 1.07 to 1.24 ns; shift groups 2.62 to 5.29 ns slow (ECO variant, `make clock-report` on its parasitics) | [runs/020](runs/020-signoff-third-pass.rst) |
+| Skew 0.6 ns per domain and shift group | missed: `clk` groups 0.497 to 1.504 ns slow, 0.220 to 1.025 ns fast; `hclk` 0.170 ns; shift group 0 2.671 ns slow (ECO variant) | [runs/020](runs/020-signoff-third-pass.rst) |
+| Hold buffers under 10% of cell area in every mode | 2.40% (3,917 buffers) after the ECO, 1.10% before | [runs/020](runs/020-signoff-third-pass.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.542% (VDD, the worse; 161.6 mW) after the ECO, 1.535% before; shift 0.369% (38.96 mW) before the ECO | [runs/020](runs/020-signoff-third-pass.rst) |
+| DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (136,304 nets, 491 ports) on the ECO variant | [runs/020](runs/020-signoff-third-pass.rst) |
 
 ## Status
 
@@ -63,75 +64,59 @@ and clock scripts, placed timing in every mode within 5% of each period,
 the scan chains, the hold-buffer share, power and IR drop for both
 workloads (runs/008).
 
-The second routed pass ([runs/014](runs/014-second-routed-pass.rst))
-built the current flow to GDS: synthesis that keeps equal flip-flops apart
-([runs/009](runs/009-rtl-check.rst)), the scripted clock trees
-([runs/010](runs/010-clock-trees.rst)) and the repair hooks of
-[runs/011](runs/011-repair-in-every-mode.rst), with repair in every mode
-off in the flow stages (`REPAIR_ALL_MODES = 0`). Global routing ended with
-zero overflow and detailed routing with zero violations. `signoff` ran on
-it in three groups; where a row above still names runs/008, that check had
-not finished on the new layout when this was written, and runs/014 says
-which.
+Earlier routed passes: runs/014 (flow `d4c20c6`) and its ECO, runs/018,
+whose database no longer exists. The third routed pass
+([runs/019](runs/019-third-routed-pass.rst)) sized the die for 52%
+utilisation and capped the third clock-tree level at 900 um; it was
+rebuilt from an empty build folder with the same figures and signed off
+in [runs/020](runs/020-signoff-third-pass.rst). `make eco` then repaired it
+in every mode on sign-off's extracted parasitics: 2,155 new hold buffers,
+103 buffers and 29 resized cells, rerouted to zero routing violations.
+The variant `eco` of that layout is the layout of record; `signoff` judges
+it with `-D variant=eco`, and the pictures above are its own.
 
-`make eco` then repaired the routed database in every mode on the
-extracted parasitics ([runs/018](runs/018-eco-in-every-mode.rst)): 2,612
-hold buffers, 109 buffers and 61 resized cells, rerouted to zero
-violations and zero antenna nets. The variant `eco` is the layout of
-record; `signoff` judges it with `-D variant=eco`.
+Closed on the layout of record (runs/020): `size`, `structure`,
+`crossings`, `equiv`, `rtl` (the next states of 639 of 23,248 registers
+rest on 64 random runs of 20,000 cycles rather than a proof), `gatesim`
+(20 of 20),
+`lvs` (11 of 11) and `drc` (3 of 3; the kit's extra rules and density not
+run), `power`, `placement`, `grid`, `macros`, `parasitics` and `corners`;
+utilisation (51.92%), the hold-buffer share, the scan chains and their
+shift simulation pass the own scripts. `bench`, `coverage` and `mutants`
+pass on the RTL. `routing`, `ir` (1.542% on VDD for the traffic
+workload, against 1.6%), `sdc`, `constrained` and `exceptions` pass too;
+the shift workload's IR (0.369%) was judged on the flow's layout before
+the ECO.
 
-Open, each with its figure in the run named and, for signoff's checks, a
-row in `signoff/pending`:
+Open, each with its figure in runs/020 and, for signoff's checks, a row in
+`signoff/pending`:
 
-- Routed timing after the ECO ([runs/018](runs/018-eco-in-every-mode.rst))
-  misses functional setup by 1.50 ns at the slow corner (690 endpoints).
-  The worst paths start at input ports that now carry chains of hold
-  cells, added for the shift-mode input hold, and in the queue manager's
-  free list and link table. Hold misses by 0.054 ns at most (1 to 3
-  endpoints at the fast corner in each mode), shift setup by 0.21 ns on
-  one scan input, and capture output hold by 0.015 ns on `hrdata[1]`. A
-  second ECO round on the variant's own parasitics has not run.
-- Electrical limits after the ECO: 75 slew and 69 capacitance misses at
-  the slow corner (262 and 104 before).
-- Utilisation is 50.94%, outside the 52% +- 1 band; the die is sized by
-  the runs/008 allowance (`FLOOR_GROWTH`), which the scripted trees no
-  longer fill.
-- `clocks` fails on runs/014 ([runs/017](runs/017-decks-and-clocks.rst)):
-  clock-pin slew 162 ps against 150 ps on 127 pins, port registers
-  0.54 ns from `clk`'s mean in func (limit 0.5) and 1.24 ns from the test
-  clock's mean in capture (limit 0.75). The clock report shows group 0 of
-  `clk` 2.07 ns wide at the slow corner, from one level-3 tree net over
-  1.7 mm wide; the tree script needs a bound on a level's span.
-- `signoff run` has not run in one piece with `--record` on runs/014, so
-  `runs/signoff.csv` holds the figures of runs/008.
+- Functional setup misses by 1.99 ns at the slow corner (1,231
+  endpoints), on the paths between the receive lanes, the queue manager
+  and the banks; it is met at the typical and fast corners. Hold misses
+  by 0.185 ns in func and capture at the fast corner (2 and 9
+  endpoints) and by 0.401 ns in shift (41 endpoints, the inputs
+  `tx1_ready`, `tx0_ready` and `mod1_profile`). A second ECO round has
+  not run.
+- The clock trees: on the extracted parasitics `clk` groups reach
+  1.504 ns of skew and 4.28 ns of insertion at the slow corner, against
+  0.6 and 3.0 ns. The flow balances its trees on a placement estimate
+  that reads the tree wires at about two thirds of their extracted load,
+  and its level-4 nets span up to 1.9 mm unbuffered. `clocks` also fails
+  on port-register skew (0.724 ns against 0.5 in func, 1.457 ns against
+  0.75 in capture) and clock-pin slew (174.7 ps against 150 at the
+  typical corner). runs/020 gives the cause and a trial of shorter upper
+  nets (`CTS_TOP_LOADS`, `CTS_SPREAD_CHAINS`), judged at global routing
+  only.
+- Electrical limits after the ECO: 27 slew and 87 capacitance misses at
+  the slow corner (228 and 128 before).
+- One antenna net after the ECO (ratio 286 against 200 on a scan-enable
+  net); the flow's layout before it passes.
+- `signoff run` has not run in one piece with `--record` on the layout of
+  record, so `runs/signoff.csv` holds the figures of runs/008.
 - Four mutant survivors change no port and no SRAM pin in any run;
   runs/013 gives each reason, and whether the link table's entry 7 can be
   reached is not proved.
-
-Closed on runs/014: `rtl` (the synthesis of runs/009 made it pass, with
-639 of 70,543 compare points resting on 20,000 random cycles rather than a
-proof) and `equiv` (6 of 6); `bench`, `coverage`, `crossings`, `size` and
-`structure`, `mutants` (2 of 2), `power` (5 of 5), `placement`, `grid` and `goals` pass, and the scan chains, their shift simulation and the
-hold-buffer share pass the own scripts. DRC and LVS pass on its GDS, and
-so do `ir` for both workloads, `routing`, `macros`, `sdc`, `constrained`
-and `exceptions` ([runs/017](runs/017-decks-and-clocks.rst)).
-
-Closed on the ECO variant ([runs/018](runs/018-eco-in-every-mode.rst)):
-`antenna`, `gatesim` (20 of 20, with the bench fix of
-[runs/016](runs/016-gatesim-shift-exit.rst)), and again `equiv`, `rtl`,
-`bench`, `coverage`, `crossings`, `mutants`, `power`, `placement`, `grid`,
-`parasitics` and `corners`; the scan chains, their shift simulation and
-the hold share pass the own scripts. DRC and LVS pass on its GDS (the
-kit's extra rules and density not run). `clocks`, `ir`, `routing` and
-the SDC checks of its timing group had not finished when this was
-written.
-
-A third routed pass ([runs/019](runs/019-third-routed-pass.rst)) rebuilt
-the layout from an empty build folder with the die sized for 52%
-(utilisation 51.56%, inside the band) and the third clock-tree level
-capped at 900 um. Its sign-off had not finished when this was written, so
-the figures above are still those of runs/014 and runs/018, and the ECO
-variant of runs/018 stays the layout of record.
 
 The design is not signed off.
 
@@ -155,8 +140,8 @@ protocol models.
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages under `build/flow` | see `runs/` |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
-| `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about 5.5 hours of flow on 8 threads (runs/014; the flow now runs on 12), then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB) |
-| `make eco` | Repair the routed database in every mode with the parasitics of the last `signoff` run, reroute what changed and write the flow variant `eco` (read it with `signoff run signoff/freesia_tm.toml -D variant=eco --out build/signoff/eco`); runs/018 took 2 h 9 min on the full design. A second round on the variant's own parasitics: `make eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/eco/parasitics` (not run yet) | |
+| `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | 95 minutes of flow on 12 threads (runs/020), then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
+| `make eco` | Repair the routed database in every mode with the parasitics of the last `signoff` run, reroute what changed and write the flow variant `eco` (read it with `signoff run signoff/freesia_tm.toml -D variant=eco --out build/signoff/eco`); runs/020 took 74 minutes on 6 threads, with its report and GDS. A second round on the variant's own parasitics: `make eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/eco/parasitics` (not run yet) | |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet | |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS | about 1 minute |
