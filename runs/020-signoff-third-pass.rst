@@ -296,6 +296,11 @@ The rest of the timing and layout group on the variant, at 77 minutes:
             fail slew/func/typ_1p20V_25C: 174.66 ps (at most 150), u_queue_mgr.u_link_table.check[307]/CLK; 94 of 21935 pins over
     SIGNOFF FAIL freesia_tm (not signed off): 11 passed; failed: antenna; open: slack, clocks, electrical
 
+The shift workload on the variant (``signoff run signoff/freesia_tm_shift.toml
+-D variant=eco --only power,ir``, ``build/signoff/eco-shift``, 2 jobs, 25
+minutes): 39.14 mW, drop 0.371% on VDD and 0.367% on VSS. The traffic
+workload stays the worse one.
+
 ``make clock-report`` on the variant's own parasitics reads the trees as
 on the flow's layout, within 0.03 ns: ``clk`` group 0 2.777 to 4.280 ns
 (skew 1.504 ns), group 1 1.106 ns, group 2 0.899 ns, group 3 0.497 ns at
@@ -314,12 +319,39 @@ longer exists. ``signoff/pending`` and the README give its figures, and
 ``runs/final.png`` and ``runs/routed.png`` are drawn from it by the
 commands of ``make pictures``.
 
+A second round, started
+-----------------------
+
+``make eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/eco/parasitics``
+started at 22:33 on 10 threads, on the variant's own parasitics. When this
+was written it had repaired and was routing: 190 new hold buffers (4,107
+in all, 2.51% of cell area), 235 cells free to move and 471 nets touched.
+Its session's figures:
+
+.. code-block:: text
+
+    repair_modes: before func    slow setup  -0.782 ns (TNS  -209.964,   830 ends)  hold   0.116 ns (TNS     0.000,     0 ends)
+    repair_modes: before shift   slow setup  -1.065 ns (TNS    -4.122,     7 ends)  hold  -0.539 ns (TNS    -4.071,    10 ends)
+    repair_modes: before shift   fast setup   5.976 ns (TNS     0.000,     0 ends)  hold  -1.678 ns (TNS  -481.404,   667 ends)
+    repair_modes: after  func    slow setup  -1.060 ns (TNS  -220.657,   861 ends)  hold   0.116 ns (TNS     0.000,     0 ends)
+    repair_modes: after  func    fast setup   2.636 ns (TNS     0.000,     0 ends)  hold  -0.091 ns (TNS    -0.091,     1 ends)
+    repair_modes: after  shift   fast setup   5.976 ns (TNS     0.000,     0 ends)  hold  -1.542 ns (TNS  -436.645,   616 ends)
+
+Two things show in them. The session's shift view is not sign-off's even
+on the extracted parasitics: it reads shift hold at -1.678 ns on 667
+endpoints at the fast corner and shift setup at -1.065 ns at the slow
+one, where sign-off read -0.401 ns on 41 and +0.091 ns on the same
+layout, so its test-mode port budgets still resolve differently. And the
+hold repair cost functional setup 0.28 ns (-0.782 to -1.060 ns) although
+it keeps 0.5 ns of setup. A likely cause, not checked, is that a hold
+buffer also loads the net that it splits, so that the paths through the
+net's other loads lose time. Neither has been traced further. The round's result and its sign-off are not in this
+record.
+
 What was not run
 ----------------
 
-- A second ECO round on the variant's own parasitics
-  (``make eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/eco/parasitics``).
-- ``make ir-shift`` on the variant (it ran on the flow's layout).
+- Sign-off of the second ECO round (above).
 - The decks on the flow's layout (stopped for memory, above).
 - A one-piece ``signoff run --record``.
 - The tree trial beyond global routing, and a calibrated clock-wire

@@ -131,3 +131,7 @@ bench 15 of 15, coverage 3 of 3, mutants 2 of 2, the four-state check with
 its bad input caught, the floorplan check, and exceptions, constrained and
 sdc. The later commits change only runs/, doc/scan_chains.rst,
 signoff/pending and the README.
+
+A fresh-clone run of ``8369fee`` (runs/020 and the files it updates)
+passed in 20 minutes 12 seconds, with exit 0, at the lowest scheduling
+priority beside the second ECO round: the same checks as above passed.

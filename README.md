@@ -47,7 +47,7 @@ measured again.
 | Clock insertion at most 3.0 ns | missed: `clk` 2.61 to 4.28 ns routed at the slow corner, 1.17 to 2.32 ns fast; `hclk` 1.07 to 1.24 ns; shift groups 2.62 to 5.29 ns slow (ECO variant, `make clock-report` on its parasitics) | [runs/020](runs/020-signoff-third-pass.rst) |
 | Skew 0.6 ns per domain and shift group | missed: `clk` groups 0.497 to 1.504 ns slow, 0.220 to 1.025 ns fast; `hclk` 0.170 ns; shift group 0 2.671 ns slow (ECO variant) | [runs/020](runs/020-signoff-third-pass.rst) |
 | Hold buffers under 10% of cell area in every mode | 2.40% (3,917 buffers) after the ECO, 1.10% before | [runs/020](runs/020-signoff-third-pass.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.542% (VDD, the worse; 161.6 mW) after the ECO, 1.535% before; shift 0.369% (38.96 mW) before the ECO | [runs/020](runs/020-signoff-third-pass.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.542% (VDD, the worse; 161.6 mW) after the ECO, 1.535% before; shift 0.371% (39.14 mW) after the ECO | [runs/020](runs/020-signoff-third-pass.rst) |
 | DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (136,304 nets, 491 ports) on the ECO variant | [runs/020](runs/020-signoff-third-pass.rst) |
 
 ## Status
@@ -84,9 +84,8 @@ run), `power`, `placement`, `grid`, `macros`, `parasitics` and `corners`;
 utilisation (51.92%), the hold-buffer share, the scan chains and their
 shift simulation pass the own scripts. `bench`, `coverage` and `mutants`
 pass on the RTL. `routing`, `ir` (1.542% on VDD for the traffic
-workload, against 1.6%), `sdc`, `constrained` and `exceptions` pass too;
-the shift workload's IR (0.369%) was judged on the flow's layout before
-the ECO.
+workload, against 1.6%; 0.371% for the shift workload), `sdc`,
+`constrained` and `exceptions` pass too.
 
 Open, each with its figure in runs/020 and, for signoff's checks, a row in
 `signoff/pending`:
