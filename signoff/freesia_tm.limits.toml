@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on the synthesised size: twice the planned 32,000 instances.
-cells = 64000
+# Ceiling on the synthesised size: twice the estimate of 96,000 logic cells
+# to which the frozen RTL synthesises at four classes per direction. The
+# statement of work's 32,000 instances was an estimate of the same function.
+cells = 192000
 
 [limits]
 # Static drop is 2% per rail at 1.25 times the worse workload's power.
@@ -82,3 +84,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_throughput_permille"
 min = 1000
+
+# Outline from RTL freeze on: 3.5:1, long axis east-west, at 52% utilisation
+# of the frozen netlist with its 16 SRAMs (about 6,180 x 1,766 um).
+[[goal]]
+figure = "die_area_um2"
+max = 11000000

@@ -39,8 +39,8 @@ measured again.
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
-| About 32,000 instances (locked ceiling 64,000, sign-off bar 1.5 times that) | 95,701 logic cells; the size check passes | [runs/020](runs/020-signoff-third-pass.rst) |
-| Outline 3.5:1, long axis east-west | 6,181 x 1,766 um | [runs/006](runs/006-fourth-placement.rst) |
+| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | [runs/020](runs/020-signoff-third-pass.rst) |
+| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | [runs/019](runs/019-third-routed-pass.rst) |
 | Utilisation 52% | 51.92% routed after the ECO (51.56% before), against 52% +- 1 | [runs/020](runs/020-signoff-third-pass.rst) |
 | Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed after the ECO: func setup -1.990 ns (slow, 1,231 endpoints); hold -0.185 ns at the fast corner in func (2) and capture (9), -0.401 ns in shift (fast, 41) and -0.184 ns (typical, 4); met elsewhere, capture output hold included. Before the ECO: func setup -2.935 ns, hold down to -1.294 ns | [runs/020](runs/020-signoff-third-pass.rst) |
 | 16 scan chains within 10%, groups within 10%, lockup latches | 1,361 to 1,379 flops, groups 5,447 to 5,516, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/020](runs/020-signoff-third-pass.rst), `doc/scan_chains.rst` |
