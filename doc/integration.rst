@@ -1,176 +1,834 @@
 Freesia-TM integration notes
 ============================
 
-Freesia-TM is delivered as one hard block, ``freesia_tm``, for placement
-between the demodulator row and the modulator row of the hub SoC. These
-notes give what you need to place, connect, time and feed it. The ports and
-registers are specified in the interface specification.
+Freesia-TM is delivered as one hard block, ``freesia_tm``, which sits in the
+hub SoC between the demodulator row on its north edge and the modulator row
+on its south edge. Its four receive lanes come in from the north, its four
+transmit lanes and the modulation status leave and enter on the south, and
+AHB-Lite and the test ports are on the west end. These notes give you what
+you need to place, feed, clock, reset, time and test it, and describe the
+views that you take over. The ports and registers are specified in
+*Freesia-TM interface*, and the design in *Freesia-TM specification*.
+
+The block is not signed off. On the layout of record, functional setup
+misses at the slow corner, hold misses at the fast corner in every mode,
+the clock trees exceed the specification's insertion and skew limits, and
+some slew, capacitance and antenna limits are missed. The README's Status
+section and the pending list in ``signoff/pending`` give every open item.
+Each section below gives the figures that affect you.
+
+Unless a row names another source, every measured figure here comes from
+the layout of record, the variant ``eco`` of the third routed pass, as
+judged by ``signoff`` in run 020 (*Sign-off of the third routed pass*).
+Coordinates are in um from the die's south-west corner.
+
+Outline
+-------
+
+The die is 6,125 x 1,750 um, a 3.5:1 rectangle with its long axis
+east-west, and the core runs from (17.76, 18.90) to (6,107.04, 1,731.24).
+The specification's floorplan section derives a 6,181 x 1,766 um die with
+an allowance of 1.55 times the synthesised cell area. The layout of record
+was sized with 1.49 times, so take the outline from the LEF abstract of the
+hand-off set.
+
+Banks 0 to 3 stand in a strip from y = 1,205.82 to 1,542.28 in orientation
+R0, and banks 4 to 7 in a strip from y = 207.90 to 544.36 in orientation MX.
+Each bank is a 1024x64 and a 1024x16 SRAM side by side, and the banks start
+at x = 267.84 with a pitch of about 1,460 um.
+
+The block routes its signals on Metal2 to Metal5, and its power grid
+covers the whole core on TopMetal1 and TopMetal2, which is the top metal of
+the kit. Route no chip wire across the block, and meet it only at its pins
+and supply taps.
+
+Pins
+----
+
+The block has 489 signal pins, 182 on the north edge, 172 on the south
+edge and 135 on the west edge, and none on the east edge. Each pin is a
+rectangle 0.24 um wide and 1.2 um deep at the die edge, on Metal4 on the
+north and south edges and on Metal3 on the west edge, centred on the
+layer's track grid (0.48 um in x, 0.42 um in y).
+
+The pin groups follow the data flow. The lanes share the core east of a
+250 um control region at the west end, a quarter of 1,459.82 um each, lane
+0 in the west. A receive lane's pins take the middle 60% of its quarter on
+the north edge. A transmit lane's pins and its modulation status take 15%
+to 70% and 72% to 85% of the quarter on the south edge. Within a group the
+pins follow the dictionary order of their names with bit 0 first, from
+west to east on the north and south edges and from south to north on the
+west edge. A receive lane therefore runs ``rx<d>_bytes[0]``, ``[1]``,
+``rx<d>_data[0]`` to ``[31]``, ``eop``, ``error``, ``first``, ``last``,
+``ready``, ``seq[0]`` to ``[3]``, ``sop`` and ``valid``.
+
+.. list-table:: Pin groups on the layout of record (first and last pin centre)
+   :header-rows: 1
+   :widths: 10 36 8 22 12 12
+
+   * - Edge
+     - Group
+     - Pins
+     - Span (um)
+     - Pitch (um)
+     - Layer
+   * - North
+     - ``rx0_*``
+     - 45
+     - x = 569.28 to 1,426.08
+     - 19.20 to 19.68
+     - Metal4
+   * - North
+     - ``rx1_*``
+     - 45
+     - x = 2,029.44 to 2,885.76
+     - 19.20 to 19.68
+     - Metal4
+   * - North
+     - ``clk``, ``rst_n``
+     - 2
+     - x = 3,057.60 and 3,067.20
+     - 9.60
+     - Metal4
+   * - North
+     - ``rx2_*``
+     - 45
+     - x = 3,489.12 to 4,345.44
+     - 19.20 to 19.68
+     - Metal4
+   * - North
+     - ``rx3_*``
+     - 45
+     - x = 4,948.80 to 5,805.12
+     - 19.20 to 19.68
+     - Metal4
+   * - South
+     - ``tx0_*``, then ``mod0_*``
+     - 39 + 4
+     - x = 496.80 to 1,279.20, then 1,342.56 to 1,485.12
+     - 20.16 to 20.64, then 47.52
+     - Metal4
+   * - South
+     - ``tx1_*``, then ``mod1_*``
+     - 39 + 4
+     - x = 1,956.96 to 2,739.36, then 2,802.24 to 2,944.80
+     - 20.16 to 20.64, then 47.52
+     - Metal4
+   * - South
+     - ``tx2_*``, then ``mod2_*``
+     - 39 + 4
+     - x = 3,416.64 to 4,199.04, then 4,262.40 to 4,404.48
+     - 20.16 to 20.64, then 47.04 to 47.52
+     - Metal4
+   * - South
+     - ``tx3_*``, then ``mod3_*``
+     - 39 + 4
+     - x = 4,876.32 to 5,658.72, then 5,722.08 to 5,864.16
+     - 20.16 to 20.64, then 47.04 to 47.52
+     - Metal4
+   * - West
+     - ``scan_en``, ``scan_in[0:15]``, ``scan_mode``, ``scan_out[0:15]``,
+       ``test_clk``
+     - 35
+     - y = 147.00 to 622.86
+     - 13.86 to 14.28
+     - Metal3
+   * - West
+     - ``haddr``, ``hburst``, ``hclk``, ``hprot``, ``hrdata``, ``hready``,
+       ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``, ``hsize``,
+       ``htrans``, ``hwdata``, ``hwrite``, ``irq``
+     - 100
+     - y = 704.76 to 1,605.24
+     - 8.82 to 9.24
+     - Metal3
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 22 10 56
 
-   * - Port
+   * - Pin
+     - Place
      - Frequency
-     - Relation
-     - Notes
+     - What it drives
    * - ``clk``
+     - North, x = 3,057.60
      - 100 MHz
-     - Core clock of the lanes, buffer and registers
-     - Setup uncertainty 0.3 ns, hold 50 ps
+     - Core root multiplexer, then the four core group gates, then the
+       group trees with 654 synthesis clock gates, 21,747 register clock
+       pins and the 16 SRAMs
    * - ``hclk``
+     - West, y = 877.38
      - 50 MHz
-     - Asynchronous to ``clk``
-     - AHB-Lite clock. Setup uncertainty 0.6 ns
+     - Fabric root multiplexer, then the four fabric group gates and 186
+       register clock pins of the AHB slave, the bridge's fabric half and
+       their synchronisers
    * - ``test_clk``
+     - West, y = 622.86
      - 40 MHz
-     - Used only while ``scan_mode`` is high
-     - Each shift group is pulsed on every fourth test-clock cycle
+     - The other input of both root multiplexers, and the shift phase
+       counter directly
 
-Every crossing between ``clk`` and ``hclk`` goes through the block's own
-synchronisers and handshake, so you need no constraint between the two
-clocks beyond declaring them asynchronous. Insertion delay inside the block
-is at most 3.0 ns and skew at most 0.6 ns per domain and per shift group.
-The ``hclk`` tree is padded in the test modes to the core tree's latency,
-which you will see in the block's timing views.
+Each root multiplexer is the kit's ``sg13g2_mux2_2`` and passes
+``test_clk`` while ``scan_mode`` is 1. Below each root, four latch-based
+group gates (``sg13g2_lgcp_1``), one for each shift group, are open in
+``func`` and in capture. The synthesis clock gates (``sg13g2_slgcp_1``)
+take ``scan_en`` as their test enable, so shift clocks every register.
+No clock leaves the block.
+
+``clk`` and ``hclk`` are asynchronous. Every crossing between them passes
+through the block's own synchronisers and handshake, and the block's
+constraints bound those paths, so declare the two clocks asynchronous and
+time nothing between them at the chip level. The root multiplexers are
+plain multiplexer cells, so change ``scan_mode`` only while the clocks are
+stopped.
+
+The table gives the clock arrival at the registers, counted from each
+clock pin on sign-off's extracted parasitics. The mean is sign-off's, and
+the port budgets are counted from it (see Port budgets). The range is the
+late arrival with the 5% derate, from ``make clock-report`` on the same
+parasitics in run 020. Balance your tree so that the registers that talk
+to the block are clocked at the block's mean arrival.
+
+.. list-table:: Clock arrival at the registers (ns)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 36
+
+   * - Clock
+     - Mode
+     - Mean, slow
+     - Mean, typical
+     - Mean, fast
+     - Range
+   * - ``clk``
+     - ``func``
+     - 2.996
+     - 1.993
+     - 1.396
+     - 2.61 to 4.28 at the slow corner, 1.17 to 2.32 at the fast corner
+   * - ``hclk``
+     - ``func``
+     - 1.110
+     - 0.709
+     - 0.477
+     - 1.07 to 1.24 at the slow corner
+   * - ``test_clk``
+     - ``capture``
+     - 3.949
+     - 2.686
+     - 1.930
+     - 2.62 to 5.29 at the slow corner
+   * - ``shift_clk0`` to ``shift_clk3``
+     - ``shift``
+     - 3.981, 4.219, 3.859, 3.736
+     - 2.728, 2.892, 2.614, 2.510
+     - 1.972, 2.093, 1.867, 1.785
+     - 2.62 to 5.29 at the slow corner, in group 0
+
+The specification allows 3.0 ns of insertion and 0.6 ns of skew in each
+domain and shift group. Both are missed. The ``clk`` groups reach 1.504 ns
+of skew and 4.28 ns of insertion at the slow corner, and shift group 0
+reaches 2.671 ns of skew. The README's Status section gives the cause.
 
 Resets
 ------
 
-``rst_n`` (core) and ``hresetn`` (fabric) are active low and asserted
-asynchronously, and each is released inside the block through a two-flop
-synchroniser on its own clock. Either may be asserted alone. After
-``rst_n`` rises the block runs its initialisation pass for about 1,030
-cycles, during which ``rx<d>_ready`` and ``tx<d>_valid`` stay low and AHB
-register accesses complete but diagnostic bank access waits. For 16 core
-cycles after the core reset ends AHB accesses get ERROR. After ``hresetn``
-rises the slave holds ``hreadyout`` low until its first clock edge. In the
-test modes the synchronisers pass both resets straight through, so the
-tester controls them.
-
-Port timing
------------
-
-Budgets are external delays at the block's pins, counted from the mean
-clock arrival at the port registers. Inputs are constrained with a
-``sg13g2_buf_4`` driver and outputs with a 20 fF load.
-
 .. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 54
+
+   * - Pin
+     - Place
+     - Domain
+     - Behaviour
+   * - ``rst_n``
+     - North, x = 3,067.20
+     - ``clk``
+     - Active low, asserted asynchronously, released through a two-flop
+       synchroniser on the core root clock
+   * - ``hresetn``
+     - West, y = 1,232.28
+     - ``hclk``
+     - Active low, asserted asynchronously, released through a two-flop
+       synchroniser on the fabric root clock
+
+Neither reset has a port budget. The functional constraints bound each
+from its pin to the registers with a maximum delay of 10 ns, and the test
+modes with 25 ns. In the test modes the synchronisers are bypassed and the
+reset pins reach the registers directly.
+
+You can assert either reset alone, and the other domain keeps working.
+*Freesia-TM interface*, section Reset of one domain alone, states what you
+see. In short:
+
+- After ``rst_n`` alone, every packet and every register, table and counter
+  is lost. The receive lanes hold ``rx<d>_ready`` low and the transmit
+  lanes hold ``tx<d>_valid`` low until the initialisation pass ends, about
+  1,030 core cycles after the release. AHB accesses get a two-cycle ERROR
+  during the reset and for 16 core cycles after it, and an access open
+  when the core resets ends with ERROR. Register accesses then complete
+  normally, and a diagnostic bank access waits for the end of the pass.
+- After ``hresetn`` alone, the core keeps its traffic, configuration and
+  counters. ``hreadyout`` is low until the first ``hclk`` edge after the
+  synchronised reset releases, so an access in the first cycle after the
+  release waits instead of being lost. An access that the reset cut off is
+  completed by the core and its answer dropped, so a cut write may or may
+  not have taken effect.
+
+Port budgets
+------------
+
+The requirements give each interface an external delay. Each mode's SDC
+(``constraints/freesia_tm_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``)
+names the clock of the lanes and of AHB-Lite and then reads
+``constraints/freesia_tm_ports.sdc``, which applies the delays. Each budget
+is the time outside the block, measured at the block's pin and counted
+from the clock's arrival at the register nearest the mean register
+arrival of that clock (the mean in the clock table above). Before the
+clock tree exists the budgets count from the ideal clock edge. For an
+input, your logic may take the budget from that moment to the pin. For an
+output, your logic must capture the value within the budget before the
+next such moment. Every minimum delay is 0 ns, so an input must hold
+until the block's mean clock arrival, and an output never changes before
+it. The constraints drive every input with ``sg13g2_buf_4``, load every
+output with 20 fF and derate cells and wires by 5% early and late.
+
+.. list-table:: Port budgets (ns, maximum delay, the minimum is 0)
+   :header-rows: 1
+   :widths: 40 16 20 12 12
+
+   * - Ports
+     - ``func`` clock
+     - ``shift``, ``capture`` clock
+     - Input
+     - Output
+   * - ``rx<d>_*`` inputs, ``rx<d>_ready``
+     - ``clk``
+     - ``test_clk``
+     - 4.0
+     - 4.0
+   * - ``tx<d>_ready``, ``tx<d>_*`` outputs
+     - ``clk``
+     - ``test_clk``
+     - 4.5
+     - 4.5
+   * - ``mod<d>_profile``, ``mod<d>_change``
+     - ``clk``
+     - ``test_clk``
+     - 4.5
+     -
+   * - AHB inputs, ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - ``hclk``
+     - ``test_clk``
+     - 10.0
+     - 9.0
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, hold only
+     - ``test_clk``
+     - 12.5
+     - 12.5
+
+``scan_out`` is held at 0 while ``scan_mode`` is low, so it has no budget
+in ``func``. ``scan_mode`` and ``scan_en`` are held constant by case
+analysis in every mode, so the 12.5 ns that *Freesia-TM interface* gives
+``scan_en`` is not timed anywhere. Change ``scan_en`` with ``test_clk``
+stopped, and leave its buffer tree time to settle, because the settling
+time has not been measured.
+
+On the layout of record the block does not yet keep its side of every
+input budget. At the slow corner in ``func``, 108 of the 1,231 failing
+setup endpoints start at input ports. Port registers are clocked up to
+0.724 ns away from the mean arrival (8 of 612 are more than the 0.5 ns
+that sign-off allows), which takes time from these paths. Every output
+budget is met, with 3.052 ns to spare at the slow corner.
+
+.. list-table:: Input ports whose setup paths miss at the slow corner in ``func``
    :header-rows: 1
 
    * - Ports
-     - Edge
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``rx<d>_*``
-     - North, above the lane's quarter
-     - ``clk``
-     - 4.0 ns
-     - 4.0 ns (``rx<d>_ready``)
-   * - ``tx<d>_*``
-     - South, below the lane's quarter
-     - ``clk``
-     - 4.5 ns (``tx<d>_ready``)
-     - 4.5 ns
-   * - ``mod<d>_*``
-     - South, beside the transmit lane
-     - ``clk``
-     - 4.5 ns
-     -
-   * - ``h*``, ``irq``
-     - West
-     - ``hclk``
-     - 10 ns
-     - 9 ns
-   * - ``test_clk``, ``scan_*``
-     - West
-     - ``test_clk``
-     - 12.5 ns
-     - 12.5 ns
-   * - ``clk``, ``rst_n``
-     - North, at the centre
-     -
-     -
-     -
+     - Endpoints
+     - Worst slack (ns)
+   * - ``tx2_ready``
+     - 33
+     - -1.025
+   * - ``rx3_sop``, ``rx3_error``, ``rx3_valid``
+     - 2, 2, 18
+     - -0.885, -0.858, -0.828
+   * - ``tx0_ready``, ``tx1_ready``, ``tx3_ready``
+     - 5, 7, 12
+     - -0.723, -0.561, -0.506
+   * - ``mod3_profile``
+     - 2
+     - -0.670
+   * - ``rx3_data``, ``rx2_seq``, ``rx0_data``, ``rx1_valid``
+     - 16, 1, 2, 8
+     - -0.405, -0.341, -0.130, -0.125
 
-Every port register sits next to its pin, so the whole budget is yours.
-``irq`` is a registered level on ``hclk``. ``scan_out`` is held at zero
-while ``scan_mode`` is low.
+In ``shift``, 33 of the 41 hold misses at the fast corner start at
+``tx0_ready``, ``tx1_ready``, ``mod1_profile``, ``mod1_change``,
+``rx0_valid``, ``rx1_seq`` and ``rx2_first``. Hold the lane, modulation
+and AHB inputs steady while you shift.
 
-Modes
------
+AHB-Lite
+--------
+
+The slave takes one word transfer at a time on ``hclk`` and inserts wait
+states while each access crosses to the core clock. Where it differs from
+the letter of AHB-Lite, it behaves as follows.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 32 44
 
-   * - Mode
-     - ``scan_mode``
-     - ``scan_en``
-     - Clocks in the constraints
-   * - ``func``
-     - 0
-     - 0
-     - ``clk``, ``hclk``
-   * - ``shift``
-     - 1
-     - 1
-     - ``test_clk``, and ``shift_clk0`` to ``shift_clk3`` at 100 ns on the
-       group gates
-   * - ``capture``
-     - 1
-     - 0
-     - ``test_clk``, all groups pulsed together
+   * - Case
+     - AHB-Lite
+     - Freesia-TM
+   * - ``hreadyout`` during reset
+     - High during reset
+     - Low while ``hresetn`` is low and until the first ``hclk`` edge
+       after the synchronised reset releases, which is the third rising
+       edge after ``hresetn`` rises (the fourth if the release meets an
+       edge). If your interconnect routes this
+       slave's ``hreadyout`` onto ``hready`` in that time, the bus waits
+   * - Access while the core is in reset
+     - ERROR reports a failed transfer
+     - Two-cycle ERROR during a core reset and for 16 core cycles after
+       it, also for an access open when the core resets, although the
+       address is valid. Nothing is changed, so retry the access
+   * - Transfer size
+     - Byte, halfword and word
+     - Word only. Any other ``hsize`` gets a two-cycle ERROR and changes
+       nothing
+   * - Address alignment
+     - A word transfer is word aligned
+     - ``haddr[1:0]`` is not read, so an unaligned word address reaches
+       the word that contains it
+   * - ``hburst``, ``hprot``
+     - Describe the burst and the access
+     - Not read. Every beat of a burst is a single transfer with its own
+       wait states
+   * - ``htrans``
+     - BUSY pauses a burst, SEQ continues it
+     - BUSY is taken as IDLE and SEQ as NONSEQ
+   * - ``hmastlock``
+     - Marks a locked sequence
+     - No such port, so a locked sequence is served like any other
+   * - Unlisted address
+     - The slave may answer ERROR
+     - Reads 0 and ignores writes, with an OKAY response
 
-``scan_mode`` is static for the length of a test. There are 16 chains,
-``scan_in[i]`` to ``scan_out[i]``, four in each shift group. A chain of
-group *g* shifts only on test-clock cycles 4\ *k* + *g*, so apply its
-``scan_in`` and sample its ``scan_out`` on those cycles. The phase counter
-is cleared while ``scan_mode`` is low, so cycle 0 is the first test-clock
-cycle after ``scan_mode`` rises. The chain description, ``doc/scan_chains.rst``,
-gives each chain's group, length and order, and the lockup latches at its
-domain crossings. It is generated from the database, so take it from the
-same build as the netlist. The SRAMs are disabled in the test modes.
+After ``hresetn`` alone, the first access also waits until the core has
+answered the bridge's liveness handshake and the core's acknowledge has
+stayed low for eight ``hclk`` cycles. The sign-off configuration lists
+``haddr[0]``, ``haddr[1]``, ``hburst``, ``hprot`` and ``htrans[0]`` as
+inputs that the design does not read.
 
-Floorplan edges
----------------
+Test mode
+---------
 
-The block is a 3.5:1 rectangle with its long axis east-west. At the frozen
-RTL the die is 6,181 x 1,766 um (core 6,146 x 1,731 um); the floorplan step
-derives it from the synthesis, so check the final LEF. The receive lane
-pins of direction *d* lie on the north edge above the lane's quarter, the
-transmit lane and modulation status pins on the south edge below it, in
-direction order from west to east. AHB-Lite, ``test_clk`` and scan pins
-are on the west end, and ``clk`` and ``rst_n`` at the centre of the north
-edge. The two SRAM strips block Metal1 to Metal4. Signals inside the block
-use Metal1 to Metal5 and its grid uses TopMetal1 and TopMetal2, so keep
-chip routes off the block's area.
+.. list-table:: Test controls
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Use
+   * - ``scan_mode``
+     - Static for a whole test. At 1 it puts ``test_clk`` at both clock
+       roots, bypasses the reset synchronisers, disables the SRAMs and
+       lets ``scan_out`` through. It also clears the shift phase counter
+       while it is 0
+   * - ``scan_en``
+     - 1 to shift, 0 to capture. Change it with ``test_clk`` stopped (see
+       Port budgets)
+   * - ``test_clk``
+     - 40 MHz in both test modes
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, 12.5 ns in
+       and out on ``test_clk``
+   * - ``rst_n``, ``hresetn``
+     - Reach the registers directly in test modes. Keep both high while
+       you shift
+
+The 16 chains form four shift groups of four chains. In shift, group *g*
+is pulsed only on test-clock cycles 4\ *k* + *g*, so the groups are pulsed
+in the order 0, 1, 2, 3, each at 10 MHz, and no two groups share an edge.
+Count the cycles from the first rising edge of ``test_clk`` after
+``scan_mode`` rises. The phase counter advances on every test-clock edge
+while ``scan_mode`` is high, capture cycles included, so keep counting
+through a capture. One shift of every chain takes four test-clock cycles,
+and the longest chain (1,379 flops) loads in 5,516 cycles, 138 us at
+40 MHz. In capture, ``scan_en`` is 0 and every group is pulsed together.
+
+Four lockup latches (``sg13g2_dllrq_1``), two each in chains 2 and 3, sit
+where those chains pass into and out of the ``hclk`` domain. A latch adds
+no shift cycle. Every chain begins and ends on a core-domain flop. The
+chain description, *Scan chains*, gives each chain's group, length, order
+and latches. It is generated from the database, so take it from the same
+build as the netlist.
 
 Power
 -----
 
-The block's grid has Metal1 followpins, TopMetal1 straps north-south,
-TopMetal2 straps east-west and Metal5 straps over each SRAM's supply pins.
-Connect the chip grid to six TopMetal2 taps per rail, spaced evenly along
-the long axis at about 1,024 um. At the frozen RTL they lie at 530, 1,554,
-2,578, 3,603, 4,627 and 5,651 um from the west edge, on the TopMetal2
-straps nearest the centre line (VDD at y = 901.9 um, VSS at 864.1 um), as
-``scripts/power_taps.tcl`` prints them for ``signoff/freesia_tm_common.toml``. The block is signed off for 2% static
-drop per rail from those taps at 1.25 times the worse of full traffic and
-scan shift. The chip's own drop to the taps adds to this, so the chip's
-IR-drop limit has to be shared out between the two levels. Scan shift can
-draw more than traffic, because it toggles every flop, so plan the chip
-grid for the shift workload as well. The block's IR report gives the power
-of both workloads.
+The block has one supply, VDD at 1.2 V nominal, and its ground VSS. The
+SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside the
+block.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - Layer
+     - Direction
+     - Width and pitch
+     - Place
+   * - Metal1
+     - East-west
+     - 0.44 um
+     - Followpins along the cell rows
+   * - Metal5
+     - East-west
+     - 2.0 um at 25 um
+     - Over each SRAM, across its Metal4 supply pins and up to TopMetal1
+   * - TopMetal1
+     - North-south
+     - 2.2 um, each rail at 75.6 um
+     - VSS at x = 31.36 + 75.6\ *k* (81 straps), VDD at
+       x = 69.16 + 75.6\ *k* (80 straps), over the core height
+   * - TopMetal2
+     - East-west
+     - 2.2 um, each rail at 75.6 um
+     - VSS at y = 32.5 + 75.6\ *k* (23 straps), VDD at y = 70.3 + 75.6\ *k*
+       (22 straps), from x = 17.76 to 6,107.04. These straps are the
+       block's supply pins
+
+The IR analysis feeds each rail at six taps, each a 2.2 um square on the
+TopMetal2 strap of that rail nearest the centre line. ``make power-taps``
+(``scripts/power_taps.tcl``) prints them, and
+``signoff/freesia_tm_common.toml`` holds them. They were printed for the
+floorplan of an earlier die 56 um wider, and still lie on the same two
+straps of the layout of record, up to 52 um east of an even spacing along
+its straps.
+
+.. list-table:: Supply taps (um)
+   :header-rows: 1
+
+   * - Rail
+     - Strap
+     - x of the six taps
+   * - VDD
+     - TopMetal2, y = 901.90
+     - 529.88, 1,554.12, 2,578.36, 3,602.60, 4,626.84, 5,651.08
+   * - VSS
+     - TopMetal2, y = 864.10
+     - 529.88, 1,554.12, 2,578.36, 3,602.60, 4,626.84, 5,651.08
+
+Your grid must deliver each rail at these six points, and a point carries
+about 28 mA on average at 1.25 times the traffic workload. Nothing in the
+kit lies above TopMetal2, so you can reach these points only through an
+opening in the passivation above them, such as a bump or a pad, or along
+the block's own straps from its edges. The block's drop below holds only
+when the six points are the feed, and more feed points on the straps
+lower it. If you feed the straps only at their ends, analyse the drop
+again with your feed points as the sources.
+
+The specification allows 2% static drop per rail at 1.25 times the worse
+of two workloads, full traffic and scan shift. Drops in a hierarchy add,
+so this 2% is shared between the block and every level above it, from the
+supply to the taps. Drop is linear in current, so the block's drop at 1.25
+times the workload is 1.25 times the measured one.
+
+.. list-table:: Static IR drop budget at the typical corner (1.2 V)
+   :header-rows: 1
+   :widths: 22 8 22 22 26
+
+   * - Workload
+     - Rail
+     - Block, measured
+     - Block, at 1.25 times
+     - Left for the levels above
+   * - Traffic, 161.6 mW
+     - VDD
+     - 1.542% (18.5 mV)
+     - 1.928% (23.1 mV)
+     - 0.072% (0.9 mV)
+   * - Traffic, 161.6 mW
+     - VSS
+     - 1.494% (17.9 mV)
+     - 1.868% (22.4 mV)
+     - 0.132% (1.6 mV)
+   * - Shift, 39.14 mW
+     - VDD
+     - 0.371% (4.5 mV)
+     - 0.464% (5.6 mV)
+     - 1.536% (18.4 mV)
+   * - Shift, 39.14 mW
+     - VSS
+     - 0.367% (4.4 mV)
+     - 0.459% (5.5 mV)
+     - 1.541% (18.5 mV)
+
+The traffic workload is the worse one, and it sets your share. The block
+takes 1.93% of the 2% on VDD and 1.87% on VSS, which leaves every level
+above it 0.07% on VDD (0.9 mV) and 0.13% on VSS (1.6 mV). With the block's
+168 mA alone, that is about 5 milliohm from the supply to the six VDD taps
+together. Treat this as an open item of the block, because the 2% cannot
+be closed at the chip level until the block's own drop is lower. The
+traffic figures come from ``signoff``'s ``ir`` check and the shift figures
+from ``make ir-shift``, both in run 020.
+
+Estimates
+---------
+
+The kit gives Liberty views of both SRAMs at the slow, typical and fast
+corners, so the timing does not rest on a typical-only model. These
+figures rest on an abstract or typical-only model, or on an assumption,
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - What it rests on
+   * - Power and IR drop
+     - The typical corner only, with the kit's typical SRAM Liberty for the
+       SRAMs' power. Each SRAM's current is drawn at the supply pins of its
+       LEF abstract, so the drop inside an SRAM is not seen. Activity comes
+       from a simulation without cell delays, so glitch power is left out.
+       Current density is not judged
+   * - Timing at the fast corner
+     - The kit gives the SRAMs' fast view at -55 C, and the standard cells'
+       at -40 C. Sign-off uses each, so paths at the SRAM pins are timed
+       with a colder SRAM than the cells
+   * - Timing at the slow and fast corners
+     - The extraction rules are nominal only. Sign-off takes 1.12 and
+       0.88 times their capacitance for the slow and fast corners
+   * - LVS
+     - The SRAMs are black boxes whose pins are compared. Their contents
+       are the kit's and are not checked
+   * - DRC
+     - The kit's main rules, with the SRAMs' metal checked for spacing
+       and shorts. The kit's extra rules and density were not run
+   * - Your timing with the Liberty views
+     - The views are abstract models of the block in ``func``. Time the
+       test modes, and check ``func`` at the end, with the netlist, the
+       SPEF and the block's SDC
+   * - The chip's share of IR drop
+     - The linear scaling above and the six ideal feed points
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views from the checkout into
-``build/handoff``: GDS, LEF abstract, Liberty timing models at the slow and
-fast corners, the gate netlist, SPEF and the SDC. It has not run yet; the
-first routed database (runs/008) misses timing. The chain description for the
-top-level test team comes with them. Figures that rest on an abstract or
-typical-only SRAM model are marked as estimates in the runs record.
+``make handoff`` builds these views into ``build/handoff``. Check that
+they come from the layout of record (the variant ``eco``), which the
+figures here describe, and take every view from one build, because the
+netlist, the SPEF and the chain description all follow the placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Use
+   * - GDS
+     - The layout, SRAMs included, for the chip's GDS
+   * - LEF abstract
+     - Outline, pins, supply straps and obstructions for placement and
+       routing
+   * - Liberty, slow, typical and fast
+     - Timing of the block in ``func`` at each corner. Each corner is
+       written in a session of its own, so a fast view never carries the
+       slow corner's delays
+   * - SPEF, slow, typical and fast
+     - The extracted parasitics that sign-off timed, for flat timing
+   * - SDC, ``func``, ``shift`` and ``capture``
+     - The block's constraints in each mode
+   * - Netlist
+     - The routed gate netlist, for flat timing and simulation
+   * - Power-aware netlist
+     - The same netlist with its supply connections, for chip LVS and
+       power-aware simulation
+
+The chain description for the test team is *Scan chains*.
+
+Hand-off timing
+---------------
+
+The table gives sign-off's timing of the layout of record in every mode
+and corner. ``scripts/timing_table.py`` generated it from sign-off's
+output of run 020 (``build/signoff/eco``, its ``report.json`` and the
+``sta.tsv`` of each mode and corner), and it is included here unchanged.
+Run ``python3 scripts/timing_table.py build/signoff/eco`` to print it again
+after another sign-off run.
+
+A setup row covers every check of its kind (register and latch setup,
+output setup and recovery), and a hold row covers register hold, output
+hold and removal. The failing endpoints are counted out of every endpoint
+that the row covers. The sign-off column is ``signoff``'s verdict on the
+same checks. Sign-off times the typical corner as well as the slow and
+fast corners that the specification names.
+
+.. list-table:: Timing of build/flow/results/ihp-sg13g2/freesia_tm/eco/6_final.odb by mode and corner
+   :header-rows: 1
+   :widths: 9 14 7 8 9 12 7 34
+
+   * - Mode
+     - Corner
+     - Check
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - Sign-off
+     - Worst path
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - Setup
+     - -1.990
+     - -610.837
+     - 1,231 of 72,586
+     - fail
+     - ``g_dir[0].u_rx_lane.u_beat_buffer.bank_req[100]$_DFF_PN0_/Q`` to ``g_bank[4].u_bank.data_wdata[11]$_DFFE_PN0P_/D`` (setup)
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - Hold
+     - +0.116
+     - 0.000
+     - 0 of 72,509
+     - pass
+     - ``g_bank[4].u_bank.data_wdata[45]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[45]`` (hold)
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - Setup
+     - +1.389
+     - 0.000
+     - 0 of 72,586
+     - pass
+     - ``tx2_ready`` to ``g_dir[2].u_tx_lane.buffer_used[3]$_DFF_PN0_/D`` (setup)
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - Hold
+     - +0.013
+     - 0.000
+     - 0 of 72,509
+     - pass
+     - ``g_dir[2].u_rx_lane.u_beat_buffer.meta[36]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_rx_lane.u_beat_buffer.bank_req[20]$_DFFE_PN0P_/D`` (hold)
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - Setup
+     - +2.739
+     - 0.000
+     - 0 of 72,586
+     - pass
+     - ``tx2_ready`` to ``g_dir[2].u_tx_lane.buffer_used[3]$_DFF_PN0_/D`` (setup)
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - Hold
+     - -0.185
+     - -0.277
+     - 2 of 72,509
+     - fail
+     - ``g_dir[2].u_rx_lane.u_beat_buffer.meta[36]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_rx_lane.u_beat_buffer.bank_req[20]$_DFFE_PN0P_/D`` (hold)
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - Setup
+     - +0.091
+     - 0.000
+     - 0 of 71,786
+     - pass
+     - ``scan_in[7]`` to ``g_dir[1].u_rx_lane.u_beat_buffer.bank_req[55]$_DFFE_PN0P_/SCD`` (setup)
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - Hold
+     - +0.166
+     - 0.000
+     - 0 of 50,564
+     - pass
+     - ``u_queue_mgr.head_known[13]$_DFFE_PN0P_/Q`` to ``u_queue_mgr.q_head_len[154]$_DFFE_PN0P_/SCD`` (hold)
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - Setup
+     - +4.015
+     - 0.000
+     - 0 of 71,786
+     - pass
+     - ``scan_in[7]`` to ``g_dir[1].u_rx_lane.u_beat_buffer.bank_req[55]$_DFFE_PN0P_/SCD`` (setup)
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - Hold
+     - -0.184
+     - -0.374
+     - 4 of 50,564
+     - fail
+     - ``mod1_profile[1]`` to ``g_dir[1].u_scheduler.profile_seen[1]$_DFF_PN0_/D`` (hold)
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - Setup
+     - +5.976
+     - 0.000
+     - 0 of 71,786
+     - pass
+     - ``scan_in[13]`` to ``u_queue_mgr.q_head_len[98]$_DFF_PN0_/SCD`` (setup)
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - Hold
+     - -0.401
+     - -4.932
+     - 41 of 50,564
+     - fail
+     - ``mod1_profile[1]`` to ``g_dir[1].u_scheduler.profile_seen[1]$_DFF_PN0_/D`` (hold)
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - Setup
+     - +0.958
+     - 0.000
+     - 0 of 71,780
+     - pass
+     - ``scan_in[7]`` to ``g_dir[1].u_rx_lane.u_beat_buffer.bank_req[55]$_DFFE_PN0P_/SCD`` (setup)
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - Hold
+     - +0.165
+     - 0.000
+     - 0 of 50,558
+     - pass
+     - ``u_queue_mgr.head_known[13]$_DFFE_PN0P_/Q`` to ``u_queue_mgr.q_head_len[154]$_DFFE_PN0P_/SCD`` (hold)
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - Setup
+     - +5.171
+     - 0.000
+     - 0 of 71,780
+     - pass
+     - ``scan_in[7]`` to ``g_dir[1].u_rx_lane.u_beat_buffer.bank_req[55]$_DFFE_PN0P_/SCD`` (setup)
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - Hold
+     - +0.013
+     - 0.000
+     - 0 of 50,558
+     - pass
+     - ``g_dir[2].u_rx_lane.u_beat_buffer.meta[36]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_rx_lane.u_beat_buffer.bank_req[20]$_DFFE_PN0P_/D`` (hold)
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - Setup
+     - +7.371
+     - 0.000
+     - 0 of 71,780
+     - pass
+     - ``scan_in[13]`` to ``u_queue_mgr.q_head_len[98]$_DFF_PN0_/SCD`` (setup)
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - Hold
+     - -0.185
+     - -0.484
+     - 9 of 50,558
+     - fail
+     - ``g_dir[2].u_rx_lane.u_beat_buffer.meta[36]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_rx_lane.u_beat_buffer.bank_req[20]$_DFFE_PN0P_/D`` (hold)
+
+Functional setup misses by 1.990 ns at the slow corner, on paths between
+the receive lanes, the queue manager and the banks, and is met at the
+typical and fast corners. Hold is met at the slow corner in every mode and
+misses by up to 0.401 ns elsewhere. A second ECO round has not been judged
+by sign-off, so these are the figures to plan with.
