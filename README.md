@@ -162,6 +162,6 @@ of its inputs.
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes, and the flow's SDC |
 | `flow/` | Flow settings and Tcl hooks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | Floorplan and scan check, chain description, clock, hold-share and utilisation checks, clock skew on global-route parasitics (`clock_groute.tcl`), supply taps, placed timing summary, cell count, layout pictures |
+| `scripts/` | Floorplan and scan check, chain description, clock, hold-share and utilisation checks, clock skew on global-route parasitics (`clock_groute.tcl`), supply taps, placed timing summary, the hand-off timing table of the integration notes (`timing_table.py`), cell count, layout pictures |
 | `doc/` | Specification, interface, design review, test plan, integration notes |
 | `runs/` | Run table and records |
