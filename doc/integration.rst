@@ -157,14 +157,14 @@ Clocks
      - North, x = 3,057.60
      - 100 MHz
      - Core root multiplexer, then the four core group gates, then the
-       group trees with 654 synthesis clock gates, 21,747 register clock
-       pins and the 16 SRAMs
+       group trees with 6,498 clock gates, 21,747 register clock pins and
+       the 16 SRAMs
    * - ``hclk``
      - West, y = 877.38
      - 50 MHz
-     - Fabric root multiplexer, then the four fabric group gates and 186
-       register clock pins of the AHB slave, the bridge's fabric half and
-       their synchronisers
+     - Fabric root multiplexer, then the fabric gates of groups 0 and 1,
+       and 186 register clock pins of the AHB slave, the bridge's fabric
+       half and their synchronisers
    * - ``test_clk``
      - West, y = 622.86
      - 40 MHz
@@ -172,11 +172,13 @@ Clocks
        counter directly
 
 Each root multiplexer is the kit's ``sg13g2_mux2_2`` and passes
-``test_clk`` while ``scan_mode`` is 1. Below each root, four latch-based
-group gates (``sg13g2_lgcp_1``), one for each shift group, are open in
-``func`` and in capture. The synthesis clock gates (``sg13g2_slgcp_1``)
-take ``scan_en`` as their test enable, so shift clocks every register.
-No clock leaves the block.
+``test_clk`` while ``scan_mode`` is 1. Below the roots, the latch-based
+group gates (``sg13g2_lgcp_1``) are open in ``func`` and in capture. The
+core root has one for each shift group, and the fabric root only those
+of groups 0 and 1, with every fabric register below group 0's gate. The
+654 clock gates of synthesis, copied over their registers by the
+tree, are ``sg13g2_slgcp_1`` cells whose test enable is ``scan_en``, so
+shift clocks every register. No clock leaves the block.
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them passes
 through the block's own synchronisers and handshake, and the block's
@@ -226,6 +228,13 @@ to the block are clocked at the block's mean arrival.
      - 2.728, 2.892, 2.614, 2.510
      - 1.972, 2.093, 1.867, 1.785
      - 2.62 to 5.29 at the slow corner, in group 0
+   * - ``test_clk``
+     - ``shift``
+     - 3.049
+     - 1.982
+     - 1.388
+     - Its own six registers, the phase counter and the reset
+       synchronisers. The shift mode's port budgets count from this mean
 
 The specification allows 3.0 ns of insertion and 0.6 ns of skew in each
 domain and shift group. Both are missed. The ``clk`` groups reach 1.504 ns
@@ -578,8 +587,8 @@ be closed at the chip level until the block's own drop is lower. The
 traffic figures come from ``signoff``'s ``ir`` check and the shift figures
 from ``make ir-shift``, both in run 020.
 
-Estimates
----------
+Figures that are estimates
+--------------------------
 
 The kit gives Liberty views of both SRAMs at the slow, typical and fast
 corners, so the timing does not rest on a typical-only model. These
