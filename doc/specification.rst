@@ -669,7 +669,9 @@ There are 16 chains, four in each group, with lengths within 10% and group
 flop counts within 10%. The scan script (``flow/scan.tcl``) runs after
 global placement. It cuts the die into four slices from west to east with
 equal flop counts, one group each, and moves each flop's clock pin, or the
-clock pin of the synthesis gate above it, to its group's gate. It then cuts
+clock pin of the gate copy above it, to its group's gate. Each synthesis
+gate is first copied over its flops, at most four within 120 um a copy, so
+that a gate whose flops are spread over the die doesn't stretch its group. It then cuts
 each group into four bands from south to north and stitches each band back
 and forth along the rows, ending near the west edge where the scan ports
 are. A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted
@@ -685,6 +687,94 @@ padded to the core tree's latency, so that each group meets the 0.6 ns skew
 limit across both domains. The SRAMs are disabled in the test modes, and
 their capture registers take the issue registers' 80 bits instead.
 ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The trees are built by ``flow/cts.tcl`` before the tree builder runs, as a
+fixed structure from each clock pin down to the taps. Only the levels below
+a tap are clustered by location. The table lists the stages from the pins
+to the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Placed
+   * - Pin buffer and repeaters
+     - ``sg13g2_buf_16``
+     - Beside the clock pin, then every 800 um to the root multiplexer
+   * - Root multiplexer
+     - ``ftm_clock_mux``
+     - Core: amid the four group gates. Fabric: beside ``hclk``
+   * - Trunk
+     - ``sg13g2_buf_16``
+     - An H from the core multiplexer to the four core group gates,
+       repeated every 800 um
+   * - Group gate
+     - ``sg13g2_slgcp_1``
+     - At its group's root, on the centre row
+   * - Root buffer
+     - ``sg13g2_buf_16``
+     - Beside the group gate
+   * - Arm
+     - ``sg13g2_buf_16``
+     - A driver beside the root buffer and the domain's repeater count,
+       spread evenly along the arm
+   * - Tap
+     - ``sg13g2_buf_16``
+     - Amid its loads, in the north band, the centre channel or the south
+       band
+   * - Lower levels
+     - ``sg13g2_buf_16``
+     - Clusters of at most eight within 300 um (first level) and 900 um
+       (above)
+   * - Leaf
+     - ``sg13g2_buf_8``, or a gate copy
+     - Clusters of at most eight registers within 80 um, or four behind a
+       gate copy
+
+Each group has up to six taps, in three rows and up to two columns. The rows
+are the middle of the north band, of the centre channel and of the south
+band, so that no tap stands on an SRAM. An arm runs along the centre channel
+and, to the north and south rows, up or down the nearest channel between
+banks, because the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
+Every arm of a domain has the same number of repeaters and every tap the
+same number of levels below it, so that each register sees the same cells
+from its group gate. What is left of the difference is wire: the arms to
+the north and south rows are longer, and ``flow/clock_balance.tcl`` puts
+delay ahead of the earlier taps after the tree is built.
+
+The repeater spacing comes from the stage delay of a ``sg13g2_buf_16``
+driving a wire of length *L* and the next repeater (16 fF). The slow
+Liberty gives the buffer about 83 ps plus 0.31 ps per fF of load. The
+extracted clock wires of runs/020 carried about 0.2 fF/um, 1.5 times the
+platform's estimate, and a minimum-width Metal4 or Metal5 wire has about
+0.68 ohm/um. With the wire's Elmore delay added, a stage takes
+
+.. list-table::
+   :header-rows: 1
+
+   * - *L*
+     - Minimum width
+     - Double width
+   * - 400 um
+     - 128 ps (0.32 ns/mm)
+     - 123 ps (0.31 ns/mm)
+   * - 800 um
+     - 189 ps (0.24 ns/mm)
+     - 170 ps (0.21 ns/mm)
+   * - 1,200 um
+     - 273 ps (0.23 ns/mm)
+     - 229 ps (0.19 ns/mm)
+
+The delay per length flattens beyond about 800 um, while the stage's load
+and its far-end slew keep growing, so the arms, trunks and pin repeaters
+are repeated every 800 um (``CTS_ARM_SPACING``). These nets run on Metal4
+and Metal5 under a rule of double width and double spacing
+(``flow/clock_ndr.tcl``), which halves their resistance and keeps signal
+wires' coupling off them.
 
 Floorplan
 ---------

@@ -67,24 +67,25 @@ export POST_GLOBAL_PLACE_TCL = $(FREESIA_FLOW)/post_global_place.tcl
 export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constraints/freesia_tm_$(m).sdc)
 
 # Clock tree
-# flow/cts.tcl builds every tree before the builder runs: synthesis clock gates copied over their
-# registers, a fanout-8 tree below each group gate, an H trunk to the core group gates and buffered
-# clock pins. The builder is then given only the test clock's pin net, which a buffer drives
-# already, so that it adds nothing. flow/clock_balance.tcl pads groups, root registers and the
-# test-mode paths after the tree.
+# flow/cts.tcl builds every tree before the builder runs: a fanout-8 tree below each group gate, an
+# H trunk to the core group gates and buffered clock pins. Below a group gate, a root buffer drives
+# one repeated arm to each tap, and taps stand in the north band, the centre channel and the south
+# band, CTS_TAP_PITCH um apart. Only the levels below a tap are clustered by location. The builder
+# is then given only the test clock's pin net, which a buffer drives already, so that it adds
+# nothing. flow/clock_balance.tcl pads groups, taps, root registers and the test-mode paths after
+# the tree. The spacings are derived in the clocking section of the specification.
 export PRE_CTS_TCL = $(FREESIA_FLOW)/cts.tcl
 export CTS_GATE_LOADS = 4
 export CTS_GATE_SPAN = 120
 export CTS_GATE_LOAD_FF = 28
 export CTS_LEAF_LOADS = 8
 export CTS_LEAF_SPAN = 80
-# The third level is capped too: uncapped, one level-3 buffer of clk group 0 drove seven buffers
-# spread over 1.7 by 1.0 mm and gave them 1.65 ns more insertion than the group's other branches
-# on the extracted parasitics (runs/017).
 export CTS_LEVEL_SPANS = 300 900 900
+export CTS_TAP_PITCH = 700
+export CTS_ARM_SPACING = 800
+export CTS_TRUNK_SPACING = 1200
 export CTS_LEAF_CELL = sg13g2_buf_8
 export CTS_BRANCH_CELL = sg13g2_buf_16
-export CTS_TRUNK_SPACING = 1500
 export CTS_LIFT_NS = 0.1
 export CTS_PHASE_LEAD_NS = 0.5
 export CTS_ARGS = -clk_nets test_clk

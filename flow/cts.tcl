@@ -6,100 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Estimate the clock wires on their layers
 source [file join $::env(FREESIA_FLOW) clock_wires.tcl]
 
-# Place a cell on the row site nearest a point
-# FIRM keeps the legaliser off it.
-proc place_on_row {inst x y} {
-  set master [$inst getMaster]
-  set best {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set distance [expr {abs([$box yMin] + [$master getHeight] / 2 - $y) + max([$box xMin] - $x, 0, $x - [$box xMax])}]
-    if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $row $distance]
-    }
-  }
-  set row [lindex $best 0]
-  set box [$row getBBox]
-  set site [$row getSpacing]
-  set left [expr {min(max($x - [$master getWidth] / 2, [$box xMin]), [$box xMax] - [$master getWidth])}]
-  set left [expr {[$box xMin] + ($left - [$box xMin]) / $site * $site}]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $left [$box yMin]
-  $inst setPlacementStatus FIRM
-}
-
-# Measure the centre of a cell
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Find where a pin lies
-# A macro's pin is taken at its own shapes, a cell's at the cell's centre.
-proc pin_location {iterm} {
-  if {[[$iterm getInst] isBlock]} {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      return [list [expr {int($x)}] [expr {int($y)}]]
-    }
-  }
-  return [centre_of [$iterm getInst]]
-}
-
-# Find the middle of a list of pins
-proc middle_of {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [pin_location $iterm] pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-# Split a list of pins into parts of at most a size and a span, by location
-# Each cut runs across the longer side of the pins' box, so that every part stays compact.
-proc split_by_location {iterms size {span 0}} {
-  set points [lmap iterm $iterms {list $iterm {*}[pin_location $iterm]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $size && ($span == 0 || $width + $height <= $span)} {
-    return [list $iterms]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-  set parts [expr {max(2, ([llength $iterms] + $size - 1) / $size)}]
-  set cut [expr {max(1, ($parts / 2) * [llength $iterms] / $parts)}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
-    [split_by_location [lrange $sorted $cut end] $size $span]]
-}
-
-# List the input pins on a net
-proc loads_of {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-# Drive a set of pins from a new cell
-# The cell sits at the pins' middle, its input joins the given net, and its output drives the pins.
-proc drive_pins {master name pins net} {
-  set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$cell findITerm [expr {[string match *gcp* [$master getName]] ? "CLK" : "A"}]] connect $net
-  [$cell findITerm [expr {[string match *gcp* [$master getName]] ? "GCLK" : "X"}]] connect $output
-  lassign [middle_of $pins] x y
-  $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $cell setPlacementStatus PLACED
-  return $cell
-}
+# Load the cluster procedures
+source [file join $::env(FREESIA_FLOW) clusters.tcl]
 
 # Copy the synthesis clock gates over their registers
 # Flat synthesis gives each enable one gate, with up to 111 registers spread over the die. Each copy
@@ -176,20 +84,16 @@ foreach inst [$block getInsts] {
 }
 
 # Spread the single-load buffers of a tree along their wire
-# A cluster of one node gives a chain of buffers, each placed on its only load, so that the whole
-# wire from the level above runs unbuffered: in runs/020 a chain of three in clk group 0 sat on a
-# gate copy 1.76 mm from its driver, and that wire alone took 1.1 ns on the extracted parasitics.
-# Each chain buffer moves to the middle of its driver and its load, repeatedly, so that the chain
-# ends up evenly spaced along the way and repeats the wire. It acts only with CTS_SPREAD_CHAINS = 1:
-# the trial of runs/020 has not been routed.
+# A tap with fewer levels than its domain's count gets a chain of buffers, each placed on its only
+# load, so that the wire from the tap would run unbuffered to the chain's far end. In runs/020 such
+# a chain of three sat on a gate copy 1.76 mm from its driver, and that wire alone took 1.1 ns on
+# the extracted parasitics. Each chain buffer moves to the middle of its driver and its load,
+# repeatedly, so that the chain ends up evenly spaced along the way and repeats the wire.
 proc spread_chains {prefix} {
-  if {![info exists ::env(CTS_SPREAD_CHAINS)] || !$::env(CTS_SPREAD_CHAINS)} {
-    return
-  }
   set block [ord::get_db_block]
   set chain {}
   foreach inst [$block getInsts] {
-    if {![string match ${prefix}_level* [$inst getName]]} {
+    if {![string match ${prefix}_*_level* [$inst getName]]} {
       continue
     }
     set loads [loads_of [[$inst findITerm X] getNet]]
@@ -220,16 +124,101 @@ proc spread_chains {prefix} {
   }
 }
 
-# Build the tree below each group gate
+# Measure the floorplan's bands and channels
+# The SRAM strips block Metal1 to Metal4, so clock arms cross them only in the channels between
+# banks and at the ends of the core. Taps sit in three rows: the north band, the centre channel and
+# the south band, each at its middle.
+set core [$block getCoreArea]
+set halo [expr {round($::env(FLOOR_MACRO_HALO) * $dbu)}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set north_low [$core yMax]
+set north_high [$core yMin]
+set south_low [$core yMax]
+set south_high [$core yMin]
+set strip_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > $middle_y} {
+    set north_low [expr {min($north_low, [$box yMin] - $halo)}]
+    set north_high [expr {max($north_high, [$box yMax] + $halo)}]
+    lappend strip_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  } else {
+    set south_low [expr {min($south_low, [$box yMin] - $halo)}]
+    set south_high [expr {max($south_high, [$box yMax] + $halo)}]
+  }
+}
+set ::tap_rows [dict create \
+  north [expr {($north_high + [$core yMax]) / 2}] \
+  centre [expr {($south_high + $north_low) / 2}] \
+  south [expr {([$core yMin] + $south_low) / 2}]]
+set ::channels {}
+set edge [$core xMin]
+foreach box [lsort -integer -index 0 $strip_boxes] {
+  lassign $box low high
+  if {$low > $edge} {
+    lappend ::channels [expr {($edge + $low) / 2}]
+  }
+  set edge [expr {max($edge, $high)}]
+}
+if {$edge < [$core xMax]} {
+  lappend ::channels [expr {($edge + [$core xMax]) / 2}]
+}
+puts [format "cts: tap rows at %s um, channels at %s um" \
+  [lmap {row y} $::tap_rows {format "%s %.0f" $row [expr {$y / double($dbu)}]}] \
+  [lmap x $::channels {format %.0f [expr {$x / double($dbu)}]}]]
+
+# Trace an arm from the group root to a tap
+# An arm runs along the centre channel, up or down a channel between banks, and along its tap's row.
+proc arm_path {x0 y0 x1 y1} {
+  if {abs($y1 - $y0) < 100000} {
+    return [list $x0 $y0 $x1 $y1]
+  }
+  set best {}
+  foreach x $::channels {
+    set length [expr {abs($x - $x0) + abs($x1 - $x)}]
+    if {$best eq {} || $length < [lindex $best 1]} {
+      set best [list $x $length]
+    }
+  }
+  set channel [lindex $best 0]
+  return [list $x0 $y0 $channel $y0 $channel $y1 $x1 $y1]
+}
+
+# Measure a path's length
+proc path_length {path} {
+  set length 0
+  for {set index 2} {$index < [llength $path]} {incr index 2} {
+    lassign [lrange $path [expr {$index - 2}] [expr {$index + 1}]] x0 y0 x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# Find the point at a distance along a path
+proc point_along {path distance} {
+  for {set index 2} {$index < [llength $path]} {incr index 2} {
+    lassign [lrange $path [expr {$index - 2}] [expr {$index + 1}]] x0 y0 x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step || $index + 2 >= [llength $path]} {
+      set fraction [expr {$step > 0 ? min(1.0, double($distance) / $step) : 0.0}]
+      return [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lrange $path end-1 end]
+}
+
+# Cluster the lower levels below each tap of a group
 # Registers go in clusters of CTS_LEAF_LOADS within CTS_LEAF_SPAN um, each behind a leaf buffer.
-# Leaf buffers, gate copies and SRAM clock pins then go in clusters of at most eight by location,
-# level by level. CTS_LEVEL_SPANS caps the span of the lower levels' clusters, since a count alone
-# left clusters 2.5 mm across where the registers thin out. Above the capped levels a cluster holds
-# at most CTS_TOP_LOADS nodes (eight where unset), until that many remain for the buffer beside
-# the group gate: with eight, each level-4 buffer of runs/020 drove six or seven buffers up to
-# 1.9 mm away, 1.0 to 1.4 pF of extracted load, and the farthest of them got its clock 1.1 ns after
-# the wire's start. Every level of a group has the same number of cells.
-proc build_tree {gate prefix} {
+# Leaf buffers, gate copies and SRAM clock pins then go to the tap of the nearest row and column.
+# Columns are CTS_TAP_PITCH um apart over the group's width, two at most, so that the root drives
+# at most six arms. Below each tap, nodes go in clusters of at most eight by location, with spans
+# capped by CTS_LEVEL_SPANS, until at most eight remain. The result maps each tap to its level count
+# and its top nodes.
+proc cluster_group {gate prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_CELL)]
@@ -246,7 +235,7 @@ proc build_tree {gate prefix} {
     }
   }
   if {[llength $registers] + [llength $nodes] == 0} {
-    return 0
+    return {}
   }
   set count 0
   foreach part [split_by_location $registers $::env(CTS_LEAF_LOADS) [expr {$::env(CTS_LEAF_SPAN) * $dbu}]] {
@@ -254,34 +243,130 @@ proc build_tree {gate prefix} {
     lappend nodes [$leaf findITerm A]
     incr count
   }
-  set top_loads [expr {[info exists ::env(CTS_TOP_LOADS)] ? $::env(CTS_TOP_LOADS) : 8}]
-  set level 1
-  while {[llength $nodes] > $top_loads} {
-    set next {}
-    set number 0
-    set capped [expr {$level <= [llength $::env(CTS_LEVEL_SPANS)]}]
-    set span [expr {$capped ? [lindex $::env(CTS_LEVEL_SPANS) [expr {$level - 1}]] * $dbu : 0}]
-    foreach part [split_by_location $nodes [expr {$capped ? 8 : $top_loads}] $span] {
-      set branch [drive_pins $branch_master ${prefix}_level${level}_$number $part $gate_net]
-      lappend next [$branch findITerm A]
-      incr number
+  set xs [lmap iterm $nodes {lindex [pin_location $iterm] 0}]
+  set low [tcl::mathfunc::min {*}$xs]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $low + 1}]
+  set columns [expr {max(1, min(2, int(ceil(double($width) / ($::env(CTS_TAP_PITCH) * $dbu)))))}]
+  set members {}
+  foreach iterm $nodes {
+    lassign [pin_location $iterm] x y
+    set row [lindex [lsort -real -index 1 [lmap {name row_y} $::tap_rows {list $name [expr {abs($y - $row_y)}]}]] 0 0]
+    set column [expr {min($columns - 1, int(double($x - $low) * $columns / $width))}]
+    dict lappend members ${row}$column $iterm
+  }
+  set taps {}
+  dict for {tap tap_nodes} $members {
+    set level 1
+    while {[llength $tap_nodes] > 8} {
+      set next {}
+      set number 0
+      set capped [expr {$level <= [llength $::env(CTS_LEVEL_SPANS)]}]
+      set span [expr {$capped ? [lindex $::env(CTS_LEVEL_SPANS) [expr {$level - 1}]] * $dbu : 0}]
+      foreach part [split_by_location $tap_nodes 8 $span] {
+        set branch [drive_pins $branch_master ${prefix}_${tap}_level${level}_$number $part $gate_net]
+        lappend next [$branch findITerm A]
+        incr number
+      }
+      set tap_nodes $next
+      incr level
     }
-    set nodes $next
-    incr level
+    dict set taps $tap [list $level $tap_nodes]
   }
-  set root [drive_pins $branch_master ${prefix}_root $nodes $gate_net]
-  spread_chains $prefix
-  lassign [centre_of $root] x y
-  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y + [[$gate getMaster] getHeight] / 2}]
-  $gate setPlacementStatus PLACED
-  puts [format "cts: %s tree of %d leaf clusters and %d levels, gate at (%.1f, %.1f um)" $prefix $count $level \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  return 1
+  puts [format "cts: %s has %d leaf clusters below %d taps in %d columns" $prefix $count [dict size $taps] $columns]
+  return $taps
 }
-foreach domain {core fabric} {
-  dict for {group gate} [dict get $group_gates $domain] {
-    build_tree $gate ${domain}_group$group
+
+# Build the upper levels of a group's tree
+# Every tap gets the domain's level count, by buffers driving all of its top nodes where it has
+# fewer. The tap buffer sits amid its top nodes. The group gate sits at its loads' middle on the
+# centre row and drives a root buffer, which drives one arm driver for each tap beside it. Every arm
+# has the domain's repeater count, spread evenly along its path, so that every register of a domain
+# sees the same cells from its group gate down.
+proc build_upper {gate prefix taps levels repeats} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set branch_master [[ord::get_db] findMaster $::env(CTS_BRANCH_CELL)]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set tap_pins {}
+  dict for {tap entry} $taps {
+    lassign $entry level tap_nodes
+    while {$level < $levels} {
+      set branch [drive_pins $branch_master ${prefix}_${tap}_level${level}_0 $tap_nodes $gate_net]
+      set tap_nodes [list [$branch findITerm A]]
+      incr level
+    }
+    set tap_cell [drive_pins $branch_master ${prefix}_${tap}_tap $tap_nodes $gate_net]
+    lappend tap_pins [$tap_cell findITerm A]
   }
+  lassign [middle_of $tap_pins] root_x root_y
+  set root_y [dict get $::tap_rows centre]
+  set root [odb::dbInst_create $block $branch_master ${prefix}_root]
+  set root_net [odb::dbNet_create $block ${prefix}_root_net]
+  $root_net setSigType CLOCK
+  [$root findITerm X] connect $root_net
+  [$root findITerm A] connect $gate_net
+  place_on_row $root $root_x $root_y PLACED
+  set longest 0
+  foreach pin $tap_pins {
+    set tap_cell [$pin getInst]
+    set tap_name [string range [$tap_cell getName] [string length ${prefix}_] end-4]
+    lassign [pin_location $pin] tap_x tap_y
+    set path [arm_path $root_x $root_y $tap_x $tap_y]
+    set length [path_length $path]
+    set longest [expr {max($longest, $length)}]
+    set driver [drive_pins $branch_master ${prefix}_${tap_name}_arm0 [list $pin] $root_net]
+    place_on_row $driver $root_x $root_y PLACED
+    for {set number $repeats} {$number >= 1} {incr number -1} {
+      set load [lindex [loads_of [[$driver findITerm X] getNet]] 0]
+      lassign [point_along $path [expr {$length * $number / ($repeats + 1)}]] x y
+      set repeater [drive_pins $branch_master ${prefix}_${tap_name}_arm$number [list $load] [[$driver findITerm X] getNet]]
+      place_on_row $repeater $x $y PLACED
+    }
+  }
+  foreach iterm [loads_of $gate_net] {
+    if {[$iterm getInst] ne $root} {
+      error "cts: [[$iterm getInst] getName] left on the gate net of $prefix"
+    }
+  }
+  $gate setLocation [expr {[lindex [centre_of $root] 0] - [[$gate getMaster] getWidth] / 2}] [expr {[lindex [centre_of $root] 1] + [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s root at (%.1f, %.1f um), %d taps, longest arm %.0f um" $prefix \
+    [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [llength $tap_pins] [expr {$longest / double($dbu)}]]
+}
+
+# Build the tree below each group gate
+# Arms are repeated every CTS_ARM_SPACING um. A sg13g2_buf_16 driving that length of Metal4 or
+# Metal5 and the next repeater takes about 0.19 ns at the slow corner; the derivation is in the
+# clocking section of the specification.
+foreach domain {core fabric} {
+  set built {}
+  set levels 1
+  dict for {group gate} [dict get $group_gates $domain] {
+    set taps [cluster_group $gate ${domain}_group$group]
+    if {[dict size $taps] == 0} {
+      continue
+    }
+    dict set built $group $taps
+    dict for {tap entry} $taps {
+      set levels [expr {max($levels, [lindex $entry 0])}]
+    }
+  }
+  set repeats 0
+  dict for {group taps} $built {
+    set gate [dict get $group_gates $domain $group]
+    set tap_points [lmap {tap entry} $taps {middle_of [lindex $entry 1]}]
+    set root_x [expr {[::tcl::mathop::+ 0 {*}[lmap point $tap_points {lindex $point 0}]] / [llength $tap_points]}]
+    foreach point $tap_points {
+      lassign $point x y
+      set length [path_length [arm_path $root_x [dict get $::tap_rows centre] $x $y]]
+      set repeats [expr {max($repeats, int($length / ($::env(CTS_ARM_SPACING) * $dbu)))}]
+    }
+  }
+  dict for {group taps} $built {
+    build_upper [dict get $group_gates $domain $group] ${domain}_group$group $taps $levels $repeats
+    spread_chains ${domain}_group$group
+  }
+  puts "cts: $domain trees have $levels levels below each tap and $repeats repeaters on each arm"
 }
 
 # Place the fabric mux beside its clock pin

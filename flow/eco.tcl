@@ -54,7 +54,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair in every mode
+# Balance the clock trees and repair in every mode
 # The router's settings come first: its incremental mode reroutes what changes from here on.
 set routed 0
 foreach net [$block getNets] {
@@ -67,6 +67,7 @@ source $::env(FASTROUTE_TCL)
 if {$routed} {
   global_route -start_incremental
 }
+source [file join $::env(FREESIA_FLOW) clock_eco.tcl]
 source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
 
 # Legalise the new and resized cells around the others

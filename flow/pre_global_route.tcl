@@ -17,6 +17,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "pre_global_route: non-default rule taken off $cleared nets"
 
+# Put the upper clock nets on their own rule
+source [file join $::env(FREESIA_FLOW) clock_ndr.tcl]
+
 # Give no instance a net's name
 # The written Verilog declares both in one module, and a reader refuses the second. Trees built
 # before flow/post_cts.tcl named its delay cells apart had two such cells.

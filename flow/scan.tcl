@@ -2,6 +2,10 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Load the cluster procedures
+source [file join $::env(FREESIA_FLOW) clusters.tcl]
 
 # List the input pins on a net
 proc loads {net} {
@@ -59,12 +63,16 @@ foreach group {0 1 2 3} {
 }
 
 # Collect the flops below each group gate
-# A unit is a lone flop or a clock gate from synthesis with every flop below it.
-# Each unit keeps its domain, its flops and the pin to move.
+# A unit is a lone flop, or a clock gate from synthesis with a part of its flops. Flat synthesis
+# gives each enable one gate, with up to 111 flops spread over the die, and a whole gate in one
+# group stretched the groups' trees over 2.5 to 3.9 mm (runs/020). Each gate is therefore copied
+# over its flops first, CTS_GATE_LOADS flops within CTS_GATE_SPAN um a copy, so that every group
+# holds one stretch of the die. Each unit keeps its domain, its flops and the pin to move.
 set units {}
 set reached {}
 set lone 0
 set gated 0
+set copies 0
 dict for {domain gates} $group_gates {
   dict for {group gate} $gates {
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -78,15 +86,30 @@ dict for {domain gates} $group_gates {
         lappend reached $inst
         incr lone
       } elseif {[string match sg13g2_slgcp_* $master]} {
-        set flops {}
-        foreach load [loads [[$inst findITerm GCLK] getNet]] {
-          if {![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
-            error "scan: [[$load getInst] getName] below clock gate [$inst getName] is not a scan flop"
+        set parts [split_by_location [loads [[$inst findITerm GCLK] getNet]] $::env(CTS_GATE_LOADS) [expr {$::env(CTS_GATE_SPAN) * $dbu}]]
+        lassign [middle_of [lindex $parts 0]] x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        set number 1
+        foreach part $parts {
+          set gate $inst
+          if {$number > 1} {
+            set gate [drive_pins [$inst getMaster] "[$inst getName]_part$number" $part [[$inst findITerm CLK] getNet]]
+            foreach pin {GATE SCE} {
+              [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            incr copies
           }
-          lappend flops [$load getInst]
+          set flops {}
+          foreach load $part {
+            if {![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+              error "scan: [[$load getInst] getName] below clock gate [$inst getName] is not a scan flop"
+            }
+            lappend flops [$load getInst]
+          }
+          lappend units [dict create domain $domain flops $flops pin [$gate findITerm CLK] gate $gate]
+          lappend reached {*}$flops
+          incr number
         }
-        lappend units [dict create domain $domain flops $flops pin $iterm gate $inst]
-        lappend reached {*}$flops
         incr gated
       } elseif {[string match sg13g2_*df* $master]} {
         error "scan: [$inst getName] is a $master, not a scan flop"
@@ -94,7 +117,7 @@ dict for {domain gates} $group_gates {
     }
   }
 }
-puts "scan: [llength $reached] flops in $lone lone flops and $gated gated units"
+puts "scan: [llength $reached] flops in $lone lone flops and $gated clock gates, with $copies gate copies"
 
 # Keep the test control and reset synchronisers out
 # The phase counter runs on test_clk and the reset synchronisers on the root clocks.

@@ -3,7 +3,9 @@
 # Routes a clock-tree database globally with the flow's routing settings and times every register
 # clock pin of clk at the slow corner in func on the router's parasitics, by group gate. It judges
 # tree changes before detailed routing; sign-off's extracted parasitics read more skew (runs/020).
-# Settings: CLOCK_GROUTE_ODB names the database (by default the flow's 4_cts.odb).
+# Settings: CLOCK_GROUTE_ODB names the database (by default the flow's 4_cts.odb). With
+# CLOCK_GROUTE_SPEF set, the router's parasitics are written there too, for scripts/clock_report.tcl
+# to judge every mode and corner on them.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set ::env(FREESIA_ROOT) $root
 set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
@@ -26,14 +28,20 @@ set_propagated_clock [all_clocks]
 source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 source [file join $root flow fastroute.tcl]
 
-# Route as the flow's global-route stage does, without the tree's non-default rules
+# Route as the flow's global-route stage does, with the flow's clock wire rule only
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
+source [file join $root flow clock_ndr.tcl]
 global_route -allow_congestion
-estimate_parasitics -global_routing
+if {[info exists ::env(CLOCK_GROUTE_SPEF)]} {
+  estimate_parasitics -global_routing -spef_file $::env(CLOCK_GROUTE_SPEF)
+  puts "clock_groute: global-route parasitics written to $::env(CLOCK_GROUTE_SPEF)"
+} else {
+  estimate_parasitics -global_routing
+}
 
 # Collect each clk register pin's latest rising arrival by the core group gate above it
 sta::worst_slack_cmd max
@@ -81,3 +89,6 @@ foreach group [lsort [dict keys $arrivals]] {
   set latest [tcl::mathfunc::max {*}$values]
   puts [format "clock_groute: clk group %-4s %5d pins, %.3f-%.3f ns, skew %.3f ns" $group [llength $values] $earliest $latest [expr {$latest - $earliest}]]
 }
+set values [concat {*}[dict values $arrivals]]
+puts [format "clock_groute: clk domain      %5d pins, %.3f-%.3f ns, skew %.3f ns" [llength $values] \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
