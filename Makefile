@@ -1,7 +1,9 @@
 # Freesia-TM build targets
 
 CONFIG := signoff/freesia_tm.toml
-RESULTS := build/flow/results/ihp-sg13g2/freesia_tm/base
+BASE := build/flow/results/ihp-sg13g2/freesia_tm/base
+RESULTS := build/flow/results/ihp-sg13g2/freesia_tm/eco
+EXTRACTED := build/signoff/extract/parasitics
 PARASITICS := build/signoff/freesia_tm/parasitics
 FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
@@ -45,23 +47,30 @@ restore-mtimes:
 	bash scripts/restore_mtimes.sh
 
 # Flow stages, each saving its database under build/flow
-synth floorplan place cts route final:
+synth floorplan place cts route:
 	$(FLOW) $@
 
-# Repair the final database in every mode, as the flow variant eco
-# It reads the parasitics that signoff extracted from the final layout, so signoff runs first.
-eco: $(FINAL)
-	$(FLOW) eco
+# Build the layout of record
+# The flow routes the variant base, signoff extracts its parasitics with the kit's rules, and
+# flow/eco.tcl repairs it in every mode on them, as the variant eco, which sign-off judges.
+final eco: $(FINAL)
 
-# Build the final database only where it is missing
-# The checks on it depend on the file: the flow's finish stage merges the GDS again on every call,
-# which would rewrite it under a running sign-off.
-$(FINAL):
+# Build each database only where it is missing
+# The checks on them depend on the files: the flow's finish stage merges the GDS again on every
+# call, which would rewrite it under a running sign-off.
+$(BASE)/6_final.odb:
 	$(FLOW) final
+
+$(EXTRACTED)/slow_1p08V_125C.spef: $(BASE)/6_final.odb
+	signoff run $(CONFIG) -D variant=base --only parasitics --out build/signoff/extract -j $(SIGNOFF_CORES)
+	test -f $@
+
+$(FINAL): $(EXTRACTED)/slow_1p08V_125C.spef
+	$(FLOW) eco ECO_FROM=base ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED))
 
 # Judge constraints and taps on the placed database
 early: place
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --early $(BASE)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: place
@@ -72,7 +81,7 @@ ci: bench mutants coverage fourstate early check-floorplan
 
 # Print the supply taps of the floorplan for signoff/freesia_tm_common.toml
 power-taps: floorplan
-	POWER_TAPS_DB=$(RESULTS)/2_floorplan.odb openroad -exit -no_init scripts/power_taps.tcl
+	POWER_TAPS_DB=$(BASE)/2_floorplan.odb openroad -exit -no_init scripts/power_taps.tcl
 
 # Describe and check the scan chains of the final database
 scan-chains: $(FINAL)

@@ -37,14 +37,15 @@ final: route
 # Repair the routed database in every mode, as a flow variant
 # flow/eco.tcl reads the final database of the variant ECO_FROM and sign-off's parasitics of it,
 # and writes the filled database of the variant ECO_VARIANT. The flow's finishing steps then write
-# its final database and GDS. A second round repairs the first's result on its own parasitics:
-#   make eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/eco/parasitics
+# its final database and GDS. The top Makefile's final target extracts base and runs this. A
+# second round repairs the first's result on its own parasitics:
+#   make -f flow/Makefile eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/freesia_tm/parasitics
 # The hold repair keeps HOLD_SETUP_MARGIN of setup slack: it times its new cells without wire
 # parasitics, and on runs/018 chains of up to eight delay cells at input ports, each with 30 to
 # 58 fF of extracted load, cost the functional setup 1.5 ns that the session had not seen.
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
-SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/freesia_tm/parasitics
+SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/extract/parasitics
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_VARIANT)
 eco:
 	test "$(ECO_FROM)" != "$(ECO_VARIANT)"

@@ -4,7 +4,7 @@
 # HOLD_ODB names the database, by default the flow's final one. HOLD_MODES lists mode names or SDC
 # files. HOLD_SHARE_PCT can only tighten the specification's 10%.
 set root [file normalize [file join [file dirname [info script]] ..]]
-set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
+set results [file join $root build flow results ihp-sg13g2 freesia_tm eco]
 set odb_file [expr {[info exists ::env(HOLD_ODB)] ? $::env(HOLD_ODB) : [file join $results 6_final.odb]}]
 set modes [expr {[info exists ::env(HOLD_MODES)] ? $::env(HOLD_MODES) : {func shift capture}}]
 set limit 10.0

@@ -4,7 +4,7 @@
 # UTILISATION_ODB names it, by default the flow's final database. The specification's target is
 # 52% within one point, and UTILISATION_BAND can only narrow the band.
 set root [file normalize [file join [file dirname [info script]] ..]]
-set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
+set results [file join $root build flow results ihp-sg13g2 freesia_tm eco]
 set odb_file [expr {[info exists ::env(UTILISATION_ODB)] ? $::env(UTILISATION_ODB) : [file join $results 6_final.odb]}]
 set target 52.0
 set band [expr {[info exists ::env(UTILISATION_BAND)] ? min($::env(UTILISATION_BAND), 1.0) : 1.0}]

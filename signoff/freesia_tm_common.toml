@@ -5,10 +5,10 @@ patience = 4
 design = "design.json"
 
 # Layout of the flow variant
-# base is the flow's own; eco is the routed database after make eco, read with -D variant=eco
-# and an --out folder of its own, so that base's extracted parasitics stay for the next round.
+# eco is the layout of record: make final routes the variant base, extracts it and repairs it in
+# every mode as eco. base can be judged with -D variant=base and an --out folder of its own.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/freesia_tm/base/1_2_yosys.v"
