@@ -70,7 +70,8 @@ export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constrai
 # flow/cts.tcl builds every tree before the builder runs: a fanout-8 tree below each group gate, an
 # H trunk to the core group gates and buffered clock pins. Below a group gate, a root buffer drives
 # one repeated arm to each tap, and taps stand in the north band, the centre channel and the south
-# band, CTS_TAP_PITCH um apart. Only the levels below a tap are clustered by location. The builder
+# band, with at most CTS_TAP_NODES leaf buffers and gate copies each, so that two levels of eight
+# reach them all. Only the levels below a tap are clustered by location. The builder
 # is then given only the test clock's pin net, which a buffer drives already, so that it adds
 # nothing. flow/clock_balance.tcl pads groups, taps, root registers and the test-mode paths after
 # the tree. The spacings are derived in the clocking section of the specification.
@@ -81,9 +82,8 @@ export CTS_GATE_LOAD_FF = 28
 export CTS_LEAF_LOADS = 8
 export CTS_LEAF_SPAN = 80
 export CTS_LEVEL_SPANS = 300 900 900
-export CTS_TAP_PITCH = 700
-export CTS_ARM_SPACING = 800
-export CTS_TRUNK_SPACING = 1200
+export CTS_TAP_NODES = 400
+export CTS_ARM_SPACING = 1200
 export CTS_LEAF_CELL = sg13g2_buf_8
 export CTS_BRANCH_CELL = sg13g2_buf_16
 export CTS_LIFT_NS = 0.1

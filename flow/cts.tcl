@@ -213,11 +213,11 @@ proc point_along {path distance} {
 
 # Cluster the lower levels below each tap of a group
 # Registers go in clusters of CTS_LEAF_LOADS within CTS_LEAF_SPAN um, each behind a leaf buffer.
-# Leaf buffers, gate copies and SRAM clock pins then go to the tap of the nearest row and column.
-# Columns are CTS_TAP_PITCH um apart over the group's width, two at most, so that the root drives
-# at most six arms. Below each tap, nodes go in clusters of at most eight by location, with spans
-# capped by CTS_LEVEL_SPANS, until at most eight remain. The result maps each tap to its level count
-# and its top nodes.
+# Leaf buffers, gate copies and SRAM clock pins then go to the nearest row, and each row is cut from
+# west to east into columns of at most CTS_TAP_NODES nodes, four at most in the centre channel and
+# two in each outer band, so that the root drives at most eight arms. Below each tap, nodes go in
+# clusters of at most eight by location, with spans capped by CTS_LEVEL_SPANS, until at most eight
+# remain. The result maps each tap to its level count and its top nodes.
 proc cluster_group {gate prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -243,16 +243,22 @@ proc cluster_group {gate prefix} {
     lappend nodes [$leaf findITerm A]
     incr count
   }
-  set xs [lmap iterm $nodes {lindex [pin_location $iterm] 0}]
-  set low [tcl::mathfunc::min {*}$xs]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - $low + 1}]
-  set columns [expr {max(1, min(2, int(ceil(double($width) / ($::env(CTS_TAP_PITCH) * $dbu)))))}]
-  set members {}
+  set rows {}
   foreach iterm $nodes {
     lassign [pin_location $iterm] x y
     set row [lindex [lsort -real -index 1 [lmap {name row_y} $::tap_rows {list $name [expr {abs($y - $row_y)}]}]] 0 0]
-    set column [expr {min($columns - 1, int(double($x - $low) * $columns / $width))}]
-    dict lappend members ${row}$column $iterm
+    dict lappend rows $row [list $iterm $x]
+  }
+  set members {}
+  dict for {row entries} $rows {
+    set most [expr {$row eq "centre" ? 4 : 2}]
+    set columns [expr {max(1, min($most, int(ceil(double([llength $entries]) / $::env(CTS_TAP_NODES)))))}]
+    set sorted [lsort -integer -index 1 $entries]
+    for {set column 0} {$column < $columns} {incr column} {
+      set first [expr {$column * [llength $sorted] / $columns}]
+      set last [expr {($column + 1) * [llength $sorted] / $columns - 1}]
+      dict set members ${row}$column [lmap entry [lrange $sorted $first $last] {lindex $entry 0}]
+    }
   }
   set taps {}
   dict for {tap tap_nodes} $members {
@@ -272,7 +278,7 @@ proc cluster_group {gate prefix} {
     }
     dict set taps $tap [list $level $tap_nodes]
   }
-  puts [format "cts: %s has %d leaf clusters below %d taps in %d columns" $prefix $count [dict size $taps] $columns]
+  puts [format "cts: %s has %d leaf clusters and %d nodes below %d taps" $prefix $count [llength $nodes] [dict size $taps]]
   return $taps
 }
 
@@ -335,9 +341,9 @@ proc build_upper {gate prefix taps levels repeats} {
 }
 
 # Build the tree below each group gate
-# Arms are repeated every CTS_ARM_SPACING um. A sg13g2_buf_16 driving that length of Metal4 or
-# Metal5 and the next repeater takes about 0.19 ns at the slow corner; the derivation is in the
-# clocking section of the specification.
+# Arms are repeated every CTS_ARM_SPACING um. A sg13g2_buf_16 driving that length of double-width
+# Metal4 or Metal5 and the next repeater takes about 0.23 ns at the slow corner; the derivation is
+# in the clocking section of the specification.
 foreach domain {core fabric} {
   set built {}
   set levels 1
@@ -396,14 +402,14 @@ proc microns {inst} {
 
 # Repeat the clock pins' wires to the core mux
 # The core mux sits amid the group gates, 0.9 mm from clk and 3.3 mm from test_clk. A buffer
-# beside each pin and repeaters every CTS_TRUNK_SPACING along the way keep the slew low.
+# beside each pin and repeaters every CTS_ARM_SPACING along the way keep the slew low.
 lassign [microns $core_mux] mux_x mux_y
 foreach {port input} {clk A0 test_clk A1} {
   set pin_box [[$block findBTerm $port] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   set length [expr {abs($mux_x - $pin_x) + abs($mux_y - $pin_y)}]
-  set repeats [expr {int($length / $::env(CTS_TRUNK_SPACING))}]
+  set repeats [expr {int($length / $::env(CTS_ARM_SPACING))}]
   set load [get_pins u_test_ctrl.u_core_mux.u_mux/$input]
   for {set count $repeats} {$count >= 0} {incr count -1} {
     set fraction [expr {double($count) / ($repeats + 1)}]
@@ -445,7 +451,7 @@ foreach {side first second} {west 0 1 east 2 3} {
   set tap [insert_buffer -load_pins [list [get_pins [$gate_a getName]/CLK] [get_pins [$gate_b getName]/CLK]] \
     -buffer_cell $trunk_cell -location [list $tap_x $tap_y] -buffer_name core_trunk_$side -net_name core_trunk_$side]
   set arm [expr {abs($tap_x - $mux_x) + abs($tap_y - $mux_y)}]
-  set repeats [expr {int($arm / $::env(CTS_TRUNK_SPACING))}]
+  set repeats [expr {int($arm / $::env(CTS_ARM_SPACING))}]
   set load [get_pins [get_full_name $tap]/A]
   for {set count $repeats} {$count >= 1} {incr count -1} {
     set fraction [expr {double($count) / ($repeats + 1)}]
