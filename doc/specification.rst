@@ -704,14 +704,14 @@ to the registers.
      - Placed
    * - Pin buffer and repeaters
      - ``sg13g2_buf_16``
-     - Beside the clock pin, then every 800 um to the root multiplexer
+     - Beside the clock pin, then every 1,200 um to the root multiplexer
    * - Root multiplexer
      - ``ftm_clock_mux``
      - Core: amid the four group gates. Fabric: beside ``hclk``
    * - Trunk
      - ``sg13g2_buf_16``
      - An H from the core multiplexer to the four core group gates,
-       repeated every 800 um
+       repeated every 1,200 um
    * - Group gate
      - ``sg13g2_slgcp_1``
      - At its group's root, on the centre row
@@ -735,9 +735,11 @@ to the registers.
      - Clusters of at most eight registers within 80 um, or four behind a
        gate copy
 
-Each group has up to six taps, in three rows and up to two columns. The rows
-are the middle of the north band, of the centre channel and of the south
-band, so that no tap stands on an SRAM. An arm runs along the centre channel
+Each group has up to eight taps in three rows, the middle of the north band,
+of the centre channel and of the south band, so that no tap stands on an
+SRAM. Each row is cut from west to east into columns of at most 400 leaf
+buffers and gate copies, four at most in the centre channel and two in each
+outer band, so that two levels of eight reach every node of a tap. An arm runs along the centre channel
 and, to the north and south rows, up or down the nearest channel between
 banks, because the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
 Every arm of a domain has the same number of repeaters and every tap the
@@ -770,11 +772,13 @@ platform's estimate, and a minimum-width Metal4 or Metal5 wire has about
      - 229 ps (0.19 ns/mm)
 
 The delay per length flattens beyond about 800 um, while the stage's load
-and its far-end slew keep growing, so the arms, trunks and pin repeaters
-are repeated every 800 um (``CTS_ARM_SPACING``). These nets run on Metal4
-and Metal5 under a rule of double width and double spacing
+and its far-end slew keep growing. The arms, trunks and pin repeaters run
+on Metal4 and Metal5 under a rule of double width and double spacing
 (``flow/clock_ndr.tcl``), which halves their resistance and keeps signal
-wires' coupling off them.
+wires' coupling off them, and at double width a stage of 1,200 um is the
+best of the three. They are repeated every 1,200 um (``CTS_ARM_SPACING``),
+which gives a 2 mm arm one repeater and the test clock's 3.4 mm from its pin
+to the core multiplexer two.
 
 Floorplan
 ---------
