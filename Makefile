@@ -115,13 +115,42 @@ utilisation: $(FINAL)
 ir-shift: $(FINAL)
 	signoff run signoff/freesia_tm_shift.toml --only power,ir --out build/signoff/shift -j $(SIGNOFF_CORES)
 
-# Collect the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff: $(FINAL)
-	$(FLOW) abstract
-	mkdir -p build/handoff
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc build/handoff/
-	cp $(RESULTS)/freesia_tm*.lef $(RESULTS)/freesia_tm*.lib build/handoff/
-	cp build/signoff/freesia_tm/parasitics/*.spef build/handoff/
+# Build the hand-off views of the layout of record into build/handoff and read each back
+# HANDOFF_VARIANT names the flow variant, and HANDOFF_PARASITICS sign-off's extraction of it.
+# Each Liberty view is written in an OpenROAD session of its own, one corner loaded.
+HANDOFF_VARIANT ?= eco
+HANDOFF_PARASITICS ?= build/signoff/$(HANDOFF_VARIANT)/parasitics
+HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/freesia_tm/$(HANDOFF_VARIANT)
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF = build/handoff
+HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 4
+handoff: $(HANDOFF_RESULTS)/6_final.odb
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/freesia_tm.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/freesia_tm.v
+	HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/freesia_tm.pg.v \
+	  $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl
+	POWER_TAPS_DB=$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_OPENROAD) scripts/power_taps.tcl > $(HANDOFF)/power_taps.toml
+	HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_TAPS=$(HANDOFF)/power_taps.toml HANDOFF_LEF=$(HANDOFF)/freesia_tm.lef \
+	  $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
+	    HANDOFF_LIBERTY=$(HANDOFF)/freesia_tm_$$corner.lib $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl || exit 1; \
+	  cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF)/freesia_tm_$$corner.spef || exit 1; \
+	done
+	cp constraints/integration/freesia_tm_*.sdc $(HANDOFF)/
+	HANDOFF_LEF=$(HANDOFF)/freesia_tm.lef HANDOFF_NETLIST=$(HANDOFF)/freesia_tm.v HANDOFF_TAPS=$(HANDOFF)/power_taps.toml \
+	  $(HANDOFF_OPENROAD) scripts/handoff_check_lef.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIBERTY=$(HANDOFF)/freesia_tm_$$corner.lib HANDOFF_SDC=$(HANDOFF)/freesia_tm_func.sdc \
+	    sta -no_splash -exit scripts/handoff_check_liberty.tcl || exit 1; \
+	done
+	for mode in shift capture; do \
+	  HANDOFF_CORNER=slow_1p08V_125C HANDOFF_LIBERTY=$(HANDOFF)/freesia_tm_slow_1p08V_125C.lib \
+	    HANDOFF_SDC=$(HANDOFF)/freesia_tm_$$mode.sdc sta -no_splash -exit scripts/handoff_check_liberty.tcl || exit 1; \
+	done
+	ls -l $(HANDOFF)
 
 # Rebuild to GDS and run the whole sign-off and the project's own checks
 # Every step runs even when an earlier one fails, so that one run shows every miss.

@@ -7,7 +7,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Drive and load every port
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A session that writes the block's timing model sets ::timing_model and leaves the driver out,
+# because write_timing_model would count the clock port's driver into every arc.
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Count port budgets from the mean register clock arrival

@@ -14,7 +14,7 @@ export TMPDIR ?= /tmp
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final eco abstract clean
+.PHONY: synth floorplan place cts route final eco clean
 
 synth:
 	$(ORFS) synth
@@ -57,12 +57,6 @@ eco:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
-
-# Write the block's LEF abstract and Liberty view
-# The flow loads one corner at a time, so each timing view is written in a session of its own.
-abstract: final
-	$(ORFS) generate_abstract CORNERS=fast
-	$(ORFS) generate_abstract CORNERS=slow
 
 clean:
 	rm -rf $(WORK)

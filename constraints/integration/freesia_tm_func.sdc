@@ -1,0 +1,51 @@
+# Freesia-TM functional mode for integration
+
+# Core clock
+create_clock -name clk -period 10.0 [get_ports clk]
+set_clock_uncertainty -setup 0.30 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Fabric clock
+create_clock -name hclk -period 20.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.60 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# Test clock
+# Only the shift phase counter sees it in this mode, held clear by scan_mode.
+create_clock -name test_clk -period 25.0 [get_ports test_clk]
+set_clock_uncertainty -setup 0.75 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+
+# Select the functional clocks and data
+# scan_mode low makes the block's root muxes pass clk and hclk and its reset synchronisers drive the resets.
+# scan_en low enables all four group gates and selects functional data at every scan flop.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Ports
+set lane_clock clk
+set host_clock hclk
+source [file join [file dirname [info script]] freesia_tm_ports.sdc]
+
+# Bound the fabric to core crossings
+# hclk and clk are asynchronous. The block passes each transfer through synchronisers, so every path
+# between the two clocks is bounded by one core period and has no hold relation.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Bound the core to fabric crossings
+# Same handshake in the other direction, including the interrupt level.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Bound the asynchronous resets
+# rst_n and hresetn assert asynchronously and are released through the block's reset synchronisers.
+set_max_delay 10.0 -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Time the scan inputs against the core clock
+# The budget is the test modes' 12.5 ns. scan_en is 0 in this mode, so no register captures
+# scan_in and the setup check from it is cut. The hold check stays.
+set_input_delay -clock clk -max 12.5 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
