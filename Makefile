@@ -142,6 +142,7 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 	cp constraints/integration/freesia_tm_*.sdc $(HANDOFF)/
 	HANDOFF_LEF=$(HANDOFF)/freesia_tm.lef HANDOFF_NETLIST=$(HANDOFF)/freesia_tm.v HANDOFF_TAPS=$(HANDOFF)/power_taps.toml \
 	  $(HANDOFF_OPENROAD) scripts/handoff_check_lef.tcl
+	$(PYTHON_EXE) scripts/handoff_check_gds.py $(HANDOFF)/freesia_tm.gds $(HANDOFF)/freesia_tm.lef
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIBERTY=$(HANDOFF)/freesia_tm_$$corner.lib HANDOFF_SDC=$(HANDOFF)/freesia_tm_func.sdc \
 	    sta -no_splash -exit scripts/handoff_check_liberty.tcl || exit 1; \
