@@ -8,3 +8,14 @@ include = "signoff/freesia_tm_common.toml"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Hand-off views
+# make handoff writes them from the layout of record into build/handoff, and the copies committed
+# in views/ must equal them.
+[[rebuilt]]
+committed = "views/freesia_tm.lef"
+built = "build/handoff/freesia_tm.lef"
+
+[[rebuilt]]
+committed = "views/freesia_tm_*.lib"
+built = "build/handoff/freesia_tm_*.lib"
