@@ -653,12 +653,38 @@ netlist, the SPEF and the chain description all follow the placement.
    * - SPEF, slow, typical and fast
      - The extracted parasitics that sign-off timed, for flat timing
    * - SDC, ``func``, ``shift`` and ``capture``
-     - The block's constraints in each mode
+     - The block's constraints in each mode as you apply them at its
+       ports
    * - Netlist
      - The routed gate netlist, for flat timing and simulation
    * - Power-aware netlist
      - The same netlist with its supply connections, for chip LVS and
        power-aware simulation
+
+The files are named ``freesia_tm`` with the corner or mode, and the LEF
+abstract and the three Liberty views are also kept in ``views/``.
+
+The abstract has the signal pins where they are placed and the supply pins
+at the six taps per rail, each tap a TopMetal2 pin on the strap and a
+TopMetal1 pin on the nearest strap of the same rail, both 75.6 um long.
+Metal1 to Metal5 are obstructed over the whole core and wherever a wire of
+the block runs between the core and the die's edge. On TopMetal1 and
+TopMetal2 the obstructions are the block's own straps, so that your grid
+can reach the taps.
+
+The Liberty views are written on the sign-off parasitics. Their arcs start
+at the clock ports and include the block's insertion delay, which the
+clock pins give as clock-tree arcs, so build your tree to allow for it.
+They carry the block's 5% derates, so don't derate them again. They have
+no arcs on ``scan_mode``, ``scan_en`` and ``scan_out``, which the
+functional mode holds still, nor on the inputs that the block does not
+read.
+
+The SDC files hold clocks, uncertainty, budgets, case analysis and the
+exceptions, each with its reason. The block's own constraints also name
+pins inside it (the test clock's root muxes in ``func`` and the four
+shift-group clocks on its clock gates), and those lines are left out, so
+take the block's own constraints from ``constraints/`` for flat timing.
 
 The chain description for the test team is *Scan chains*.
 

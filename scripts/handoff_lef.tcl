@@ -194,7 +194,12 @@ set text [read $stream]
 close $stream
 file delete $tool_lef
 set lines {}
-set layers [lmap layer [$tech getLayers] { expr {[dict exists $obstructions [$layer getName]] ? [$layer getName] : [continue]} }]
+set layers {}
+foreach layer [$tech getLayers] {
+  if {[dict exists $obstructions [$layer getName]]} {
+    lappend layers [$layer getName]
+  }
+}
 foreach layer $layers {
   lappend lines "    LAYER $layer ;"
   foreach box [lsort -unique [dict get $obstructions $layer]] {

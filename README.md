@@ -141,9 +141,39 @@ protocol models.
 | `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco` that `signoff` judges by default | about 95 minutes of flow on 12 threads and 75 of repair on 6 (runs/020), with the extraction between |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
 | `make signoff` | `make final`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about three hours of flow, then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
-| `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet | |
+| `make handoff` | Build the hand-off views of the layout of record in `build/handoff` and read each back (below) | about 10 minutes on 4 threads |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS | about 1 minute |
+
+`make handoff` builds the views for chip integration from the layout of
+record, which is the flow variant `HANDOFF_VARIANT` (by default `eco`) with
+sign-off's extraction of it in `HANDOFF_PARASITICS` (by default
+`build/signoff/eco/parasitics`). It writes these files to `build/handoff`
+and prints what it wrote.
+
+| File | View |
+|---|---|
+| `freesia_tm.gds` | Layout |
+| `freesia_tm.v`, `freesia_tm.pg.v` | Final netlist, and the same with supply pins on every cell for LVS |
+| `freesia_tm.lef` | Abstract with the signal pins as placed, the supply pins on TopMetal1 and TopMetal2 at the six taps per rail, obstructions of Metal1 to Metal5 over the core and wherever a wire runs outside it, and the supply straps as obstructions elsewhere |
+| `freesia_tm_slow_1p08V_125C.lib`, `_typ_1p20V_25C.lib`, `_fast_1p32V_m40C.lib` | Timing model of the functional mode, with the block's area and leakage |
+| `freesia_tm_slow_1p08V_125C.spef`, `_typ_1p20V_25C.spef`, `_fast_1p32V_m40C.spef` | Sign-off's parasitics |
+| `freesia_tm_func.sdc`, `_shift.sdc`, `_capture.sdc`, `freesia_tm_ports.sdc` | Constraints at the block's ports for each mode, copied from `constraints/integration` |
+| `power_taps.toml` | The taps as `scripts/power_taps.tcl` prints them from the layout |
+
+Each timing model is written in an OpenROAD session of its own with one
+corner loaded, on sign-off's parasitics and without port drivers. The views
+are then read back: OpenROAD checks the LEF's pins, taps and obstructions,
+KLayout the GDS's outline and cells, and OpenSTA times each model with the
+functional constraints in `tests/cases/handoff/freesia_tm_top.v`, which
+puts registers on four inputs and four outputs of the block. Any error
+stops make. On the eco variant of runs/020 it took 9 to 10 minutes with 4
+threads, and each OpenROAD session used up to 3.2 GB.
+
+The LEF abstract and the three timing models are also committed in
+`views/`, and sign-off's `rebuilt` check compares them with those in
+`build/handoff`. After the layout of record changes, run `make handoff`,
+copy the four files to `views/` and commit them.
 
 `build/` is scratch space: make it a link to a cache folder if you want
 results kept outside the checkout. A fresh checkout dates every file at
@@ -159,9 +189,10 @@ of its inputs.
 | `rtl/` | SystemVerilog RTL, one module per file, top `freesia_tm` |
 | `tb/`, `model/` | Top-level testbench, reference model, Murphi models in `model/murphi` |
 | `tests/` | Four-state check, unit benches, SRAM-check bench, scan shift simulation, bad inputs for the own checks in `tests/cases` |
-| `constraints/` | SDC for the `func`, `shift` and `capture` modes, and the flow's SDC |
+| `constraints/` | SDC for the `func`, `shift` and `capture` modes, the flow's SDC, and the modes' constraints at the block's ports for integration in `constraints/integration` |
+| `views/` | LEF abstract and timing models of the layout of record, written by `make handoff` |
 | `flow/` | Flow settings and Tcl hooks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | Floorplan and scan check, chain description, clock, hold-share and utilisation checks, clock skew on global-route parasitics (`clock_groute.tcl`), supply taps, placed timing summary, the hand-off timing table of the integration notes (`timing_table.py`), cell count, layout pictures |
+| `scripts/` | Floorplan and scan check, chain description, clock, hold-share and utilisation checks, clock skew on global-route parasitics (`clock_groute.tcl`), supply taps, placed timing summary, the hand-off timing table of the integration notes (`timing_table.py`), cell count, layout pictures, hand-off views and their read-back (`handoff_*`) |
 | `doc/` | Specification, interface, design review, test plan, integration notes |
 | `runs/` | Run table and records |
