@@ -116,10 +116,11 @@ ir-shift: $(FINAL)
 	signoff run signoff/freesia_tm_shift.toml --only power,ir --out build/signoff/shift -j $(SIGNOFF_CORES)
 
 # Build the hand-off views of the layout of record into build/handoff and read each back
-# HANDOFF_VARIANT names the flow variant, and HANDOFF_PARASITICS sign-off's extraction of it.
-# Each Liberty view is written in an OpenROAD session of its own, one corner loaded.
-HANDOFF_VARIANT ?= eco
-HANDOFF_PARASITICS ?= build/signoff/$(HANDOFF_VARIANT)/parasitics
+# HANDOFF_VARIANT names the flow variant, and HANDOFF_PARASITICS sign-off's extraction of it; both
+# are those of the layout of record unless set. Each Liberty view is written in an OpenROAD session
+# of its own, one corner loaded.
+HANDOFF_VARIANT ?= $(notdir $(RESULTS))
+HANDOFF_PARASITICS ?= $(PARASITICS)
 HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/freesia_tm/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF = build/handoff

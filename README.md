@@ -146,10 +146,10 @@ protocol models.
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS | about 1 minute |
 
 `make handoff` builds the views for chip integration from the layout of
-record, which is the flow variant `HANDOFF_VARIANT` (by default `eco`) with
-sign-off's extraction of it in `HANDOFF_PARASITICS` (by default
-`build/signoff/eco/parasitics`). It writes these files to `build/handoff`
-and prints what it wrote.
+record and sign-off's extraction of it in `build/signoff/freesia_tm/parasitics`,
+so run `signoff` first. For another layout, set the flow variant in
+`HANDOFF_VARIANT` and the folder of its extraction in `HANDOFF_PARASITICS`.
+It writes these files to `build/handoff` and prints what it wrote.
 
 | File | View |
 |---|---|
