@@ -509,8 +509,8 @@ block.
      - East-west
      - 2.2 um, each rail at 75.6 um
      - VSS at y = 32.5 + 75.6\ *k* (23 straps), VDD at y = 70.3 + 75.6\ *k*
-       (22 straps), from x = 17.76 to 6,107.04. These straps are the
-       block's supply pins
+       (22 straps), from x = 17.76 to 6,107.04. The LEF abstract gives
+       the block's supply pins on them only at the six taps below
 
 The IR analysis feeds each rail at six taps, each a 2.2 um square on the
 TopMetal2 strap of that rail nearest the centre line. ``make power-taps``
@@ -518,7 +518,9 @@ TopMetal2 strap of that rail nearest the centre line. ``make power-taps``
 ``signoff/freesia_tm_common.toml`` holds them. They were printed for the
 floorplan of an earlier die 56 um wider, and still lie on the same two
 straps of the layout of record, up to 52 um east of an even spacing along
-its straps.
+its straps. The LEF abstract puts its supply pins at the taps that
+``make power-taps`` prints for the layout of record itself, at x = 525.20,
+1,540.08, 2,554.96, 3,569.84, 4,584.72 and 5,599.60 on the same straps.
 
 .. list-table:: Supply taps (um)
    :header-rows: 1
