@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Parasitics without the first net
-# Rerun: bash tests/cases/handoff/drop_net.sh build/signoff/eco/parasitics/slow_1p08V_125C.spef BROKEN_SPEF, then
+# Rerun: bash tests/cases/handoff/drop_net.sh build/signoff/freesia_tm/parasitics/slow_1p08V_125C.spef BROKEN_SPEF, then
 # HANDOFF_ODB=build/flow/results/ihp-sg13g2/freesia_tm/eco/6_final.odb HANDOFF_CORNER=slow_1p08V_125C
 # HANDOFF_SPEF=BROKEN_SPEF HANDOFF_LIBERTY=BROKEN_LIB openroad -exit -no_init scripts/handoff_liberty.tcl, which must fail.
 set -euo pipefail
