@@ -509,8 +509,8 @@ block.
      - East-west
      - 2.2 um, each rail at 75.6 um
      - VSS at y = 32.5 + 75.6\ *k* (23 straps), VDD at y = 70.3 + 75.6\ *k*
-       (22 straps), from x = 17.76 to 6,107.04. These straps are the
-       block's supply pins
+       (22 straps), from x = 17.76 to 6,107.04. The LEF abstract gives
+       the block's supply pins on them only at the six taps below
 
 The IR analysis feeds each rail at six taps, each a 2.2 um square on the
 TopMetal2 strap of that rail nearest the centre line. ``make power-taps``
@@ -518,7 +518,9 @@ TopMetal2 strap of that rail nearest the centre line. ``make power-taps``
 ``signoff/freesia_tm_common.toml`` holds them. They were printed for the
 floorplan of an earlier die 56 um wider, and still lie on the same two
 straps of the layout of record, up to 52 um east of an even spacing along
-its straps.
+its straps. The LEF abstract puts its supply pins at the taps that
+``make power-taps`` prints for the layout of record itself, at x = 525.20,
+1,540.08, 2,554.96, 3,569.84, 4,584.72 and 5,599.60 on the same straps.
 
 .. list-table:: Supply taps (um)
    :header-rows: 1
@@ -653,12 +655,38 @@ netlist, the SPEF and the chain description all follow the placement.
    * - SPEF, slow, typical and fast
      - The extracted parasitics that sign-off timed, for flat timing
    * - SDC, ``func``, ``shift`` and ``capture``
-     - The block's constraints in each mode
+     - The block's constraints in each mode as you apply them at its
+       ports
    * - Netlist
      - The routed gate netlist, for flat timing and simulation
    * - Power-aware netlist
      - The same netlist with its supply connections, for chip LVS and
        power-aware simulation
+
+The files are named ``freesia_tm`` with the corner or mode, and the LEF
+abstract and the three Liberty views are also kept in ``views/``.
+
+The abstract has the signal pins where they are placed and the supply pins
+at the six taps per rail, each tap a TopMetal2 pin on the strap and a
+TopMetal1 pin on the nearest strap of the same rail, both 75.6 um long.
+Metal1 to Metal5 are obstructed over the whole core and wherever a wire of
+the block runs between the core and the die's edge. On TopMetal1 and
+TopMetal2 the obstructions are the block's own straps, so that your grid
+can reach the taps.
+
+The Liberty views are written on the sign-off parasitics. Their arcs start
+at the clock ports and include the block's insertion delay, which the
+clock pins give as clock-tree arcs, so build your tree to allow for it.
+They carry the block's 5% derates, so don't derate them again. They have
+no arcs on ``scan_mode``, ``scan_en`` and ``scan_out``, which the
+functional mode holds still, nor on the inputs that the block does not
+read.
+
+The SDC files hold clocks, uncertainty, budgets, case analysis and the
+exceptions, each with its reason. The block's own constraints also name
+pins inside it (the test clock's root muxes in ``func`` and the four
+shift-group clocks on its clock gates), and those lines are left out, so
+take the block's own constraints from ``constraints/`` for flat timing.
 
 The chain description for the test team is *Scan chains*.
 
