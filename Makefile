@@ -117,15 +117,20 @@ ir-shift: $(FINAL)
 
 # Build the hand-off views of the layout of record into build/handoff and read each back
 # HANDOFF_VARIANT names the flow variant, and HANDOFF_PARASITICS sign-off's extraction of it; both
-# are those of the layout of record unless set. Each Liberty view is written in an OpenROAD session
-# of its own, one corner loaded.
+# are those of the layout of record unless set. The extraction runs here in a folder of its own,
+# because sign-off's rebuilt check compares the committed views with these, so they come first.
+# Each Liberty view is written in an OpenROAD session of its own, one corner loaded.
 HANDOFF_VARIANT ?= $(notdir $(RESULTS))
-HANDOFF_PARASITICS ?= $(PARASITICS)
+HANDOFF_PARASITICS ?= build/signoff/views/parasitics
 HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/freesia_tm/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF = build/handoff
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 4
-handoff: $(HANDOFF_RESULTS)/6_final.odb
+build/signoff/views/parasitics/slow_1p08V_125C.spef: $(FINAL)
+	signoff run $(CONFIG) --only parasitics --out build/signoff/views -j $(SIGNOFF_CORES)
+	test -f $@
+
+handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_PARASITICS)/slow_1p08V_125C.spef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/freesia_tm.gds
@@ -154,10 +159,11 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 	done
 	ls -l $(HANDOFF)
 
-# Rebuild to GDS and run the whole sign-off and the project's own checks
+# Rebuild the layout of record and its hand-off views, and run the whole sign-off and the project's own checks
 # Every step runs even when an earlier one fails, so that one run shows every miss.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory ir-shift || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
