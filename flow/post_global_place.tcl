@@ -1,6 +1,7 @@
 # Global placement hook
 
-# Stitch the scan chains, then check the placement
+# Stitch the scan chains and buffer the scan enable, then check the placement
 # The checks read the stitched database, so the scan ports' constraints are judged with their chains in place.
 source [file join $::env(FREESIA_FLOW) scan.tcl]
+source [file join $::env(FREESIA_FLOW) scan_enable.tcl]
 source [file join $::env(FREESIA_FLOW) check_place.tcl]
