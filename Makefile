@@ -99,9 +99,12 @@ clock-report: $(FINAL)
 	CLOCK_SPEF_FAST=$(PARASITICS)/fast_1p32V_m40C.spef openroad -exit -no_init scripts/clock_report.tcl
 
 # Draw the final layout for runs/: units by colour from the database, routing layers from the GDS
+# The IR map reads the supply pins' voltages of the last signoff run on that database.
 pictures: $(FINAL)
 	openroad -python -exit scripts/layout_picture.py $(RESULTS)/6_final.odb runs/final.png 1400
 	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds runs/routed.png 1400
+	openroad -python -exit scripts/ir_picture.py $(RESULTS)/6_final.odb $(dir $(PARASITICS))ir \
+		signoff/freesia_tm_common.toml runs/ir.png 1000
 
 # Measure the hold-buffer share of cell area in every mode
 hold-share: $(FINAL)
