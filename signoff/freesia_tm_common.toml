@@ -45,10 +45,10 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 # Supply taps
 # The six TopMetal2 taps per rail are printed by scripts/power_taps.tcl
 # (make power-taps) from the floorplan database; these lines are its output
-# for the die of commit 0af782e.
+# for the floorplan of commit 55711b8 (die 6,125 x 1,750 um).
 [power]
-sources.VDD = [["TopMetal2", 529.88, 901.90], ["TopMetal2", 1554.12, 901.90], ["TopMetal2", 2578.36, 901.90], ["TopMetal2", 3602.60, 901.90], ["TopMetal2", 4626.84, 901.90], ["TopMetal2", 5651.08, 901.90]]
-sources.VSS = [["TopMetal2", 529.88, 864.10], ["TopMetal2", 1554.12, 864.10], ["TopMetal2", 2578.36, 864.10], ["TopMetal2", 3602.60, 864.10], ["TopMetal2", 4626.84, 864.10], ["TopMetal2", 5651.08, 864.10]]
+sources.VDD = [["TopMetal2", 525.20, 901.90], ["TopMetal2", 1540.08, 901.90], ["TopMetal2", 2554.96, 901.90], ["TopMetal2", 3569.84, 901.90], ["TopMetal2", 4584.72, 901.90], ["TopMetal2", 5599.60, 901.90]]
+sources.VSS = [["TopMetal2", 525.20, 864.10], ["TopMetal2", 1540.08, 864.10], ["TopMetal2", 2554.96, 864.10], ["TopMetal2", 3569.84, 864.10], ["TopMetal2", 4584.72, 864.10], ["TopMetal2", 5599.60, 864.10]]
 
 # Layout decks
 # The kit's extra DRC rules run on one core and took over an hour on this die; over 10,000 cells a
