@@ -879,7 +879,7 @@ Signals are routed on Metal2 to Metal5. The SRAMs' supplies (``VDD!``,
      - 2.2 um at 75.6 um
      - Straps running north-south, offset 13.6 um
    * - TopMetal2
-     - 2.2 um at 75.6 um
+     - 4.0 um at 75.6 um
      - Straps running east-west, offset 13.6 um, ending in supply pins on
        the die edge
    * - Metal5
@@ -895,3 +895,20 @@ the bar at each workload's own power is 1.6%. Shift toggles every flop,
 including configuration registers that traffic leaves still, so both
 workloads are analysed. The ``workload`` bench run gives the traffic
 activity and the ``shift_power`` run the shift activity.
+
+The block is fed by six taps per rail on the TopMetal2 strap of that rail
+nearest the die's centre line, VDD at y = 901.9 um and VSS at 864.1 um.
+They stand at equal steps of 1,014.88 um along the strap, from x = 525.2 um
+to 5,599.6 um, and ``make power-taps`` prints them for the sign-off
+configuration from the floorplan database.
+
+At the traffic workload the block draws about 135 mA, so each tap carries
+about 22 mA into a single strap. Almost all of the drop arises in the
+TopMetal2 straps and in the TopVia2 cuts where they cross the TopMetal1
+straps. The via stacks and Metal1 below TopMetal1 take only a few percent
+of the loss. The
+TopMetal2 straps are therefore 4 um wide, which leaves room for two TopVia2
+cuts (0.9 um square, 1.06 um apart, enclosed by 0.5 um) in each crossing
+with a 2.2 um TopMetal1 strap. The grid keeps at least 10% margin to the
+1.6% bar on each rail, so the drop at the traffic workload must be at most
+1.44%.
