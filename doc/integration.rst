@@ -507,20 +507,24 @@ block.
        x = 69.16 + 75.6\ *k* (80 straps), over the core height
    * - TopMetal2
      - East-west
-     - 2.2 um, each rail at 75.6 um
+     - 4.0 um, each rail at 75.6 um
      - VSS at y = 32.5 + 75.6\ *k* (23 straps), VDD at y = 70.3 + 75.6\ *k*
        (22 straps), from x = 17.76 to 6,107.04. The LEF abstract gives
        the block's supply pins on them only at the six taps below
 
-The IR analysis feeds each rail at six taps, each a 2.2 um square on the
-TopMetal2 strap of that rail nearest the centre line. ``make power-taps``
-(``scripts/power_taps.tcl``) prints them, and
-``signoff/freesia_tm_common.toml`` holds them. They were printed for the
-floorplan of an earlier die 56 um wider, and still lie on the same two
-straps of the layout of record, up to 52 um east of an even spacing along
-its straps. The LEF abstract puts its supply pins at the taps that
-``make power-taps`` prints for the layout of record itself, at x = 525.20,
-1,540.08, 2,554.96, 3,569.84, 4,584.72 and 5,599.60 on the same straps.
+The layout of record (run 020) has 2.2 um TopMetal2 straps with one
+TopVia2 cut at each crossing with TopMetal1. The flow now draws them 4.0 um
+wide with two cuts (run 021), so the next routed layout has the straps of
+the table.
+
+The IR analysis feeds each rail at six taps, each a square of the strap's
+width on the TopMetal2 strap of that rail nearest the centre line. ``make
+power-taps`` (``scripts/power_taps.tcl``) prints them, and
+``signoff/freesia_tm_common.toml`` holds them. They stand at even steps of
+1,014.88 um along the straps, and the LEF abstract puts its supply pins at
+the same points. Run 020 was analysed at the taps of an earlier die 56 um
+wider, up to 52 um east of these, and run 021 found that this moves the
+drop by less than 0.1 mV.
 
 .. list-table:: Supply taps (um)
    :header-rows: 1
@@ -530,10 +534,10 @@ its straps. The LEF abstract puts its supply pins at the taps that
      - x of the six taps
    * - VDD
      - TopMetal2, y = 901.90
-     - 529.88, 1,554.12, 2,578.36, 3,602.60, 4,626.84, 5,651.08
+     - 525.20, 1,540.08, 2,554.96, 3,569.84, 4,584.72, 5,599.60
    * - VSS
      - TopMetal2, y = 864.10
-     - 529.88, 1,554.12, 2,578.36, 3,602.60, 4,626.84, 5,651.08
+     - 525.20, 1,540.08, 2,554.96, 3,569.84, 4,584.72, 5,599.60
 
 Your grid must deliver each rail at these six points, and a point carries
 about 28 mA on average at 1.25 times the traffic workload. Nothing in the
@@ -588,6 +592,12 @@ together. Treat this as an open item of the block, because the 2% cannot
 be closed at the chip level until the block's own drop is lower. The
 traffic figures come from ``signoff``'s ``ir`` check and the shift figures
 from ``make ir-shift``, both in run 020.
+
+The 4.0 um straps lower the block's share. On a copy of the layout of
+record with the new straps and taps, the trial of run 021 read 0.999% on
+VDD and 0.954% on VSS at the traffic workload, that is 1.249% and 1.193% at
+1.25 times, which would leave the levels above 0.75% and 0.81%. These are
+estimates until ``signoff`` reads a routed layout with the new grid.
 
 Figures that are estimates
 --------------------------
