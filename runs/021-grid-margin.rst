@@ -162,8 +162,7 @@ database holds the same stacks, stripes and counts as the layout of record
 (1,760 crossings on VDD, 1,863 on VSS), except the TopMetal2 width and
 those vias.
 
-The kit's rules for the new shapes, checked by reading them rather than
-running the decks on the full chip:
+The kit's rules for the new shapes, read from its tech LEF and DRC decks:
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +194,16 @@ running the decks on the full chip:
    * - TM2.d, maximum density
      - 70%
      - 10.6%
+
+The decks were not run on the full chip. A scratch script cut four clips
+out of the new floorplan database's grid on Metal5 to TopMetal2: both die
+corners, the first VDD and VSS taps, and part of the north SRAM strip with
+its Metal5 stripes, holding 254 TopVia2 and 1,818 TopVia1 cuts. The kit's
+``run_drc.py`` with the tables ``topvia1``, ``topmetal1``, ``topvia2``,
+``topmetal2`` and ``metalslits`` found no violation on them. A first cut of
+the clips split vias at their edges, and the deck flagged those cuts
+(TV2.a, TV2.c, TV2.d and TM1.a), so the clips were moved to run between
+shapes.
 
 The grid misses the minimum densities TM1.c and TM2.c (25%) before and
 after the change. TopMetal1 covers 5.8% of the core, and TopMetal2 5.8%
@@ -257,8 +266,8 @@ What was not run
 No layout was routed with the new grid, so ``signoff``'s ``ir``, ``grid``,
 ``routing`` and ``drc`` checks have not judged it. On the next routed
 layout they must confirm that the traffic drop is at most 1.44% on each
-rail, and that the DRC deck and the router's checker pass the new straps
-and vias. The shift workload (0.371% on the old grid) was not analysed
+rail, and that the full DRC deck and the router's checker pass the new
+straps and vias. The shift workload (0.371% on the old grid) was not analysed
 again. The trial ran on a copy of the routed database, whose via stacks and
 cells stay as they were routed, and its sources follow the solver's nodes
 as described above, so its figures are estimates until sign-off reads the
