@@ -142,13 +142,16 @@ The VDD drop for each grid, with the old taps:
      - 6.188
      - 0.516%
 
-At 3.0 um, with one cut still, the drop is only 6% under the 1.44% bar. At 4.0 um a crossing with a 2.2 um TopMetal1 strap takes two cuts,
-and the drop falls by a third. Wider TopMetal1 straps help as well, but the
-flow's via stacks from Metal1 follow the strap's width. A wider TopMetal1
-strap would thus widen the via arrays on Metal2 to Metal5 under every strap,
-where signals are routed, and the trial above leaves those stacks
-unchanged, so it reads those rows too low. TopMetal2 has nothing but TopVia2
-below it.
+At 3.0 um, with one cut still, the drop is only 6% under the 1.44% bar.
+At 4.0 um a crossing with a 2.2 um TopMetal1 strap takes two cuts, and the
+drop falls by a third. Wider TopMetal1 straps help as well, but the flow's
+via stacks from Metal1 follow the strap's width. With 4.0 um TopMetal1
+straps, ``pdngen`` on the floorplan database drew 4.0 um stacks of ten cuts
+a level (``via1_2_4000_440_1_10_410_410`` and up) in place of 2.2 um stacks
+of five, so the via arrays on Metal2 to Metal5 would grow under every
+strap, where signals are routed. (The trial kept the old stacks in those rows,
+which matters little, since the stacks carry 4% of the loss.) TopMetal2
+has nothing but TopVia2 below it, so the change widens only TopMetal2.
 
 Change
 ------
