@@ -903,10 +903,10 @@ to 5,599.6 um, and ``make power-taps`` prints them for the sign-off
 configuration from the floorplan database.
 
 At the traffic workload the block draws about 135 mA, so each tap carries
-about 22 mA into a single strap. Almost all of the drop arises in the
-TopMetal2 straps and in the TopVia2 cuts where they cross the TopMetal1
-straps. The via stacks and Metal1 below TopMetal1 take only a few percent
-of the loss. The
+about 22 mA into a single strap. Four fifths of the grid's loss arises in
+the TopMetal2 straps and in the TopVia2 cuts where they cross the
+TopMetal1 straps, most of it near the taps. The TopMetal1 straps take a
+seventh, and the via stacks and Metal1 below them only a few percent. The
 TopMetal2 straps are therefore 4 um wide, which leaves room for two TopVia2
 cuts (0.9 um square, 1.06 um apart, enclosed by 0.5 um) in each crossing
 with a 2.2 um TopMetal1 strap. The grid keeps at least 10% margin to the

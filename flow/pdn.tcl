@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 follows the rows, TopMetal1 straps run north-south and TopMetal2 straps east-west.
 # The TopMetal2 straps end in pins on the die edge, which carry the supply taps.
 # TopMetal2 is 4 um wide so that each crossing takes two TopVia2 cuts. At 2.2 um, with one cut,
-# the straps and those cuts near the six taps carried four fifths of the drop (runs/021).
+# those straps and cuts took four fifths of the grid's loss (runs/021).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6

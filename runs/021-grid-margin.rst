@@ -64,7 +64,8 @@ drawn widths) splits the 2.08 mW lost in the VDD grid by layer:
 The sum agrees with the average drop times the current (14.9 mV at
 134.6 mA, 2.01 mW). The TopMetal2 straps and their single TopVia2 cuts
 carry four fifths of the loss, and the layers that signals use take almost
-nothing.
+nothing. Of the TopMetal2 and TopVia2 loss, 96% lies on the one strap that
+holds the taps and 78% within 150 um of a tap.
 
 Trial on the routed database
 ----------------------------
