@@ -143,7 +143,7 @@ protocol models.
 | `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about three hours of flow, then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
 | `make handoff` | Build the hand-off views of the layout of record in `build/handoff` and read each back (below) | about 10 minutes on 4 threads |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
-| `make pictures` | The two layout pictures of `runs/` from the final database and GDS | about 1 minute |
+| `make pictures` | The two layout pictures of `runs/` from the final database and GDS, and the IR drop map `runs/ir.png` from the last `signoff` run | about 1 minute |
 
 `make handoff` builds the views for chip integration from the layout of
 record and sign-off's extraction of it in `build/signoff/freesia_tm/parasitics`,
@@ -193,6 +193,6 @@ of its inputs.
 | `views/` | LEF abstract and timing models of the layout of record, written by `make handoff` |
 | `flow/` | Flow settings and Tcl hooks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | Floorplan and scan check, chain description, clock, hold-share and utilisation checks, clock skew on global-route parasitics (`clock_groute.tcl`), supply taps, placed timing summary, the hand-off timing table of the integration notes (`timing_table.py`), cell count, layout pictures, hand-off views and their read-back (`handoff_*`) |
+| `scripts/` | Floorplan and scan check, chain description, clock, hold-share and utilisation checks, clock skew on global-route parasitics (`clock_groute.tcl`), supply taps, placed timing summary, the hand-off timing table of the integration notes (`timing_table.py`), cell count, layout pictures, IR drop map, hand-off views and their read-back (`handoff_*`) |
 | `doc/` | Specification, interface, design review, test plan, integration notes |
 | `runs/` | Run table and records |
