@@ -160,8 +160,8 @@ Change
 ``flow/pdn.tcl`` makes the TopMetal2 straps 4.0 um wide, at the same
 75.6 um pitch and 13.6 um offset, so their centre lines do not move.
 ``pdngen`` then places ``via6_7_2200_4000_2_1_1960_1960`` (two TopVia2
-cuts) at each crossing. ``make floorplan NUM_CORES=4`` ran in this build
-folder from synthesis, with no warning from ``pdngen``, and the floorplan
+cuts) at each crossing. ``make floorplan NUM_CORES=4`` ran from synthesis
+in an empty build folder, with no warning from ``pdngen``, and the floorplan
 database holds the same stacks, stripes and counts as the layout of record
 (1,760 crossings on VDD, 1,863 on VSS), except the TopMetal2 width and
 those vias.
