@@ -2,6 +2,14 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
+# Write the test modes' constraints at each corner
+# They are resolved on the source database before this session loads it, so that no two large
+# sessions run at once. The repair touches no clock net, so the registers that the port budgets
+# refer to keep their clock arrival.
+source [file join $::env(FREESIA_FLOW) mode_constraints.tcl]
+set ::mode_constraints [file join $::env(OBJECTS_DIR) mode_constraints]
+write_mode_constraints $::env(ECO_SOURCE) $::mode_constraints
+
 # Load the routed database with a scene for each mode and corner
 set ::repair_in_modes 1
 source [file join $::env(FREESIA_FLOW) functional_mode.tcl]
@@ -14,13 +22,14 @@ foreach corner {slow fast} {
 read_db $::env(ECO_SOURCE)
 source [file join $::env(FREESIA_FLOW) layer_rc.tcl]
 
-# Read the extracted parasitics into every scene
-# OpenSTA keeps parasitics by scene, so each file is read once for each mode. Without files the
-# placement estimate stands in, which serves a trial on an unrouted database.
+# Read the extracted parasitics into the functional scenes
+# OpenSTA keeps parasitics by scene, so each file is read once for each mode. The test scenes get
+# theirs with their constraints (flow/repair_modes.tcl). Without files the placement estimate
+# stands in, which serves a trial on an unrouted database.
 set extracted [expr {[env_var_exists_and_non_empty ECO_SPEF_SLOW] && [env_var_exists_and_non_empty ECO_SPEF_FAST]}]
 if {$extracted} {
-  foreach scene [sta::scenes] {
-    set spef $::env(ECO_SPEF_[string toupper [lindex [split $scene _] end]])
+  foreach scene {slow fast} {
+    set spef $::env(ECO_SPEF_[string toupper $scene])
     puts "eco: reading $spef for $scene"
     read_spef -corner $scene $spef
   }
@@ -33,6 +42,11 @@ set_propagated_clock [all_clocks]
 if {!$extracted} {
   estimate_parasitics -placement
 }
+
+# Time recovery, removal and clock-gating checks as sign-off does
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -68,6 +82,11 @@ if {$routed} {
   global_route -start_incremental
 }
 source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
+
+# Stop after the repair when only its timing is wanted
+if {[info exists ::eco_timing_only]} {
+  return
+}
 
 # Legalise the new and resized cells around the others
 # Every cell that the repair left alone is locked, so that only new and resized cells move.

@@ -1,34 +1,7 @@
 # Timing repair in every mode
 
-# Write one test mode's constraints with its port budgets resolved
-# The port budgets in constraints/freesia_tm_ports.sdc follow the clock arrival of the register
-# nearest the mean (at_mean_arrival). That measure reads every clock path of the session, and in a
-# session that holds another mode it meets that mode's clocks and stops. Each test mode is therefore
-# read in a session of its own, started from this file with REPAIR_MODES_SDC set, and written out.
-if {[info exists ::env(REPAIR_MODES_SDC)]} {
-  define_corners slow fast
-  foreach corner {slow fast} {
-    foreach library $::env([string toupper $corner]_LIB_FILES) {
-      read_liberty -corner $corner $library
-    }
-  }
-  read_db $::env(REPAIR_MODES_ODB)
-  source [file join $::env(PLATFORM_DIR) setRC.tcl]
-  # An ECO resolves the budgets on sign-off's extracted parasitics, as sign-off does; with placement
-  # estimates the ECO of runs/018 saw shift hold misses at input ports that sign-off did not.
-  if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
-    }
-  } else {
-    estimate_parasitics -placement
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(REPAIR_MODES_SDC)
-  write_sdc -no_timestamp $::env(REPAIR_MODES_OUT)
-  puts "repair_modes: wrote $::env(REPAIR_MODES_OUT)"
-  exit
-}
+# Load the writer of the test modes' constraints
+source [file join $::env(FREESIA_FLOW) mode_constraints.tcl]
 
 # Report each mode's worst slack, total negative slack and failing endpoints
 proc ::repair_modes_report {when} {
@@ -132,35 +105,44 @@ if {![info exists ::repair_modes_report_only]} {
 
 # Load the test modes' constraints once a session
 # Commands of an SDC go to the mode of the current scene, so the scene is chosen before each read.
+# An ECO writes them from its source database before it loads that itself. Elsewhere the session's
+# database is written out for the writing sessions.
 if {![info exists ::repair_modes_loaded]} {
-  set scratch [file join $::env(OBJECTS_DIR) repair_modes]
-  file mkdir $scratch
-  file delete $scratch/shift.sdc $scratch/capture.sdc
-  write_db [file join $scratch modes.odb]
-  set jobs {}
-  foreach mode {shift capture} {
-    set sdc [file join $::env(FREESIA_ROOT) constraints freesia_tm_$mode.sdc]
-    lappend jobs "env REPAIR_MODES_SDC=$sdc REPAIR_MODES_ODB=$scratch/modes.odb REPAIR_MODES_OUT=$scratch/$mode.sdc\
-      openroad -exit -no_init -no_splash -threads 1 [info script] > $scratch/$mode.log 2>&1 &"
+  if {![info exists ::mode_constraints]} {
+    set ::mode_constraints [file join $::env(OBJECTS_DIR) mode_constraints]
+    file mkdir $::mode_constraints
+    write_db [file join $::mode_constraints modes.odb]
+    write_mode_constraints [file join $::mode_constraints modes.odb] $::mode_constraints
+    file delete [file join $::mode_constraints modes.odb]
   }
-  puts "repair_modes: writing the shift and capture constraints in sessions of their own"
-  exec sh -c "[join $jobs \n]\nwait"
   foreach mode {shift capture} {
-    if {![file exists [file join $scratch $mode.sdc]]} {
-      error "repair_modes: no $mode constraints, see [file join $scratch $mode.log]"
+    foreach corner {slow fast} {
+      sta::set_cmd_scene ${mode}_$corner
+      read_sdc [file join $::mode_constraints ${mode}_$corner.sdc]
     }
-    sta::set_cmd_scene ${mode}_slow
-    read_sdc [file join $scratch $mode.sdc]
   }
   sta::set_cmd_scene slow
-  file delete [file join $scratch modes.odb]
+
+  # Read the test scenes' parasitics after their constraints
+  # A port load that arrives after the first timing update does not reach the net's reduced
+  # parasitics until they are read again, so the test scenes get theirs only now.
+  if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+    foreach mode {shift capture} {
+      foreach corner {slow fast} {
+        puts "repair_modes: reading $::env(ECO_SPEF_[string toupper $corner]) for ${mode}_$corner"
+        read_spef -corner ${mode}_$corner $::env(ECO_SPEF_[string toupper $corner])
+      }
+    }
+  } else {
+    estimate_parasitics -placement
+  }
   set ::repair_modes_loaded 1
 }
 repair_modes_report before
 
 # Stop here when only the report is wanted
+# The functional mode keeps its test inputs held, as the repair times it.
 if {[info exists ::repair_modes_report_only]} {
-  unset_case_analysis [get_ports {scan_mode scan_en}]
   return
 }
 

@@ -1,0 +1,47 @@
+# Test-mode constraints by corner
+
+# Write one test mode's constraints at one corner with its port budgets resolved
+# The port budgets in constraints/freesia_tm_ports.sdc follow the clock arrival of the register
+# nearest the mean (at_mean_arrival), which reads every clock path of the session. Sign-off reads
+# each mode at each corner in a session of its own, so the same is done here: this file starts
+# itself with MODE_SDC and MODE_CORNER set, loads that corner alone and writes the result.
+if {[info exists ::env(MODE_SDC)]} {
+  set corner $::env(MODE_CORNER)
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $::env(MODE_ODB)
+  set spef ECO_SPEF_[string toupper $corner]
+  if {[info exists ::env($spef)]} {
+    read_spef $::env($spef)
+  } else {
+    source [file join $::env(PLATFORM_DIR) setRC.tcl]
+    estimate_parasitics -placement
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+  write_sdc -no_timestamp $::env(MODE_OUT)
+  puts "mode_constraints: wrote $::env(MODE_OUT)"
+  exit
+}
+
+# Resolve both test modes at both corners, one session at a time
+proc write_mode_constraints {odb folder} {
+  file mkdir $folder
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
+  foreach mode {shift capture} {
+    foreach corner {slow fast} {
+      set sdc [file join $::env(FREESIA_ROOT) constraints freesia_tm_$mode.sdc]
+      set out [file join $folder ${mode}_$corner.sdc]
+      set log [file join $folder ${mode}_$corner.log]
+      file delete $out
+      puts "mode_constraints: writing $mode at the $corner corner"
+      catch {exec env MODE_SDC=$sdc MODE_CORNER=$corner MODE_ODB=$odb MODE_OUT=$out \
+        openroad -exit -no_init -no_splash -threads $threads [file join $::env(FREESIA_FLOW) mode_constraints.tcl] \
+        > $log 2>@1}
+      if {![file exists $out]} {
+        error "mode_constraints: no $mode constraints at the $corner corner, see $log"
+      }
+    }
+  }
+}
