@@ -14,7 +14,7 @@ export TMPDIR ?= /tmp
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final eco abstract clean
+.PHONY: synth floorplan place cts route final eco eco-view abstract clean
 
 synth:
 	$(ORFS) synth
@@ -45,17 +45,27 @@ final: route
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/freesia_tm/parasitics
+ECO_SOURCE ?= $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_FROM)/6_final.odb
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_VARIANT)
+ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
+	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef \
+	SETUP_REPAIR_ITERATIONS=40 HOLD_SETUP_MARGIN=0.5
 eco:
 	test "$(ECO_FROM)" != "$(ECO_VARIANT)"
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	ECO_SOURCE=$(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_FROM)/6_final.odb \
-	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \
-	ECO_SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef \
-	SETUP_REPAIR_ITERATIONS=40 HOLD_SETUP_MARGIN=0.5 \
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_SETTINGS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# Compare the repair session's timing with sign-off's
+# The session loads the database of ECO_FROM as make eco does and stops before the repair.
+# SIGNOFF_TIMING holds sign-off's timing of that database on SIGNOFF_PARASITICS.
+SIGNOFF_TIMING ?= $(dir $(abspath $(SIGNOFF_PARASITICS)))timing
+VIEW_LOGS = $(WORK)/logs/ihp-sg13g2/freesia_tm/$(ECO_FROM)_view
+eco-view:
+	$(ECO_SETTINGS) ECO_VIEW_SIGNOFF=$(abspath $(SIGNOFF_TIMING)) ECO_VIEW_SLACKS=$(VIEW_LOGS)/slacks.tsv \
+	$(ORFS) FLOW_VARIANT=$(ECO_FROM)_view run RUN_SCRIPT=$(ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=compare_views
 
 # Write the block's LEF abstract and Liberty view
 # The flow loads one corner at a time, so each timing view is written in a session of its own.
