@@ -14,7 +14,7 @@ export TMPDIR ?= /tmp
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final eco eco-view abstract clean
+.PHONY: synth floorplan place cts route final eco eco-timing eco-view abstract clean
 
 synth:
 	$(ORFS) synth
@@ -57,6 +57,11 @@ eco:
 	$(ECO_SETTINGS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# Repair as make eco does, but stop before legalisation, to judge the repair on its own
+eco-timing:
+	ECO_TIMING_ONLY=1 $(ECO_SETTINGS) \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_timing run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 
 # Compare the repair session's timing with sign-off's
 # The session loads the database of ECO_FROM as make eco does and stops before the repair.

@@ -84,8 +84,12 @@ if {$routed} {
 source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
 
 # Stop after the repair when only its timing is wanted
+# A calling script such as scripts/compare_views.tcl goes on from here, and a run of its own ends.
 if {[info exists ::eco_timing_only]} {
   return
+}
+if {[env_var_equals ECO_TIMING_ONLY 1]} {
+  exit
 }
 
 # Legalise the new and resized cells around the others

@@ -60,6 +60,78 @@ proc ::repair_modes_hold_use {names} {
   return $counts
 }
 
+# Find each endpoint's worst setup path in a scene, under a limit
+# The paths stay valid only until the next search.
+proc ::repair_modes_setup_ends {scene limit} {
+  set found {}
+  foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit] {
+    set pin [get_full_name [$end pin]]
+    set slack [get_property $end slack]
+    if {![dict exists $found $pin] || $slack < [lindex [dict get $found $pin] 0]} {
+      dict set found $pin [list $slack $end]
+    }
+  }
+  return $found
+}
+
+# Report the setup that the hold repair cost, by where its buffers sit
+# A path loses setup through a new hold buffer on it, or beside one, where a net of the path also
+# feeds a new hold buffer for other loads. Losses under 5 ps are left out, and an endpoint that was
+# over the limit before counts from the limit.
+proc ::repair_modes_hold_cost {before names limit} {
+  set holds {}
+  set fed {}
+  foreach name $names {
+    dict set holds $name 1
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net ne "NULL"} {
+          dict set fed [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  foreach scene [sta::scenes] {
+    set counts {through 0 beside 0 elsewhere 0}
+    set worst {through {0.0 none} beside {0.0 none} elsewhere {0.0 none}}
+    dict for {pin entry} [repair_modes_setup_ends $scene $limit] {
+      lassign $entry slack end
+      set old [expr {[dict exists $before $scene $pin] ? [dict get $before $scene $pin] : $limit}]
+      set loss [expr {$old - $slack}]
+      if {$loss < 0.005} {
+        continue
+      }
+      set class elsewhere
+      foreach path_pin [[$end path] pins] {
+        if {![$path_pin is_top_level_port] && [dict exists $holds [get_full_name [$path_pin instance]]]} {
+          set class through
+          break
+        }
+        foreach net [get_nets -quiet -of_objects $path_pin] {
+          if {$net ne "NULL" && [dict exists $fed [get_full_name $net]]} {
+            set class beside
+          }
+        }
+      }
+      dict incr counts $class
+      if {$loss > [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $loss $pin]
+      }
+    }
+    if {[::tcl::mathop::+ {*}[dict values $counts]] == 0} {
+      continue
+    }
+    puts [format "repair_modes: hold repair cost setup in %-12s through a new hold buffer %4d (worst %.3f ns), beside one %4d (%.3f ns), elsewhere %4d (%.3f ns)" \
+      $scene [dict get $counts through] [lindex [dict get $worst through] 0] [dict get $counts beside] [lindex [dict get $worst beside] 0] \
+      [dict get $counts elsewhere] [lindex [dict get $worst elsewhere] 0]]
+    foreach class {through beside elsewhere} {
+      if {[dict get $counts $class] > 0} {
+        puts [format "repair_modes:   worst %-9s %.3f ns at %s" $class {*}[dict get $worst $class]]
+      }
+    }
+  }
+}
+
 # Repair slew, capacitance and fanout
 # The functional mode still has the flow's constraints here, with scan_mode and scan_en free, so
 # that the nets of the test inputs are held to the limits too. The test modes time the same cells
@@ -148,13 +220,23 @@ if {[info exists ::repair_modes_report_only]} {
 
 # Repair hold in every mode
 # HOLD_SETUP_MARGIN, where set, replaces the setup margin that the hold repair keeps.
+# The setup slacks under the kept margin and 0.5 ns more are noted first, to report what it cost.
 lassign [repair_modes_hold_area] holds_before
 set hold_args $timing_args
 if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
   lset hold_args 1 $::env(HOLD_SETUP_MARGIN)
 }
+set cost_limit [expr {[lindex $hold_args 1] + 0.5}]
+set setup_before {}
+foreach scene [sta::scenes] {
+  dict for {pin entry} [repair_modes_setup_ends $scene $cost_limit] {
+    dict set setup_before $scene $pin [lindex $entry 0]
+  }
+}
 repair_timing -hold {*}$hold_args
 repair_modes_report after
+lassign [repair_modes_hold_area] holds
+repair_modes_hold_cost $setup_before [lmap name $holds {expr {$name in $holds_before ? [continue] : $name}}] $cost_limit
 
 # Name the worst hold endpoints left in each scene
 foreach scene [sta::scenes] {
