@@ -83,6 +83,41 @@ proc ::repair_modes_hold_cost {before names limit} {
   set fed {}
   foreach name $names {
     dict set holds $name 1
+  }
+
+  # Count where the new hold buffers sit
+  # A chain of them counts once, at its last cell. Its end drives registers, latches, clock gates
+  # or macros directly, or logic, and its start shares its net with other loads or not.
+  set block [ord::get_db_block]
+  set at_end 0
+  set shared 0
+  set chains 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength [lmap load $loads {expr {[dict exists $holds [$load getName]] ? $load : [continue]}}]] > 0} {
+      continue
+    }
+    incr chains
+    if {[llength [lmap load $loads {expr {[regexp {^(sg13g2_(s?df|dl|s?lgcp)|RM_)} [[$load getMaster] getName]] ? [continue] : $load}}]] == 0} {
+      incr at_end
+    }
+    set start $inst
+    while {1} {
+      set driver_net [[$start findITerm A] getNet]
+      set previous [lmap iterm [$driver_net getITerms] {expr {[$iterm isOutputSignal] && [dict exists $holds [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}}]
+      if {[llength $previous] == 0} {
+        break
+      }
+      set start [lindex $previous 0]
+    }
+    if {[llength [lmap iterm [[[$start findITerm A] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 1} {
+      incr shared
+    }
+  }
+  puts "repair_modes: [llength $names] new hold buffers in $chains chains, $at_end of them ending on registers, clock gates or macros alone, $shared starting on a net with other loads"
+
+  foreach name $names {
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
       foreach net [get_nets -quiet -of_objects $pin] {
         if {$net ne "NULL"} {
@@ -234,6 +269,68 @@ foreach scene [sta::scenes] {
   }
 }
 repair_timing -hold {*}$hold_args
+
+# Mend the hold misses that the repair left at their capture end
+# repair_timing -hold leaves a few endpoints in every round (RSZ-0064). A delay cell in front of the
+# endpoint pin alone delays no other path. It stays only where the pin's setup in every scene keeps
+# the margin, and each endpoint gets at most four.
+set setup_margin [lindex $hold_args 1]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set refused {}
+set number 0
+set kept 0
+for {set round 1} {$round <= 4} {incr round} {
+  set names {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set name [get_full_name [$end pin]]
+    if {[$end check_role] eq "hold" && ![[$end pin] is_top_level_port] && ![dict exists $refused $name]} {
+      dict set names $name 1
+    }
+  }
+  set added {}
+  foreach name [dict keys $names] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] -buffer_name hold_mend$number \
+      -net_name hold_mend${number}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr number
+
+    # Take the new cell's name from the pin's driver, since the command appends a number to it
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match hold_mend* [[$driver getInst] getName]]} {
+        dict set added $name [[$driver getInst] getName]
+      }
+    }
+    if {![dict exists $added $name]} {
+      error "repair_modes: no delay cell in front of $name"
+    }
+  }
+  foreach {name cell} $added {
+    set slacks [lmap end [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      get_property $end slack
+    }]
+    if {[tcl::mathfunc::min 1e9 {*}$slacks] >= $setup_margin} {
+      incr kept
+      continue
+    }
+    dict set refused $name 1
+    if {[get_cells -quiet $cell] ne ""} {
+      remove_buffers $cell
+    }
+    if {[get_cells -quiet $cell] ne ""} {
+      puts "repair_modes: $cell costs setup at $name but could not be taken out"
+      incr kept
+    }
+  }
+  puts "repair_modes: mending round $round tried [dict size $added] delay cells, [dict size $refused] endpoints refused for setup"
+  if {[dict size $added] == 0} {
+    break
+  }
+}
+puts "repair_modes: $kept delay cells mend hold at their endpoints"
 repair_modes_report after
 lassign [repair_modes_hold_area] holds
 repair_modes_hold_cost $setup_before [lmap name $holds {expr {$name in $holds_before ? [continue] : $name}}] $cost_limit
