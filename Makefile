@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 export TMPDIR ?= /tmp
 
-.PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco \
+.PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco eco-view eco-timing \
 	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
 	utilisation ir-shift handoff pictures signoff restore-mtimes clean
 
@@ -52,6 +52,10 @@ synth floorplan place cts route final:
 # It reads the parasitics that signoff extracted from the final layout, so signoff runs first.
 eco: $(FINAL)
 	$(FLOW) eco
+
+# Compare the ECO session's timing view with sign-off's, or run its repair alone without routing
+eco-view eco-timing:
+	$(FLOW) $@
 
 # Build the final database only where it is missing
 # The checks on it depend on the file: the flow's finish stage merges the GDS again on every call,

@@ -145,7 +145,7 @@ the SRAMs (2.75 mm2).
      - 0 (590 rules) after the ECO; LVS clean
      - 2.66 routed after the ECO (51.92% utilisation)
 
-Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `CI <ci.rst>`_.
+Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Timing view of the ECO session <021-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares.
 
