@@ -176,8 +176,9 @@ runs its two constraint sessions one after the other.
 
 Every difference after the fix is under 1 ps. The "after" columns come from
 the fix alone, and ``make eco-view`` gave the same figures again on the
-final scripts of this record, with the mending step below (about 19
-minutes on 4 threads, 7 of them in the four constraint sessions). The comparison was seen to
+final scripts of this record, with the mending step below (11 to 17
+minutes on 4 threads in the three runs, about 7 of them in the four
+constraint sessions). The comparison was seen to
 fail once on a bad input: with sign-off's slack at the worst functional
 hold endpoint moved by 30 ps in a copy of its file, and with a copy of the
 shift file cut short.
