@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 export TMPDIR ?= /tmp
 
-.PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco \
+.PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco eco-view eco-timing \
 	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
 	utilisation ir-shift handoff pictures signoff restore-mtimes clean
 
@@ -54,6 +54,11 @@ synth floorplan place cts route:
 # The flow routes the variant base, signoff extracts its parasitics with the kit's rules, and
 # flow/eco.tcl repairs it in every mode on them, as the variant eco, which sign-off judges.
 final eco: $(FINAL)
+
+# Compare the ECO session's timing view with sign-off's, or run its repair alone without routing
+# Both read the variant base and the extraction of make final unless told otherwise.
+eco-view eco-timing:
+	$(FLOW) $@
 
 # Build each database only where it is missing
 # The checks on them depend on the files: the flow's finish stage merges the GDS again on every

@@ -1,34 +1,7 @@
 # Timing repair in every mode
 
-# Write one test mode's constraints with its port budgets resolved
-# The port budgets in constraints/freesia_tm_ports.sdc follow the clock arrival of the register
-# nearest the mean (at_mean_arrival). That measure reads every clock path of the session, and in a
-# session that holds another mode it meets that mode's clocks and stops. Each test mode is therefore
-# read in a session of its own, started from this file with REPAIR_MODES_SDC set, and written out.
-if {[info exists ::env(REPAIR_MODES_SDC)]} {
-  define_corners slow fast
-  foreach corner {slow fast} {
-    foreach library $::env([string toupper $corner]_LIB_FILES) {
-      read_liberty -corner $corner $library
-    }
-  }
-  read_db $::env(REPAIR_MODES_ODB)
-  source [file join $::env(PLATFORM_DIR) setRC.tcl]
-  # An ECO resolves the budgets on sign-off's extracted parasitics, as sign-off does; with placement
-  # estimates the ECO of runs/018 saw shift hold misses at input ports that sign-off did not.
-  if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
-    }
-  } else {
-    estimate_parasitics -placement
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(REPAIR_MODES_SDC)
-  write_sdc -no_timestamp $::env(REPAIR_MODES_OUT)
-  puts "repair_modes: wrote $::env(REPAIR_MODES_OUT)"
-  exit
-}
+# Load the writer of the test modes' constraints
+source [file join $::env(FREESIA_FLOW) mode_constraints.tcl]
 
 # Report each mode's worst slack, total negative slack and failing endpoints
 proc ::repair_modes_report {when} {
@@ -87,6 +60,113 @@ proc ::repair_modes_hold_use {names} {
   return $counts
 }
 
+# Find each endpoint's worst setup path in a scene, under a limit
+# The paths stay valid only until the next search.
+proc ::repair_modes_setup_ends {scene limit} {
+  set found {}
+  foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit] {
+    set pin [get_full_name [$end pin]]
+    set slack [get_property $end slack]
+    if {![dict exists $found $pin] || $slack < [lindex [dict get $found $pin] 0]} {
+      dict set found $pin [list $slack $end]
+    }
+  }
+  return $found
+}
+
+# Report the setup that the hold repair cost, by where its buffers sit
+# A path loses setup through a new hold buffer on it, or beside one, where a net of the path also
+# feeds a new hold buffer for other loads. Losses under 5 ps are left out, and an endpoint that was
+# over the limit before counts from the limit.
+proc ::repair_modes_hold_cost {before names limit} {
+  set holds {}
+  set fed {}
+  foreach name $names {
+    dict set holds $name 1
+  }
+
+  # Count where the new hold buffers sit
+  # A chain of them counts once, at its last cell. Its end drives registers, latches, clock gates
+  # or macros directly, or logic, and its start shares its net with other loads or not.
+  set block [ord::get_db_block]
+  set at_end 0
+  set shared 0
+  set chains 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength [lmap load $loads {expr {[dict exists $holds [$load getName]] ? $load : [continue]}}]] > 0} {
+      continue
+    }
+    incr chains
+    if {[llength [lmap load $loads {expr {[regexp {^(sg13g2_(s?df|dl|s?lgcp)|RM_)} [[$load getMaster] getName]] ? [continue] : $load}}]] == 0} {
+      incr at_end
+    }
+    set start $inst
+    while {1} {
+      set driver_net [[$start findITerm A] getNet]
+      set previous [lmap iterm [$driver_net getITerms] {expr {[$iterm isOutputSignal] && [dict exists $holds [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}}]
+      if {[llength $previous] == 0} {
+        break
+      }
+      set start [lindex $previous 0]
+    }
+    if {[llength [lmap iterm [[[$start findITerm A] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 1} {
+      incr shared
+    }
+  }
+  puts "repair_modes: [llength $names] new hold buffers in $chains chains, $at_end of them ending on registers, clock gates or macros alone, $shared starting on a net with other loads"
+
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net ne "NULL"} {
+          dict set fed [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  foreach scene [sta::scenes] {
+    set counts {through 0 beside 0 elsewhere 0}
+    set worst {through {0.0 none} beside {0.0 none} elsewhere {0.0 none}}
+    dict for {pin entry} [repair_modes_setup_ends $scene $limit] {
+      lassign $entry slack end
+      set old [expr {[dict exists $before $scene $pin] ? [dict get $before $scene $pin] : $limit}]
+      set loss [expr {$old - $slack}]
+      if {$loss < 0.005} {
+        continue
+      }
+      set class elsewhere
+      foreach path_pin [[$end path] pins] {
+        if {![$path_pin is_top_level_port] && [dict exists $holds [get_full_name [$path_pin instance]]]} {
+          set class through
+          break
+        }
+        foreach net [get_nets -quiet -of_objects $path_pin] {
+          if {$net ne "NULL" && [dict exists $fed [get_full_name $net]]} {
+            set class beside
+          }
+        }
+      }
+      dict incr counts $class
+      if {$loss > [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $loss $pin]
+      }
+    }
+    if {[::tcl::mathop::+ {*}[dict values $counts]] == 0} {
+      continue
+    }
+    puts [format "repair_modes: hold repair cost setup in %-12s through a new hold buffer %4d (worst %.3f ns), beside one %4d (%.3f ns), elsewhere %4d (%.3f ns)" \
+      $scene [dict get $counts through] [lindex [dict get $worst through] 0] [dict get $counts beside] [lindex [dict get $worst beside] 0] \
+      [dict get $counts elsewhere] [lindex [dict get $worst elsewhere] 0]]
+    foreach class {through beside elsewhere} {
+      if {[dict get $counts $class] > 0} {
+        puts [format "repair_modes:   worst %-9s %.3f ns at %s" $class {*}[dict get $worst $class]]
+      }
+    }
+  }
+}
+
 # Repair slew, capacitance and fanout
 # The functional mode still has the flow's constraints here, with scan_mode and scan_en free, so
 # that the nets of the test inputs are held to the limits too. The test modes time the same cells
@@ -132,47 +212,128 @@ if {![info exists ::repair_modes_report_only]} {
 
 # Load the test modes' constraints once a session
 # Commands of an SDC go to the mode of the current scene, so the scene is chosen before each read.
+# An ECO writes them from its source database before it loads that itself. Elsewhere the session's
+# database is written out for the writing sessions.
 if {![info exists ::repair_modes_loaded]} {
-  set scratch [file join $::env(OBJECTS_DIR) repair_modes]
-  file mkdir $scratch
-  file delete $scratch/shift.sdc $scratch/capture.sdc
-  write_db [file join $scratch modes.odb]
-  set jobs {}
-  foreach mode {shift capture} {
-    set sdc [file join $::env(FREESIA_ROOT) constraints freesia_tm_$mode.sdc]
-    lappend jobs "env REPAIR_MODES_SDC=$sdc REPAIR_MODES_ODB=$scratch/modes.odb REPAIR_MODES_OUT=$scratch/$mode.sdc\
-      openroad -exit -no_init -no_splash -threads 1 [info script] > $scratch/$mode.log 2>&1 &"
+  if {![info exists ::mode_constraints]} {
+    set ::mode_constraints [file join $::env(OBJECTS_DIR) mode_constraints]
+    file mkdir $::mode_constraints
+    write_db [file join $::mode_constraints modes.odb]
+    write_mode_constraints [file join $::mode_constraints modes.odb] $::mode_constraints
+    file delete [file join $::mode_constraints modes.odb]
   }
-  puts "repair_modes: writing the shift and capture constraints in sessions of their own"
-  exec sh -c "[join $jobs \n]\nwait"
   foreach mode {shift capture} {
-    if {![file exists [file join $scratch $mode.sdc]]} {
-      error "repair_modes: no $mode constraints, see [file join $scratch $mode.log]"
+    foreach corner {slow fast} {
+      sta::set_cmd_scene ${mode}_$corner
+      read_sdc [file join $::mode_constraints ${mode}_$corner.sdc]
     }
-    sta::set_cmd_scene ${mode}_slow
-    read_sdc [file join $scratch $mode.sdc]
   }
   sta::set_cmd_scene slow
-  file delete [file join $scratch modes.odb]
+
+  # Read the test scenes' parasitics after their constraints
+  # A port load that arrives after the first timing update does not reach the net's reduced
+  # parasitics until they are read again, so the test scenes get theirs only now.
+  if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+    foreach mode {shift capture} {
+      foreach corner {slow fast} {
+        puts "repair_modes: reading $::env(ECO_SPEF_[string toupper $corner]) for ${mode}_$corner"
+        read_spef -corner ${mode}_$corner $::env(ECO_SPEF_[string toupper $corner])
+      }
+    }
+  } else {
+    estimate_parasitics -placement
+  }
   set ::repair_modes_loaded 1
 }
 repair_modes_report before
 
 # Stop here when only the report is wanted
+# The functional mode keeps its test inputs held, as the repair times it.
 if {[info exists ::repair_modes_report_only]} {
-  unset_case_analysis [get_ports {scan_mode scan_en}]
   return
 }
 
 # Repair hold in every mode
 # HOLD_SETUP_MARGIN, where set, replaces the setup margin that the hold repair keeps.
+# The setup slacks under the kept margin and 0.5 ns more are noted first, to report what it cost.
 lassign [repair_modes_hold_area] holds_before
 set hold_args $timing_args
 if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
   lset hold_args 1 $::env(HOLD_SETUP_MARGIN)
 }
+set cost_limit [expr {[lindex $hold_args 1] + 0.5}]
+set setup_before {}
+foreach scene [sta::scenes] {
+  dict for {pin entry} [repair_modes_setup_ends $scene $cost_limit] {
+    dict set setup_before $scene $pin [lindex $entry 0]
+  }
+}
 repair_timing -hold {*}$hold_args
+
+# Mend the hold misses that the repair left at their capture end
+# repair_timing -hold leaves a few endpoints in every round (RSZ-0064). A delay cell in front of the
+# endpoint pin alone delays no other path. It stays only where the pin's setup in every scene keeps
+# the margin, and each endpoint gets at most four.
+set setup_margin [lindex $hold_args 1]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set refused {}
+set number 0
+set kept 0
+for {set round 1} {$round <= 4} {incr round} {
+  set names {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set name [get_full_name [$end pin]]
+    if {[$end check_role] eq "hold" && ![[$end pin] is_top_level_port] && ![dict exists $refused $name]} {
+      dict set names $name 1
+    }
+  }
+  set added {}
+  foreach name [dict keys $names] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] -buffer_name hold_mend$number \
+      -net_name hold_mend${number}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr number
+
+    # Take the new cell's name from the pin's driver, since the command appends a number to it
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match hold_mend* [[$driver getInst] getName]]} {
+        dict set added $name [[$driver getInst] getName]
+      }
+    }
+    if {![dict exists $added $name]} {
+      error "repair_modes: no delay cell in front of $name"
+    }
+  }
+  foreach {name cell} $added {
+    set slacks [lmap end [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      get_property $end slack
+    }]
+    if {[tcl::mathfunc::min 1e9 {*}$slacks] >= $setup_margin} {
+      incr kept
+      continue
+    }
+    dict set refused $name 1
+    if {[get_cells -quiet $cell] ne ""} {
+      remove_buffers $cell
+    }
+    if {[get_cells -quiet $cell] ne ""} {
+      puts "repair_modes: $cell costs setup at $name but could not be taken out"
+      incr kept
+    }
+  }
+  puts "repair_modes: mending round $round tried [dict size $added] delay cells, [dict size $refused] endpoints refused for setup"
+  if {[dict size $added] == 0} {
+    break
+  }
+}
+puts "repair_modes: $kept delay cells mend hold at their endpoints"
 repair_modes_report after
+lassign [repair_modes_hold_area] holds
+repair_modes_hold_cost $setup_before [lmap name $holds {expr {$name in $holds_before ? [continue] : $name}}] $cost_limit
 
 # Name the worst hold endpoints left in each scene
 foreach scene [sta::scenes] {
