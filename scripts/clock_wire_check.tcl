@@ -111,7 +111,15 @@ proc wire_capacitance {net} {
 }
 set ::capacitance_scale [expr {[sta::unit_scale capacitance] / 1e-15}]
 
+# Tell the upper tree nets by the names that flow/cts.tcl gives them
+# They are the trunks, pin repeaters, group roots and arms, which flow/clock_ndr.tcl puts on the
+# double-width rule.
+proc upper_net {name} {
+  return [regexp {_arm[0-9]+_net|_root_net$|^core_trunk|^fabric_trunk|^clk_repeater|^test_clk_repeater|^test_clk_west} $name]
+}
+
 # Pick the clock nets driven by a cell
+# Every upper net is taken, and a sample of the others.
 set nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -131,11 +139,18 @@ foreach net [$block getNets] {
   }
 }
 set step [expr {$sample > 0 ? max(1, [llength $nets] / $sample) : 1}]
+set chosen {}
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  if {$index % $step == 0 || [upper_net [[lindex $nets $index 0] getName]]} {
+    lappend chosen [lindex $nets $index]
+  }
+}
 
 # Print each net's wire capacitance and its wire and stage delay to the latest load
-# A net is a leaf when it drives a register or a clock gate, a tree net when it drives buffers.
-for {set index 0} {$index < [llength $nets]} {incr index $step} {
-  lassign [lindex $nets $index] net driver loads
+# A net is upper by its name, a leaf when it drives a register or a clock gate, and a tree net
+# when it drives buffers.
+foreach entry $chosen {
+  lassign $entry net driver loads
   set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set input_arrival 1e9
   foreach iterm [[$driver getInst] getITerms] {
@@ -152,6 +167,9 @@ for {set index 0} {$index < [llength $nets]} {incr index $step} {
     if {[[[$iterm getInst] getMaster] isSequential] || [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
       set kind leaf
     }
+  }
+  if {[upper_net [$net getName]]} {
+    set kind upper
   }
   if {$output_arrival == 0.0 || $input_arrival == 1e9} {
     continue

@@ -2,11 +2,12 @@
 
 import os
 import re
-import struct
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png
 
 odb_file = sys.argv[1]
 png_file = sys.argv[2]
@@ -73,15 +74,5 @@ for inst in macros:
     fill(inst.getBBox(), colour_of(inst.getName()))
 
 # Write the PNG
-raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-chunks = [
-    (b"IHDR", struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0)),
-    (b"IDAT", zlib.compress(raw, 9)),
-    (b"IEND", b""),
-]
-with open(png_file, "wb") as stream:
-    stream.write(b"\x89PNG\r\n\x1a\n")
-    for kind, data in chunks:
-        stream.write(struct.pack(">I", len(data)) + kind + data)
-        stream.write(struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
+write_png(png_file, pixels, width_px, height_px)
 print(f"layout_picture: wrote {png_file} ({width_px} x {height_px})")
