@@ -140,16 +140,10 @@ protocol models.
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
 | `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco` that `signoff` judges by default | about 95 minutes of flow on 12 threads and 75 of repair on 6 (runs/020), with the extraction between |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
-<<<<<<< HEAD
 | `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about three hours of flow, then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
-| `make handoff` | Build the hand-off views of the layout of record in `build/handoff` and read each back (below) | about 10 minutes on 4 threads |
-=======
-| `make signoff` | Rebuild to GDS, run every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | 95 minutes of flow on 12 threads (runs/020), then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
-| `make eco` | Repair the routed database in every mode with the parasitics of the last `signoff` run, reroute what changed and write the flow variant `eco` (read it with `signoff run signoff/freesia_tm.toml -D variant=eco --out build/signoff/eco`); runs/020 took 74 minutes on 6 threads, with its report and GDS. A second round on the variant's own parasitics: `make eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/eco/parasitics` (not run yet) | |
-| `make eco-view` | Load the final database of `ECO_FROM` as `make eco` does, stop before the repair, and compare each scene's worst 100 setup and hold endpoints with sign-off's timing of the same database (`SIGNOFF_PARASITICS` and the `timing` folder beside it); it fails on a difference over 20 ps ([runs/022](runs/022-eco-timing-view.rst)) | about 15 minutes on 4 threads |
+| `make eco-view` | Load the final database of `ECO_FROM` as `make eco` does, stop before the repair, and compare each scene's worst 100 setup and hold endpoints with sign-off's timing of the same database (`SIGNOFF_PARASITICS` and the `timing` folder beside it, by default the extraction of `make final`); it fails on a difference over 20 ps ([runs/022](runs/022-eco-timing-view.rst)) | about 15 minutes on 4 threads |
 | `make eco-timing` | The repair of `make eco` alone, without legalisation or routing, with its report of what the hold repair cost in setup | about 16 minutes on 4 threads |
-| `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, Liberty at the slow and fast corners (each written in a session of its own), netlist, SDC and the sign-off run's SPEF; not run yet | |
->>>>>>> ecoview
+| `make handoff` | Build the hand-off views of the layout of record in `build/handoff` and read each back (below) | about 10 minutes on 4 threads |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS, and the IR drop map `runs/ir.png` from the last `signoff` run | about 1 minute |
 
