@@ -108,6 +108,7 @@ clock-report: $(FINAL)
 pictures: $(FINAL)
 	openroad -python -exit scripts/layout_picture.py $(RESULTS)/6_final.odb runs/final.png 1400
 	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds runs/routed.png 1400
+	openroad -python -exit scripts/clock_picture.py $(RESULTS)/6_final.odb runs/clock_tree.png 1400
 	openroad -python -exit scripts/ir_picture.py $(RESULTS)/6_final.odb $(dir $(PARASITICS))ir \
 		signoff/freesia_tm_common.toml runs/ir.png 1000
 

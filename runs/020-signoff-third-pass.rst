@@ -345,13 +345,22 @@ layout, so its test-mode port budgets still resolve differently. And the
 hold repair cost functional setup 0.28 ns (-0.782 to -1.060 ns) although
 it keeps 0.5 ns of setup. A likely cause, not checked, is that a hold
 buffer also loads the net that it splits, so that the paths through the
-net's other loads lose time. Neither has been traced further. The round's result and its sign-off are not in this
-record.
+net's other loads lose time. Both were traced afterwards (Timing view of the ECO session): the session
+mixed the slow corner's generated-clock latency into the fast one, and the
+hold buffers for those phantom misses cost the setup.
+
+The round's database was signed off later with ``-D variant=eco2 --only
+timing,layout`` (78 minutes on 6 jobs): functional setup -1.730 ns at the
+slow corner (1,191 endpoints), hold -0.091 ns at the fast corner in func
+and capture (1 endpoint each) and -0.269 ns in shift (16, from
+``mod1_profile[0]``), no antenna violation, IR passing; ``clocks`` and
+``electrical`` as on the first round (23 slew and 83 capacitance misses at
+the slow corner). Decks and logic were not run on it.
 
 What was not run
 ----------------
 
-- Sign-off of the second ECO round (above).
+- Decks and logic on the second ECO round (above).
 - The decks on the flow's layout (stopped for memory, above).
 - A one-piece ``signoff run --record``.
 - The tree trial beyond global routing, and a calibrated clock-wire

@@ -144,6 +144,15 @@ the SRAMs (2.75 mm2).
      - 0
      - 0 (590 rules) after the ECO; LVS clean
      - 2.66 routed after the ECO (51.92% utilisation)
+   * - `Clock distribution as a structure <023-clock-structure.rst>`_
+     - ``0af782e``, flow ``6d095a7``, ECO stage of ``1f93270``; variant ``eco``
+     - GDS, ECO in every mode; ``signoff`` timing, layout, decks and logic groups
+     - -3.284 (sign-off, func slow, before the ECO); -0.993 after it
+     - -124.4 after the ECO (424 endpoints)
+     - -0.657 (shift, before); -0.283 after the ECO (func and capture, slow)
+     - 0
+     - 0 (590 rules) after the ECO; LVS fails, 16 opens on double-width clock nets
+     - 2.61 routed after the ECO (51.44% utilisation)
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Grid margin and supply taps <021-grid-margin.rst>`_, `Timing view of the ECO session <022-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
@@ -152,7 +161,7 @@ that the ``record`` check compares.
 The pictures ``final.png`` (units by colour, from ``6_final.odb``, by
 ``scripts/layout_picture.py``) and ``routed.png`` (Metal2 to TopMetal2 from
 ``6_final.gds``, by ``scripts/gds_picture.py``) are drawn by the commands of
-``make pictures`` from the ECO variant of runs/020, the layout of record; ``placement.png`` is the fourth placement's
+``make pictures`` from the ECO variant of runs/020, the layout of record; ``clock_tree.png`` shows the clock tree nets of runs/023's ECO variant by level (arms and trunks red, taps orange, upper levels blue, first levels green, leaves left out), drawn by ``scripts/clock_picture.py``; ``placement.png`` is the fourth placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``. ``ir.png`` is drawn by
 ``scripts/ir_picture.py`` (also in ``make pictures``) from the supply pins'
 voltages of ``signoff``'s traffic-workload IR check on the ECO variant of

@@ -73,7 +73,18 @@ in [runs/020](runs/020-signoff-third-pass.rst). `make eco` then repaired it
 in every mode on sign-off's extracted parasitics: 2,155 new hold buffers,
 103 buffers and 29 resized cells, rerouted to zero routing violations.
 The variant `eco` of that layout is the layout of record; `signoff` judges
-it with `-D variant=eco`, and the pictures above are its own.
+it by default, and the pictures above are its own.
+
+The fourth routed pass, [runs/023](runs/023-clock-structure.rst), builds
+the clock trees as a structure (scan groups cut by location, repeated arms
+on a double-width rule from each group gate to taps in the three logic
+bands, clustering only below the taps) and was repaired by the ECO stage
+with the timing view of [runs/022](runs/022-eco-timing-view.rst). On
+sign-off's extraction its `clk` groups read 0.33 to 0.50 ns of skew
+(runs/020: up to 1.50 ns) and its functional setup -0.993 ns after the
+ECO (runs/020: -1.990 ns), but its ECO left 16 opens on double-width clock
+nets, so `lvs` and `parasitics` fail on it and it did not become the
+layout of record. `runs/clock_tree.png` shows its trees.
 
 Closed on the layout of record (runs/020): `size`, `structure`,
 `crossings`, `equiv`, `rtl` (the next states of 639 of 23,248 registers
@@ -95,11 +106,14 @@ Open, each with its figure in runs/020 and, for signoff's checks, a row in
   and the banks; it is met at the typical and fast corners. Hold misses
   by 0.185 ns in func and capture at the fast corner (2 and 9
   endpoints) and by 0.401 ns in shift (41 endpoints, the inputs
-  `tx1_ready`, `tx0_ready` and `mod1_profile`). A second ECO round has
-  not run.
+  `tx1_ready`, `tx0_ready` and `mod1_profile`). A second ECO round on it
+  (variant `eco2`, runs/020) reached -1.730 ns of setup, hold within
+  0.269 ns and no antenna violation on `signoff`'s timing and layout
+  groups; its decks and logic checks have not run.
 - The clock trees: on the extracted parasitics `clk` groups reach
   1.504 ns of skew and 4.28 ns of insertion at the slow corner, against
-  0.6 and 3.0 ns. The flow balances its trees on a placement estimate
+  0.6 and 3.0 ns (runs/023's structure: groups within 0.6 ns before its
+  ECO, insertion up to 3.45 ns for `clk` and 3.97 ns for the test clock). The flow balances its trees on a placement estimate
   that reads the tree wires at about two thirds of their extracted load,
   and its level-4 nets span up to 1.9 mm unbuffered. `clocks` also fails
   on port-register skew (0.724 ns against 0.5 in func, 1.457 ns against
