@@ -135,3 +135,11 @@ signoff/pending and the README.
 A fresh-clone run of ``8369fee`` (runs/020 and the files it updates)
 passed in 20 minutes 12 seconds, with exit 0, at the lowest scheduling
 priority beside the second ECO round: the same checks as above passed.
+
+Fresh-clone runs of ``d1b3e3e`` (the clock structure, the layout of record
+made by ``make final``, the hand-off views and the scan-enable tree), of
+``1f93270`` (the grid, the ECO session's timing view and the clock
+picture) and of ``46bc0a4`` (runs/023) passed with exit 0 in 18 minutes
+7 seconds, 22 minutes 39 seconds and 18 minutes 5 seconds, beside flow
+runs: the same checks as above passed, with the four-state check's bad
+input caught.
