@@ -9,6 +9,18 @@ source [file join $::env(FREESIA_FLOW) clock_wires.tcl]
 # Load the cluster procedures
 source [file join $::env(FREESIA_FLOW) clusters.tcl]
 
+# Join a gate copy's enables to its original's nets
+# The scan-enable tree is kept from repair (flow/scan_enable.tcl), so its net is opened for the join.
+proc join_enables {copy original} {
+  foreach pin {GATE SCE} {
+    set net [[$original findITerm $pin] getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$copy findITerm $pin] connect $net
+    $net setDoNotTouch $kept
+  }
+}
+
 # Copy the synthesis clock gates over their registers
 # Flat synthesis gives each enable one gate, with up to 111 registers spread over the die. Each copy
 # takes at most CTS_GATE_LOADS registers within CTS_GATE_SPAN um and drives them without a buffer,
@@ -27,9 +39,7 @@ foreach inst [$block getInsts] {
   set number 1
   foreach part [lrange $parts 1 end] {
     set copy [drive_pins $gate_master "[$inst getName]_copy$number" $part [[$inst findITerm CLK] getNet]]
-    foreach pin {GATE SCE} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
+    join_enables $copy $inst
     incr number
     incr copies
   }
@@ -64,12 +74,58 @@ foreach gate $slow_gates {
   set loads [loads_of [[$gate findITerm GCLK] getNet]]
   set half [lindex [split_by_location $loads [expr {([llength $loads] + 1) / 2}]] end]
   set copy [drive_pins $gate_master "[$gate getName]_split" $half [[$gate findITerm CLK] getNet]]
-  foreach pin {GATE SCE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
+  join_enables $copy $gate
   incr split
 }
 puts "cts: $split gate copies split for slew"
+
+# Keep the scan-enable tree within the fanout limit
+# The copies joined the tree's nets beside their originals. A net over eight loads gives its
+# farther half to a new buffer of its driver's kind, which then loads the net above.
+set work [lmap net [$block getNets] {expr {[string match scan_enable_* [$net getName]] ? $net : [continue]}}]
+set extra {}
+while {[llength $work] > 0} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  set loads [loads_of $net]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  set above [[$driver findITerm A] getNet]
+  set half [lindex [split_by_location $loads [expr {([llength $loads] + 1) / 2}]] end]
+  set name "scan_enable_extra_[llength $extra]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  foreach tree_net [list $net $above] {
+    dict set kept $tree_net [$tree_net isDoNotTouch]
+    $tree_net setDoNotTouch 0
+  }
+  foreach iterm $half {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm X] connect $output
+  [$buffer findITerm A] connect $above
+  foreach tree_net [list $net $above] {
+    $tree_net setDoNotTouch [dict get $kept $tree_net]
+  }
+  lassign [middle_of $half] x y
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend extra $buffer
+  lappend work $above
+}
+
+# Join the new buffers to the supplies, then keep them
+# global_connect skips a cell that is kept.
+global_connect
+foreach buffer $extra {
+  $buffer setDoNotTouch 1
+  [[$buffer findITerm X] getNet] setDoNotTouch 1
+}
+puts "cts: [llength $extra] scan-enable buffers added for the gate copies"
 
 # Find the root muxes and the group gates
 set muxes {}

@@ -163,6 +163,19 @@ if {!$routed} {
   exit
 }
 
+# Take the double-width rule off the clock nets
+# The detailed router's repair also reroutes untouched neighbours, and on a net under the rule it
+# then writes back wiring with gaps that it does not report itself (runs/023: 16 open clock nets
+# after this stage). Their routed wires keep their width; only what is routed again is of one width.
+set unruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr unruled
+  }
+}
+puts "eco: $unruled nets taken off their non-default rule"
+
 # Route the touched nets globally and in detail
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]

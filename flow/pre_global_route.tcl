@@ -17,6 +17,23 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "pre_global_route: non-default rule taken off $cleared nets"
 
+# Free the scan-enable tree for the router's repairs
+# It was kept from the placement and tree stages' repairs (flow/scan_enable.tcl), but a diode of the
+# antenna repair must be able to join its nets, and a kept net refuses the connection (ODB-0373).
+set freed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+puts "pre_global_route: $freed scan-enable nets freed for repair"
+
 # Put the upper clock nets on their own rule
 source [file join $::env(FREESIA_FLOW) clock_ndr.tcl]
 
