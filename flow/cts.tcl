@@ -103,8 +103,12 @@ while {[llength $work] > 0} {
     $tree_net setDoNotTouch 0
   }
   foreach iterm $half {
+    set inst [$iterm getInst]
+    set inst_kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $output
+    $inst setDoNotTouch $inst_kept
   }
   [$buffer findITerm X] connect $output
   [$buffer findITerm A] connect $above
