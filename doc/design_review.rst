@@ -1,12 +1,12 @@
 Freesia-TM design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below was shown with a failing
-case, and the plan was changed as stated. Cases 10 to 13 came from a
-second review of the plan, also by working cases through it, and changed
-the descriptor layout and the free list before the RTL was written. The last column names the
-bench run (by its ``+test`` name), script or model run that covers each
+The plan was reviewed before design work, with only the requirements and
+the plan as input. Each finding below was shown with a failing case, and
+the plan was changed as stated. Cases 10 to 13 came from a second review of
+the plan, also made by working cases through it, and changed the descriptor
+layout and the free list before the RTL was written. The last column names
+the bench run (by its ``+test`` name), script or model run that covers each
 case, and what it does not cover yet.
 
 .. list-table::

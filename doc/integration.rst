@@ -5,17 +5,15 @@ Freesia-TM is delivered as one hard block, ``freesia_tm``, which sits in the
 hub SoC between the demodulator row on its north edge and the modulator row
 on its south edge. Its four receive lanes come in from the north, its four
 transmit lanes and the modulation status leave and enter on the south, and
-AHB-Lite and the test ports are on the west end. These notes give you what
-you need to place, feed, clock, reset, time and test it, and describe the
-views that you take over. The ports and registers are specified in
-*Freesia-TM interface*, and the design in *Freesia-TM specification*.
+AHB-Lite and the test ports are on the west end. The ports and registers
+are specified in *Freesia-TM interface*, and the design in *Freesia-TM
+specification*.
 
 The block is not signed off. On the layout of record, functional setup
 misses at the slow corner, hold misses at the fast corner in every mode,
 the clock trees exceed the specification's insertion and skew limits, and
 some slew, capacitance and antenna limits are missed. The README's Status
 section and the pending list in ``signoff/pending`` give every open item.
-Each section below gives the figures that affect you.
 
 Unless a row names another source, every measured figure here comes from
 the layout of record, the variant ``eco`` of the third routed pass, as

@@ -251,13 +251,14 @@ least 80% of line rate at every length from 64 to 2,000 bytes.
 - A packet is dropped when it needs a cell and none is free (DROP_FULL) and
   when its queue's limit refuses it (DROP_LIMIT). Otherwise it is counted
   in RX_PACKETS[d] when it joins its queue.
-- Word 3 of the packet (0-based) is classified. If bits [31:16] are 0x8100
-  the packet is tagged: PCP = [15:13] and VID = [11:0]. The direction is
-  VLAN[VID[5:0]].dir when that entry is valid and its VID[11:6] matches,
-  else CLS_DEFAULT miss dir. Its class is PCP_MAP[PCP]. If bits [31:16] are
-  0x0800 the class is DSCP_MAP[[7:2]] and the direction CLS_DEFAULT
-  untagged dir. Any other packet takes the default class and the untagged
-  direction.
+- Word 3 of the packet (0-based) is classified. If its bits [31:16] are
+  0x8100, the packet is tagged, with the PCP in bits [15:13] and the VID in
+  bits [11:0]. The direction is VLAN[VID[5:0]].dir when that entry is valid
+  and its VID[11:6] matches, and otherwise the miss dir field of
+  CLS_DEFAULT. The class is PCP_MAP[PCP]. If bits [31:16] are 0x0800, the
+  class is the DSCP_MAP entry that bits [7:2] select, and the direction is
+  the untagged dir field of CLS_DEFAULT. Any other packet takes the default
+  class and the untagged direction.
 
 Transmit lane protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -440,7 +441,7 @@ also set IRQ_STATUS bits 0 and 1. A write to CAPACITY or SHARE of direction
 four. A shaper's rate is (CAPACITY[d][profile] x SHARE[d][c]) >> 8 and only
 its low 16 bits are kept, so keep the product below 2^24.
 
-A write to DIAG_CTRL starts one access to the bank word at DIAG_ADDR: a read
+A write to DIAG_CTRL starts one access to the bank word at DIAG_ADDR. A read
 fills DIAG_DATA, DIAG_META, the check byte and the error flags from the
 corrected response, and a write stores DIAG_DATA and DIAG_META as a whole
 word with fresh check bits. The access takes the bank's free slots after

@@ -21,8 +21,8 @@ standard cells and 16 SRAM macros. It was planned at about 32,000
 instances. The flow's first synthesis at 4 classes gave 133,380 logic
 cells, buffers and ties aside, and the floorplan below is derived from that
 figure.
-The ports and registers are specified in the interface specification, and
-this document refers to them by name.
+The ports and registers are specified in *Freesia-TM interface*, and this
+document refers to them by name.
 
 Units
 -----
@@ -90,10 +90,10 @@ Every kit cell that the RTL names sits behind a wrapper:
 ``ftm_clock_mux``, ``ftm_sync`` and ``ftm_reset_sync``.
 
 ``NUM_CLASSES`` sets the number of class queues per direction and is 4. It
-was set after the first synthesis to the value from 4 to 8 whose
-synthesised count, buffers and ties aside, comes nearest 32,000 instances.
-Throughput does not depend on it. A class value at or above ``NUM_CLASSES`` is taken
-as ``NUM_CLASSES - 1``. Class 0 has the highest priority.
+was set after the first synthesis to the value from 4 to 8 whose synthesised
+count, buffers and ties aside, comes nearest 32,000 instances. Throughput
+does not depend on it. A class value at or above ``NUM_CLASSES`` is taken as
+``NUM_CLASSES - 1``. Class 0 has the highest priority.
 
 Buffer organisation
 -------------------
@@ -208,8 +208,8 @@ with packets of one length. A lane writes or reads every beat of its full
 cells and the data beats of a short last cell. The queue manager makes one
 link write per enqueue in each of banks 2 to 7. For the free list it counts
 the worst case, one refill read in bank 4 and one spill write in banks 4
-and 5 for every six cells. The script ``doc/slot_budget.tcl`` (run with
-``tclsh``) computes the table for every length from 64 to 2,000 bytes.
+and 5 for every six cells. You can run ``doc/slot_budget.tcl`` with
+``tclsh`` to compute the table for every length from 64 to 2,000 bytes.
 
 .. list-table:: Slots per bank per frame at 64 bytes
    :header-rows: 1
@@ -435,17 +435,18 @@ Enqueue
 A receive lane raises its enqueue after every beat of the packet has been
 selected and the first cell's check bytes are known, and holds it until
 ``enq_ready``. The queue manager registers the lanes' offers and the queue
-limits before it compares them, so it answers an enqueue at the earliest
-two cycles after ``enq_valid`` rises, and a ``QLIMIT`` write takes effect
-one cycle after the register itself changes. It accepts at most one enqueue per cycle,
-in round-robin order over the lanes. It refuses an enqueue when the queue's
-cell count plus the packet's cells exceeds ``QLIMIT`` of the class, and the
-lane then frees the packet's cells.
-On an empty queue the packet becomes head and tail. On a non-empty queue the
-queue manager enters a link write (the new packet's first cell and length,
-into the old tail's first cell) in the 8-entry pending-link table and issues
-it to banks 2 to 7 in free slots. An entry retires when all six of its bank
-writes have been selected. While the table is full, no enqueue is accepted.
+limits before it compares them, so it answers an enqueue at the earliest two
+cycles after ``enq_valid`` rises, and a ``QLIMIT`` write takes effect one
+cycle after the register itself changes. It accepts at most one enqueue per
+cycle, in round-robin order over the lanes. It refuses an enqueue when the
+queue's cell count plus the packet's cells exceeds ``QLIMIT`` of the class,
+and the lane then frees the packet's cells.
+
+On an empty queue the packet becomes head and tail. On a non-empty queue
+the queue manager enters a link write (the new packet's first cell and
+length, into the old tail's first cell) in the 8-entry pending-link table
+and issues it to banks 2 to 7 in free slots. An entry retires when all six of its bank writes have been
+selected. While the table is full, no enqueue is accepted.
 
 Dequeue and the link answer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,24 +670,28 @@ There are 16 chains, four in each group, with lengths within 10% and group
 flop counts within 10%. The scan script (``flow/scan.tcl``) runs after
 global placement. It cuts the die into four slices from west to east with
 equal flop counts, one group each, and moves each flop's clock pin, or the
-clock pin of the gate copy above it, to its group's gate. Each synthesis
-gate is first copied over its flops, at most four within 120 um a copy, so
-that a gate whose flops are spread over the die doesn't stretch its group. It then cuts
-each group into four bands from south to north and stitches each band back
-and forth along the rows, ending near the west edge where the scan ports
-are. A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted
+clock pin of the gate copy above it, to its group's gate. Before that, each
+synthesis gate is copied over its flops, at most four within 120 um a copy,
+so that a gate whose flops are spread over the die does not stretch its
+group. The script then cuts each group into four bands from south to north
+and stitches each band back and forth along the rows, ending near the west
+edge where the scan ports are.
+
+A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted
 wherever a chain passes from one clock domain to the other, and every
-``SCE`` pin is joined to ``scan_en``. ``scripts/scan_chains.tcl`` writes the
-chain description for the test team from the database and checks these
-rules. Chains begin and end on core-domain flops, and none
-ends on the first stage of a synchroniser. The phase counter and the reset
-synchronisers stay out of the chains, and in scan mode the reset
-synchronisers pass the reset input straight through. In the test modes both
-domain trees are built to one insertion target, with the ``hclk`` tree
-padded to the core tree's latency, so that each group meets the 0.6 ns skew
-limit across both domains. The SRAMs are disabled in the test modes, and
-their capture registers take the issue registers' 80 bits instead.
-``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
+``SCE`` pin is joined to ``scan_en``. Chains begin and end on core-domain
+flops, and none ends on the first stage of a synchroniser. The phase
+counter and the reset synchronisers stay out of the chains, and in scan
+mode the reset synchronisers pass the reset input straight through.
+``scripts/scan_chains.tcl`` writes the chain description for the test team
+from the database and checks these rules.
+
+In the test modes both domain trees are built to one insertion target, with
+the ``hclk`` tree padded to the core tree's latency, so that each group
+meets the 0.6 ns skew limit across both domains. The SRAMs are disabled in
+the test modes, and their capture registers take the issue registers' 80
+bits instead. ``scan_out`` is gated by ``scan_mode``, so it is constant in
+``func``.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -739,14 +744,16 @@ Each group has up to eight taps in three rows, the middle of the north band,
 of the centre channel and of the south band, so that no tap stands on an
 SRAM. Each row is cut from west to east into columns of at most 400 leaf
 buffers and gate copies, four at most in the centre channel and two in each
-outer band, so that two levels of eight reach every node of a tap. An arm runs along the centre channel
-and, to the north and south rows, up or down the nearest channel between
-banks, because the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
-Every arm of a domain has the same number of repeaters and every tap the
-same number of levels below it, so that each register sees the same cells
-from its group gate. What is left of the difference is wire: the arms to
-the north and south rows are longer, and ``flow/clock_balance.tcl`` puts
-delay ahead of the earlier taps after the tree is built.
+outer band, so that two levels of eight reach every node of a tap.
+
+An arm runs along the centre channel and, to the north and south rows, up
+or down the nearest channel between banks, because the SRAMs block Metal1
+to Metal4 and Metal5 runs east-west. Every arm of a domain has the same
+number of repeaters and every tap the same number of levels below it, so
+that each register sees the same cells from its group gate. What is left of
+the difference is wire, because the arms to the north and south rows are
+longer. ``flow/clock_balance.tcl`` puts delay ahead of the earlier taps
+after the tree is built.
 
 The repeater spacing comes from the stage delay of a ``sg13g2_buf_16``
 driving a wire of length *L* and the next repeater (16 fF). The slow
