@@ -1,16 +1,16 @@
 # Bank slot budget at line rate
 
-# Count the slots that one bank gives per 8-cycle frame when all four
-# receive and all four transmit lanes run at one word a cycle with packets
-# of one length. Queue-manager link writes are one per enqueue in banks 2
-# to 7. Free-list traffic counts one refill read in bank 4 and one spill
-# write in banks 4 and 5 for every six cells, its worst case.
+# Count one bank's slots per frame
 proc bank_load {length bank} {
   set words [expr {($length + 3) / 4}]
   set cells [expr {($length + 63) / 64}]
   set last_bytes [expr {$length - 64 * ($cells - 1)}]
   set last_beats [expr {($last_bytes + 7) / 8}]
   set packets [expr {4 * 8.0 / $words}]
+
+  # Add the lane beats, link writes and free list
+  # The free list is counted at its worst, one refill read in bank 4 and one spill write in banks 4
+  # and 5 for every six cells.
   set beats [expr {$cells - 1 + ($bank < $last_beats ? 1 : 0)}]
   set lanes [expr {2 * $beats * $packets}]
   set links [expr {($bank >= 2) ? $packets : 0.0}]

@@ -48,17 +48,18 @@ word of a packet. On the other words they are not covered yet.
        with fragments of up to 8 to 44 words and five priority values. Then
        68-byte packets at the same rate while the diagnostic port reads the
        banks without a pause and SCRUB_WORDS must advance. Then three
-       backlog phases of 68, 73 and 81 bytes: every receive lane runs at line
-       rate while the transmit lanes hold ``tx<d>_ready`` low for 800 cycles,
-       and after the release each transmit lane must send at least 780 words
-       in a 1,000-cycle window. Diagnostic reads of bank 1 run all through
-       each phase, and each must end within 200 cycles, counted from the
-       DIAG_CTRL write to the poll that finds it done. Every bank is then read
-       at idle within the same bound. Last, 65-byte packets from one lane
-       into one queue at line rate, where transmit lane 2 must send at least
-       780 words in 2,000 cycles. No drop and no ECC error is allowed.
-       Not covered yet: 80-byte packets, a throughput check at the listed
-       lengths, and full rate (rather than 78%) with 65-byte packets
+       backlog phases of 68, 73 and 81 bytes, in which every receive lane
+       runs at line rate while the transmit lanes hold ``tx<d>_ready`` low
+       for 800 cycles, and after the release each transmit lane must send at
+       least 780 words in a 1,000-cycle window. Diagnostic reads of bank 1
+       run all through each phase, and each must end within 200 cycles,
+       counted from the DIAG_CTRL write to the poll that finds it done.
+       Every bank is then read at idle within the same bound. Last, 65-byte
+       packets from one lane into one queue at line rate, where transmit
+       lane 2 must send at least 780 words in 2,000 cycles. No drop and no
+       ECC error is allowed. Not covered yet: 80-byte packets, a throughput
+       check at the listed lengths, and full rate (rather than 78%) with
+       65-byte packets
    * - ``classify``
      - Headers sent in batches that hold one packet per direction and class,
        behind plug packets that fill the transmit lanes, then released with
@@ -84,24 +85,26 @@ word of a packet. On the other words they are not covered yet.
        specification's 16-cycle limit from a strobe to the shapers, which
        the 64-cycle bound covers only loosely
    * - ``ecc``
-     - With the scrubber off wherever errors are counted. A free-list block with its bank-4 copy
-       flagged, which the refill must read from bank 5, and with both copies
-       flagged, which must count BLOCK_LOST and lose exactly the cells from
-       the carrier up until a core reset restores 1,020 free cells. Single
-       and double errors injected through INJ_CTRL into a diagnostic write,
-       into packet data, into copy A and both copies of a next-cell link,
-       into copy A and both copies of a next-packet field and into copy B of
-       a next-packet field. Each case checks the corrected or flagged data,
-       ``tx<d>_error`` on the last word, ECC_SBE, ECC_DBE, LINK_LOST,
-       IRQ_STATUS, ``irq`` against IRQ_ENABLE, and the free cells in STATUS
-       (3 cells lost behind a next-cell link, 2 packets behind a next-packet
-       field). The next-cell link cases are repeated on every transmit lane
-       with links above cell 255
+     - The scrubber is off wherever errors are counted. A free-list block
+       with its bank-4 copy flagged, which the refill must read from bank 5,
+       and with both copies flagged, which must count BLOCK_LOST and lose
+       exactly the cells from the carrier up until a core reset restores
+       1,020 free cells. Single and double errors injected through INJ_CTRL
+       into a diagnostic write, into packet data, into copy A and both
+       copies of a next-cell link, into copy A and both copies of a
+       next-packet field and into copy B of a next-packet field. Each case
+       checks the corrected or flagged data, ``tx<d>_error`` on the last
+       word, ECC_SBE, ECC_DBE, LINK_LOST, IRQ_STATUS, ``irq`` against
+       IRQ_ENABLE, and the free cells in STATUS (3 cells lost behind a
+       next-cell link, 2 packets behind a next-packet field). The next-cell
+       link cases are repeated on every transmit lane with links above cell
+       255
    * - ``drops``
      - A sequence gap, a damaged fragment, ``rx<d>_sop`` inside a packet
        and lengths of 60, 63, 2,001 and 2,100 bytes, each dropped and
-       counted, and words outside a packet, which must be ignored. A queue limit of 4 cells refusing exactly
-       the packets over it while another class goes on, a 256-byte packet
+       counted, and words outside a packet, which must be ignored. A queue
+       limit of 4 cells refusing exactly the packets over it while another
+       class goes on, a 256-byte packet
        accepted and a 257-byte one refused by an empty queue at that limit.
        Every queue filled to a limit of 5 cells, which must refuse the next
        packet. A buffer filled with 2,000-byte packets, which may drop only
@@ -142,7 +145,7 @@ word of a packet. On the other words they are not covered yet.
        whose window the run prints for the shift activity of the IR-drop
        analysis, and each ``scan_out`` bit must repeat its ``scan_in`` bit
        after a fixed number of shifts of up to 1,600. On the RTL each output
-       follows its input at once; on a netlist with stitched chains the
+       follows its input at once. On a netlist with stitched chains the
        number of shifts is the chain's length. Not covered: the capture
        mode
    * - ``registers``
@@ -334,9 +337,9 @@ The first complete run of ``run.sh`` gave these figures.
      - 0 to 8
      - Each found its counterexample
 
-With two threads the runs of the specification's rules repeat their state counts exactly, while
-a variant stops at its first counterexample after a number of states that
-varies from run to run.
+With two threads the runs of the specification's rules repeat their state
+counts exactly, while a variant stops at its first counterexample after a
+number of states that varies from run to run.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,6 +370,9 @@ message model.
 Scripts of the project
 ----------------------
 
+These scripts check what ``signoff`` does not measure. The first four run
+without a layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -376,10 +382,6 @@ Scripts of the project
    * - ``tests/fourstate/run.sh``
      - A four-state Icarus simulation of the RTL with the kit's cell and SRAM
        models, in which no control output is unknown after reset
-   * - ``scripts/check_floorplan.tcl``
-     - On the placed database and the flow's settings: utilisation, outline
-       ratio, macro strips and orientation, keep-outs, pin sides, routing
-       layers, scan flops, chain lengths and group flop counts
    * - ``scripts/count_cells.sh``
      - The cell count of a plain synthesis at a given ``NUM_CLASSES``
    * - ``model/murphi/run.sh``
@@ -387,22 +389,110 @@ Scripts of the project
    * - ``doc/slot_budget.tcl``
      - The slot budget of the specification, for every length from 64 to
        2,000 bytes
+   * - ``scripts/check_floorplan.tcl``
+     - On the placed database and the flow's settings: utilisation, outline
+       ratio, macro strips and orientation, keep-outs, pin sides, routing
+       layers, scan flops, chain lengths and group flop counts
+   * - ``scripts/scan_chains.tcl``
+     - Writes the chain description (*Scan chains*) and checks chain and
+       group lengths within 10%, chain ends on core flops, no end on a
+       synchroniser's first stage, a lockup latch at every domain change
+       and every chain flop's ``SCE`` on ``scan_en``. It was seen to fail
+       on ``tests/cases/scan/bypass_lockup.tcl``
+   * - ``tests/scan/run.sh``
+     - A scan shift simulation of a netlist under Verilator, with a flush
+       and a random pattern through every chain in its group's phase. It
+       passed on the stitched trial netlist and was seen to fail on a copy
+       with two scan inputs swapped (``tests/cases/scan/swap_scan_input.sh``).
+       It has not run on a routed netlist yet
+   * - ``scripts/clock_report.tcl``
+     - Skew within 0.6 ns and insertion of at most 3.0 ns per domain and
+       per shift group in every mode and corner
+   * - ``scripts/hold_share.tcl``
+     - Hold buffers under 10% of cell area in every mode
+   * - ``scripts/utilisation.tcl``
+     - Utilisation within one point of 52%
 
-These checks run on the databases and the final netlist:
+Three more scripts give figures rather than a verdict on a target.
 
-- ``scripts/scan_chains.tcl``: writes the chain description
-  (``doc/scan_chains.rst``) and checks chain and group lengths within 10%,
-  chain ends on core flops, no end on a synchroniser's first stage, a
-  lockup latch at every domain change and every chain flop's ``SCE`` on
-  ``scan_en``. Seen to fail on ``tests/cases/scan/bypass_lockup.tcl``.
-- ``tests/scan/run.sh``: a scan shift simulation of a netlist under
-  Verilator, with a flush and a random pattern through every chain in its
-  group's phase. It passed on the stitched trial netlist and was seen to
-  fail on a copy with two scan inputs swapped
-  (``tests/cases/scan/swap_scan_input.sh``). It has not run on a routed
-  netlist yet.
-- ``scripts/clock_report.tcl``: skew within 0.6 ns and insertion of at most
-  3.0 ns per domain and per shift group in every mode and corner.
-- ``scripts/hold_share.tcl``: hold buffers under 10% of cell area in every
-  mode.
-- ``scripts/utilisation.tcl``: utilisation within one point of 52%.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - What it gives
+   * - ``scripts/timing_summary.tcl``
+     - The timing of a placement before the clock tree exists, at the slow
+       corner with placement parasitics, ideal clocks and 5% derates. It
+       prints the setup WNS, TNS and failing endpoint count of every clock,
+       then the failing paths grouped by their start and end unit.
+       Sign-off judges the routed layout
+   * - ``scripts/clock_groute.tcl``
+     - The skew of the core groups on global routing. It routes a
+       clock-tree database globally with the flow's routing settings and
+       times every register clock pin of ``clk`` at the slow corner in
+       ``func`` on the router's parasitics, by group gate. Use it to judge
+       a tree change before detailed routing, and note that sign-off's
+       extracted parasitics read more skew (runs/020)
+   * - ``scripts/power_taps.tcl``
+     - Six taps per rail at equal steps along the long axis, on the
+       TopMetal2 strap of each rail nearest the die's centre line, printed
+       as the ``[power]`` source lines of the sign-off configuration. It
+       fails if a rail has no TopMetal2 strap there
+
+The scripts take their inputs from environment variables. Where the table
+gives a default, the script reads that result of the flow when the variable
+is not set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Settings
+   * - ``scripts/check_floorplan.tcl``
+     - ``CHECK_ODB`` names the database (by default the placed one) and
+       ``CHECK_CONFIG`` the flow settings (by default ``flow/config.mk``)
+   * - ``scripts/scan_chains.tcl``
+     - ``SCAN_ODB`` names the database (by default the placed one) and
+       ``SCAN_DOC`` the description to write
+   * - ``scripts/clock_report.tcl``
+     - ``CLOCK_ODB`` names the database (by default the clock-tree one) and
+       ``CLOCK_MODES`` lists mode names or SDC files. ``CLOCK_SPEF_SLOW``
+       and ``CLOCK_SPEF_FAST`` name extracted parasitics for a routed
+       database, and without them the wires are estimated from placement,
+       as in the flow after the tree. ``CLOCK_SKEW_NS`` and
+       ``CLOCK_INSERTION_NS`` can only tighten the specification's 0.6 and
+       3.0 ns
+   * - ``scripts/clock_stages.tcl``
+     - ``CLOCK_ODB`` names the database, ``CLOCK_MODE`` a mode (``func`` by
+       default) and ``CLOCK_CORNER`` a corner (``slow``, ``typ`` or
+       ``fast``). ``CLOCK_SPEF`` names extracted parasitics, and without it
+       the wires are estimated from placement
+   * - ``scripts/clock_wire_check.tcl``
+     - ``WIRE_ODB`` names a routed database and ``WIRE_SPEF`` its extracted
+       parasitics at the slow corner. ``WIRE_SAMPLE`` is the number of clock
+       nets compared (400 by default, every clock net when 0)
+   * - ``scripts/clock_groute.tcl``
+     - ``CLOCK_GROUTE_ODB`` names the database (by default the clock-tree
+       one). With ``CLOCK_GROUTE_SPEF`` set, the router's parasitics are
+       also written there, so that ``scripts/clock_report.tcl`` can judge
+       every mode and corner on them
+   * - ``scripts/compare_views.tcl``
+     - ``ECO_VIEW_SIGNOFF`` is sign-off's timing folder for the same
+       database and parasitics. The session's slacks go to
+       ``ECO_VIEW_SLACKS``, and with ``ECO_VIEW_REUSE`` = 1 they are read
+       back from it instead
+   * - ``scripts/hold_share.tcl``
+     - ``HOLD_ODB`` names the database (by default the final one) and
+       ``HOLD_MODES`` lists mode names or SDC files. ``HOLD_SHARE_PCT`` can
+       only tighten the specification's 10%
+   * - ``scripts/utilisation.tcl``
+     - ``UTILISATION_ODB`` names the database (by default the final one).
+       The target is the specification's 52% within one point, and
+       ``UTILISATION_BAND`` can only narrow the band
+   * - ``scripts/timing_summary.tcl``
+     - ``TIMING_DB`` names the placed database and ``TIMING_SDC`` the mode's
+       constraints
+   * - ``scripts/power_taps.tcl``
+     - ``POWER_TAPS_DB`` names the database
