@@ -548,7 +548,7 @@ Drops
 A packet is dropped, and its cells returned, when no cell is free, when its
 queue's limit refuses it, on a fragment sequence gap, on ``rx_error``, on a
 new ``rx_sop`` inside a packet and on a length outside 64 to 2,000 bytes.
-The interface specification gives the counters.
+*Freesia-TM interface* gives the counters.
 
 Scheduler and shapers
 ---------------------
