@@ -2,12 +2,14 @@
 # Cell count of a plain synthesis
 set -euo pipefail
 
+# Read the arguments
 root=$(cd "$(dirname "$0")/.." && pwd)
 classes=${1:-4}
 out=${2:-$root/build/count}
 mkdir -p "$out"
 cd "$root"
 
+# Find the libraries and the RTL
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

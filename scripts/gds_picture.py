@@ -11,8 +11,7 @@ png_file = sys.argv[2]
 width_px = int(sys.argv[3]) if len(sys.argv) > 3 else 1400
 
 # Show the routing layers in the kit's colours
-# Metal2 to Metal5 carry the signals, TopMetal1 and TopMetal2 the supply straps, and the
-# SRAMs' outlines come with their own drawing. Cells' inner layers would only grey the picture.
+# Hide the cells' inner layers, because at this scale they only grey the picture.
 SHOWN = {"Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
 properties = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
 

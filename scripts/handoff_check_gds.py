@@ -26,7 +26,6 @@ if tops != ["freesia_tm"]:
 top = layout.top_cell()
 
 # Compare the outline with the abstract
-# The block's boundary is the die, and nothing may stand outside it.
 box = top.dbbox()
 if box.left < 0 or box.bottom < 0 or box.right > width or box.top > height:
     failures.append(f"layout spans {box}, outside the abstract's 0,0 to {width},{height}")

@@ -50,7 +50,6 @@ if {[dict size $ports] == 0} {
 }
 
 # Check every signal pin
-# Each port needs a pin of the same direction with a shape on the die's edge.
 set pin_shapes {}
 set signal_pins 0
 foreach mterm [$master getMTerms] {

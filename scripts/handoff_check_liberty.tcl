@@ -1,8 +1,8 @@
 # Block timing model read back
 
 # Read the settings
-# HANDOFF_SDC is one of the integration constraints. Only the functional mode is timed, because the
-# model is of that mode alone; the test modes' constraints are only read.
+# Time only the functional mode, because the model is of that mode alone. The test modes'
+# constraints are only read.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(HANDOFF_CORNER)
 set liberty_file $::env(HANDOFF_LIBERTY)
@@ -79,7 +79,6 @@ quietly link_design freesia_tm_top
 quietly read_sdc $sdc_file
 
 # Time each register's path through the block
-# Each path must exist and be constrained.
 if {$timed} {
   foreach {port side} {rx0_valid input tx0_ready input mod0_change input hsel input
                        rx0_ready output tx0_valid output hreadyout output irq output} {

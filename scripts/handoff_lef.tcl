@@ -10,7 +10,6 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the supply taps
-# HANDOFF_TAPS holds what scripts/power_taps.tcl printed for this database.
 set taps {}
 set stream [open $::env(HANDOFF_TAPS)]
 foreach line [split [read $stream] "\n"] {
@@ -27,8 +26,8 @@ if {[lsort [dict keys $taps]] ne {VDD VSS}} {
 }
 
 # Move the supply pins to the taps
-# Each tap gets one pin of two shapes: the TopMetal2 strap under it and the nearest TopMetal1 strap
-# of the same net, each cut to half the straps' pitch of 75.6 um on either side of the tap.
+# Each tap gets one pin of two shapes, the TopMetal2 strap under it and the nearest TopMetal1 strap
+# of the same net. Both are cut to half the straps' pitch of 75.6 um on either side of the tap.
 set reach [expr {round(37.8 * $dbu)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

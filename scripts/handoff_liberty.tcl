@@ -1,8 +1,8 @@
 # Block timing model
 
 # Read the settings
-# HANDOFF_CORNER names one corner. A session holds that corner alone, because with several
-# corners loaded the fast view gets the slow corner's clock-to-output.
+# Load one corner in each session, because with several corners loaded the fast view gets the slow
+# corner's clock-to-output.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(HANDOFF_CORNER)
 set odb_file $::env(HANDOFF_ODB)
@@ -59,7 +59,7 @@ foreach name [split [string trim $names] "\n"] {
 puts "handoff_liberty: every loaded net annotated, $unannotated drivers without a load"
 
 # Constrain the functional mode
-# ::timing_model leaves the port drivers out.
+# The constraints leave the port drivers out when ::timing_model is set.
 set ::clock_tree_built 1
 set ::timing_model 1
 read_sdc [file join $root constraints freesia_tm_func.sdc]
@@ -69,7 +69,7 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name freesia_tm_$corner -cell_name freesia_tm $liberty_file
 
 # Measure the footprint and the leakage
-# The area is the die's, as the LEF abstract gives it. Leakage needs no activity.
+# Give the die's area, as the LEF abstract does, rather than the cells'.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -102,6 +102,7 @@ edit {pin\("VSS"\) \{\n[^\}]*\}} "pg_pin(\"VSS\") {\n      voltage_name : VSS;\n
 # Give the footprint and the leakage
 edit {\n    area : [0-9.]+ *\n} [format "\n    area : %.3f;\n    cell_leakage_power : %.1f;\n" $area $leakage_pw]
 
+# Write the completed model
 set stream [open $liberty_file w]
 puts -nonewline $stream $text
 close $stream

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# Give every tracked file the time of the last commit that changed it
-# A fresh checkout dates every file at the checkout, and the flow's makefile then takes every saved
-# stage in build/ for stale. With commit times, a stage is redone only when a commit or an edit in
-# the work tree changed one of its inputs after it was saved.
+# File times from the last commit
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+# Refuse a work tree with changes
 if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
   echo "restore_mtimes: the work tree has changes; commit them first" >&2
   exit 1
 fi
+
+# Date each file by the newest commit that changed it
 declare -A seen=()
 count=0
 when=
