@@ -1,15 +1,21 @@
 # Floorplan and scan check
 
-# Read the database and the flow settings
-# CHECK_ODB names the database, by default the flow's placed one.
+# Read the database
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
-set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : [file join $results 3_place.odb]}]
-set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : [file join $root flow config.mk]}]
+set odb_file [file join $results 3_place.odb]
+if {[info exists ::env(CHECK_ODB)]} {
+  set odb_file $::env(CHECK_ODB)
+}
+set config_file [file join $root flow config.mk]
+if {[info exists ::env(CHECK_CONFIG)]} {
+  set config_file $::env(CHECK_CONFIG)
+}
 puts "check_floorplan: database $odb_file"
 puts "check_floorplan: settings $config_file"
 read_db $odb_file
 
+# Read the flow settings
 set settings {}
 set stream [open $config_file]
 foreach line [split [read $stream] "\n"] {
@@ -19,6 +25,7 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
+# Set up the counts
 set failures 0
 set open_items 0
 set block [ord::get_db_block]
@@ -64,8 +71,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Stage of the database
-# Before the clock tree the repair steps and the tree are still to come.
+# Find the stage of the database
+# A placed database is held only to the upper bound, because the clock tree and repair have not
+# added their cells yet.
 set placed_only [expr {![regexp {^[4-6]_} [file tail $odb_file]]}]
 
 # Check the utilisation
@@ -93,7 +101,6 @@ set text [format "die %.1f x %.1f um, aspect %.3f, target %s east-west" [expr {[
 report [expr {abs($aspect - $wanted_aspect) <= 0.01 ? "PASS" : "FAIL"}] $text
 
 # Check the macros
-# Banks 0 to 3 lie in the north strip in R0, banks 4 to 7 in the south strip in MX.
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set halo [expr {round([dict get $settings FLOOR_MACRO_HALO] * $dbu)}]
 set blockages [$block getBlockages]
@@ -111,11 +118,11 @@ foreach inst $macros {
   }
 
   # Check its keep-out
-  # A placement blockage must reach the halo beyond the macro on every side.
   set covered 0
   foreach blockage $blockages {
     set area [$blockage getBBox]
-    if {[$area xMin] <= [$box xMin] - $halo && [$area yMin] <= [$box yMin] - $halo && [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= [$box yMax] + $halo} {
+    if {[$area xMin] <= [$box xMin] - $halo && [$area yMin] <= [$box yMin] - $halo
+        && [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= [$box yMax] + $halo} {
       set covered 1
     }
   }
@@ -135,7 +142,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach blockage $blockages {
     set area [$blockage getBBox]
-    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax]
+        && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
       incr intruders
     }
   }
@@ -143,8 +151,6 @@ foreach inst [$block getInsts] {
 report [expr {$intruders == 0 ? "PASS" : "FAIL"}] "$intruders cells inside keep-outs"
 
 # Check the pin sides
-# Receive lanes go north and transmit lanes and modulation status south, each over its lane's quarter.
-# AHB-Lite, the interrupt and the test ports go west, clk and rst_n north near the centre.
 set lanes_x0 [expr {[$core xMin] + [dict get $settings FLOOR_WEST_REGION] * $dbu}]
 set quarter [expr {([$core xMax] - $lanes_x0) / 4.0}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
@@ -195,7 +201,6 @@ foreach bterm [$block getBTerms] {
 report [expr {$misplaced == 0 ? "PASS" : "FAIL"}] "pin sides of $counted signal pins, $misplaced misplaced"
 
 # Check the routing layers
-# Signals may use Metal1 to Metal5, and every signal pin must be on one of them.
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set lowest [dict get $settings MIN_ROUTING_LAYER]
 set highest [dict get $settings MAX_ROUTING_LAYER]
@@ -216,7 +221,7 @@ foreach bterm [$block getBTerms] {
 report [expr {$wrong_layer == 0 ? "PASS" : "FAIL"}] "signal pins above Metal5: $wrong_layer"
 
 # Check the scan flops
-# Only the phase counter and the reset synchronisers stay plain.
+# The phase counter and the reset synchronisers stay out of the chains, so their flops are plain.
 set plain_names {}
 foreach inst $flops {
   if {![regexp {u_test_ctrl|reset} [$inst getName]]} {
@@ -250,6 +255,17 @@ proc inputs_of {inst} {
   return $inputs
 }
 
+# List the input ports on a net
+proc input_ports {net} {
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
 # Find the input port behind a net, through buffers
 # Answers are kept by net, since the scan enable and the clocks reach thousands of flops.
 set port_of_net [dict create]
@@ -260,7 +276,7 @@ proc source_port {net} {
   set start $net
   set port ""
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set bterms [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}}]
+    set bterms [input_ports $net]
     if {[llength $bterms] > 0} {
       set port [lindex $bterms 0]
       break
@@ -276,7 +292,6 @@ proc source_port {net} {
 }
 
 # Find the group gate that clocks a pin
-# The trace passes buffers, inverters and the clock gates from synthesis, and gives the domain and group.
 set clock_of_net [dict create]
 proc clock_group {iterm} {
   set net [$iterm getNet]
@@ -308,8 +323,7 @@ proc clock_group {iterm} {
 }
 
 # Trace the chains
-# Each chain runs back from scan_out through its flops' SCD pins and lockup latches to scan_in.
-# At the output gate the trace leaves the scan_mode side.
+# Leave the scan_mode input of the output gate aside, because scan_out is gated by scan_mode.
 set lengths {}
 set group_flops {0 0 1 0 2 0 3 0}
 set chained [dict create]
@@ -324,7 +338,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set port ""
   set net [$bterm getNet]
   for {set depth 0} {$depth < 100000 && $net ne "NULL"} {incr depth} {
-    set ports [lmap pin [$net getBTerms] {expr {[$pin getIoType] eq "INPUT" ? [$pin getName] : [continue]}}]
+    set ports [input_ports $net]
     if {[llength $ports] > 0} {
       set port [lindex $ports 0]
       break
@@ -342,12 +356,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
       lappend elements [list [$inst getName] lockup {*}[clock_group [$inst findITerm GATE_N]] ""]
       set net [[$inst findITerm D] getNet]
     } else {
-      set inputs [lmap pin [inputs_of $inst] {expr {[source_port [$pin getNet]] eq "scan_mode" ? [continue] : $pin}}]
-      set net [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+      set inputs {}
+      foreach pin [inputs_of $inst] {
+        if {[source_port [$pin getNet]] ne "scan_mode"} {
+          lappend inputs $pin
+        }
+      }
+      set net NULL
+      if {[llength $inputs] == 1} {
+        set net [[lindex $inputs 0] getNet]
+      }
     }
   }
   set elements [lreverse $elements]
-  set flops [lmap element $elements {expr {[lindex $element 1] eq "flop" ? $element : [continue]}}]
+  set flops {}
+  foreach element $elements {
+    if {[lindex $element 1] eq "flop"} {
+      lappend flops $element
+    }
+  }
   set length [llength $flops]
   lappend lengths $length
   if {$length == 0} {
@@ -405,7 +432,12 @@ if {[tcl::mathfunc::max {*}$lengths] == 0} {
   set fewest [tcl::mathfunc::min {*}$counts]
   set most [tcl::mathfunc::max {*}$counts]
   report [expr {$fewest > 0 && $most <= 1.1 * $fewest ? "PASS" : "FAIL"}] "group flop counts [join $counts {, }], within 10% wanted"
-  set unchained [llength [lmap inst $scan_flops {expr {[dict exists $chained [$inst getName]] ? [continue] : $inst}}]]
+  set unchained 0
+  foreach inst $scan_flops {
+    if {![dict exists $chained [$inst getName]]} {
+      incr unchained
+    }
+  }
   report [expr {$unchained == 0 ? "PASS" : "FAIL"}] "$unchained scan flops on no chain"
   foreach fault [lrange $chain_faults 0 19] {
     puts "check_floorplan:      $fault"
@@ -414,7 +446,7 @@ if {[tcl::mathfunc::max {*}$lengths] == 0} {
 }
 
 # Accept an open item only where signoff/pending lists it
-# The row key is check_floorplan.chains, with the reason after it. Once the chains exist the row must go.
+# The row must be removed once the chains are stitched, so a row without an open item fails.
 set listed 0
 set pending_file [file join $root signoff pending]
 if {[file exists $pending_file]} {

@@ -1,20 +1,20 @@
-# Clock skew of the core groups on global-routing parasitics
-#
-# Routes a clock-tree database globally with the flow's routing settings and times every register
-# clock pin of clk at the slow corner in func on the router's parasitics, by group gate. It judges
-# tree changes before detailed routing; sign-off's extracted parasitics read more skew (runs/020).
-# Settings: CLOCK_GROUTE_ODB names the database (by default the flow's 4_cts.odb). With
-# CLOCK_GROUTE_SPEF set, the router's parasitics are written there too, for scripts/clock_report.tcl
-# to judge every mode and corner on them.
+# Clock skew on global routing
+
+# Read the settings
 set root [file normalize [file join [file dirname [info script]] ..]]
 set ::env(FREESIA_ROOT) $root
 set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
-set odb_file [expr {[info exists ::env(CLOCK_GROUTE_ODB)] ? $::env(CLOCK_GROUTE_ODB) : [file join $results 4_cts.odb]}]
+set odb_file [file join $results 4_cts.odb]
+if {[info exists ::env(CLOCK_GROUTE_ODB)]} {
+  set odb_file $::env(CLOCK_GROUTE_ODB)
+}
 foreach {name value} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
 }
+
+# Load the slow corner and the functional mode
 set cell_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lib]
 set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib]
 read_liberty [file join $cell_dir sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -83,6 +83,8 @@ foreach pin [all_registers -clock_pins -clock clk] {
   }
   dict lappend arrivals $group $latest
 }
+
+# Report each group and the whole domain
 foreach group [lsort [dict keys $arrivals]] {
   set values [dict get $arrivals $group]
   set earliest [tcl::mathfunc::min {*}$values]
@@ -90,5 +92,7 @@ foreach group [lsort [dict keys $arrivals]] {
   puts [format "clock_groute: clk group %-4s %5d pins, %.3f-%.3f ns, skew %.3f ns" $group [llength $values] $earliest $latest [expr {$latest - $earliest}]]
 }
 set values [concat {*}[dict values $arrivals]]
+set earliest [tcl::mathfunc::min {*}$values]
+set latest [tcl::mathfunc::max {*}$values]
 puts [format "clock_groute: clk domain      %5d pins, %.3f-%.3f ns, skew %.3f ns" [llength $values] \
-  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  $earliest $latest [expr {$latest - $earliest}]]

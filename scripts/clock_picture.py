@@ -14,7 +14,7 @@ png_file = sys.argv[2]
 width_px = int(sys.argv[3]) if len(sys.argv) > 3 else 1400
 
 # Colour each tree net by the name of the cell that drives it
-# Leaf nets are left out: at this scale they only fill the bands.
+# Leave the leaf nets out, because at this scale they only fill the bands.
 LEVELS = [
     (r"_arm\d+$|_root$|^core_trunk|^fabric_trunk|^clk_repeater|^test_clk_repeater|^test_clk_west", (200, 0, 0)),
     (r"_tap$|^tap_balance", (255, 140, 0)),
@@ -54,8 +54,10 @@ def to_pixel(x, y):
 def fill(box, colour):
     x0, y1 = to_pixel(box.xMin(), box.yMin())
     x1, y0 = to_pixel(box.xMax(), box.yMax())
+    left = max(0, x0)
+    right = min(width_px - 1, x1)
     for y in range(max(0, y0), min(height_px - 1, y1) + 1):
-        pixels[y][3 * max(0, x0):3 * (min(width_px - 1, x1) + 1)] = bytes(colour) * (min(width_px - 1, x1) - max(0, x0) + 1)
+        pixels[y][3 * left:3 * (right + 1)] = bytes(colour) * (right - left + 1)
 
 
 def centre(inst):
@@ -98,6 +100,8 @@ for net in block.getNets():
     if colour is None:
         continue
     drawn.setdefault(colour, []).append((driver, loads))
+
+# Draw the upper levels last
 order = []
 for _, colour in LEVELS:
     if colour not in order:

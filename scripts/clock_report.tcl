@@ -1,13 +1,20 @@
 # Clock skew and insertion report
 
 # Read the settings
-# CLOCK_ODB names the database, by default the flow's clock tree database. CLOCK_MODES lists mode
-# names or SDC files. CLOCK_SKEW_NS and CLOCK_INSERTION_NS can only tighten the specification's
-# 0.6 and 3.0 ns.
 set root [file normalize [file join [file dirname [info script]] ..]]
+set ::env(FREESIA_ROOT) $root
 set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
-set odb_file [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : [file join $results 4_cts.odb]}]
-set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : {func shift capture}}]
+set odb_file [file join $results 4_cts.odb]
+if {[info exists ::env(CLOCK_ODB)]} {
+  set odb_file $::env(CLOCK_ODB)
+}
+set modes {func shift capture}
+if {[info exists ::env(CLOCK_MODES)]} {
+  set modes $::env(CLOCK_MODES)
+}
+
+# Tighten the limits if asked
+# A limit from the environment can only narrow the specification's figure, never widen it.
 set skew_limit 0.6
 set insertion_limit 3.0
 if {[info exists ::env(CLOCK_SKEW_NS)]} {
@@ -16,7 +23,6 @@ if {[info exists ::env(CLOCK_SKEW_NS)]} {
 if {[info exists ::env(CLOCK_INSERTION_NS)]} {
   set insertion_limit [expr {min($insertion_limit, $::env(CLOCK_INSERTION_NS))}]
 }
-set ::env(FREESIA_ROOT) $root
 
 # Run one session for each mode and corner
 # A mode's case analysis and clocks can't be taken back in a session, and with both corners loaded
@@ -27,7 +33,10 @@ if {![info exists ::env(CLOCK_REPORT_SDC)]} {
   puts "clock_report: limits skew $skew_limit ns, insertion $insertion_limit ns"
   set failed {}
   foreach mode $modes {
-    set sdc [expr {[string match *.sdc $mode] ? [file normalize $mode] : [file join $root constraints freesia_tm_$mode.sdc]}]
+    set sdc [file join $root constraints freesia_tm_$mode.sdc]
+    if {[string match *.sdc $mode]} {
+      set sdc [file normalize $mode]
+    }
     set ::env(CLOCK_REPORT_SDC) $sdc
     set ::env(CLOCK_ODB) $odb_file
     foreach corner {slow fast} {
@@ -65,7 +74,10 @@ close $stream
 set corner $::env(CLOCK_REPORT_CORNER)
 set cell_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lib]
 set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib]
-set views {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
+set views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
 lassign [dict get $views $corner] cell_view sram_view
 read_liberty [file join $cell_dir $cell_view.lib]
 foreach sram $srams {
@@ -74,8 +86,6 @@ foreach sram $srams {
 read_db $::env(CLOCK_ODB)
 
 # Read the mode and time the built tree
-# CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST name extracted parasitics for a routed database. Without
-# them wires are estimated from placement, as in the flow after the tree.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_REPORT_SDC)
 set_propagated_clock [all_clocks]
@@ -95,7 +105,6 @@ if {[info exists ::env($spef_variable)]} {
 }
 
 # Find the group gate above a net
-# The search climbs through buffers, inverters and enable gates, following an enable gate's CLK.
 set block [ord::get_db_block]
 set net_group {}
 proc group_of {net} {
@@ -131,9 +140,8 @@ proc group_of {net} {
 }
 
 # Collect the rising-edge latency at every register clock pin
-# A flop samples on the rise and a low-transparent lockup latch closes on it. Clock gates hold a
-# latch too but are no sinks of the tree. The late latency is kept, so that one derate applies to
-# every pin.
+# Skip the clock gates, because their latch is no sink of the tree. The late latency is kept, so
+# that one derate applies to every pin.
 sta::worst_slack_cmd max
 set arrivals {}
 set macro_pins 0
@@ -171,8 +179,6 @@ foreach pin [all_registers -clock_pins] {
 puts "clock_report: register and SRAM clock pins counted, $macro_pins of them on SRAMs"
 
 # Judge each domain and each group of it
-# A domain is a clock of the mode. Its pins below group gate g form group g, whose rows also show
-# the core and the fabric tree apart.
 set failures 0
 set mode [regsub {^freesia_tm_} [file rootname [file tail $::env(CLOCK_REPORT_SDC)]] {}]
 foreach key [lsort [dict keys $arrivals]] {
@@ -188,7 +194,9 @@ foreach key [lsort [dict keys $arrivals]] {
   foreach part {core fabric} {
     if {[dict exists $arrivals [list $corner $clock $group $part]]} {
       set part_values [dict get $arrivals [list $corner $clock $group $part]]
-      append trees [format " %s %.3f-%.3f" $part [tcl::mathfunc::min {*}$part_values] [tcl::mathfunc::max {*}$part_values]]
+      set part_earliest [tcl::mathfunc::min {*}$part_values]
+      set part_latest [tcl::mathfunc::max {*}$part_values]
+      append trees [format " %s %.3f-%.3f" $part $part_earliest $part_latest]
     }
   }
   set verdict PASS

@@ -1,13 +1,20 @@
 # Clock tree stage profile
 
 # Read the settings
-# CLOCK_ODB names the database, CLOCK_MODE a mode (func by default) and CLOCK_CORNER a corner (slow,
-# typ or fast). CLOCK_SPEF names extracted parasitics; without it wires are estimated from placement.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
-set odb_file [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : [file join $results 4_cts.odb]}]
-set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
-set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set odb_file [file join $results 4_cts.odb]
+if {[info exists ::env(CLOCK_ODB)]} {
+  set odb_file $::env(CLOCK_ODB)
+}
+set mode func
+if {[info exists ::env(CLOCK_MODE)]} {
+  set mode $::env(CLOCK_MODE)
+}
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner $::env(CLOCK_CORNER)
+}
 set ::env(FREESIA_ROOT) $root
 
 # Read the SRAM names from the flow settings
@@ -116,7 +123,9 @@ proc net_shape {net} {
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {($width + $height) / double($::dbu)}]
   return [list $loads $span]
 }
 
@@ -136,7 +145,8 @@ proc print_chain {clock sink_iterm} {
       set arrival [format %8.3f [dict get $found $clock]]
     }
     set slew [get_property $pin slew_max]
-    lappend stages [format "    %s ns  slew %5.3f  %-20s %s (net %d loads, %.0f um)" $arrival $slew [[[$iterm getInst] getMaster] getName] $pin_name $loads $span]
+    set cell [[[$iterm getInst] getMaster] getName]
+    lappend stages [format "    %s ns  slew %5.3f  %-20s %s (net %d loads, %.0f um)" $arrival $slew $cell $pin_name $loads $span]
     if {$driver eq "NULL"} {
       break
     }
@@ -170,7 +180,8 @@ dict for {clock entries} $sinks {
   set latest [lindex $sorted end 0]
   puts [format "clock_stages: %s %s %s: %d sinks, %.3f-%.3f ns, skew %.3f ns" $mode $corner $clock $count $earliest $latest [expr {$latest - $earliest}]]
   foreach fraction {0.01 0.1 0.5 0.9 0.99} {
-    puts [format "clock_stages:   %2.0f%% of sinks by %.3f ns" [expr {$fraction * 100}] [lindex $sorted [expr {int($fraction * ($count - 1))}] 0]]
+    set index [expr {int($fraction * ($count - 1))}]
+    puts [format "clock_stages:   %2.0f%% of sinks by %.3f ns" [expr {$fraction * 100}] [lindex $sorted $index 0]]
   }
   puts "clock_stages:   latest sink"
   print_chain $clock [lindex $sorted end 1]

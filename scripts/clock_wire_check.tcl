@@ -1,11 +1,12 @@
 # Clock wire estimate against extraction
 
 # Read the settings
-# WIRE_ODB names a routed database and WIRE_SPEF its extracted parasitics at the slow corner.
-# WIRE_SAMPLE is the number of clock nets compared (every clock net when 0).
 set root [file normalize [file join [file dirname [info script]] ..]]
 set ::env(FREESIA_ROOT) $root
-set sample [expr {[info exists ::env(WIRE_SAMPLE)] ? $::env(WIRE_SAMPLE) : 400}]
+set sample 400
+if {[info exists ::env(WIRE_SAMPLE)]} {
+  set sample $::env(WIRE_SAMPLE)
+}
 
 # Run one session for each source of parasitics
 if {![info exists ::env(WIRE_SOURCE)]} {
@@ -38,21 +39,26 @@ if {![info exists ::env(WIRE_SOURCE)]} {
       dict incr counts $key
       foreach {name value} [list length $length estimated_capacitance $estimated_capacitance extracted_capacitance $extracted_capacitance \
           estimated_delay $estimated_delay extracted_delay $extracted_delay estimated_stage $estimated_stage extracted_stage $extracted_stage] {
-        dict set sums $key $name [expr {[dict exists $sums $key $name] ? [dict get $sums $key $name] + $value : $value}]
+        if {[dict exists $sums $key $name]} {
+          set value [expr {[dict get $sums $key $name] + $value}]
+        }
+        dict set sums $key $name $value
       }
     }
   }
   puts "clock_wire_check: kind  nets  um/net  wire fF/um est/ext  wire delay ps est/ext  stage ps est/ext"
   dict for {key values} $sums {
     set count [dict get $counts $key]
-    set length [dict get $values length]
-    puts [format "clock_wire_check: %-6s %5d %7.0f  %.4f %.4f (x%.2f)  %6.1f %6.1f (x%.2f)  %6.1f %6.1f (x%.2f)" $key $count [expr {$length / $count}] \
-      [expr {[dict get $values estimated_capacitance] / $length}] [expr {[dict get $values extracted_capacitance] / $length}] \
-      [expr {[dict get $values extracted_capacitance] / [dict get $values estimated_capacitance]}] \
-      [expr {[dict get $values estimated_delay] / $count}] [expr {[dict get $values extracted_delay] / $count}] \
-      [expr {[dict get $values extracted_delay] / max(1e-3, [dict get $values estimated_delay])}] \
-      [expr {[dict get $values estimated_stage] / $count}] [expr {[dict get $values extracted_stage] / $count}] \
-      [expr {[dict get $values extracted_stage] / [dict get $values estimated_stage]}]]
+    dict with values {
+      set capacitance_ratio [expr {$extracted_capacitance / $estimated_capacitance}]
+      set delay_ratio [expr {$extracted_delay / max(1e-3, $estimated_delay)}]
+      set stage_ratio [expr {$extracted_stage / $estimated_stage}]
+      puts [format "clock_wire_check: %-6s %5d %7.0f  %.4f %.4f (x%.2f)  %6.1f %6.1f (x%.2f)  %6.1f %6.1f (x%.2f)" \
+        $key $count [expr {$length / $count}] \
+        [expr {$estimated_capacitance / $length}] [expr {$extracted_capacitance / $length}] $capacitance_ratio \
+        [expr {$estimated_delay / $count}] [expr {$extracted_delay / $count}] $delay_ratio \
+        [expr {$estimated_stage / $count}] [expr {$extracted_stage / $count}] $stage_ratio]
+    }
   }
   exit 0
 }
@@ -85,6 +91,11 @@ if {$::env(WIRE_SOURCE) eq "spef"} {
 }
 sta::worst_slack_cmd max
 
+# Find the timer's pin of a database pin
+proc timer_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 # Find the latest rising clock arrival at a pin
 proc arrival_at {pin} {
   set latest 0.0
@@ -111,15 +122,14 @@ proc wire_capacitance {net} {
 }
 set ::capacitance_scale [expr {[sta::unit_scale capacitance] / 1e-15}]
 
-# Tell the upper tree nets by the names that flow/cts.tcl gives them
-# They are the trunks, pin repeaters, group roots and arms, which flow/clock_ndr.tcl puts on the
-# double-width rule.
+# Tell the upper tree nets by name
+# The names must follow those that flow/cts.tcl gives its trunks, pin repeaters, group roots and
+# arms, because flow/clock_ndr.tcl puts exactly these nets on the double-width rule.
 proc upper_net {name} {
   return [regexp {_arm[0-9]+_net|_root_net$|^core_trunk|^fabric_trunk|^clk_repeater|^test_clk_repeater|^test_clk_west} $name]
 }
 
 # Pick the clock nets driven by a cell
-# Every upper net is taken, and a sample of the others.
 set nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -147,24 +157,22 @@ for {set index 0} {$index < [llength $nets]} {incr index} {
 }
 
 # Print each net's wire capacitance and its wire and stage delay to the latest load
-# A net is upper by its name, a leaf when it drives a register or a clock gate, and a tree net
-# when it drives buffers.
 foreach entry $chosen {
   lassign $entry net driver loads
-  set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set driver_pin [timer_pin $driver]
   set input_arrival 1e9
   foreach iterm [[$driver getInst] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set input_arrival [expr {min($input_arrival, [arrival_at [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]])}]
+      set input_arrival [expr {min($input_arrival, [arrival_at [timer_pin $iterm]])}]
     }
   }
   set output_arrival [arrival_at $driver_pin]
   set latest 0.0
   set kind tree
   foreach iterm $loads {
-    set latest [expr {max($latest, [arrival_at [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]])}]
-    set master [$iterm getMTerm]
-    if {[[[$iterm getInst] getMaster] isSequential] || [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+    set latest [expr {max($latest, [arrival_at [timer_pin $iterm]])}]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [string match *gcp* [$master getName]]} {
       set kind leaf
     }
   }
@@ -184,7 +192,9 @@ foreach entry $chosen {
       lappend box_y $y
     }
   }
-  set length [expr {([tcl::mathfunc::max {*}$box_x] - [tcl::mathfunc::min {*}$box_x] + [tcl::mathfunc::max {*}$box_y] - [tcl::mathfunc::min {*}$box_y]) / double($dbu) + 1.0}]
+  set width [expr {[tcl::mathfunc::max {*}$box_x] - [tcl::mathfunc::min {*}$box_x]}]
+  set height [expr {[tcl::mathfunc::max {*}$box_y] - [tcl::mathfunc::min {*}$box_y]}]
+  set length [expr {($width + $height) / double($dbu) + 1.0}]
   puts [format "wire %s %s %d %.1f %.3f %.2f %.2f" [$net getName] $kind [llength $loads] $length $capacitance \
     [expr {($latest - $output_arrival) * 1e12}] [expr {($latest - $input_arrival) * 1e12}]]
 }

@@ -1,8 +1,6 @@
 # Repair session against sign-off
 
 # Read the settings
-# ECO_VIEW_SIGNOFF is sign-off's timing folder for the same database and parasitics. The session's
-# slacks go to ECO_VIEW_SLACKS, and with ECO_VIEW_REUSE = 1 they are read back from it instead.
 set signoff_dir $::env(ECO_VIEW_SIGNOFF)
 set slack_file $::env(ECO_VIEW_SLACKS)
 set reuse [expr {[info exists ::env(ECO_VIEW_REUSE)] && $::env(ECO_VIEW_REUSE)}]
@@ -19,7 +17,6 @@ set scenes {
 puts "compare_views: sign-off from $signoff_dir, worst $count endpoints, limit [expr {1000 * $limit}] ps"
 
 # Read sign-off's slack of every endpoint
-# A file that ends early or a slack row that does not parse stops the comparison.
 proc read_signoff {file} {
   if {![file exists $file]} {
     error "compare_views: $file does not exist"
@@ -64,6 +61,7 @@ proc worst_keys {slacks count} {
   return [lmap {key slack} [lrange $ranked 0 [expr {2 * $count - 1}]] { set key }]
 }
 
+# Read sign-off's timing of every scene
 set signoff {}
 dict for {scene where} $scenes {
   lassign $where mode corner
@@ -71,7 +69,7 @@ dict for {scene where} $scenes {
 }
 
 # Load the database as the repair session does
-# The repair itself is left out. The session stops once every mode is loaded.
+# These two flags make flow/eco.tcl stop once every mode is loaded, before the repair.
 if {!$reuse} {
   set ::eco_timing_only 1
   set ::repair_modes_report_only 1
@@ -157,7 +155,10 @@ set failed 0
 dict for {scene where} $scenes {
   foreach side {max min} {
     set theirs [dict get $signoff $scene $side]
-    set ours [expr {[dict exists $session $scene $side] ? [dict get $session $scene $side] : {}}]
+    set ours {}
+    if {[dict exists $session $scene $side]} {
+      set ours [dict get $session $scene $side]
+    }
     set keys [lsort -unique [concat [worst_keys $theirs $count] [worst_keys $ours $count]]]
     set largest 0.0
     set at none
@@ -179,9 +180,11 @@ dict for {scene where} $scenes {
     }
     set signoff_worst [lindex [lsort -real [dict values $theirs]] 0]
     set session_worst [expr {[dict exists $worst $scene $side] ? [format %.3f [dict get $worst $scene $side]] : "none"}]
+    lassign $where mode corner
+    set corner_name [lindex [split $corner _] 0]
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
     puts [format "compare_views: %s %-7s %-4s %-5s sign-off %7.3f session %7s, %3d endpoints, %d in one view only, largest difference %+.3f ns at %s" \
-      $verdict [lindex $where 0] [lindex [split [lindex $where 1] _] 0] [expr {$side eq "max" ? "setup" : "hold"}] \
-      $signoff_worst $session_worst [llength $keys] [llength $missing] $largest $at]
+      $verdict $mode $corner_name $check $signoff_worst $session_worst [llength $keys] [llength $missing] $largest $at]
     foreach name [lrange $missing 0 2] {
       puts "compare_views:   in one view only: $name"
     }

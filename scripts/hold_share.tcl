@@ -1,17 +1,24 @@
 # Hold buffer share of cell area
 
 # Read the settings
-# HOLD_ODB names the database, by default the flow's final one. HOLD_MODES lists mode names or SDC
-# files. HOLD_SHARE_PCT can only tighten the specification's 10%.
 set root [file normalize [file join [file dirname [info script]] ..]]
+set ::env(FREESIA_ROOT) $root
 set results [file join $root build flow results ihp-sg13g2 freesia_tm eco]
-set odb_file [expr {[info exists ::env(HOLD_ODB)] ? $::env(HOLD_ODB) : [file join $results 6_final.odb]}]
-set modes [expr {[info exists ::env(HOLD_MODES)] ? $::env(HOLD_MODES) : {func shift capture}}]
+set odb_file [file join $results 6_final.odb]
+if {[info exists ::env(HOLD_ODB)]} {
+  set odb_file $::env(HOLD_ODB)
+}
+set modes {func shift capture}
+if {[info exists ::env(HOLD_MODES)]} {
+  set modes $::env(HOLD_MODES)
+}
+
+# Tighten the limit if asked
+# A limit from the environment can only narrow the specification's 10%, never widen it.
 set limit 10.0
 if {[info exists ::env(HOLD_SHARE_PCT)]} {
   set limit [expr {min($limit, $::env(HOLD_SHARE_PCT))}]
 }
-set ::env(FREESIA_ROOT) $root
 
 # Run one session for each mode
 # A mode's case analysis and clocks can't be taken back in a session, so the script starts itself
@@ -21,7 +28,10 @@ if {![info exists ::env(HOLD_REPORT_SDC)]} {
   puts "hold_share: limit $limit% of standard-cell area"
   set failed {}
   foreach mode $modes {
-    set sdc [expr {[string match *.sdc $mode] ? [file normalize $mode] : [file join $root constraints freesia_tm_$mode.sdc]}]
+    set sdc [file join $root constraints freesia_tm_$mode.sdc]
+    if {[string match *.sdc $mode]} {
+      set sdc [file normalize $mode]
+    }
     set ::env(HOLD_REPORT_SDC) $sdc
     set ::env(HOLD_ODB) $odb_file
     set ::env(HOLD_SHARE_LIMIT) $limit
@@ -67,8 +77,8 @@ source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 estimate_parasitics -placement
 
 # Sort the standard cells
-# repair_timing names every buffer that it inserts for hold "hold" and a number, and no other
-# step uses that name. Fill and decap cells are spacers and are left out.
+# Hold buffers are told by name, because repair_timing names every buffer that it inserts for hold
+# "hold" and a number, and no other step uses that name.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -100,7 +110,6 @@ foreach inst [$block getInsts] {
 
 # Judge the share
 # Every mode runs on the same cells, so the whole hold-buffer area is held to the limit in each.
-# The buffers on paths that the mode times for hold are shown beside it.
 set limit $::env(HOLD_SHARE_LIMIT)
 set mode [regsub {^freesia_tm_} [file rootname [file tail $::env(HOLD_REPORT_SDC)]] {}]
 set share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]

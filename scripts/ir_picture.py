@@ -127,7 +127,8 @@ top = margin
 for net in NETS:
     xs, ys, drop = drops[net]
     worst = int(drop.argmax())
-    text(image, margin, top, f"{net} {drop.min():.1f} to {drop.max():.1f} mV  max {drop.max() / (SUPPLY * 10):.3f}%")
+    worst_percent = drop.max() / (SUPPLY * 10)
+    text(image, margin, top, f"{net} {drop.min():.1f} to {drop.max():.1f} mV  max {worst_percent:.3f}%")
     top += label_px
 
     # Fill the macros, then each pixel with its worst drop

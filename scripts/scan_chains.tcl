@@ -1,11 +1,16 @@
 # Scan chain description
 
 # Read the database
-# SCAN_ODB names the database, by default the flow's placed one, and SCAN_DOC the description to write.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results [file join $root build flow results ihp-sg13g2 freesia_tm base]
-set odb_file [expr {[info exists ::env(SCAN_ODB)] ? $::env(SCAN_ODB) : [file join $results 3_place.odb]}]
-set doc_file [expr {[info exists ::env(SCAN_DOC)] ? $::env(SCAN_DOC) : [file join $root build scan chains.rst]}]
+set odb_file [file join $results 3_place.odb]
+if {[info exists ::env(SCAN_ODB)]} {
+  set odb_file $::env(SCAN_ODB)
+}
+set doc_file [file join $root build scan chains.rst]
+if {[info exists ::env(SCAN_DOC)]} {
+  set doc_file $::env(SCAN_DOC)
+}
 puts "scan_chains: database $odb_file"
 read_db $odb_file
 set block [ord::get_db_block]
@@ -18,6 +23,17 @@ proc driver {net} {
     }
   }
   return NULL
+}
+
+# List the input pins of a cell
+proc input_pins {inst} {
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend inputs $pin
+    }
+  }
+  return $inputs
 }
 
 # Find the port behind a net, through buffers
@@ -43,7 +59,7 @@ proc find_port {net} {
     if {$iterm eq "NULL"} {
       return ""
     }
-    set inputs [lmap pin [[$iterm getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set inputs [input_pins [$iterm getInst]]
     if {[llength $inputs] != 1} {
       return ""
     }
@@ -53,7 +69,6 @@ proc find_port {net} {
 }
 
 # Find the group gate that clocks a pin
-# Buffers, inverters and synthesis clock gates are passed on the way to the test control's gates.
 set clock_of_net [dict create]
 proc clock_of {iterm} {
   set net [$iterm getNet]
@@ -77,7 +92,7 @@ proc find_clock {net} {
       set net [[$inst findITerm CLK] getNet]
       continue
     }
-    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set inputs [input_pins $inst]
     if {[llength $inputs] != 1} {
       return {none -1}
     }
@@ -87,7 +102,7 @@ proc find_clock {net} {
 }
 
 # Trace one chain back from its scan output
-# Each element is a cell, its kind, domain and group. The trace ends at the scan input port.
+# Each element holds the cell's name, its kind, domain and group, and its scan-enable pin.
 proc trace_chain {block chain} {
   set elements {}
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -152,7 +167,12 @@ set group_counts {0 0 1 0 2 0 3 0}
 set chained [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
   lassign [trace_chain $block $chain] port elements
-  set flops [lmap element $elements {expr {[lindex $element 1] eq "flop" ? $element : [continue]}}]
+  set flops {}
+  foreach element $elements {
+    if {[lindex $element 1] eq "flop"} {
+      lappend flops $element
+    }
+  }
   set length [llength $flops]
   set lockups [expr {[llength $elements] - $length}]
   set groups [lsort -unique [lmap element $elements {lindex $element 3}]]
@@ -228,7 +248,9 @@ if {$shortest == 0 || $longest > 1.1 * $shortest} {
   miss "chain lengths $shortest to $longest differ by more than 10%"
 }
 set counts [dict values $group_counts]
-if {[tcl::mathfunc::min {*}$counts] == 0 || [tcl::mathfunc::max {*}$counts] > 1.1 * [tcl::mathfunc::min {*}$counts]} {
+set fewest [tcl::mathfunc::min {*}$counts]
+set most [tcl::mathfunc::max {*}$counts]
+if {$fewest == 0 || $most > 1.1 * $fewest} {
   miss "group flop counts [join $counts {, }] differ by more than 10%"
 }
 

@@ -19,6 +19,7 @@ IGNORED_ITEMS = {"pulse_width"}
 CORNER_ORDER = ["slow", "typ", "fast"]
 
 
+# Stop on a fault in the reports
 def fail(message):
     print(f"timing_table: FAIL {message}", file=sys.stderr)
     sys.exit(1)
@@ -84,7 +85,7 @@ def read_scene(path):
                 if len(fields) != 7:
                     fail(f"{where} slack row has {len(fields)} fields, not 7")
                 side, kind, port_flag, value, endpoint, startpoint = fields[1:]
-                known = MAX_KINDS if side == "max" else MIN_KINDS if side == "min" else None
+                known = {"max": MAX_KINDS, "min": MIN_KINDS}.get(side)
                 if known is None or kind not in known:
                     fail(f"{where} unknown check {side} {kind!r}")
                 if port_flag not in ("0", "1") or not endpoint or not startpoint:
@@ -111,6 +112,7 @@ def read_scene(path):
     return sides
 
 
+# Read one slack figure
 def parse_slack(text, where):
     try:
         value = float(text)
@@ -121,6 +123,7 @@ def parse_slack(text, where):
     return value
 
 
+# Rank a corner by its name
 def corner_rank(corner):
     for rank, prefix in enumerate(CORNER_ORDER):
         if corner.startswith(prefix):
@@ -128,6 +131,7 @@ def corner_rank(corner):
     return len(CORNER_ORDER)
 
 
+# Indent a table cell
 def cell(text):
     return f"     - {text}"
 
@@ -154,7 +158,12 @@ def main():
             totals = sides[side]
             slack, kind, startpoint, endpoint = totals["worst"]
             verdicts = scenes[(mode, corner)][side]
-            verdict = "fail" if "fail" in verdicts else "pass" if verdicts == {"pass"} else "/".join(sorted(verdicts))
+            if "fail" in verdicts:
+                verdict = "fail"
+            elif verdicts == {"pass"}:
+                verdict = "pass"
+            else:
+                verdict = "/".join(sorted(verdicts))
             rows.append([
                 f"``{mode}``",
                 f"``{corner}``",

@@ -1,19 +1,18 @@
 # Core utilisation
 
 # Read the database
-# UTILISATION_ODB names it, by default the flow's final database. The specification's target is
-# 52% within one point, and UTILISATION_BAND can only narrow the band.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results [file join $root build flow results ihp-sg13g2 freesia_tm eco]
-set odb_file [expr {[info exists ::env(UTILISATION_ODB)] ? $::env(UTILISATION_ODB) : [file join $results 6_final.odb]}]
-set target 52.0
-set band [expr {[info exists ::env(UTILISATION_BAND)] ? min($::env(UTILISATION_BAND), 1.0) : 1.0}]
+set odb_file [file join $results 6_final.odb]
+if {[info exists ::env(UTILISATION_ODB)]} {
+  set odb_file $::env(UTILISATION_ODB)
+}
 puts "utilisation: database $odb_file"
 read_db $odb_file
 
 # Add up the cells and the macros
-# Fill and decap cells are spacers and are left out, while taps, antenna cells and every
-# buffer count, as in the placer's and the sign-off figure.
+# Leave out only fill and decap cells, so that taps, antenna cells and buffers count as they do in
+# the placer's and the sign-off figure.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -36,6 +35,12 @@ foreach inst [$block getInsts] {
 }
 
 # Compare with the target
+# A band from the environment can only narrow the specification's one point, never widen it.
+set target 52.0
+set band 1.0
+if {[info exists ::env(UTILISATION_BAND)]} {
+  set band [expr {min($::env(UTILISATION_BAND), 1.0)}]
+}
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
