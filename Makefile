@@ -139,7 +139,9 @@ build/signoff/views/parasitics/slow_1p08V_125C.spef: $(FINAL)
 	signoff run $(CONFIG) --only parasitics --out build/signoff/views -j $(SIGNOFF_CORES)
 	test -f $@
 
-handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_PARASITICS)/slow_1p08V_125C.spef
+handoff: $(HANDOFF)/views.done
+
+$(HANDOFF)/views.done: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_PARASITICS)/slow_1p08V_125C.spef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/freesia_tm.gds
@@ -167,13 +169,15 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_PARASITICS)/slow_1p08V_125C.sp
 	    HANDOFF_SDC=$(HANDOFF)/freesia_tm_$$mode.sdc sta -no_splash -exit scripts/handoff_check_liberty.tcl || exit 1; \
 	done
 	ls -l $(HANDOFF)
+	touch $@
 
 # Rebuild the layout of record and its hand-off views, and run the whole sign-off and the project's own checks
-# Every step runs even when an earlier one fails, so that one run shows every miss.
+# Every step runs even when an earlier one fails, so that one run shows every miss. The views are
+# built only when the layout or its extraction is newer. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory ir-shift || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
