@@ -163,18 +163,27 @@ if {!$routed} {
   exit
 }
 
-# Take the double-width rule off the clock nets
-# The detailed router's repair also reroutes untouched neighbours, and on a net under the rule it
-# then writes back wiring with gaps that it does not report itself (runs/023: 16 open clock nets
-# after this stage). Their routed wires keep their width; only what is routed again is of one width.
+# Take the double-width rule off the clock nets and route them again whole
+# The detailed router writes back a net that it reroutes in part under the rule, or with wide and
+# narrow wires mixed, with gaps that it does not report itself (runs/023 and runs/024), so these
+# nets lose their wires and are routed again at one width like any other. Their drivers are joined
+# again so that the incremental global router takes them for changed nets.
 set unruled 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      $driver disconnect
+      $driver connect $net
+    }
     incr unruled
   }
 }
-puts "eco: $unruled nets taken off their non-default rule"
+puts "eco: $unruled nets taken off their non-default rule, to be routed again"
 
 # Route the touched nets globally and in detail
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
