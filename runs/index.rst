@@ -153,6 +153,15 @@ the SRAMs (2.75 mm2).
      - 0
      - 0 (590 rules) after the ECO; LVS fails, 16 opens on double-width clock nets
      - 2.61 routed after the ECO (51.44% utilisation)
+   * - `Release build from a clean checkout <024-release-build.rst>`_
+     - ``0af782e``, flow of ``3b7084c``, ECO stage of ``2d775b8``; variant ``eco``
+     - GDS, ECO in every mode, hand-off views; one-piece ``signoff`` running
+     - -0.643 (ECO session, func slow)
+     - -70.7 (ECO session, 366 endpoints)
+     - met in every scene (ECO session)
+     - 0
+     - 0 after the ECO (router); ``parasitics`` passes
+     - not yet measured
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Grid margin and supply taps <021-grid-margin.rst>`_, `Timing view of the ECO session <022-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
@@ -161,7 +170,7 @@ that the ``record`` check compares.
 The pictures ``final.png`` (units by colour, from ``6_final.odb``, by
 ``scripts/layout_picture.py``) and ``routed.png`` (Metal2 to TopMetal2 from
 ``6_final.gds``, by ``scripts/gds_picture.py``) are drawn by the commands of
-``make pictures`` from the ECO variant of runs/020, the layout of record; ``clock_tree.png`` shows the clock tree nets of runs/023's ECO variant by level (arms and trunks red, taps orange, upper levels blue, first levels green, leaves left out), drawn by ``scripts/clock_picture.py``; ``placement.png`` is the fourth placement's
+``make pictures`` from the ECO variant of runs/024, the layout of record; ``clock_tree.png`` shows the clock tree nets of the same layout by level (arms and trunks red, taps orange, upper levels blue, first levels green, leaves left out), drawn by ``scripts/clock_picture.py``; ``placement.png`` is the fourth placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``. ``ir.png`` is drawn by
 ``scripts/ir_picture.py`` (also in ``make pictures``) from the supply pins'
 voltages of ``signoff``'s traffic-workload IR check on the ECO variant of

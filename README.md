@@ -72,8 +72,8 @@ rebuilt from an empty build folder with the same figures and signed off
 in [runs/020](runs/020-signoff-third-pass.rst). `make eco` then repaired it
 in every mode on sign-off's extracted parasitics: 2,155 new hold buffers,
 103 buffers and 29 resized cells, rerouted to zero routing violations.
-The variant `eco` of that layout is the layout of record; `signoff` judges
-it by default, and the pictures above are its own.
+That layout's variant `eco` holds the figures of the targets table until
+the sign-off of runs/024 is recorded.
 
 The fourth routed pass, [runs/023](runs/023-clock-structure.rst), builds
 the clock trees as a structure (scan groups cut by location, repeated arms
@@ -85,6 +85,21 @@ sign-off's extraction its `clk` groups read 0.33 to 0.50 ns of skew
 ECO (runs/020: -1.990 ns), but its ECO left 16 opens on double-width clock
 nets, so `lvs` and `parasitics` fail on it and it did not become the
 layout of record. `runs/clock_tree.png` shows its trees.
+
+The release build, [runs/024](runs/024-release-build.rst), ran `make final`
+from a clean checkout with the clock structure, the scan-enable tree and
+the 4 um TopMetal2 straps. Its ECO stage routes the former double-width
+clock nets again whole, because the router wrote back partly rerouted nets
+under that rule with gaps (16 in runs/023, one in this build's first try).
+The result has no open net: `parasitics` passes on `signoff`'s extraction,
+`make handoff` wrote and read back every view, and the views in `views/`
+and the three pictures above are its own. Its ECO session read functional
+setup at -0.643 ns and hold met in every scene, and a trial of the same
+ECO stage on runs/023's layout read -0.980 ns of setup and hold met on
+`signoff`'s timing. `make signoff` with `--record` on this layout had not
+finished when this was written; until it has, runs/020's figures stand in
+the table above. This layout (variant `eco` of `make final` at this
+commit) is the layout of record.
 
 Closed on the layout of record (runs/020): `size`, `structure`,
 `crossings`, `equiv`, `rtl` (the next states of 639 of 23,248 registers
@@ -162,8 +177,8 @@ protocol models.
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS, and the IR drop map `runs/ir.png` from the last `signoff` run | about 1 minute |
 
 `make handoff` builds the views for chip integration from the layout of
-record and sign-off's extraction of it in `build/signoff/freesia_tm/parasitics`,
-so run `signoff` first. For another layout, set the flow variant in
+record and its own `signoff` extraction of it in `build/signoff/views`, and
+builds them again only when the layout or that extraction is newer. For another layout, set the flow variant in
 `HANDOFF_VARIANT` and the folder of its extraction in `HANDOFF_PARASITICS`.
 It writes these files to `build/handoff` and prints what it wrote.
 
