@@ -145,3 +145,56 @@ The LEF abstract and the three timing models in ``views/`` and the pictures
 ``final.png``, ``routed.png`` and ``clock_tree.png`` in runs/ are this
 layout's. ``make signoff`` with ``SIGNOFF_FLAGS=--record`` runs next on
 the commit that holds them.
+
+One-piece sign-off
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on ``28a354a`` in /work/rel
+(the handoff stamp was current, so the views were not built again), with
+``signoff`` on 8 jobs for 74 minutes:
+
+.. code-block:: text
+
+    SIGNOFF OPEN freesia_tm (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, levels, faults, record
+
+.. list-table:: Open items of the one-piece run
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - ``slack``
+     - func setup -1.317 ns at the slow corner, 581 of 51,098 endpoints, TNS -193.6 ns
+       (worst ``g_dir[0].u_rx_lane.u_beat_buffer.bank_req[100]`` to the enable of a
+       clock-gate copy, ``_352054__part7/GATE``); shift hold -0.014 ns at the fast corner
+       on one endpoint (``rx0_data[12]`` to ``g_dir[0].u_rx_lane.held[56]``); every other
+       scene met
+   * - ``clocks``
+     - clock-pin slew 168.4 ps against 150 ps at the typical corner (83 of 21,935 pins);
+       capture port skew of the test clock 1.005 ns against 0.75 ns at the slow corner
+       (84 of 723 port registers) and 0.755 ns at the typical (4)
+   * - ``electrical``
+     - at the slow corner 52 slew misses (worst bank 5's SRAM ``A_ADDR[9]``, 1.976 ns
+       against 0.595 ns) and 73 capacitance misses (worst ``fanout62118/X``, 535.1 fF
+       against 300 fF); 3 slew and 23 capacitance misses at the typical corner, 3 and 6
+       at the fast
+
+Passed: ``lock``, ``rebuilt``, ``design``, ``size``, ``bench``,
+``structure``, ``equiv``, ``coverage``, ``antenna``, ``gatesim`` (20 of 20),
+``mutants``, ``rtl``, ``crossings``, ``lvs`` (11 of 11), ``parasitics``,
+``corners``, ``drc`` (3 of 3), ``exceptions``, ``constrained``, ``sdc``,
+``grid``, ``power`` (156.6 mW for the traffic workload at the typical
+corner), ``placement``, ``macros``, ``routing``, ``ir`` (VDD 0.964%, VSS
+0.933%, against 1.6% and the 1.44% aimed for) and ``goals`` (die area
+10,719,000 um2). ``runs/signoff.csv`` is this run's record.
+
+Functional setup reads 0.67 ns worse on the extraction than the ECO
+session's -0.643 ns, and 0.34 ns worse than the eco3 trial. The clock nets
+that the ECO stage now routes again at single width are slower than the
+wide wires that the balance was measured on, and the worst path ends at a
+clock-gate copy's enable. This was not traced further.
+
+Not run or not finished at this record: the project's own scripts that
+``make signoff`` runs after ``signoff`` (shift-workload IR, four-state run,
+chain description and shift simulation, clock report, hold share,
+utilisation) were still running when it was written, and
+``signoff run --release`` has not run.

@@ -143,3 +143,8 @@ picture) and of ``46bc0a4`` (runs/023) passed with exit 0 in 18 minutes
 7 seconds, 22 minutes 39 seconds and 18 minutes 5 seconds, beside flow
 runs: the same checks as above passed, with the four-state check's bad
 input caught.
+
+A fresh-clone run of ``dc92ddd`` (the tree-stage and ECO fixes of
+runs/024, its views and pictures, the style pass over ``doc/`` and
+``scripts/``) passed with exit 0 in 17 minutes 26 seconds, at the lowest
+scheduling priority beside the one-piece ``signoff`` run of runs/024.

@@ -155,13 +155,13 @@ the SRAMs (2.75 mm2).
      - 2.61 routed after the ECO (51.44% utilisation)
    * - `Release build from a clean checkout <024-release-build.rst>`_
      - ``0af782e``, flow of ``3b7084c``, ECO stage of ``2d775b8``; variant ``eco``
-     - GDS, ECO in every mode, hand-off views; one-piece ``signoff`` running
-     - -0.643 (ECO session, func slow)
-     - -70.7 (ECO session, 366 endpoints)
-     - met in every scene (ECO session)
+     - GDS, ECO in every mode, hand-off views; one-piece ``signoff --record`` (OPEN: slack, clocks, electrical)
+     - -1.317 (sign-off, func slow; ECO session -0.643)
+     - -193.6 (581 endpoints)
+     - -0.014 (shift, fast, 1 endpoint)
      - 0
-     - 0 after the ECO (router); ``parasitics`` passes
-     - not yet measured
+     - 0 (3 of 3 rules), LVS 11 of 11
+     - 2.65 (cell area, sign-off)
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Grid margin and supply taps <021-grid-margin.rst>`_, `Timing view of the ECO session <022-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures

@@ -96,9 +96,15 @@ The result has no open net: `parasitics` passes on `signoff`'s extraction,
 and the three pictures above are its own. Its ECO session read functional
 setup at -0.643 ns and hold met in every scene, and a trial of the same
 ECO stage on runs/023's layout read -0.980 ns of setup and hold met on
-`signoff`'s timing. `make signoff` with `--record` on this layout had not
-finished when this was written; until it has, runs/020's figures stand in
-the table above. This layout (variant `eco` of `make final` at this
+`signoff`'s timing. `make signoff` with `--record` on this layout gave SIGNOFF OPEN: 27 checks
+pass (among them `lvs`, `drc`, `antenna`, `parasitics`, `routing`, `ir` at
+0.964% on VDD and 0.933% on VSS, `gatesim` and `rebuilt`), and `slack`
+(func setup -1.317 ns at the slow corner on 581 endpoints, shift hold
+-0.014 ns on one input at the fast corner), `clocks` (clock-pin slew
+168.4 ps, capture port skew 1.005 ns) and `electrical` (52 slew and 73
+capacitance misses at the slow corner) stay open. `runs/signoff.csv` is
+this run's record. The table above still gives runs/020's figures where
+runs/024 does not name a new one. This layout (variant `eco` of `make final` at this
 commit) is the layout of record.
 
 Closed on the layout of record (runs/020): `size`, `structure`,
