@@ -103,8 +103,8 @@ pass (among them `lvs`, `drc`, `antenna`, `parasitics`, `routing`, `ir` at
 -0.014 ns on one input at the fast corner), `clocks` (clock-pin slew
 168.4 ps, capture port skew 1.005 ns) and `electrical` (52 slew and 73
 capacitance misses at the slow corner) stay open. `runs/signoff.csv` is
-this run's record. The table above still gives runs/020's figures where
-runs/024 does not name a new one. This layout (variant `eco` of `make final` at this
+this run's record. The targets table above still gives runs/020's figures,
+and runs/024 gives this layout's. This layout (variant `eco` of `make final` at this
 commit) is the layout of record.
 
 Closed on the layout of record (runs/020): `size`, `structure`,
