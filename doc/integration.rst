@@ -10,15 +10,20 @@ are specified in *Freesia-TM interface*, and the design in *Freesia-TM
 specification*.
 
 The block is not signed off. On the layout of record, functional setup
-misses at the slow corner, hold misses at the fast corner in every mode,
-the clock trees exceed the specification's insertion and skew limits, and
-some slew, capacitance and antenna limits are missed. The README's Status
-section and the pending list in ``signoff/pending`` give every open item.
+misses at the slow corner and one input misses hold in shift at the fast
+corner, the clock trees exceed the specification's insertion limit and,
+in the test modes, its skew limit, and some slew and capacitance limits
+are missed. Sign-off leaves three checks open (``slack``, ``clocks`` and
+``electrical``), and every other check passes, antennas, LVS, DRC and IR
+drop among them. The README's Status section and the pending list in
+``signoff/pending`` give every open item.
 
 Unless a row names another source, every measured figure here comes from
-the layout of record, the variant ``eco`` of the third routed pass, as
-judged by ``signoff`` in run 020 (*Sign-off of the third routed pass*).
-Coordinates are in um from the die's south-west corner.
+the layout of record, the variant ``eco`` of the release build, as judged
+by one ``signoff run --record`` in run 024, *Release build from a clean
+checkout*, and by the project's own scripts that ``make signoff`` runs after
+it on the same layout. Coordinates are in um from the die's south-west
+corner.
 
 Outline
 -------
@@ -154,9 +159,9 @@ Clocks
    * - ``clk``
      - North, x = 3,057.60
      - 100 MHz
-     - Core root multiplexer, then the four core group gates, then the
-       group trees with 6,498 clock gates, 21,747 register clock pins and
-       the 16 SRAMs
+     - A pin buffer, the core root multiplexer and a trunk to the four
+       core group gates, then each group's arms and taps, with 6,411 clock
+       gates, 21,747 register clock pins and the 16 SRAMs below them
    * - ``hclk``
      - West, y = 877.38
      - 50 MHz
@@ -166,16 +171,17 @@ Clocks
    * - ``test_clk``
      - West, y = 622.86
      - 40 MHz
-     - The other input of both root multiplexers, and the shift phase
-       counter directly
+     - A pin buffer, then three repeaters to the core root multiplexer,
+       and delay cells to the fabric root multiplexer and to the shift
+       phase counter
 
 Each root multiplexer is the kit's ``sg13g2_mux2_2`` and passes
 ``test_clk`` while ``scan_mode`` is 1. Below the roots, the latch-based
 group gates (``sg13g2_lgcp_1``) are open in ``func`` and in capture. The
 core root has one for each shift group, and the fabric root only those
 of groups 0 and 1, with every fabric register below group 0's gate. The
-654 clock gates of synthesis, copied over their registers by the
-tree, are ``sg13g2_slgcp_1`` cells whose test enable is ``scan_en``, so
+654 clock gates of synthesis, copied over their registers into 6,411
+gates, are ``sg13g2_slgcp_1`` cells whose test enable is ``scan_en``, so
 shift clocks every register. No clock leaves the block.
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them passes
@@ -189,7 +195,7 @@ The table gives the clock arrival at the registers, counted from each
 clock pin on sign-off's extracted parasitics. The mean is sign-off's, and
 the port budgets are counted from it (see Port budgets). The range is the
 late arrival with the 5% derate, from ``make clock-report`` on the same
-parasitics in run 020. Balance your tree so that the registers that talk
+parasitics in run 024. Balance your tree so that the registers that talk
 to the block are clocked at the block's mean arrival.
 
 .. list-table:: Clock arrival at the registers (ns)
@@ -204,40 +210,50 @@ to the block are clocked at the block's mean arrival.
      - Range
    * - ``clk``
      - ``func``
-     - 2.996
-     - 1.993
-     - 1.396
-     - 2.61 to 4.28 at the slow corner, 1.17 to 2.32 at the fast corner
+     - 3.111
+     - 2.045
+     - 1.417
+     - 2.99 to 3.52 at the slow corner, 1.32 to 1.65 at the fast corner
    * - ``hclk``
      - ``func``
-     - 1.110
-     - 0.709
-     - 0.477
-     - 1.07 to 1.24 at the slow corner
+     - 1.309
+     - 0.834
+     - 0.563
+     - 1.29 to 1.45 at the slow corner, 0.55 to 0.62 at the fast corner
    * - ``test_clk``
      - ``capture``
-     - 3.949
-     - 2.686
-     - 1.930
-     - 2.62 to 5.29 at the slow corner
+     - 3.622
+     - 2.402
+     - 1.684
+     - 2.67 to 4.07 at the slow corner, 1.16 to 1.94 at the fast corner
    * - ``shift_clk0`` to ``shift_clk3``
      - ``shift``
-     - 3.981, 4.219, 3.859, 3.736
-     - 2.728, 2.892, 2.614, 2.510
-     - 1.972, 2.093, 1.867, 1.785
-     - 2.62 to 5.29 at the slow corner, in group 0
+     - 3.638, 3.669, 3.606, 3.575
+     - 2.432, 2.468, 2.369, 2.342
+     - 1.717, 1.751, 1.645, 1.625
+     - 2.75 to 4.03 at the slow corner in group 0, whose fabric registers
+       arrive at 2.75 to 2.92, and 3.54 to 4.07 in groups 1 to 3
    * - ``test_clk``
      - ``shift``
-     - 3.049
-     - 1.982
-     - 1.388
-     - Its own six registers, the phase counter and the reset
-       synchronisers. The shift mode's port budgets count from this mean
+     - 2.917
+     - 1.874
+     - 1.296
+     - 2.67 to 3.63 at the slow corner on its own six registers, the phase
+       counter and the reset synchronisers. The shift mode's port budgets
+       count from this mean
 
 The specification allows 3.0 ns of insertion and 0.6 ns of skew in each
-domain and shift group. Both are missed. The ``clk`` groups reach 1.504 ns
-of skew and 4.28 ns of insertion at the slow corner, and shift group 0
-reaches 2.671 ns of skew. The README's Status section gives the cause.
+domain and shift group. In ``func`` the skew is met. At the slow corner
+the ``clk`` groups read 0.339 to 0.466 ns and the whole domain 0.530 ns,
+and ``hclk`` reads 0.165 ns. The insertion is missed, because ``clk``
+reaches 3.52 ns at the slow corner. In the test modes, shift group 0 reads
+1.273 ns of skew at the slow corner and 0.734 ns at the fast corner,
+because its fabric registers arrive at least 0.73 ns before its core
+registers. Groups 1 to 3 stay within 0.47 ns. In capture, where every
+group is pulsed together, the test clock's registers spread over 1.398 ns
+at the slow corner, and the test clock reaches 4.07 ns of insertion. Run
+023, *Clock distribution as a structure*, describes the trees and the
+cause of both misses.
 
 Resets
 ------
@@ -345,11 +361,12 @@ stopped, and leave its buffer tree time to settle, because the settling
 time has not been measured.
 
 On the layout of record the block does not yet keep its side of every
-input budget. At the slow corner in ``func``, 108 of the 1,231 failing
-setup endpoints start at input ports. Port registers are clocked up to
-0.724 ns away from the mean arrival (8 of 612 are more than the 0.5 ns
-that sign-off allows), which takes time from these paths. Every output
-budget is met, with 3.052 ns to spare at the slow corner.
+input budget. At the slow corner in ``func``, 27 of the 581 failing setup
+endpoints have their worst path from an input port, and all of these
+start at a ``tx<d>_ready`` input. Port registers are clocked within
+0.180 ns of the mean arrival of ``clk`` and 0.088 ns of that of ``hclk``
+at the slow corner, inside the 0.5 and 0.6 ns that sign-off allows. Every
+output budget is met, with 3.469 ns to spare at the slow corner.
 
 .. list-table:: Input ports whose setup paths miss at the slow corner in ``func``
    :header-rows: 1
@@ -357,26 +374,27 @@ budget is met, with 3.052 ns to spare at the slow corner.
    * - Ports
      - Endpoints
      - Worst slack (ns)
+   * - ``tx3_ready``
+     - 15
+     - -0.546
+   * - ``tx1_ready``
+     - 6
+     - -0.172
    * - ``tx2_ready``
-     - 33
-     - -1.025
-   * - ``rx3_sop``, ``rx3_error``, ``rx3_valid``
-     - 2, 2, 18
-     - -0.885, -0.858, -0.828
-   * - ``tx0_ready``, ``tx1_ready``, ``tx3_ready``
-     - 5, 7, 12
-     - -0.723, -0.561, -0.506
-   * - ``mod3_profile``
-     - 2
-     - -0.670
-   * - ``rx3_data``, ``rx2_seq``, ``rx0_data``, ``rx1_valid``
-     - 16, 1, 2, 8
-     - -0.405, -0.341, -0.130, -0.125
+     - 6
+     - -0.156
 
-In ``shift``, 33 of the 41 hold misses at the fast corner start at
-``tx0_ready``, ``tx1_ready``, ``mod1_profile``, ``mod1_change``,
-``rx0_valid``, ``rx1_seq`` and ``rx2_first``. Hold the lane, modulation
-and AHB inputs steady while you shift.
+In the test modes the fabric registers are clocked early. In capture at
+the slow corner, port registers are clocked up to 1.005 ns away from the
+test clock's mean arrival, and 84 of 723 are more than the 0.75 ns that
+sign-off allows (4 at the typical corner, none at the fast corner). The
+earliest is the AHB slave's ``u_ahb_slave.state[3]``.
+
+In ``shift``, one hold check misses at the fast corner, by 0.014 ns, from
+``rx0_data[12]`` to the receive lane register
+``g_dir[0].u_rx_lane.held[56]``. The next inputs, ``rx2_seq[0]`` and
+``rx2_seq[2]``, meet hold there by only 0.011 and 0.018 ns. Hold the lane,
+modulation and AHB inputs steady while you shift.
 
 AHB-Lite
 --------
@@ -465,7 +483,7 @@ Count the cycles from the first rising edge of ``test_clk`` after
 ``scan_mode`` rises. The phase counter advances on every test-clock edge
 while ``scan_mode`` is high, capture cycles included, so keep counting
 through a capture. One shift of every chain takes four test-clock cycles,
-and the longest chain (1,379 flops) loads in 5,516 cycles, 138 us at
+and the longest chain (1,371 flops) loads in 5,484 cycles, 137 us at
 40 MHz. In capture, ``scan_en`` is 0 and every group is pulsed together.
 
 Four lockup latches (``sg13g2_dllrq_1``), two each in chains 2 and 3, sit
@@ -510,19 +528,16 @@ block.
        (22 straps), from x = 17.76 to 6,107.04. The LEF abstract gives
        the block's supply pins on them only at the six taps below
 
-The layout of record (run 020) has 2.2 um TopMetal2 straps with one
-TopVia2 cut at each crossing with TopMetal1. The flow now draws them 4.0 um
-wide with two cuts (run 021), so the next routed layout has the straps of
-the table.
+The TopMetal2 straps have two TopVia2 cuts at each crossing with
+TopMetal1. Run 021, *Grid margin and supply taps*, chose their width and
+cuts, and the layout of record is the first routed layout with them.
 
 The IR analysis feeds each rail at six taps, each a square of the strap's
 width on the TopMetal2 strap of that rail nearest the centre line. ``make
 power-taps`` (``scripts/power_taps.tcl``) prints them, and
 ``signoff/freesia_tm_common.toml`` holds them. They stand at even steps of
 1,014.88 um along the straps, and the LEF abstract puts its supply pins at
-the same points. Run 020 was analysed at the taps of an earlier die 56 um
-wider, up to 52 um east of these, and run 021 found that this moves the
-drop by less than 0.1 mV.
+the same points. The IR analysis of run 024 fed the rails at these taps.
 
 .. list-table:: Supply taps (um)
    :header-rows: 1
@@ -538,7 +553,7 @@ drop by less than 0.1 mV.
      - 525.20, 1,540.08, 2,554.96, 3,569.84, 4,584.72, 5,599.60
 
 Your grid must deliver each rail at these six points, and a point carries
-about 28 mA on average at 1.25 times the traffic workload. Nothing in the
+about 27 mA on average at 1.25 times the traffic workload. Nothing in the
 kit lies above TopMetal2, so you can reach these points only through an
 opening in the passivation above them, such as a bump or a pad, or along
 the block's own straps from its edges. The block's drop below holds only
@@ -561,41 +576,34 @@ times the workload is 1.25 times the measured one.
      - Block, measured
      - Block, at 1.25 times
      - Left for the levels above
-   * - Traffic, 161.6 mW
+   * - Traffic, 156.6 mW
      - VDD
-     - 1.542% (18.5 mV)
-     - 1.928% (23.1 mV)
-     - 0.072% (0.9 mV)
-   * - Traffic, 161.6 mW
+     - 0.964% (11.6 mV)
+     - 1.205% (14.5 mV)
+     - 0.795% (9.5 mV)
+   * - Traffic, 156.6 mW
      - VSS
-     - 1.494% (17.9 mV)
-     - 1.868% (22.4 mV)
-     - 0.132% (1.6 mV)
-   * - Shift, 39.14 mW
+     - 0.933% (11.2 mV)
+     - 1.166% (14.0 mV)
+     - 0.834% (10.0 mV)
+   * - Shift, 38.26 mW
      - VDD
-     - 0.371% (4.5 mV)
-     - 0.464% (5.6 mV)
-     - 1.536% (18.4 mV)
-   * - Shift, 39.14 mW
+     - 0.230% (2.8 mV)
+     - 0.288% (3.5 mV)
+     - 1.712% (20.5 mV)
+   * - Shift, 38.26 mW
      - VSS
-     - 0.367% (4.4 mV)
-     - 0.459% (5.5 mV)
-     - 1.541% (18.5 mV)
+     - 0.226% (2.7 mV)
+     - 0.282% (3.4 mV)
+     - 1.718% (20.6 mV)
 
 The traffic workload is the worse one, and it sets your share. The block
-takes 1.93% of the 2% on VDD and 1.87% on VSS, which leaves every level
-above it 0.07% on VDD (0.9 mV) and 0.13% on VSS (1.6 mV). With the block's
-168 mA alone, that is about 5 milliohm from the supply to the six VDD taps
-together. Treat this as an open item of the block, because the 2% cannot
-be closed at the chip level until the block's own drop is lower. The
-traffic figures come from ``signoff``'s ``ir`` check and the shift figures
-from ``make ir-shift``, both in run 020.
-
-The 4.0 um straps lower the block's share. On a copy of the layout of
-record with the new straps and taps, the trial of run 021 read 0.999% on
-VDD and 0.954% on VSS at the traffic workload, that is 1.249% and 1.193% at
-1.25 times, which would leave the levels above 0.75% and 0.81%. These are
-estimates until ``signoff`` reads a routed layout with the new grid.
+takes 1.21% of the 2% on VDD and 1.17% on VSS, which leaves every level
+above it 0.79% on VDD (9.5 mV) and 0.83% on VSS (10.0 mV). With the
+block's current alone, 163 mA at 1.25 times the traffic workload, that is
+about 58 milliohm from the supply to the six VDD taps together. The traffic
+figures come from ``signoff``'s ``ir`` check and the shift figures from
+``make ir-shift``, both on the layout of record in run 024.
 
 Figures that are estimates
 --------------------------
@@ -702,11 +710,13 @@ Hand-off timing
 ---------------
 
 The table gives sign-off's timing of the layout of record in every mode
-and corner. ``scripts/timing_table.py`` generated it from sign-off's
-output of run 020 (``build/signoff/eco``, its ``report.json`` and the
-``sta.tsv`` of each mode and corner), and it is included here unchanged.
-Run ``python3 scripts/timing_table.py build/signoff/eco`` to print it again
-after another sign-off run.
+and corner. ``scripts/timing_table.py`` generated it from the output of
+the one-piece sign-off of run 024, *Release build from a clean checkout*
+(its ``report.json`` and the ``sta.tsv`` of each mode and corner), and it
+is included here unchanged. ``make signoff`` writes that output to
+``build/signoff/freesia_tm``, so run ``python3 scripts/timing_table.py
+build/signoff/freesia_tm`` to print the table again after another sign-off
+run.
 
 A setup row covers every check of its kind (register and latch setup,
 output setup and recovery), and a hold row covers register hold, output
@@ -730,150 +740,151 @@ fast corners that the specification names.
    * - ``func``
      - ``slow_1p08V_125C``
      - Setup
-     - -1.990
-     - -610.837
-     - 1,231 of 72,586
+     - -1.317
+     - -193.620
+     - 581 of 72,499
      - fail
-     - ``g_dir[0].u_rx_lane.u_beat_buffer.bank_req[100]$_DFF_PN0_/Q`` to ``g_bank[4].u_bank.data_wdata[11]$_DFFE_PN0P_/D`` (setup)
+     - ``g_dir[0].u_rx_lane.u_beat_buffer.bank_req[100]$_DFF_PN0_/Q`` to ``_352054__part7/GATE`` (setup)
    * - ``func``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.116
+     - +0.146
      - 0.000
-     - 0 of 72,509
+     - 0 of 72,422
      - pass
-     - ``g_bank[4].u_bank.data_wdata[45]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[45]`` (hold)
+     - ``g_bank[4].u_bank.data_wdata[27]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[27]`` (hold)
    * - ``func``
      - ``typ_1p20V_25C``
      - Setup
-     - +1.389
+     - +1.704
      - 0.000
-     - 0 of 72,586
+     - 0 of 72,499
      - pass
-     - ``tx2_ready`` to ``g_dir[2].u_tx_lane.buffer_used[3]$_DFF_PN0_/D`` (setup)
+     - ``tx3_ready`` to ``g_dir[3].u_tx_lane.head[3]$_DFFE_PN0P_/D`` (setup)
    * - ``func``
      - ``typ_1p20V_25C``
      - Hold
-     - +0.013
+     - +0.087
      - 0.000
-     - 0 of 72,509
+     - 0 of 72,422
      - pass
-     - ``g_dir[2].u_rx_lane.u_beat_buffer.meta[36]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_rx_lane.u_beat_buffer.bank_req[20]$_DFFE_PN0P_/D`` (hold)
+     - ``g_bank[4].u_bank.data_wdata[27]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[27]`` (hold)
    * - ``func``
      - ``fast_1p32V_m40C``
      - Setup
-     - +2.739
+     - +2.959
      - 0.000
-     - 0 of 72,586
+     - 0 of 72,499
      - pass
-     - ``tx2_ready`` to ``g_dir[2].u_tx_lane.buffer_used[3]$_DFF_PN0_/D`` (setup)
+     - ``tx3_ready`` to ``g_dir[3].u_tx_lane.head[3]$_DFFE_PN0P_/D`` (setup)
    * - ``func``
      - ``fast_1p32V_m40C``
      - Hold
-     - -0.185
-     - -0.277
-     - 2 of 72,509
-     - fail
-     - ``g_dir[2].u_rx_lane.u_beat_buffer.meta[36]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_rx_lane.u_beat_buffer.bank_req[20]$_DFFE_PN0P_/D`` (hold)
+     - +0.025
+     - 0.000
+     - 0 of 72,422
+     - pass
+     - ``g_bank[2].u_bank.issue_addr[5]$_DFFE_PN0P_/Q`` to ``g_bank[2].u_bank.u_side.macro/A_ADDR[5]`` (hold)
    * - ``shift``
      - ``slow_1p08V_125C``
      - Setup
-     - +0.091
+     - +6.521
      - 0.000
-     - 0 of 71,786
+     - 0 of 71,706
      - pass
-     - ``scan_in[7]`` to ``g_dir[1].u_rx_lane.u_beat_buffer.bank_req[55]$_DFFE_PN0P_/SCD`` (setup)
+     - ``scan_in[1]`` to ``g_dir[2].u_scheduler.credit[48]$_DFF_PN0_/SCD`` (setup)
    * - ``shift``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.166
+     - +0.181
      - 0.000
-     - 0 of 50,564
+     - 0 of 50,477
      - pass
-     - ``u_queue_mgr.head_known[13]$_DFFE_PN0P_/Q`` to ``u_queue_mgr.q_head_len[154]$_DFFE_PN0P_/SCD`` (hold)
+     - ``g_dir[3].u_rx_lane.check[1]$_DFF_PN0_/Q`` to ``g_dir[1].u_rx_lane.finished_have[0]$_DFFE_PN0P_/SCD`` (hold)
    * - ``shift``
      - ``typ_1p20V_25C``
      - Setup
-     - +4.015
+     - +7.900
      - 0.000
-     - 0 of 71,786
+     - 0 of 71,706
      - pass
-     - ``scan_in[7]`` to ``g_dir[1].u_rx_lane.u_beat_buffer.bank_req[55]$_DFFE_PN0P_/SCD`` (setup)
+     - ``scan_in[1]`` to ``g_dir[2].u_scheduler.credit[48]$_DFF_PN0_/SCD`` (setup)
    * - ``shift``
      - ``typ_1p20V_25C``
      - Hold
-     - -0.184
-     - -0.374
-     - 4 of 50,564
-     - fail
-     - ``mod1_profile[1]`` to ``g_dir[1].u_scheduler.profile_seen[1]$_DFF_PN0_/D`` (hold)
+     - +0.106
+     - 0.000
+     - 0 of 50,477
+     - pass
+     - ``g_dir[2].u_tx_lane.buffer_data[986]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_tx_lane.buffer_data[410]$_DFFE_PN0P_/SCD`` (hold)
    * - ``shift``
      - ``fast_1p32V_m40C``
      - Setup
-     - +5.976
+     - +8.366
      - 0.000
-     - 0 of 71,786
+     - 0 of 71,706
      - pass
-     - ``scan_in[13]`` to ``u_queue_mgr.q_head_len[98]$_DFF_PN0_/SCD`` (setup)
+     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
    * - ``shift``
      - ``fast_1p32V_m40C``
      - Hold
-     - -0.401
-     - -4.932
-     - 41 of 50,564
+     - -0.014
+     - -0.014
+     - 1 of 50,477
      - fail
-     - ``mod1_profile[1]`` to ``g_dir[1].u_scheduler.profile_seen[1]$_DFF_PN0_/D`` (hold)
+     - ``rx0_data[12]`` to ``g_dir[0].u_rx_lane.held[56]$_DFFE_PN0P_/D`` (hold)
    * - ``capture``
      - ``slow_1p08V_125C``
      - Setup
-     - +0.958
+     - +7.862
      - 0.000
-     - 0 of 71,780
+     - 0 of 71,700
      - pass
-     - ``scan_in[7]`` to ``g_dir[1].u_rx_lane.u_beat_buffer.bank_req[55]$_DFFE_PN0P_/SCD`` (setup)
+     - ``scan_in[1]`` to ``g_dir[2].u_scheduler.credit[48]$_DFF_PN0_/SCD`` (setup)
    * - ``capture``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.165
+     - +0.181
      - 0.000
-     - 0 of 50,558
+     - 0 of 50,471
      - pass
-     - ``u_queue_mgr.head_known[13]$_DFFE_PN0P_/Q`` to ``u_queue_mgr.q_head_len[154]$_DFFE_PN0P_/SCD`` (hold)
+     - ``g_dir[3].u_rx_lane.check[1]$_DFF_PN0_/Q`` to ``g_dir[1].u_rx_lane.finished_have[0]$_DFFE_PN0P_/SCD`` (hold)
    * - ``capture``
      - ``typ_1p20V_25C``
      - Setup
-     - +5.171
+     - +9.428
      - 0.000
-     - 0 of 71,780
+     - 0 of 71,700
      - pass
-     - ``scan_in[7]`` to ``g_dir[1].u_rx_lane.u_beat_buffer.bank_req[55]$_DFFE_PN0P_/SCD`` (setup)
+     - ``g_bank[2].u_bank.rsp[28]$_DFFE_PN0P_/Q`` to ``scan_out[9]`` (output setup)
    * - ``capture``
      - ``typ_1p20V_25C``
      - Hold
-     - +0.013
+     - +0.106
      - 0.000
-     - 0 of 50,558
+     - 0 of 50,471
      - pass
-     - ``g_dir[2].u_rx_lane.u_beat_buffer.meta[36]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_rx_lane.u_beat_buffer.bank_req[20]$_DFFE_PN0P_/D`` (hold)
+     - ``g_dir[2].u_tx_lane.buffer_data[986]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_tx_lane.buffer_data[410]$_DFFE_PN0P_/SCD`` (hold)
    * - ``capture``
      - ``fast_1p32V_m40C``
      - Setup
-     - +7.371
+     - +10.065
      - 0.000
-     - 0 of 71,780
+     - 0 of 71,700
      - pass
-     - ``scan_in[13]`` to ``u_queue_mgr.q_head_len[98]$_DFF_PN0_/SCD`` (setup)
+     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
    * - ``capture``
      - ``fast_1p32V_m40C``
      - Hold
-     - -0.185
-     - -0.484
-     - 9 of 50,558
-     - fail
-     - ``g_dir[2].u_rx_lane.u_beat_buffer.meta[36]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_rx_lane.u_beat_buffer.bank_req[20]$_DFFE_PN0P_/D`` (hold)
+     - +0.047
+     - 0.000
+     - 0 of 50,471
+     - pass
+     - ``g_dir[2].u_tx_lane.buffer_data[986]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_tx_lane.buffer_data[410]$_DFFE_PN0P_/SCD`` (hold)
 
-Functional setup misses by 1.990 ns at the slow corner, on paths between
-the receive lanes, the queue manager and the banks, and is met at the
-typical and fast corners. Hold is met at the slow corner in every mode and
-misses by up to 0.401 ns elsewhere. A second ECO round has not been judged
-by sign-off, so these are the figures to plan with.
+Functional setup misses by 1.317 ns at the slow corner, on paths between
+the receive lanes, the queue manager and the banks and at the enables of
+clock-gate copies, and is met at the typical and fast corners. Hold is met
+in every mode and corner except one input in ``shift`` at the fast corner,
+which misses by 0.014 ns (see Port budgets). These are the figures to plan
+with.
