@@ -14,9 +14,9 @@ misses at the slow corner and one input misses hold in shift at the fast
 corner, the clock trees exceed the specification's insertion limit and,
 in the test modes, its skew limit, and some slew and capacitance limits
 are missed. Sign-off leaves three checks open (``slack``, ``clocks`` and
-``electrical``), and every other check passes, antennas, LVS, DRC and IR
-drop among them. The README's Status section and the pending list in
-``signoff/pending`` give every open item.
+``electrical``). Every other check that applies passes, among them
+``antenna``, ``lvs``, ``drc`` and ``ir``. The README's Status section and
+the pending list in ``signoff/pending`` give every open item.
 
 Unless a row names another source, every measured figure here comes from
 the layout of record, the variant ``eco`` of the release build, as judged
