@@ -563,7 +563,7 @@ again with your feed points as the sources.
 
 The specification allows 2% static drop per rail at 1.25 times the worse
 of two workloads, full traffic and scan shift. Drops in a hierarchy add,
-so this 2% is shared between the block and every level above it, from the
+so this 2% is divided between the block and every level above it, from the
 supply to the taps. Drop is linear in current, so the block's drop at 1.25
 times the workload is 1.25 times the measured one.
 
