@@ -193,8 +193,41 @@ that the ECO stage now routes again at single width are slower than the
 wide wires that the balance was measured on, and the worst path ends at a
 clock-gate copy's enable. This was not traced further.
 
-Not run or not finished at this record: the project's own scripts that
-``make signoff`` runs after ``signoff`` (shift-workload IR, four-state run,
-chain description and shift simulation, clock report, hold share,
-utilisation) were still running when it was written, and
-``signoff run --release`` has not run.
+The session that ran ``make signoff`` ended while its shift-workload IR
+run was still going, so the project's own scripts ran again on the same
+checkout, layout and sign-off folder, one after another with the same make
+targets (``make ir-shift fourstate scan-sim clock-report hold-share
+utilisation``):
+
+.. list-table:: Own scripts on the layout of record
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make ir-shift``
+     - PASS: shift workload 38.26 mW, drop 0.230% on VDD and 0.226% on VSS
+   * - ``make fourstate``
+     - PASS: 1,489 cycles, no control output unknown; the run with unknown
+       inputs fails as it should (501 of 1,519 cycles)
+   * - ``make scan-sim``
+     - PASS: 16 chains of 1,370 to 1,371 flops, groups of 5,481 to 5,482,
+       4 lockup latches; a flush and a random pattern shift through every
+       chain of the final netlist
+   * - ``make clock-report``
+     - FAIL: ``clk`` insertion 2.993 to 3.523 ns at the slow corner (groups'
+       skew 0.339 to 0.466 ns, domain 0.530 ns), 1.318 to 1.650 ns fast;
+       ``hclk`` 1.287 to 1.453 ns; shift group 0 skew 1.273 ns slow and
+       0.734 ns fast (its fabric registers at 2.754 to 2.920 ns, its core
+       registers at 3.648 to 4.028 ns); the test clock in capture 2.670 to
+       4.068 ns slow, a spread of 1.398 ns
+   * - ``make hold-share``
+     - PASS: 0.83% of cell area (1,342 hold buffers) in every mode
+   * - ``make utilisation``
+     - PASS: 51.79% (132,877 cells, 2,651,205 um2 in a core of
+       10,426,918 um2), against 52% +- 1
+
+``runs/ir.png`` is the traffic workload's drop map of this sign-off run
+(``scripts/ir_picture.py``): VDD 5.1 to 11.6 mV, VSS 5.2 to 11.2 mV, the
+worst between the middle banks of the south row.
+
+``signoff run --release`` has not run on this layout.

@@ -174,6 +174,6 @@ The pictures ``final.png`` (units by colour, from ``6_final.odb``, by
 ``3_place.odb`` by ``scripts/layout_picture.py``. ``ir.png`` is drawn by
 ``scripts/ir_picture.py`` (also in ``make pictures``) from the supply pins'
 voltages of ``signoff``'s traffic-workload IR check on the ECO variant of
-runs/020, with the grid of that layout. It shows the worst drop in each
+runs/024 (the one-piece sign-off), with the grid of that layout. It shows the worst drop in each
 12 um square, the taps of that run as black squares and the worst pin in a
 ring (`Grid margin and supply taps <021-grid-margin.rst>`_).

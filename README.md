@@ -25,30 +25,30 @@ layers of the GDS in the kit's colours.
 ## Targets and results
 
 Figures come from the RTL of commit `0af782e` (frozen, see below) and the
-runs named in each row. The routed figures come from the third routed pass
-(flow commit `10a1c7a`, [runs/019](runs/019-third-routed-pass.rst), rebuilt
-and signed off in [runs/020](runs/020-signoff-third-pass.rst)) and from its
-repair in every mode, the flow variant `eco` (runs/020), judged by
-`signoff` with extracted parasitics. Rows that name an older run were not
-measured again.
+runs named in each row. The routed figures come from the layout of record,
+the release build of [runs/024](runs/024-release-build.rst): `make final`
+from a clean checkout of flow commit `3b7084c` and ECO stage `2d775b8`,
+judged by one `make signoff` with `signoff run --record` on commit
+`28a354a`, with the project's own scripts of the same command after it.
+Rows that name an older run were not measured again.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
-| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the ECO's final netlist | `make bench`, [runs/020](runs/020-signoff-third-pass.rst) |
+| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the final netlist | [runs/024](runs/024-release-build.rst) |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
-| No control output unknown after reset | 0 of 1,489 cycles | `make fourstate` |
-| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | [runs/020](runs/020-signoff-third-pass.rst) |
-| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | [runs/019](runs/019-third-routed-pass.rst) |
-| Utilisation 52% | 51.92% routed after the ECO (51.56% before), against 52% +- 1 | [runs/020](runs/020-signoff-third-pass.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed after the ECO: func setup -1.990 ns (slow, 1,231 endpoints); hold -0.185 ns at the fast corner in func (2) and capture (9), -0.401 ns in shift (fast, 41) and -0.184 ns (typical, 4); met elsewhere, capture output hold included. Before the ECO: func setup -2.935 ns, hold down to -1.294 ns | [runs/020](runs/020-signoff-third-pass.rst) |
-| 16 scan chains within 10%, groups within 10%, lockup latches | 1,361 to 1,379 flops, groups 5,447 to 5,516, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/020](runs/020-signoff-third-pass.rst), `doc/scan_chains.rst` |
-| Clock insertion at most 3.0 ns | missed: `clk` 2.61 to 4.28 ns routed at the slow corner, 1.17 to 2.32 ns fast; `hclk` 1.07 to 1.24 ns; shift groups 2.62 to 5.29 ns slow (ECO variant, `make clock-report` on its parasitics) | [runs/020](runs/020-signoff-third-pass.rst) |
-| Skew 0.6 ns per domain and shift group | missed: `clk` groups 0.497 to 1.504 ns slow, 0.220 to 1.025 ns fast; `hclk` 0.170 ns; shift group 0 2.671 ns slow (ECO variant) | [runs/020](runs/020-signoff-third-pass.rst) |
-| Hold buffers under 10% of cell area in every mode | 2.40% (3,917 buffers) after the ECO, 1.10% before | [runs/020](runs/020-signoff-third-pass.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 1.542% (VDD, the worse; 161.6 mW) after the ECO, 1.535% before; shift 0.371% (39.14 mW) after the ECO | [runs/020](runs/020-signoff-third-pass.rst) |
-| DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (136,304 nets, 491 ports) on the ECO variant | [runs/020](runs/020-signoff-third-pass.rst) |
+| No control output unknown after reset | 0 of 1,489 cycles | `make fourstate`, [runs/024](runs/024-release-build.rst) |
+| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | [runs/024](runs/024-release-build.rst) |
+| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | [runs/024](runs/024-release-build.rst) |
+| Utilisation 52% | 51.79% routed, against 52% +- 1 | [runs/024](runs/024-release-build.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -1.317 ns at the slow corner (581 endpoints); shift hold -0.014 ns at the fast corner (one endpoint, from `rx0_data[12]`); every other scene met, func setup +1.704 ns typical and +2.959 ns fast, hold at least +0.025 ns | [runs/024](runs/024-release-build.rst) |
+| 16 scan chains within 10%, groups within 10%, lockup latches | 1,370 to 1,371 flops, groups 5,481 to 5,482, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/024](runs/024-release-build.rst), `doc/scan_chains.rst` |
+| Clock insertion at most 3.0 ns | missed: `clk` 2.99 to 3.52 ns at the slow corner, 1.32 to 1.65 ns fast; `hclk` 1.29 to 1.45 ns; shift groups 2.75 to 4.07 ns slow (`make clock-report`) | [runs/024](runs/024-release-build.rst) |
+| Skew 0.6 ns per domain and shift group | `clk` groups 0.339 to 0.466 ns and the domain 0.530 ns at the slow corner (0.332 ns fast); `hclk` 0.165 ns; missed in shift group 0 (1.273 ns slow, 0.734 ns fast), whose fabric registers are clocked early, and so over the test clock's whole domain in capture (1.398 ns slow) | [runs/024](runs/024-release-build.rst) |
+| Hold buffers under 10% of cell area in every mode | 0.83% (1,342 buffers) | [runs/024](runs/024-release-build.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.964% on VDD and 0.933% on VSS (156.6 mW); shift 0.230% and 0.226% (38.26 mW) | [runs/024](runs/024-release-build.rst) |
+| DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (132,901 nets, 491 ports) | [runs/024](runs/024-release-build.rst) |
 
 ## Status
 
@@ -64,93 +64,67 @@ and clock scripts, placed timing in every mode within 5% of each period,
 the scan chains, the hold-buffer share, power and IR drop for both
 workloads (runs/008).
 
-Earlier routed passes: runs/014 (flow `d4c20c6`) and its ECO, runs/018,
-whose database no longer exists. The third routed pass
-([runs/019](runs/019-third-routed-pass.rst)) sized the die for 52%
-utilisation and capped the third clock-tree level at 900 um; it was
-rebuilt from an empty build folder with the same figures and signed off
-in [runs/020](runs/020-signoff-third-pass.rst). `make eco` then repaired it
-in every mode on sign-off's extracted parasitics: 2,155 new hold buffers,
-103 buffers and 29 resized cells, rerouted to zero routing violations.
-That layout's variant `eco` holds the figures of the targets table until
-the sign-off of runs/024 is recorded.
+The layout of record is the release build of
+[runs/024](runs/024-release-build.rst). `make final` built it from a clean
+checkout: the flow routes the variant `base` with the clock structure of
+[runs/023](runs/023-clock-structure.rst) (scan groups cut by location,
+repeated arms on a double-width rule from each group gate to taps in the
+three logic bands, clustering only below the taps), the scan-enable tree
+and the 4 um TopMetal2 straps; `signoff` extracts it, and the ECO stage
+balances the trees and repairs every mode on that extraction. The ECO
+stage routes the former double-width clock nets again whole, because the
+router wrote back partly rerouted nets under that rule with gaps. The
+views in `views/` and the pictures of `runs/` are this layout's.
 
-The fourth routed pass, [runs/023](runs/023-clock-structure.rst), builds
-the clock trees as a structure (scan groups cut by location, repeated arms
-on a double-width rule from each group gate to taps in the three logic
-bands, clustering only below the taps) and was repaired by the ECO stage
-with the timing view of [runs/022](runs/022-eco-timing-view.rst). On
-sign-off's extraction its `clk` groups read 0.33 to 0.50 ns of skew
-(runs/020: up to 1.50 ns) and its functional setup -0.993 ns after the
-ECO (runs/020: -1.990 ns), but its ECO left 16 opens on double-width clock
-nets, so `lvs` and `parasitics` fail on it and it did not become the
-layout of record. `runs/clock_tree.png` shows its trees.
+`make signoff` with `--record` on it gave SIGNOFF OPEN, and
+`runs/signoff.csv` is that run's record. 27 checks pass: `lock`,
+`rebuilt`, `design`, `size`, `bench`, `structure`, `equiv`, `coverage`,
+`antenna`, `gatesim` (20 of 20), `mutants`, `rtl` (the next states of 639
+of 23,248 registers rest on 64 random runs of 20,000 cycles rather than a
+proof), `crossings`, `lvs` (11 of 11), `parasitics`, `corners`, `drc` (3
+of 3; the kit's extra rules and density not run), `exceptions`,
+`constrained`, `sdc`, `grid`, `power`, `placement`, `macros`, `routing`,
+`ir` and `goals`. The own scripts of the same command pass, except the
+clock report: the shift-workload IR, the four-state run, the chain
+description and shift simulation of all 16 chains on the final netlist,
+the hold-buffer share and the utilisation.
 
-The release build, [runs/024](runs/024-release-build.rst), ran `make final`
-from a clean checkout with the clock structure, the scan-enable tree and
-the 4 um TopMetal2 straps. Its ECO stage routes the former double-width
-clock nets again whole, because the router wrote back partly rerouted nets
-under that rule with gaps (16 in runs/023, one in this build's first try).
-The result has no open net: `parasitics` passes on `signoff`'s extraction,
-`make handoff` wrote and read back every view, and the views in `views/`
-and the three pictures above are its own. Its ECO session read functional
-setup at -0.643 ns and hold met in every scene, and a trial of the same
-ECO stage on runs/023's layout read -0.980 ns of setup and hold met on
-`signoff`'s timing. `make signoff` with `--record` on this layout gave SIGNOFF OPEN: 27 checks
-pass (among them `lvs`, `drc`, `antenna`, `parasitics`, `routing`, `ir` at
-0.964% on VDD and 0.933% on VSS, `gatesim` and `rebuilt`), and `slack`
-(func setup -1.317 ns at the slow corner on 581 endpoints, shift hold
--0.014 ns on one input at the fast corner), `clocks` (clock-pin slew
-168.4 ps, capture port skew 1.005 ns) and `electrical` (52 slew and 73
-capacitance misses at the slow corner) stay open. `runs/signoff.csv` is
-this run's record. The targets table above still gives runs/020's figures,
-and runs/024 gives this layout's. This layout (variant `eco` of `make final` at this
-commit) is the layout of record.
+Open, each with its figure in runs/024 and, for `signoff`'s checks, a row
+in `signoff/pending`:
 
-Closed on the layout of record (runs/020): `size`, `structure`,
-`crossings`, `equiv`, `rtl` (the next states of 639 of 23,248 registers
-rest on 64 random runs of 20,000 cycles rather than a proof), `gatesim`
-(20 of 20),
-`lvs` (11 of 11) and `drc` (3 of 3; the kit's extra rules and density not
-run), `power`, `placement`, `grid`, `macros`, `parasitics` and `corners`;
-utilisation (51.92%), the hold-buffer share, the scan chains and their
-shift simulation pass the own scripts. `bench`, `coverage` and `mutants`
-pass on the RTL. `routing`, `ir` (1.542% on VDD for the traffic
-workload, against 1.6%; 0.371% for the shift workload), `sdc`,
-`constrained` and `exceptions` pass too.
-
-Open, each with its figure in runs/020 and, for signoff's checks, a row in
-`signoff/pending`:
-
-- Functional setup misses by 1.99 ns at the slow corner (1,231
-  endpoints), on the paths between the receive lanes, the queue manager
-  and the banks; it is met at the typical and fast corners. Hold misses
-  by 0.185 ns in func and capture at the fast corner (2 and 9
-  endpoints) and by 0.401 ns in shift (41 endpoints, the inputs
-  `tx1_ready`, `tx0_ready` and `mod1_profile`). A second ECO round on it
-  (variant `eco2`, runs/020) reached -1.730 ns of setup, hold within
-  0.269 ns and no antenna violation on `signoff`'s timing and layout
-  groups; its decks and logic checks have not run.
-- The clock trees: on the extracted parasitics `clk` groups reach
-  1.504 ns of skew and 4.28 ns of insertion at the slow corner, against
-  0.6 and 3.0 ns (runs/023's structure: groups within 0.6 ns before its
-  ECO, insertion up to 3.45 ns for `clk` and 3.97 ns for the test clock). The flow balances its trees on a placement estimate
-  that reads the tree wires at about two thirds of their extracted load,
-  and its level-4 nets span up to 1.9 mm unbuffered. `clocks` also fails
-  on port-register skew (0.724 ns against 0.5 in func, 1.457 ns against
-  0.75 in capture) and clock-pin slew (174.7 ps against 150 at the
-  typical corner). runs/020 gives the cause and a trial of shorter upper
-  nets (`CTS_TOP_LOADS`, `CTS_SPREAD_CHAINS`), judged at global routing
-  only.
-- Electrical limits after the ECO: 27 slew and 87 capacitance misses at
-  the slow corner (228 and 128 before).
-- One antenna net after the ECO (ratio 286 against 200 on a scan-enable
-  net); the flow's layout before it passes.
-- `signoff run` has not run in one piece with `--record` on the layout of
-  record, so `runs/signoff.csv` holds the figures of runs/008.
+- `slack`: functional setup misses by 1.317 ns at the slow corner (581
+  endpoints, TNS -193.6 ns), on the paths from the receive lanes'
+  `bank_req` to the queue manager, the banks and the enables of clock-gate
+  copies, from the link table's `valid` to the queue manager, from the
+  initialiser's `init_req` to the banks and from the `tx_ready` inputs. It
+  is met at the typical and fast corners. The ECO session read -0.643 ns,
+  because the nets that its repair added had no parasitics in its view (a
+  wire buffer `sg13g2_buf_1` drives 304 fF of routed wire on the worst
+  path). One shift hold endpoint misses by 0.014 ns at the fast corner,
+  from the input `rx0_data[12]`.
+- `electrical`: 52 slew and 73 capacitance misses at the slow corner (3
+  and 23 typical, 3 and 6 fast). The worst are bank 5's SRAM `A_ADDR[9]`
+  at 1.976 ns against the SRAM's own 0.595 ns, and nets that the router
+  took the long way round, which `repair_design` does not buffer (a
+  `sg13g2_nand4_1` drives 903 um to a receive-lane register at 3.85 ns).
+- `clocks`: clock-pin slew 168.4 ps against 150 ps at the typical corner
+  on 83 registers behind `sg13g2_slgcp_1` gate copies, and the test
+  clock's port-register skew in capture, 1.005 ns against 0.75 ns at the
+  slow corner, because the fabric registers are clocked early in the test
+  modes.
+- Clock report: `clk` insertion up to 3.52 ns and the test clock's up to
+  4.07 ns at the slow corner, against 3.0 ns; shift group 0 skew 1.273 ns.
+  Three tree designs (runs/020, runs/023 and this one) missed insertion.
 - Four mutant survivors change no port and no SRAM pin in any run;
   runs/013 gives each reason, and whether the link table's entry 7 can be
   reached is not proved.
+- `signoff run --release` has not run on this layout.
+
+Earlier routed passes: runs/014 (flow `d4c20c6`) and its ECO, runs/018,
+runs/019 and its sign-off in
+[runs/020](runs/020-signoff-third-pass.rst) (functional setup -1.990 ns,
+`clk` skew up to 1.504 ns), and runs/023, whose ECO left 16 opens on
+double-width clock nets. Their databases are not kept.
 
 The design is not signed off.
 
@@ -173,9 +147,9 @@ protocol models.
 | `make units` | The unit benches of the bank, queue manager, transmit lane, control and receive lane | about 25 minutes |
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
-| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco` that `signoff` judges by default | about 95 minutes of flow on 12 threads and 75 of repair on 6 (runs/020), with the extraction between |
+| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco` that `signoff` judges by default | about 95 minutes of flow and 50 of repair, routing and reports on 12 threads, with about 25 minutes of extraction between (runs/024) |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
-| `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about three hours of flow, then over an hour of `signoff`; run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
+| `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about three hours of flow, then 74 minutes of `signoff` on 8 jobs and about 35 minutes of own scripts (runs/024); run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
 | `make eco-view` | Load the final database of `ECO_FROM` as `make eco` does, stop before the repair, and compare each scene's worst 100 setup and hold endpoints with sign-off's timing of the same database (`SIGNOFF_PARASITICS` and the `timing` folder beside it, by default the extraction of `make final`); it fails on a difference over 20 ps ([runs/022](runs/022-eco-timing-view.rst)) | about 15 minutes on 4 threads |
 | `make eco-timing` | The repair of `make eco` alone, without legalisation or routing, with its report of what the hold repair cost in setup | about 16 minutes on 4 threads |
 | `make handoff` | Build the hand-off views of the layout of record in `build/handoff` and read each back (below) | about 10 minutes on 4 threads |
