@@ -111,8 +111,9 @@ case, and what it does not cover yet.
      - Medium
      - In the test modes both trees are built to one insertion target,
        with the ``hclk`` tree padded. Chain ends lie in the core domain
-     - Planned: a skew and insertion script, per domain and per shift
-       group in the shift mode
+     - ``scripts/clock_report.tcl`` (``make clock-report``) measures skew
+       and insertion per domain and per shift group in every mode at the
+       slow and fast corners
    * - 9
      - Hold and instance counts were low. SRAM data pins need 1.05 to
        1.09 ns of hold at the slow corner, about two delay cells a pin, and
@@ -122,8 +123,9 @@ case, and what it does not cover yet.
      - Hold is budgeted at 1.1 ns on data pins and the masks are tied high.
        The class count is set on the synthesised count and the final count
        is reported beside it
-     - ``scripts/count_cells.sh`` for the synthesised count. Planned: a
-       hold-share script in every mode
+     - ``scripts/count_cells.sh`` for the synthesised count, and
+       ``scripts/hold_share.tcl`` (``make hold-share``) for the hold-buffer
+       share in every mode
    * - 10
      - Links in bank 1 with 73- to 80-byte packets. Such a packet's last
        cell fills banks 0 and 1, which then carry 6.74 lane slots per frame.

@@ -19,8 +19,8 @@ adaptive-modulation profile.
 The block is one flat level, ``freesia_tm``, in IHP SG13G2 with the kit's
 standard cells and 16 SRAM macros. It was planned at about 32,000
 instances. The flow's first synthesis at 4 classes gave 133,380 logic
-cells, buffers and ties aside, and the floorplan below is derived from that
-figure.
+cells. The synthesis of the frozen RTL gives 95,302, buffers and ties
+aside, and the floorplan below is derived from that figure.
 The ports and registers are specified in *Freesia-TM interface*, and this
 document refers to them by name.
 

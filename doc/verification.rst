@@ -404,7 +404,8 @@ without a layout.
        and a random pattern through every chain in its group's phase. It
        passed on the stitched trial netlist and was seen to fail on a copy
        with two scan inputs swapped (``tests/cases/scan/swap_scan_input.sh``).
-       It has not run on a routed netlist yet
+       ``make signoff`` runs it on the final netlist (runs/024: all 16
+       chains pass)
    * - ``scripts/clock_report.tcl``
      - Skew within 0.6 ns and insertion of at most 3.0 ns per domain and
        per shift group in every mode and corner

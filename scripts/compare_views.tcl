@@ -179,7 +179,11 @@ dict for {scene where} $scenes {
       set failed 1
     }
     set signoff_worst [lindex [lsort -real [dict values $theirs]] 0]
-    set session_worst [expr {[dict exists $worst $scene $side] ? [format %.3f [dict get $worst $scene $side]] : "none"}]
+    # Format outside expr, which would read "-1.990" back as the number -1.99
+    set session_worst none
+    if {[dict exists $worst $scene $side]} {
+      set session_worst [format %.3f [dict get $worst $scene $side]]
+    }
     lassign $where mode corner
     set corner_name [lindex [split $corner _] 0]
     set check [expr {$side eq "max" ? "setup" : "hold"}]
