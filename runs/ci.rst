@@ -148,3 +148,9 @@ A fresh-clone run of ``dc92ddd`` (the tree-stage and ECO fixes of
 runs/024, its views and pictures, the style pass over ``doc/`` and
 ``scripts/``) passed with exit 0 in 17 minutes 26 seconds, at the lowest
 scheduling priority beside the one-piece ``signoff`` run of runs/024.
+
+Fresh-clone runs of ``a3dc72b`` (the records of runs/024) and of
+``3eb9159`` (the README and integration notes on runs/024's figures, the
+chain description of that layout) passed with exit 0 in 16 minutes 54
+seconds and 17 minutes 14 seconds; the second ran at the lowest scheduling
+priority beside a ``signoff`` run of an ECO trial.
