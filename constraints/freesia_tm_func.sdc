@@ -17,9 +17,9 @@ set_clock_uncertainty -setup 0.75 [get_clocks test_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
 
 # Select the functional clocks and data
-# scan_mode low makes both root muxes pass clk and hclk, and the reset synchronisers drive the resets.
-# scan_en low enables all four group gates and selects functional data at every scan flop.
-# The flow leaves both free, so that its repairs buffer their nets and see the shift paths too.
+# scan_mode low makes both root muxes pass clk and hclk, and scan_en low enables all four group gates
+# with functional data at every scan flop. The flow leaves both free, so that its repairs buffer
+# their nets and see the shift paths too.
 if {![info exists ::flow_test_free]} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -41,7 +41,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Bound the core to fabric crossings
-# Same handshake in the other direction, including the interrupt level.
+# The same handshake runs in the other direction, including the interrupt level.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
@@ -51,9 +51,8 @@ set_max_delay 10.0 -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Time the scan inputs against the core clock
-# The budget is the test modes' 12.5 ns. scan_en is 0 in this mode, so every scan flop takes D and
-# no register captures scan_in, and the setup check from it is cut. scripts/scan_chains.tcl checks
-# that every chain flop's SCE is driven from scan_en. The hold check stays.
+# scan_en is 0 in this mode, so no register captures scan_in and the setup check from it is cut. The
+# budget is the test modes' 12.5 ns, and the hold check stays.
 set scan_in_timing [at_mean_arrival clk]
 set_input_delay {*}$scan_in_timing -max 12.5 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_in_timing -min 0.0 [get_ports {scan_in[*]}]

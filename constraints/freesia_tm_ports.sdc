@@ -14,7 +14,7 @@ if {![info exists ::timing_model]} {
 }
 set_load 0.020 [all_outputs]
 
-# Count port budgets from the mean register clock arrival
+# Count budgets from the mean arrival
 source /opt/signoff/sdc.tcl
 
 # Receive lanes

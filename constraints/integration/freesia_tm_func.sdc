@@ -34,7 +34,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Bound the core to fabric crossings
-# Same handshake in the other direction, including the interrupt level.
+# The same handshake runs in the other direction, including the interrupt level.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
@@ -44,8 +44,8 @@ set_max_delay 10.0 -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Time the scan inputs against the core clock
-# The budget is the test modes' 12.5 ns. scan_en is 0 in this mode, so no register captures
-# scan_in and the setup check from it is cut. The hold check stays.
+# scan_en is 0 in this mode, so no register captures scan_in and the setup check from it is cut. The
+# budget is the test modes' 12.5 ns, and the hold check stays.
 set_input_delay -clock clk -max 12.5 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -6,9 +6,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Count the budgets from the block's clock ports
-# Inside the block each budget counts from the mean clock arrival at its port registers. The
-# timing model's arcs start at the clock ports and carry the block's insertion delay, so the
-# same figures apply here against the clocks as they reach those ports.
+# The timing model's arcs start at the clock ports and carry the block's insertion delay, so the
+# block's own budgets apply here against the clocks at those ports.
 
 # Receive lanes
 set rx_inputs [get_ports {rx*_valid rx*_data[*] rx*_first rx*_last rx*_sop rx*_eop rx*_bytes[*] rx*_seq[*] rx*_error}]

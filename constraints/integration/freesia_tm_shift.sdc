@@ -10,9 +10,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Shift through the chains
-# scan_en high selects scan data. The block divides test_clk into four group clocks of 100 ns on
-# its own clock gates, so the chains of group g shift only in test-clock cycles 4k + g. Those
-# clocks are defined on pins inside the block and are not repeated here.
+# scan_en high selects scan data, and the chains of group g then shift only in test-clock cycles
+# 4k + g. Their group clocks are defined on the block's own clock gates and are not repeated here.
 set_case_analysis 1 [get_ports scan_en]
 
 # Ports
