@@ -1,16 +1,20 @@
 # Freesia-TM flow stages
 
+# Locate the flow and the work folder
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 WORK ?= $(ROOT)/build/flow
-# Pin the thread count so that runs repeat exactly
-# 12 of the machine's 15 cores: detailed routing took 97 minutes on 8 (runs/014).
+
+# Pin the thread count
+# Results repeat exactly only on the same thread count. Twelve cores are taken because detailed
+# routing is slow on fewer.
 NUM_CORES = 12
+
+# Default the temporary folder
 export TMPDIR ?= /tmp
 
-# Run the flow's stages one at a time, even under a parallel make
-# Its makefile is not safe under a job server: a floorplan run inside
-# make -j3 stopped after its first step with no message.
+# Run the flow's stages one at a time
+# The flow's makefile is not safe under a job server, so it runs with -j1 even under a parallel make.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
@@ -34,24 +38,27 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Repair the routed database in every mode, as a flow variant
-# flow/eco.tcl reads the final database of the variant ECO_FROM and sign-off's parasitics of it,
-# and writes the filled database of the variant ECO_VARIANT. The flow's finishing steps then write
-# its final database and GDS. The top Makefile's final target extracts base and runs this. A
-# second round repairs the first's result on its own parasitics:
+# Choose the databases of the repair
+# flow/eco.tcl repairs the final database of the variant ECO_FROM on sign-off's parasitics of it and
+# writes the variant ECO_VARIANT. A second round repairs the first's result on its own parasitics:
 #   make -f flow/Makefile eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/freesia_tm/parasitics
-# The hold repair keeps HOLD_SETUP_MARGIN of setup slack: it times its new cells without wire
-# parasitics, and on runs/018 chains of up to eight delay cells at input ports, each with 30 to
-# 58 fF of extracted load, cost the functional setup 1.5 ns that the session had not seen.
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/extract/parasitics
 ECO_SOURCE ?= $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_FROM)/6_final.odb
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_VARIANT)
+
+# Set the repair's parasitics and limits
+# The hold repair times its new cells without wire parasitics, so it keeps HOLD_SETUP_MARGIN of
+# setup slack for the load that extraction will add.
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
 	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef \
 	SETUP_REPAIR_ITERATIONS=40 HOLD_SETUP_MARGIN=0.5
+
+# Repair the routed database
+# The repair runs in every mode as a flow variant, whose finishing steps then write its final
+# database and GDS.
 eco:
 	test "$(ECO_FROM)" != "$(ECO_VARIANT)"
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
@@ -59,7 +66,8 @@ eco:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
-# Repair as make eco does, but stop before legalisation, to judge the repair on its own
+# Repair without legalising
+# The repair runs as in make eco but stops before legalisation, so that it can be judged on its own.
 eco-timing:
 	ECO_TIMING_ONLY=1 $(ECO_SETTINGS) \
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)_timing run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_timing

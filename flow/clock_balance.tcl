@@ -1,5 +1,6 @@
 # Clock tree balance
 
+# Find the block and its units
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -10,6 +11,7 @@ set ::clock_estimate 1
 # Show the clocks through the tree
 set_propagated_clock [all_clocks]
 
+# Find the root muxes
 set core_mux [$block findInst u_test_ctrl.u_core_mux.u_mux]
 set fabric_mux [$block findInst u_test_ctrl.u_fabric_mux.u_mux]
 
@@ -45,8 +47,9 @@ incr padded [balance_taps clk tap_balance]
 # Wire lengths leave the clusters nearest a tap up to 0.3 ns ahead of the domain's mean.
 incr padded [lift_clusters clk lift]
 
-# Bring the registers on each root net to their tree's mean
-# The reset synchronisers hang on the mux outputs, ahead of the group gates.
+# Balance the root registers
+# The reset synchronisers hang on the mux outputs, ahead of the group gates, and are brought to their
+# tree's mean.
 foreach {tree clock} {core clk fabric hclk} {
   set latencies [branch_latencies $clock]
   if {![dict exists $latencies [list $tree root]]} {
@@ -73,13 +76,10 @@ set muxes [get_cells -hierarchical "*u_test_ctrl?u_*_mux?u_mux"]
 set_case_analysis 1 [get_ports scan_mode]
 unset_disable_timing -from A1 -to X $muxes
 
-# Bring the fabric tree and the phase counter to the core tree's test-clock latency
-# A shift group holds registers of both trees, and the fabric tree at the west end is much shorter.
-# Delay ahead of the fabric mux's test input acts in the test modes only. The phase counter runs
-# straight from test_clk, so in capture it would clock 2 ns before every other register. Its
-# delay acts in every mode, and the functional constraints time its paths to the group gates'
-# enables from test_clk to clk in 5 ns, so it is brought only within CTS_PHASE_LEAD_NS of the
-# latest core register.
+# Balance the test clock's other loads
+# A shift group holds registers of both trees, and delay ahead of the fabric mux's test input acts in
+# the test modes only. The phase counter's delay acts in every mode, where its paths to the group
+# gates' enables must meet 5 ns, so it stays CTS_PHASE_LEAD_NS ahead of the latest core register.
 set latencies [branch_latencies test_clk]
 set parts {core {} fabric {} none {}}
 dict for {branch entries} $latencies {

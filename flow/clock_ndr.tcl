@@ -1,9 +1,9 @@
 # Clock wire rule
 
-# Give the upper clock nets double width and spacing on Metal4 and Metal5
+# Widen the upper clock nets
 # These are the trunks, the pin repeaters, the group roots and the arms to the taps, each up to
-# CTS_ARM_SPACING long. Double width halves their resistance, and double spacing keeps the signal
-# wires' coupling, which no estimate before routing sees, off them.
+# CTS_ARM_SPACING long. Double width on Metal4 and Metal5 halves their resistance, and double spacing
+# keeps off them the signal wires' coupling, which no estimate before routing sees.
 if {[[ord::get_db_block] findNonDefaultRule clock_double] eq "NULL"} {
   create_ndr -name clock_double -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
 }

@@ -1,8 +1,9 @@
 # Clock tree procedures
 
-# Find the group gate or root mux above a net
-# The search climbs through buffers, inverters and clock gates, following a gate's CLK. The answer
-# is a tree (core or fabric), a group number and the gate, or root for registers on the mux's own net.
+# Find the branch above a net
+# The search climbs through buffers, inverters and clock gates, following a gate's CLK, to a group
+# gate or root mux. The answer is a tree (core or fabric) with a group number and the gate, or with
+# root for registers on the mux's own net.
 global branch_of_net
 set branch_of_net {}
 proc branch_of {net} {
@@ -39,10 +40,9 @@ proc branch_of {net} {
   return $branch
 }
 
-# Collect the slow-corner latency of a clock at every register clock pin, or at the pins given, by branch
-# Clock gates hold a latch but are no sinks. The result maps each branch to a list of pin and latency.
-# With ::clock_estimate set, the placement estimate is made first; without it, the parasitics that
-# the session holds stand.
+# Collect a clock's latencies by branch
+# The result maps each branch to the slow-corner latency at every register clock pin, or at the pins
+# given, with clock gates left out. With ::clock_estimate set, a placement estimate is made first.
 proc branch_latencies {clock {pins {}}} {
   if {$::clock_estimate} {
     estimate_parasitics -placement
@@ -86,8 +86,8 @@ proc spread {entries} {
 }
 
 # Insert delay ahead of load pins
-# A chain of cells goes in front of the pins, beside the first of them. The cells are chosen from
-# their slow-corner delays with a light load; the caller measures again and corrects.
+# A chain of cells goes in front of the pins, beside the first of them. The cells are chosen by their
+# slow-corner delay at a light load, so the caller measures again and corrects.
 proc insert_delay {pins delay name} {
   set nets {}
   foreach pin $pins {
@@ -122,10 +122,10 @@ proc insert_delay {pins delay name} {
   return [llength $cells]
 }
 
-# Pad a set of registers to a target latency
-# A cell's delay depends on its load and slew, so the registers are measured again after each
-# round, and the next request is scaled by what the last one achieved, by at most 1.25 since a
-# first cell also takes the wire off the driver before it, for up to five rounds.
+# Pad registers to a latency
+# The registers are measured again after each of up to five rounds, and the next request is scaled
+# by what the last one achieved. The scale stops at 1.25, because a first cell also takes the wire
+# load off the driver ahead of it.
 proc pad_to {clock measured insert target name} {
   set count 0
   set scale 1.0
@@ -185,8 +185,9 @@ proc tap_above {iterm} {
   return ""
 }
 
-# Bring every tap of a clock's core groups within CTS_LIFT_NS of the latest tap
-# Delay goes ahead of a tap whose registers' mean latency is earlier. The result is the cell count.
+# Balance the taps of the core groups
+# Delay goes ahead of every tap whose registers' mean latency is more than CTS_LIFT_NS before the
+# latest tap's. The result is the cell count.
 proc balance_taps {clock name} {
   set tap_values {}
   dict for {branch entries} [branch_latencies $clock] {
@@ -222,9 +223,9 @@ proc balance_taps {clock name} {
   return $cells
 }
 
-# Lift the earliest level-1 clusters of a clock's core groups
-# A cell ahead of the level-1 buffer above a cluster brings it within CTS_LIFT_NS of the domain's
-# mean. The result is the cell count.
+# Lift the earliest clusters
+# In the core groups, a cell ahead of the level-1 buffer above a cluster brings it within CTS_LIFT_NS
+# of the domain's mean. The result is the cell count.
 proc lift_clusters {clock name} {
   set clusters {}
   set all {}

@@ -30,7 +30,7 @@ export SLOW_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # Synthesis
-# The own script gates the clocks of enabled registers (flow/synth.tcl).
+# flow/synth.tcl gives a clock gate to every CLOCK_GATE_MIN_FLOPS or more registers that share an enable.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FREESIA_FLOW)/synth.tcl
 export CLOCK_GATE_MIN_FLOPS = 8
@@ -39,11 +39,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The PRE_FLOORPLAN hook sizes the die from the synthesis's logic area (buffers and ties aside),
-# this utilisation and an allowance for scan, the clock trees and repair. Placement alone took
-# the cells to 1.30 times the synthesis area on the first placed run, and the tree and repair
-# add 15 to 20% more. With 1.55 the routed and repaired database of the ECO variant held 50.94%,
-# under the band of 52% +- 1 (runs/018); its cell area fits 52% with 1.49.
+# The PRE_FLOORPLAN hook sizes the die from the synthesized logic area, this utilisation and the
+# growth that scan, the clock trees and repair bring. FLOOR_GROWTH is set so that the routed and
+# repaired cells fill 52% of the core.
 export FLOOR_UTILISATION = 52
 export FLOOR_GROWTH = 1.49
 export FLOOR_ASPECT = 3.5
@@ -67,14 +65,8 @@ export POST_GLOBAL_PLACE_TCL = $(FREESIA_FLOW)/post_global_place.tcl
 export CHECK_SDC_FILES = $(foreach m,func shift capture,$(FREESIA_ROOT)/constraints/freesia_tm_$(m).sdc)
 
 # Clock tree
-# flow/cts.tcl builds every tree before the builder runs: a fanout-8 tree below each group gate, an
-# H trunk to the core group gates and buffered clock pins. Below a group gate, a root buffer drives
-# one repeated arm to each tap, and taps stand in the north band, the centre channel and the south
-# band, with at most CTS_TAP_NODES leaf buffers and gate copies each, so that two levels of eight
-# reach them all. Only the levels below a tap are clustered by location. The builder
-# is then given only the test clock's pin net, which a buffer drives already, so that it adds
-# nothing. flow/clock_balance.tcl pads groups, taps, root registers and the test-mode paths after
-# the tree. The spacings are derived in the clocking section of the specification.
+# flow/cts.tcl builds every tree before the stock builder runs. The builder is then given only the
+# test clock's pin net, which a buffer drives already, so that it adds nothing.
 export PRE_CTS_TCL = $(FREESIA_FLOW)/cts.tcl
 export CTS_GATE_LOADS = 4
 export CTS_GATE_SPAN = 120
@@ -94,10 +86,9 @@ export POST_CTS_TCL = $(FREESIA_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # Repair
-# With REPAIR_ALL_MODES = 1 the tree and global-route stages repair in the functional, shift and
-# capture modes at once (flow/repair_modes.tcl); make eco always does. Their scenes must exist
-# before the wire parasitics are set, so two load hooks name the flow's mode and add the test
-# modes' scenes.
+# With REPAIR_ALL_MODES = 1 the tree and global-route stages repair in all three modes at once, as
+# make eco always does. The test scenes must exist before the wire parasitics are set, so two load
+# hooks name the flow's mode and add them.
 export REPAIR_ALL_MODES ?= 0
 export PLATFORM_TCL = $(FREESIA_FLOW)/functional_mode.tcl
 export LAYER_PARASITICS_FILE = $(FREESIA_FLOW)/layer_rc.tcl
@@ -107,8 +98,8 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
-# The timing-driven router left 10,300, 941, 425 and 255 congested cells after 5, 10, 15 and 20
-# of its stock 30 extra iterations on the first tree, so it is given 60.
+# The router gets twice its stock 30 congestion iterations, because its overflow still fell only
+# slowly after 20.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FREESIA_FLOW)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2

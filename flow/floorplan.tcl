@@ -55,27 +55,27 @@ set die_y1 [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set lanes_x0 [expr {$core_x0 + $::env(FLOOR_WEST_REGION)}]
 set quarter [expr {($core_x1 - $lanes_x0) / 4.0}]
 
-# Place the receive lanes on the north edge
+# Place the receive lane pins
 foreach lane {0 1 2 3} {
   set x0 [expr {$lanes_x0 + $lane * $quarter}]
   place_pin_row [port_names "rx${lane}_*"] north [expr {$x0 + 0.2 * $quarter}] [expr {$x0 + 0.8 * $quarter}]
 }
 
-# Place the transmit lanes and modulation status on the south edge
+# Place the transmit and status pins
 foreach lane {0 1 2 3} {
   set x0 [expr {$lanes_x0 + $lane * $quarter}]
   place_pin_row [port_names "tx${lane}_*"] south [expr {$x0 + 0.15 * $quarter}] [expr {$x0 + 0.70 * $quarter}]
   place_pin_row [port_names "mod${lane}_*"] south [expr {$x0 + 0.72 * $quarter}] [expr {$x0 + 0.85 * $quarter}]
 }
 
-# Place the core clock and reset at the centre of the north edge
+# Place the core clock and reset
 set centre [expr {($core_x0 + $core_x1) / 2.0}]
 place_pin_row {clk rst_n} north [expr {$centre - 10.0}] [expr {$centre + 10.0}]
 
-# Place AHB-Lite and the interrupt on the upper west edge
+# Place AHB-Lite and the interrupt
 set host_ports [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hresp hrdata* irq}]
 place_pin_row $host_ports west [expr {0.40 * $die_y1}] [expr {0.92 * $die_y1}]
 
-# Place the test ports on the lower west edge
+# Place the test ports
 set test_ports [port_names {test_clk scan_mode scan_en scan_in* scan_out*}]
 place_pin_row $test_ports west [expr {0.08 * $die_y1}] [expr {0.36 * $die_y1}]

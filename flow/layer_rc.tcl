@@ -1,12 +1,10 @@
 # Test-mode scenes and wire parasitics
 
-# Add a slow and a fast scene for each test mode
-# The estimator sizes its tables for the scenes that exist when the layer resistances are set, and
-# stops on a scene added later (an assertion in estimate_parasitics), so the scenes come first.
-# Their constraints are read by flow/repair_modes.tcl once the tree is built.
-# Each test scene is a mode of its own. A mode that holds both corners gives a generated clock the
-# latency of one corner up to its source at the other too: the group clocks of shift then read
-# hold 1.3 ns worse at the fast corner and setup 1.2 ns worse at the slow one than sign-off.
+# Add the test-mode scenes
+# The estimator sizes its tables for the scenes that exist when the layer resistances are set and
+# stops on a scene added later, so the scenes come first. Each corner of a test mode is a mode of its
+# own, because a mode that holds both corners gives a generated clock one corner's latency up to its
+# source at the other.
 if {[info exists ::repair_in_modes]} {
   foreach mode {shift capture} {
     foreach corner {slow fast} {

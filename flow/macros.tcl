@@ -61,9 +61,9 @@ set channel [expr {max($::env(FLOOR_BANK_CHANNEL), $spare)}]
 set pitch [expr {$bank_width + $channel}]
 puts [format "Banks: %.1f um wide, channels %.1f um" $bank_width $channel]
 
-# Place banks 0 to 3 in the north strip and 4 to 7 in the south strip
-# North macros keep R0 so that their pins face south, and south macros are mirrored (MX) to face north.
-# Both strips leave the logic band of the lanes between them and the edge.
+# Place the banks in two strips
+# Banks 0 to 3 go north in R0, so that their pins face south, and banks 4 to 7 go south, mirrored
+# (MX) to face north. Both strips leave the logic band of the lanes between them and the edge.
 set north_y [snap [expr {$core_y1 - $::env(FLOOR_LOGIC_BAND) - $sram_height}] $core_y0 3.78]
 set south_y [snap [expr {$core_y0 + $::env(FLOOR_LOGIC_BAND)}] $core_y0 3.78]
 dict for {bank insts} $banks {
@@ -84,7 +84,7 @@ dict for {bank insts} $banks {
   }
 }
 
-# Keep cells out of a halo around each bank
+# Block a halo around each bank
 # One blockage covers both SRAMs of a bank and the gap between them.
 dict for {bank insts} $banks {
   set first [[lindex $insts 0] getBBox]

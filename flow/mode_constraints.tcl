@@ -1,10 +1,9 @@
 # Test-mode constraints by corner
 
-# Write one test mode's constraints at one corner with its port budgets resolved
-# The port budgets in constraints/freesia_tm_ports.sdc follow the clock arrival of the register
-# nearest the mean (at_mean_arrival), which reads every clock path of the session. Sign-off reads
-# each mode at each corner in a session of its own, so the same is done here: this file starts
-# itself with MODE_SDC and MODE_CORNER set, loads that corner alone and writes the result.
+# Resolve one test mode at one corner
+# The port budgets follow the register nearest the mean clock arrival, which depends on every clock
+# path of the session. Each mode and corner therefore gets a session of its own, as in sign-off, in
+# which this file runs with MODE_SDC and MODE_CORNER set.
 if {[info exists ::env(MODE_SDC)]} {
   set corner $::env(MODE_CORNER)
   foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -25,7 +24,7 @@ if {[info exists ::env(MODE_SDC)]} {
   exit
 }
 
-# Resolve both test modes at both corners, one session at a time
+# Resolve every test mode and corner
 proc write_mode_constraints {odb folder} {
   file mkdir $folder
   set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]

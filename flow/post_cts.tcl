@@ -11,9 +11,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
-# REPAIR_ALL_MODES = 1 repairs the test modes too (flow/repair_modes.tcl). It is off until a fresh
-# session reads its repairs as closed: on its first trial a new session on the written tree
-# database found the functional hold misses open again (runs/011).
+# REPAIR_ALL_MODES = 1 repairs the test modes too (flow/repair_modes.tcl). It is off because a fresh
+# session on the written tree database found the functional hold misses open again.
 if {$::env(REPAIR_ALL_MODES)} {
   source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
 } else {

@@ -1,6 +1,6 @@
 # Global placement hook
 
-# Stitch the scan chains and buffer the scan enable, then check the placement
+# Stitch scan and check the placement
 # The checks read the stitched database, so the scan ports' constraints are judged with their chains in place.
 source [file join $::env(FREESIA_FLOW) scan.tcl]
 source [file join $::env(FREESIA_FLOW) scan_enable.tcl]

@@ -5,9 +5,9 @@
 # would otherwise need the whole flow to run again.
 source [file join $::env(FREESIA_FLOW) fastroute.tcl]
 
-# Take the tree's non-default rules off the clock nets
-# The tree builder gives 1,468 clock nets double spacing, and the congested router dropped the
-# rule again one net at a time in its overflow iterations. The tree was sized for single-width wires.
+# Clear the clock nets' rules
+# The tree builder gives its clock nets double spacing, which the congested router drops again one
+# net at a time in its overflow iterations. The tree was sized for single-width wires.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -34,12 +34,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_global_route: $freed scan-enable nets freed for repair"
 
-# Put the upper clock nets on their own rule
+# Widen the upper clock nets
 source [file join $::env(FREESIA_FLOW) clock_ndr.tcl]
 
 # Give no instance a net's name
-# The written Verilog declares both in one module, and a reader refuses the second. Trees built
-# before flow/post_cts.tcl named its delay cells apart had two such cells.
+# The written Verilog declares both in one module, and a reader refuses the second.
 set renamed 0
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -1,16 +1,15 @@
 # Synthesis with clock gating
 
-# Read the canonical design and the cell libraries
+# Read the design and libraries
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Keep equal flip-flops apart
-# Flip-flops are kept until mapping ends, because opt_merge joins flip-flops of the same next state,
-# clock and reset whatever their names (a bank's owner bit and a frame counter bit, say), and the rtl
-# check then finds no partner for the register that went (runs/009). Constant ones still go. The
-# initialisation pass's per-bank request words may merge, since the check pairs those copies and
-# keeping them would take the logic past the size limit.
+# opt_merge joins flip-flops of the same next state, clock and reset whatever their names, and the
+# check against the RTL then finds no partner for the one that went, so they are kept until mapping
+# ends. The initialisation pass's per-bank request words may still merge, because keeping them would
+# take the logic past the size limit.
 setattr -set keep_apart 1 {t:$aldff} {t:$dff} %u {a:keep} %d {ftm_init*/c:$driver$request*} %d
 setattr -set keep 1 {a:keep_apart}
 
@@ -26,9 +25,8 @@ renames -wire
 opt -purge
 
 # Gate the clocks of enabled registers
-# Each set of at least eight flops that share a clock and an enable gets one
-# sg13g2_slgcp_1, which takes the enable multiplexer off every flop. The test
-# enable SCE is tied low here and joined to scan_en by the scan script.
+# Each set of at least eight flops that share a clock and an enable gets one sg13g2_slgcp_1 in place
+# of their enable multiplexers. Its test enable SCE is tied low here and joined to scan_en by the scan script.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Map latches and flops
