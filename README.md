@@ -13,14 +13,13 @@ staggered-clock scan.
 
 ![Routed design, units by colour](runs/final.png)
 
-![Routed design, Metal2 to TopMetal2](runs/routed.png)
-
-The first picture colours the routed design's cells by unit: banks grey
-(SRAMs) with their slices in blue, receive lanes green, transmit lanes
-orange, schedulers red, the queue manager purple, the classifier light blue
-and the control and test logic gold; only flops keep their unit's name after
-flat synthesis, so logic gates are light grey. The second shows the routing
-layers of the GDS in the kit's colours.
+The picture colours the routed design's cells by unit: banks grey (SRAMs)
+with their slices in blue, receive lanes green, transmit lanes orange,
+schedulers red, the queue manager purple, the classifier light blue and the
+control and test logic gold; only flops keep their unit's name after flat
+synthesis, so logic gates are light grey. `runs/routed.png` shows the
+routing layers of the GDS in the kit's colours, `runs/clock_tree.png` the
+clock trees and `runs/ir.png` the IR drop map.
 
 ## Targets and results
 
