@@ -230,4 +230,29 @@ utilisation``):
 (``scripts/ir_picture.py``): VDD 5.1 to 11.6 mV, VSS 5.2 to 11.2 mV, the
 worst between the middle banks of the south row.
 
-``signoff run --release`` has not run on this layout.
+Release run
+-----------
+
+``signoff run signoff/freesia_tm.toml --release`` ran on its own, on 8 jobs
+for 81 minutes, on commit ``3eb9159`` in the same checkout and build folder
+(the layout of ``make final`` above, its views and this record's README
+figures; between ``28a354a`` and ``3eb9159`` only records and documents
+changed). It wrote to ``build/signoff/release``, so the ``--record``
+run's folder stayed for the own scripts.
+
+.. code-block:: text
+
+    SIGNOFF FAIL freesia_tm (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: frozen, levels, faults
+
+Under the release bars an item on the pending list fails instead of
+standing open, so the three open checks of the ``--record`` run fail here
+with the same figures: func setup -1.317 ns at the slow corner (581
+endpoints) and shift hold -0.014 ns at the fast corner (one endpoint);
+clock-pin slew 168.4 ps at the typical corner (83 pins) and capture port
+skew 1.005 ns at the slow corner; 52 slew and 73 capacitance misses at the
+slow corner. ``record`` passes (21 of 21 items): every figure of
+``runs/signoff.csv`` was measured again within its tolerance. Every other
+check passed as in the ``--record`` run, 28 in all with ``record``.
+
+Release 1.0 is tagged on the commit that records this verdict. The block
+is not signed off.

@@ -155,7 +155,7 @@ the SRAMs (2.75 mm2).
      - 2.61 routed after the ECO (51.44% utilisation)
    * - `Release build from a clean checkout <024-release-build.rst>`_
      - ``0af782e``, flow of ``3b7084c``, ECO stage of ``2d775b8``; variant ``eco``
-     - GDS, ECO in every mode, hand-off views; one-piece ``signoff --record`` (OPEN: slack, clocks, electrical)
+     - GDS, ECO in every mode, hand-off views; one-piece ``signoff --record`` (OPEN: slack, clocks, electrical) and ``signoff --release`` (FAIL on the same three); release 1.0
      - -1.317 (sign-off, func slow; ECO session -0.643)
      - -193.6 (581 endpoints)
      - -0.014 (shift, fast, 1 endpoint)

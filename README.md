@@ -117,7 +117,9 @@ in `signoff/pending`:
 - Four mutant survivors change no port and no SRAM pin in any run;
   runs/013 gives each reason, and whether the link table's entry 7 can be
   reached is not proved.
-- `signoff run --release` has not run on this layout.
+- `signoff run --release` on this layout gives SIGNOFF FAIL: under the
+  release bars the three open checks fail (28 checks pass, `record` among
+  them), so release 1.0 is not signed off.
 
 Earlier routed passes: runs/014 (flow `d4c20c6`) and its ECO, runs/018,
 runs/019 and its sign-off in
@@ -125,7 +127,10 @@ runs/019 and its sign-off in
 `clk` skew up to 1.504 ns), and runs/023, whose ECO left 16 opens on
 double-width clock nets. Their databases are not kept.
 
-The design is not signed off.
+The design is not signed off. Release 1.0 (tag `1.0`) is this layout of
+record with its views and these figures; `signoff run --release` on it
+gives SIGNOFF FAIL on `slack`, `clocks` and `electrical`, for the misses
+above.
 
 ## Using the repository
 
