@@ -40,9 +40,10 @@ final: route
 # its final database and GDS. The top Makefile's final target extracts base and runs this. A
 # second round repairs the first's result on its own parasitics:
 #   make -f flow/Makefile eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/freesia_tm/parasitics
-# The hold repair keeps HOLD_SETUP_MARGIN of setup slack: it times its new cells without wire
-# parasitics, and on runs/018 chains of up to eight delay cells at input ports, each with 30 to
-# 58 fF of extracted load, cost the functional setup 1.5 ns that the session had not seen.
+# The hold repair keeps HOLD_SETUP_MARGIN of setup slack: up to runs/024 it timed its new cells
+# without wire parasitics, and on runs/018 chains of up to eight delay cells at input ports, each
+# with 30 to 58 fF of extracted load, cost the functional setup 1.5 ns that the session had not
+# seen. New and edited nets now get the placement estimate (flow/eco.tcl).
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/extract/parasitics
@@ -51,7 +52,7 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_VARIANT)
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
 	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef \
-	SETUP_REPAIR_ITERATIONS=40 HOLD_SETUP_MARGIN=0.5
+	SETUP_REPAIR_ITERATIONS=80 HOLD_SETUP_MARGIN=0.5
 eco:
 	test "$(ECO_FROM)" != "$(ECO_VARIANT)"
 	rm -f $(ECO_RESULTS)/6_1_fill.odb

@@ -43,6 +43,16 @@ if {!$extracted} {
   estimate_parasitics -placement
 }
 
+# Estimate the nets that the repair makes or changes
+# With the extraction alone, a net that the repair adds has no parasitics: in runs/024 a buffer
+# that repair_design added drove 304 fF of routed wire with sg13g2_buf_1 (1.38 ns at the slow
+# corner), which the session had timed without wire, and setup read 0.67 ns better there than
+# sign-off did. With the estimator's source set to placement, each net that a repair creates or
+# edits gets the placement estimate in every scene, and every other net keeps its extraction.
+if {$extracted} {
+  est::set_parasitics_src placement
+}
+
 # Time recovery, removal and clock-gating checks as sign-off does
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -90,6 +100,14 @@ if {![info exists ::repair_modes_report_only]} {
   if {$clock_cells > 0} {
     unset ::mode_constraints
   }
+}
+
+# Repair slew and capacitance on the routed wires first
+# repair_design runs here and again in flow/repair_modes.tcl, where it finds what this step left.
+if {$extracted && ![info exists ::repair_modes_report_only]} {
+  source [file join $::env(FREESIA_FLOW) eco_electrical.tcl]
+  repair_design
+  eco_mend_electrical sg13g2_buf_8 sg13g2_buf_4
 }
 source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
 

@@ -193,8 +193,8 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # This runs before the test modes get their constraints. With them loaded, each setup move re-timed
 # all six scenes: on the tree database 30 moves took 25 minutes on 3 threads. The test modes keep
 # 4 ns of setup slack or more, and the hold repair below guards setup in every mode.
-# On extracted parasitics the repair can only resize (new nets have no parasitics), so an ECO works
-# on the worst endpoints alone with few iterations. On the runs/014 database the full repair took
+# On extracted parasitics an ECO works on the worst endpoints alone with a bounded number of moves
+# (its new and edited nets get the placement estimate, flow/eco.tcl). On the runs/014 database the full repair took
 # WNS from -1.93 to -0.59 ns in its first 20 iterations and then stalled at about 20 s an iteration,
 # and -max_iterations alone did not stop it.
 set timing_args [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
