@@ -203,8 +203,15 @@ if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
   lappend timing_args -match_cell_footprint
 }
 set setup_args $timing_args
+# Let the bounded repair go on past an endpoint that it cannot mend
+# SETUP_REPAIR_TNS is the share of failing endpoints that it works on. In the first round of
+# runs/025 it stayed on one queue-manager endpoint from its 14th move to its 80th.
 if {[info exists ::env(SETUP_REPAIR_ITERATIONS)]} {
-  lappend setup_args -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -repair_tns 0
+  set tns_percent 0
+  if {[info exists ::env(SETUP_REPAIR_TNS)]} {
+    set tns_percent $::env(SETUP_REPAIR_TNS)
+  }
+  lappend setup_args -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -repair_tns $tns_percent
 }
 if {![info exists ::repair_modes_report_only]} {
   repair_timing -setup {*}$setup_args
