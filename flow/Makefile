@@ -50,11 +50,17 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_VARIANT)
 
 # Set the repair's parasitics and limits
 # The hold repair times its new cells without wire parasitics, so it keeps HOLD_SETUP_MARGIN of
-# setup slack for the load that extraction will add.
+# setup slack for the load that extraction will add. ECO_ESTIMATE=1 gives the nets that the repair
+# makes or edits the placement estimate and buffers the slew and capacitance misses that
+# repair_design leaves (flow/eco_electrical.tcl); it is a trial (runs/025) and off by default.
+ECO_ESTIMATE ?= 0
+SETUP_REPAIR_ITERATIONS ?= 40
+SETUP_REPAIR_TNS ?= 0
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
 	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef \
-	SETUP_REPAIR_ITERATIONS=40 HOLD_SETUP_MARGIN=0.5
+	ECO_ESTIMATE=$(ECO_ESTIMATE) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) \
+	SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) HOLD_SETUP_MARGIN=0.5
 
 # Repair the routed database
 # The repair runs in every mode as a flow variant, whose finishing steps then write its final

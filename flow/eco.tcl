@@ -43,6 +43,15 @@ if {!$extracted} {
   estimate_parasitics -placement
 }
 
+# Estimate the nets that the repair makes or changes, where ECO_ESTIMATE is 1
+# With the extraction alone a new net has no parasitics, so the session times a new buffer without
+# its routed wire. With the estimator's source set to placement, each net that a repair creates or
+# edits gets the placement estimate in every scene, and every other net keeps its extraction.
+set estimate [expr {$extracted && [env_var_equals ECO_ESTIMATE 1]}]
+if {$estimate} {
+  est::set_parasitics_src placement
+}
+
 # Time recovery, removal and clock-gating checks as sign-off does
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -90,6 +99,14 @@ if {![info exists ::repair_modes_report_only]} {
   if {$clock_cells > 0} {
     unset ::mode_constraints
   }
+}
+
+# Repair slew and capacitance on the routed wires first, where ECO_ESTIMATE is 1
+# repair_design runs here and again in flow/repair_modes.tcl, where it finds what this step left.
+if {$estimate && ![info exists ::repair_modes_report_only]} {
+  source [file join $::env(FREESIA_FLOW) eco_electrical.tcl]
+  repair_design
+  eco_mend_electrical sg13g2_buf_8 sg13g2_buf_4
 }
 source [file join $::env(FREESIA_FLOW) repair_modes.tcl]
 
