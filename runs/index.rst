@@ -162,6 +162,15 @@ the SRAMs (2.75 mm2).
      - 0
      - 0 (3 of 3 rules), LVS 11 of 11
      - 2.65 (cell area, sign-off)
+   * - `ECO with estimated parasitics on new nets <025-eco-estimates.rst>`_
+     - ``0af782e``, runs/024's variant ``base``; ECO with ``ECO_ESTIMATE=1``
+     - ECO in every mode, routed; ``signoff`` parasitics, timing, routing, antenna
+     - -1.057 (sign-off, func slow; ECO session -0.781)
+     - -139.3 (442 endpoints)
+     - -0.210 (shift, fast, 37 endpoints)
+     - 0
+     - not run (routing passes)
+     - not measured
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Grid margin and supply taps <021-grid-margin.rst>`_, `Timing view of the ECO session <022-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures

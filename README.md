@@ -121,6 +121,14 @@ in `signoff/pending`:
   release bars the three open checks fail (28 checks pass, `record` among
   them), so release 1.0 is not signed off.
 
+A trial of the ECO stage with estimated parasitics on the nets that the
+repair adds, [runs/025](runs/025-eco-estimates.rst) (`make -f
+flow/Makefile eco ECO_ESTIMATE=1`, off by default), repaired the same
+flow layout to func setup -1.057 ns (442 endpoints) and 1 slew and 8
+capacitance misses at the slow corner on `signoff`'s extraction, but hold
+then misses in the test modes (-0.210 ns in shift at the fast corner, 37
+endpoints), so it did not become the layout of record.
+
 Earlier routed passes: runs/014 (flow `d4c20c6`) and its ECO, runs/018,
 runs/019 and its sign-off in
 [runs/020](runs/020-signoff-third-pass.rst) (functional setup -1.990 ns,
