@@ -119,3 +119,54 @@ mode, mostly from the receive lanes' inputs. The worst, ``rx3_sop`` to
 ``g_dir[3].u_rx_lane.held[42]``, had three hold buffers in runs/024 and
 has one here, and the session read it as met. The session view of the
 final database has not been compared with ``signoff``'s.
+
+Second round (variant ``eco2``)
+-------------------------------
+
+The second round repaired the first round's result on ``signoff``'s
+extraction of it, with the same ECO stage and all failing endpoints in the
+setup repair:
+
+.. code-block:: text
+
+    make -f flow/Makefile eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_ESTIMATE=1 \
+        SETUP_REPAIR_ITERATIONS=80 SETUP_REPAIR_TNS=100 SIGNOFF_PARASITICS=<first round's extraction>
+
+(the trial ran the branch form of the stage, with the estimate always on
+and these settings on the command line). On 12 threads it took 130 minutes,
+the first 40 beside the release run of runs/024. The setup repair did not
+stop at 80 moves with ``-repair_tns 100``: it made 690 and took about 90
+minutes.
+
+.. code-block:: text
+
+    clock_eco: 11 delay cells in the clk trees
+    eco_electrical: 7 buffers added (6 at drivers), 0 pins left as they are
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.062 |     -163.2 |     -138.1 |    501 | _351866__part8/GATE
+        final |       2 |      41 |       21 |      0 |    14 |    +0.0% |   -0.224 |     -144.1 |       -1.6 |      9 | g_bank\[7\].u_bank.side_wdata\[13\]$_DFFE_PN0P_/D
+    repair_modes: before shift   fast setup   8.409 ns (TNS     0.000,     0 ends)  hold  -0.275 ns (TNS    -3.709,    59 ends)
+    repair_modes: after  func    slow setup  -0.224 ns (TNS    -1.941,    13 ends)  hold   0.147 ns (TNS     0.000,     0 ends)
+    repair_modes: 1456 hold buffers, 128 of them new, 0.90% of cell area
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+``signoff run -D variant=eco2 --only parasitics,slack,electrical`` (8
+jobs, 31 minutes):
+
+.. code-block:: text
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        56 of 57 items passed
+            fail setup/func/slow_1p08V_125C: -0.28621 ns (at least 0), u_queue_mgr.u_link_table.valid[0]$_DFFE_PN0P_/Q to u_queue_mgr.q_head_len[43]$_DFF_PN0_/D; 49 of 51098 endpoints miss, by 4.682 ns in all
+    OPEN  electrical   25 of 28 items passed
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout63097/X 329.2 fF (at most 300), fanout63116/X 316.6 fF (at most 300)
+
+Hold is met in every mode and corner (worst +0.012 ns, func fast; shift
+fast +0.046 ns), setup is met everywhere but func at the slow corner, and
+two capacitance misses at the slow corner remain of the electrical limits.
+This is the best routed result so far. ``routing``, ``antenna``,
+``clocks``, ``lvs``, ``drc`` and the other checks have not run on it, and
+it is not the layout of record: ``make final`` runs one ECO round with the
+estimate off. Making it the layout of record takes ``make final`` running
+both rounds with the extraction between them, then ``make signoff`` from a
+clean checkout.

@@ -164,10 +164,10 @@ the SRAMs (2.75 mm2).
      - 2.65 (cell area, sign-off)
    * - `ECO with estimated parasitics on new nets <025-eco-estimates.rst>`_
      - ``0af782e``, runs/024's variant ``base``; ECO with ``ECO_ESTIMATE=1``
-     - ECO in every mode, routed; ``signoff`` parasitics, timing, routing, antenna
-     - -1.057 (sign-off, func slow; ECO session -0.781)
-     - -139.3 (442 endpoints)
-     - -0.210 (shift, fast, 37 endpoints)
+     - ECO in every mode, routed, then a second round (``eco2``); ``signoff`` parasitics, timing (and routing, antenna on the first)
+     - -1.057 (sign-off, func slow); second round -0.286
+     - -139.3 (442 endpoints); second round -4.68 (49)
+     - -0.210 (shift, fast, 37 endpoints); second round met (+0.012)
      - 0
      - not run (routing passes)
      - not measured

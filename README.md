@@ -127,7 +127,11 @@ flow/Makefile eco ECO_ESTIMATE=1`, off by default), repaired the same
 flow layout to func setup -1.057 ns (442 endpoints) and 1 slew and 8
 capacitance misses at the slow corner on `signoff`'s extraction, but hold
 then misses in the test modes (-0.210 ns in shift at the fast corner, 37
-endpoints), so it did not become the layout of record.
+endpoints). A second round on its own extraction (variant `eco2`) reached
+func setup -0.286 ns (49 endpoints), hold met in every mode and corner
+and two capacitance misses at the slow corner on `signoff`'s parasitics,
+slack and electrical checks; its other checks have not run, and `make
+final` does not yet build it, so it is not the layout of record.
 
 Earlier routed passes: runs/014 (flow `d4c20c6`) and its ECO, runs/018,
 runs/019 and its sign-off in
