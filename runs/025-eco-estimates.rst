@@ -135,7 +135,7 @@ setup repair:
 (the trial ran the branch form of the stage, with the estimate always on
 and these settings on the command line). On 12 threads it took 130 minutes,
 the first 40 beside the release run of runs/024. The setup repair did not
-stop at 80 moves with ``-repair_tns 100``: it made 690 and took about 90
+stop at 80 iterations with ``-repair_tns 100``: it ran 522 and took about 90
 minutes.
 
 .. code-block:: text
