@@ -2,8 +2,10 @@
 
 CONFIG := signoff/freesia_tm.toml
 BASE := build/flow/results/ihp-sg13g2/freesia_tm/base
+ROUND1 := build/flow/results/ihp-sg13g2/freesia_tm/eco1
 RESULTS := build/flow/results/ihp-sg13g2/freesia_tm/eco
 EXTRACTED := build/signoff/extract/parasitics
+EXTRACTED1 := build/signoff/extract-eco1/parasitics
 PARASITICS := build/signoff/freesia_tm/parasitics
 FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
@@ -52,7 +54,8 @@ synth floorplan place cts route:
 
 # Build the layout of record
 # The flow routes the variant base, signoff extracts its parasitics with the kit's rules, and
-# flow/eco.tcl repairs it in every mode on them, as the variant eco, which sign-off judges.
+# flow/eco.tcl repairs it in every mode on them as the variant eco1. signoff extracts eco1 in turn,
+# and a second round repairs it on its own parasitics as the variant eco, which sign-off judges.
 final eco: $(FINAL)
 
 # Compare the ECO session's timing view with sign-off's, or run its repair alone without routing
@@ -70,8 +73,17 @@ $(EXTRACTED)/slow_1p08V_125C.spef: $(BASE)/6_final.odb
 	signoff run $(CONFIG) -D variant=base --only parasitics --out build/signoff/extract -j $(SIGNOFF_CORES)
 	test -f $@
 
-$(FINAL): $(EXTRACTED)/slow_1p08V_125C.spef
-	$(FLOW) eco ECO_FROM=base ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED))
+# The first round works on the worst endpoint, and the second on the worst tenth of the failing
+# endpoints, which bounds its time (flow/Makefile).
+$(ROUND1)/6_final.odb: $(EXTRACTED)/slow_1p08V_125C.spef
+	$(FLOW) eco ECO_FROM=base ECO_VARIANT=eco1 SIGNOFF_PARASITICS=$(abspath $(EXTRACTED))
+
+$(EXTRACTED1)/slow_1p08V_125C.spef: $(ROUND1)/6_final.odb
+	signoff run $(CONFIG) -D variant=eco1 --only parasitics --out build/signoff/extract-eco1 -j $(SIGNOFF_CORES)
+	test -f $@
+
+$(FINAL): $(EXTRACTED1)/slow_1p08V_125C.spef
+	$(FLOW) eco ECO_FROM=eco1 ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED1)) SETUP_REPAIR_TNS=10
 
 # Judge constraints and taps on the placed database
 early: place

@@ -40,8 +40,8 @@ final: route
 
 # Choose the databases of the repair
 # flow/eco.tcl repairs the final database of the variant ECO_FROM on sign-off's parasitics of it and
-# writes the variant ECO_VARIANT. A second round repairs the first's result on its own parasitics:
-#   make -f flow/Makefile eco ECO_FROM=eco ECO_VARIANT=eco2 SIGNOFF_PARASITICS=build/signoff/freesia_tm/parasitics
+# writes the variant ECO_VARIANT. make final runs two rounds (the top Makefile): base to eco1 on the
+# extraction of base, then eco1 to eco on the extraction of eco1.
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/extract/parasitics
@@ -49,18 +49,28 @@ ECO_SOURCE ?= $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_FROM)/6_final.odb
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/freesia_tm/$(ECO_VARIANT)
 
 # Set the repair's parasitics and limits
-# The hold repair times its new cells without wire parasitics, so it keeps HOLD_SETUP_MARGIN of
-# setup slack for the load that extraction will add. ECO_ESTIMATE=1 gives the nets that the repair
-# makes or edits the placement estimate and buffers the slew and capacitance misses that
-# repair_design leaves (flow/eco_electrical.tcl); it is a trial (runs/025) and off by default.
-ECO_ESTIMATE ?= 0
-SETUP_REPAIR_ITERATIONS ?= 40
+# The hold repair keeps HOLD_SETUP_MARGIN of setup slack for the load that extraction will add.
+# ECO_ESTIMATE=1 gives the nets that the repair makes or edits the placement estimate and buffers
+# the slew and capacitance misses that repair_design leaves (flow/eco_electrical.tcl, runs/025);
+# ECO_ESTIMATE=0 is runs/024's recipe, in which new nets have no parasitics. ECO_CAP_MARGIN is
+# repair_design's capacitance margin in percent: a new net's placement estimate fell short of its
+# routed load (runs/025: two repair buffers at 317 and 329 fF against 300 on the extraction).
+# SETUP_REPAIR_TNS is the share of failing endpoints that the setup repair works on: past
+# SETUP_REPAIR_ITERATIONS moves it still makes one move at each further endpoint (runs/025: 522
+# moves in about 90 minutes at 100%).
+ECO_ESTIMATE ?= 1
+ECO_CAP_MARGIN ?= 15
+SETUP_REPAIR_ITERATIONS ?= 80
 SETUP_REPAIR_TNS ?= 0
+CLOCK_ECO_GATE_SLEW ?= 0.2
+CLOCK_ECO_GATE_CELL ?= sg13g2_buf_4
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
 	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef \
-	ECO_ESTIMATE=$(ECO_ESTIMATE) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) \
-	SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) HOLD_SETUP_MARGIN=0.5
+	ECO_ESTIMATE=$(ECO_ESTIMATE) CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) \
+	CLOCK_ECO_GATE_SLEW=$(CLOCK_ECO_GATE_SLEW) CLOCK_ECO_GATE_CELL=$(CLOCK_ECO_GATE_CELL) \
+	HOLD_SETUP_MARGIN=0.5
 
 # Repair the routed database
 # The repair runs in every mode as a flow variant, whose finishing steps then write its final

@@ -105,7 +105,11 @@ if {![info exists ::repair_modes_report_only]} {
 # repair_design runs here and again in flow/repair_modes.tcl, where it finds what this step left.
 if {$estimate && ![info exists ::repair_modes_report_only]} {
   source [file join $::env(FREESIA_FLOW) eco_electrical.tcl]
-  repair_design
+  set margins {}
+  if {[env_var_exists_and_non_empty CAP_MARGIN]} {
+    lappend margins -cap_margin $::env(CAP_MARGIN)
+  }
+  repair_design {*}$margins
   eco_mend_electrical sg13g2_buf_8 sg13g2_buf_4
 }
 source [file join $::env(FREESIA_FLOW) repair_modes.tcl]

@@ -154,3 +154,11 @@ Fresh-clone runs of ``a3dc72b`` (the records of runs/024) and of
 chain description of that layout) passed with exit 0 in 16 minutes 54
 seconds and 17 minutes 14 seconds; the second ran at the lowest scheduling
 priority beside a ``signoff`` run of an ECO trial.
+
+Fresh-clone runs of ``1952109`` (the release run's record, tag ``1.0``)
+and of ``c2ace05`` (the ECO stage's estimated parasitics and electrical
+step behind ``ECO_ESTIMATE=1``, runs/025) passed with exit 0 in 22 minutes
+15 seconds and 24 minutes 9 seconds, beside flow runs. Fresh-clone runs of
+``456d61b`` and ``9216dcd`` (records of runs/025 and the README) passed
+with exit 0 in 22 minutes 5 seconds and 21 minutes 58 seconds, run side
+by side.
