@@ -12,8 +12,8 @@ set ::clock_estimate 0
 # copies saw 168 ps of clock slew at the typical corner, against sign-off's 150 ps. Where a copy's
 # registers see more than CLOCK_ECO_GATE_SLEW ns at the slow corner, a buffer beside the gate drives
 # them, so that the gate drives one short wire. The registers are then clocked about one buffer
-# later, which the balance below and the hold repair that follows see. 0.2 ns at the slow corner
-# is about 130 ps at the typical one.
+# later, which the balance below and the hold repair that follows see. 0.21 ns at the slow corner
+# is about 135 ps at the typical one.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set clock_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set clock_cells 0
