@@ -163,7 +163,7 @@ protocol models.
 | `make units` | The unit benches of the bank, queue manager, transmit lane, control and receive lane | about 25 minutes |
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
-| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco` that `signoff` judges by default | about 95 minutes of flow and 50 of repair, routing and reports on 12 threads, with about 25 minutes of extraction between (runs/024) |
+| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco1`; `signoff` extracts `eco1` (`build/signoff/extract-eco1`) and a second round repairs it on its own parasitics as the variant `eco`, which `signoff` judges by default. Each round estimates the nets that it adds and buffers what `repair_design` leaves over a limit (`ECO_ESTIMATE=1`, the default; runs/025) | about 95 minutes of flow, two rounds of repair, routing and reports, and 25 minutes of extraction after the flow and after the first round, on 12 threads (runs/024, runs/025) |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
 | `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about three hours of flow, then 74 minutes of `signoff` on 8 jobs and about 35 minutes of own scripts (runs/024); run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
 | `make eco-view` | Load the final database of `ECO_FROM` as `make eco` does, stop before the repair, and compare each scene's worst 100 setup and hold endpoints with sign-off's timing of the same database (`SIGNOFF_PARASITICS` and the `timing` folder beside it, by default the extraction of `make final`); it fails on a difference over 20 ps ([runs/022](runs/022-eco-timing-view.rst)) | about 15 minutes on 4 threads |
