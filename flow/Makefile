@@ -62,7 +62,7 @@ ECO_ESTIMATE ?= 1
 ECO_CAP_MARGIN ?= 15
 SETUP_REPAIR_ITERATIONS ?= 80
 SETUP_REPAIR_TNS ?= 0
-CLOCK_ECO_GATE_SLEW ?= 0.21
+CLOCK_ECO_GATE_SLEW ?= 0.23
 CLOCK_ECO_GATE_CELL ?= sg13g2_buf_4
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
 	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \

@@ -9,11 +9,12 @@ set ::clock_estimate 0
 # Give the slowest gate copies a driver
 # A sg13g2_slgcp_1 copy drives its registers without a buffer (flow/cts.tcl), and the tree stage
 # sized its load on an estimate of the clock wire. On runs/024's extraction the registers of some
-# copies saw 168 ps of clock slew at the typical corner, against sign-off's 150 ps. Where a copy's
-# registers see more than CLOCK_ECO_GATE_SLEW ns at the slow corner, a buffer beside the gate drives
-# them, so that the gate drives one short wire. The registers are then clocked about one buffer
-# later, which the balance below and the hold repair that follows see. 0.21 ns at the slow corner
-# is about 135 ps at the typical one.
+# copies saw up to 168 ps of clock slew at the typical corner, against sign-off's 150 ps. Where a
+# copy's registers see more than CLOCK_ECO_GATE_SLEW ns at the slow corner, a buffer beside the gate
+# drives them, so that the gate drives one short wire. The registers are then clocked about one
+# buffer later, which the balance below and the hold repair that follows see. On the same
+# extraction the slowest copy read 0.277 ns at the slow corner against 168 ps typical, so 150 ps
+# typical is about 0.245 ns slow; 0.23 ns keeps 15 ps of margin and buffered 78 copies (runs/026).
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set clock_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set clock_cells 0
