@@ -137,7 +137,7 @@ def cell(text):
 
 
 def main():
-    signoff_out = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/eco"
+    signoff_out = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/freesia_tm"
     report_path = os.path.join(signoff_out, "report.json")
     print(f"timing_table: reading {report_path}", file=sys.stderr)
     database, scenes = read_report(report_path)
