@@ -14,7 +14,8 @@ set ::clock_estimate 0
 # drives them, so that the gate drives one short wire. The registers are then clocked about one
 # buffer later, which the balance below and the hold repair that follows see. On the same
 # extraction the slowest copy read 0.277 ns at the slow corner against 168 ps typical, so 150 ps
-# typical is about 0.245 ns slow; 0.23 ns keeps about 15 ps of margin (runs/026: 82 copies in the first round).
+# typical is about 0.245 ns slow; 0.23 ns keeps about 15 ps of margin (runs/026: 82 copies in the
+# first round).
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set clock_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set clock_cells 0
