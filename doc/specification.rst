@@ -791,8 +791,9 @@ The ECO stage balances the trees again on each round's extraction
 (``flow/clock_eco.tcl``), ahead of its timing repair. A gate copy whose
 registers see more than 0.23 ns of clock slew at the slow corner gets a
 ``sg13g2_buf_4`` beside it to drive them, since the copy alone drives its
-registers and the limit is 150 ps at the typical corner (about 0.245 ns
-slow on the same copy). Delay ahead of the earlier taps and clusters then
+registers and the limit is 150 ps at the typical corner, about 0.245 ns
+slow by the ratio of the worst copy's slow slew in the ECO session to its
+typical slew in sign-off (runs/026). Delay ahead of the earlier taps and clusters then
 follows as in ``flow/clock_balance.tcl``. That delay acts on the test
 clock too, so delay ahead of the fabric multiplexer's test input brings
 the fabric registers back to the core's mean under the test clock.

@@ -12,10 +12,10 @@ set ::clock_estimate 0
 # copies saw up to 168 ps of clock slew at the typical corner, against sign-off's 150 ps. Where a
 # copy's registers see more than CLOCK_ECO_GATE_SLEW ns at the slow corner, a buffer beside the gate
 # drives them, so that the gate drives one short wire. The registers are then clocked about one
-# buffer later, which the balance below and the hold repair that follows see. On the same
-# extraction the slowest copy read 0.277 ns at the slow corner against 168 ps typical, so 150 ps
-# typical is about 0.245 ns slow; 0.23 ns keeps about 15 ps of margin (runs/026: 82 copies in the
-# first round).
+# buffer later, which the balance below and the hold repair that follows see. The slowest copy
+# read 0.277 ns at the slow corner in the ECO session on the base's extraction, and sign-off read
+# 168 ps typical for the worst on runs/024, so 150 ps typical is about 0.245 ns slow; 0.23 ns keeps
+# some margin (runs/026: 82 copies in the first round).
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set clock_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set clock_cells 0
