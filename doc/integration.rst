@@ -709,6 +709,11 @@ The chain description for the test team is *Scan chains*.
 Hand-off timing
 ---------------
 
+The views in ``views/`` are now those of run 026, *Two ECO rounds in make
+final*, whose sign-off run had not finished its later checks when they
+were committed. The table below and the figures of these notes are still
+those of run 024 and were not generated again.
+
 The table gives sign-off's timing of the layout of record in every mode
 and corner. ``scripts/timing_table.py`` generated it from the output of
 the one-piece sign-off of run 024, *Release build from a clean checkout*

@@ -25,28 +25,27 @@ clock trees and `runs/ir.png` the IR drop map.
 
 Figures come from the RTL of commit `0af782e` (frozen, see below) and the
 runs named in each row. The routed figures come from the layout of record,
-the release build of [runs/024](runs/024-release-build.rst): `make final`
-from a clean checkout of flow commit `3b7084c` and ECO stage `2d775b8`,
-judged by one `make signoff` with `signoff run --record` on commit
-`28a354a`, with the project's own scripts of the same command after it.
-Rows that name an older run were not measured again.
+[runs/026](runs/026-two-rounds.rst): `make final` from a clean checkout
+(flow and base of `9216dcd`, both ECO rounds of `602bb54`), judged by the
+steps of `make signoff` run in pieces side by side, `signoff run --record`
+among them. Rows that name an older run were not measured again.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
-| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the final netlist | [runs/024](runs/024-release-build.rst) |
+| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the final netlist | [runs/026](runs/026-two-rounds.rst) |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
 | No control output unknown after reset | 0 of 1,489 cycles | `make fourstate`, [runs/024](runs/024-release-build.rst) |
 | Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | [runs/024](runs/024-release-build.rst) |
 | Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | [runs/024](runs/024-release-build.rst) |
-| Utilisation 52% | 51.79% routed, against 52% +- 1 | [runs/024](runs/024-release-build.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -1.317 ns at the slow corner (581 endpoints); shift hold -0.014 ns at the fast corner (one endpoint, from `rx0_data[12]`); every other scene met, func setup +1.704 ns typical and +2.959 ns fast, hold at least +0.025 ns | [runs/024](runs/024-release-build.rst) |
+| Utilisation 52% | 51.78% routed, against 52% +- 1 | [runs/026](runs/026-two-rounds.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -0.645 ns at the slow corner (175 endpoints, TNS -29.1 ns); shift hold -0.143 ns slow, -0.102 ns typical and -0.133 ns fast (up to 4 endpoints, from the input `rx3_error`); every other scene met | [runs/026](runs/026-two-rounds.rst) |
 | 16 scan chains within 10%, groups within 10%, lockup latches | 1,370 to 1,371 flops, groups 5,481 to 5,482, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/024](runs/024-release-build.rst), `doc/scan_chains.rst` |
-| Clock insertion at most 3.0 ns | missed: `clk` 2.99 to 3.52 ns at the slow corner, 1.32 to 1.65 ns fast; `hclk` 1.29 to 1.45 ns; shift groups 2.75 to 4.07 ns slow (`make clock-report`) | [runs/024](runs/024-release-build.rst) |
-| Skew 0.6 ns per domain and shift group | `clk` groups 0.339 to 0.466 ns and the domain 0.530 ns at the slow corner (0.332 ns fast); `hclk` 0.165 ns; missed in shift group 0 (1.273 ns slow, 0.734 ns fast), whose fabric registers are clocked early, and so over the test clock's whole domain in capture (1.398 ns slow) | [runs/024](runs/024-release-build.rst) |
-| Hold buffers under 10% of cell area in every mode | 0.83% (1,342 buffers) | [runs/024](runs/024-release-build.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.964% on VDD and 0.933% on VSS (156.6 mW); shift 0.230% and 0.226% (38.26 mW) | [runs/024](runs/024-release-build.rst) |
+| Clock insertion at most 3.0 ns | missed: `clk` 3.045 to 3.513 ns at the slow corner, 1.344 to 1.646 ns fast; `hclk` 1.287 to 1.457 ns; shift groups 3.639 to 4.107 ns slow (`make clock-report`) | [runs/026](runs/026-two-rounds.rst) |
+| Skew 0.6 ns per domain and shift group | `clk` groups 0.401 to 0.465 ns and the domain 0.469 ns at the slow corner (0.302 ns fast); `hclk` 0.170 ns; every shift group 0.401 to 0.465 ns slow (group 0 was 1.273 ns in runs/024); the test clock's domain in capture reads 1.444 ns slow because it counts the phase counter, clocked 0.5 ns ahead by design | [runs/026](runs/026-two-rounds.rst) |
+| Hold buffers under 10% of cell area in every mode | 0.61% (989 buffers) | [runs/026](runs/026-two-rounds.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.96% on VDD and 0.93% on VSS (156 mW, from the IR tool's logs); shift: `ir-shift` passes at 38.3 mW | [runs/026](runs/026-two-rounds.rst) |
 | DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (132,901 nets, 491 ports) | [runs/024](runs/024-release-build.rst) |
 
 ## Status
@@ -63,17 +62,28 @@ and clock scripts, placed timing in every mode within 5% of each period,
 the scan chains, the hold-buffer share, power and IR drop for both
 workloads (runs/008).
 
-The layout of record is the release build of
-[runs/024](runs/024-release-build.rst). `make final` built it from a clean
-checkout: the flow routes the variant `base` with the clock structure of
-[runs/023](runs/023-clock-structure.rst) (scan groups cut by location,
-repeated arms on a double-width rule from each group gate to taps in the
-three logic bands, clustering only below the taps), the scan-enable tree
-and the 4 um TopMetal2 straps; `signoff` extracts it, and the ECO stage
-balances the trees and repairs every mode on that extraction. The ECO
-stage routes the former double-width clock nets again whole, because the
-router wrote back partly rerouted nets under that rule with gaps. The
-views in `views/` and the pictures of `runs/` are this layout's.
+The layout of record is [runs/026](runs/026-two-rounds.rst). `make final`
+built it from a clean checkout: the flow routes the variant `base` with
+the clock structure of [runs/023](runs/023-clock-structure.rst), the
+scan-enable tree and the 4 um TopMetal2 straps; `signoff` extracts it, and
+the ECO stage repairs it in two rounds, each on the extraction of the
+layout before it (`eco1`, then `eco`). Each round drives the slowest gate
+copies through a buffer, balances the trees and the fabric's test-clock
+delay on the extraction, estimates the nets that its repair adds, and
+repairs every mode. The views in `views/` and the pictures of `runs/`
+are this layout's.
+
+Its sign-off (runs/026): `slack` and `electrical` are open, with their rows
+in `signoff/pending`; `rebuilt` failed in that run only because the
+committed views were still runs/024's, and they are now this layout's;
+antenna, routing, parasitics, corners, gatesim, lvs, drc and ir pass. The
+`clocks` check had not finished when this was written, so its runs/024
+row stands in `signoff/pending`. The record `runs/signoff.csv` is still
+runs/024's. The earlier layout of record and its one-piece sign-off
+follow.
+
+The release build of [runs/024](runs/024-release-build.rst) was built by
+`make final` with one ECO round.
 
 `make signoff` with `--record` on it gave SIGNOFF OPEN, and
 `runs/signoff.csv` is that run's record. 27 checks pass: `lock`,
