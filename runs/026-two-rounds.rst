@@ -126,12 +126,28 @@ hand-off's extraction of the same layout in place of the sign-off run's).
 
 ``rebuilt`` failed because the run compared the views committed from
 runs/024 with this layout's; the views in ``views/`` are now this layout's
-(copied from ``build/handoff``). ``ir`` passed as well (2 of 2; the IR
-tool's logs give 0.96% on VDD and 0.93% on VSS at 156 mW). The checks
-after it (``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``,
-``record``) had not finished when this record was written, so the
-``clocks`` row of ``signoff/pending`` is still runs/024's and
-``runs/signoff.csv`` is still runs/024's record.
+(copied from ``build/handoff``), and ``signoff run --only rebuilt --out
+build/signoff/rebuilt`` on them then passed 4 of 4. The rest of the run:
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed
+    FAIL  clocks       27 of 28 items passed
+            fail pending/*: nothing fails under the pending row freesia_tm:clocks: remove the row
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          31 of 31 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF FAIL freesia_tm (not signed off): 26 passed; failed: clocks, rebuilt; open: slack, electrical; not applicable: frozen, levels, faults, record
+
+``clocks`` now passes on the layout: the clock-pin slew at the typical
+corner (168.4 ps on runs/024) and the test clock's port skew in capture
+(1.005 ns) are met, from the gate-copy drivers and the fabric's test-clock
+delay. Its only failing item is the stale pending row, which is removed.
+With the views and the row committed, the same run would give SIGNOFF
+OPEN on ``slack`` and ``electrical``; that has not been run again.
+``ir`` gives 0.96% on VDD and 0.93% on VSS at 156 mW in the IR tool's
+logs. ``runs/signoff.csv`` is this run's record.
 
 .. list-table:: runs/024 and this run on ``signoff``'s extraction
    :header-rows: 1

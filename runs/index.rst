@@ -173,7 +173,7 @@ the SRAMs (2.75 mm2).
      - not measured
    * - `Two ECO rounds in make final <026-two-rounds.rst>`_
      - ``0af782e``, flow and base of ``9216dcd``, ECO rounds of ``602bb54``; variant ``eco``
-     - GDS from a clean checkout, two ECO rounds, hand-off views; the steps of ``make signoff`` in pieces (``clocks`` and later checks not finished when recorded)
+     - GDS from a clean checkout, two ECO rounds, hand-off views; the steps of ``make signoff`` in pieces, ``signoff --record`` (FAIL: clocks on its stale pending row and rebuilt on the old views, both mended; open: slack, electrical)
      - -0.645 (sign-off, func slow; ECO session -0.465)
      - -29.1 (175 endpoints)
      - -0.143 (shift, slow, from ``rx3_error``)

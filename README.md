@@ -73,20 +73,40 @@ delay on the extraction, estimates the nets that its repair adds, and
 repairs every mode. The views in `views/` and the pictures of `runs/`
 are this layout's.
 
-Its sign-off (runs/026): `slack` and `electrical` are open, with their rows
-in `signoff/pending`; `rebuilt` failed in that run only because the
-committed views were still runs/024's, and they are now this layout's;
-antenna, routing, parasitics, corners, gatesim, lvs, drc and ir pass. The
-`clocks` check had not finished when this was written, so its runs/024
-row stands in `signoff/pending`. The record `runs/signoff.csv` is still
-runs/024's. The earlier layout of record and its one-piece sign-off
-follow.
+Its `signoff run --record` (runs/026) gave SIGNOFF FAIL: 26 checks pass,
+`slack` and `electrical` are open with their rows in `signoff/pending`,
+and two failed for the record's own reasons, not the layout's. `clocks`
+passed every item (clock-pin slew and the capture port skew of runs/024
+are met) and failed only because its pending row had nothing left to
+cover; the row is removed. `rebuilt` failed because the committed views
+were still runs/024's; with this layout's views committed, `signoff run
+--only rebuilt` passes 4 of 4. `runs/signoff.csv` is this run's record.
+Open on this layout, each with a row in `signoff/pending` or the own
+script's miss:
+
+- `slack`: functional setup misses by 0.645 ns at the slow corner (175
+  endpoints, TNS -29.1 ns; the worst from `u_regs.diag_bank[1]` to a gate
+  copy's enable). The second ECO round works on the worst tenth of the
+  failing endpoints to bound its time; runs/025's second round with every
+  endpoint reached -0.286 ns. Shift hold misses by 0.143 ns at the slow
+  corner (0.102 typical, 0.133 fast) on up to four endpoints from the
+  input `rx3_error`, which the ECO session read as met; the cause is not
+  traced.
+- `electrical`: two capacitance misses at the slow corner, repair buffers
+  at 309.6 and 301.9 fF against 300 fF.
+- Clock report: `clk` insertion up to 3.513 ns and the test clock's up to
+  4.107 ns at the slow corner, against 3.0 ns; every group's skew is met.
+- Four mutant survivors change no port and no SRAM pin in any run;
+  runs/013 gives each reason, and whether the link table's entry 7 can be
+  reached is not proved.
+
+The earlier layout of record and its one-piece sign-off follow.
 
 The release build of [runs/024](runs/024-release-build.rst) was built by
 `make final` with one ECO round.
 
 `make signoff` with `--record` on it gave SIGNOFF OPEN, and
-`runs/signoff.csv` is that run's record. 27 checks pass: `lock`,
+`runs/signoff.csv` was that run's record. 27 checks pass: `lock`,
 `rebuilt`, `design`, `size`, `bench`, `structure`, `equiv`, `coverage`,
 `antenna`, `gatesim` (20 of 20), `mutants`, `rtl` (the next states of 639
 of 23,248 registers rest on 64 random runs of 20,000 cycles rather than a
@@ -98,8 +118,7 @@ clock report: the shift-workload IR, the four-state run, the chain
 description and shift simulation of all 16 chains on the final netlist,
 the hold-buffer share and the utilisation.
 
-Open, each with its figure in runs/024 and, for `signoff`'s checks, a row
-in `signoff/pending`:
+Open on it, each with its figure in runs/024:
 
 - `slack`: functional setup misses by 1.317 ns at the slow corner (581
   endpoints, TNS -193.6 ns), on the paths from the receive lanes'
@@ -124,9 +143,6 @@ in `signoff/pending`:
 - Clock report: `clk` insertion up to 3.52 ns and the test clock's up to
   4.07 ns at the slow corner, against 3.0 ns; shift group 0 skew 1.273 ns.
   Three tree designs (runs/020, runs/023 and this one) missed insertion.
-- Four mutant survivors change no port and no SRAM pin in any run;
-  runs/013 gives each reason, and whether the link table's entry 7 can be
-  reached is not proved.
 - `signoff run --release` on this layout gives SIGNOFF FAIL: under the
   release bars the three open checks fail (28 checks pass, `record` among
   them), so release 1.0 is not signed off.
@@ -140,8 +156,8 @@ then misses in the test modes (-0.210 ns in shift at the fast corner, 37
 endpoints). A second round on its own extraction (variant `eco2`) reached
 func setup -0.286 ns (49 endpoints), hold met in every mode and corner
 and two capacitance misses at the slow corner on `signoff`'s parasitics,
-slack and electrical checks; its other checks have not run, and `make
-final` does not yet build it, so it is not the layout of record.
+slack and electrical checks. `make final` now runs two such rounds
+(runs/026).
 
 Earlier routed passes: runs/014 (flow `d4c20c6`) and its ECO, runs/018,
 runs/019 and its sign-off in
@@ -149,8 +165,8 @@ runs/019 and its sign-off in
 `clk` skew up to 1.504 ns), and runs/023, whose ECO left 16 opens on
 double-width clock nets. Their databases are not kept.
 
-The design is not signed off. Release 1.0 (tag `1.0`) is this layout of
-record with its views and these figures; `signoff run --release` on it
+The design is not signed off. Release 1.0 (tag `1.0`) is runs/024's
+layout with its views and figures; `signoff run --release` on it
 gives SIGNOFF FAIL on `slack`, `clocks` and `electrical`, for the misses
 above.
 
