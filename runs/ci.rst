@@ -162,3 +162,10 @@ step behind ``ECO_ESTIMATE=1``, runs/025) passed with exit 0 in 22 minutes
 ``456d61b`` and ``9216dcd`` (records of runs/025 and the README) passed
 with exit 0 in 22 minutes 5 seconds and 21 minutes 58 seconds, run side
 by side.
+
+Fresh-clone runs of ``602bb54`` (two ECO rounds in ``make final``, the
+gate-copy drivers and the fabric's test-clock balance in the ECO stage)
+and of ``2912b59`` (comments, the specification's clocking section and
+``timing_table.py``'s default folder) passed with exit 0 in 24 minutes 0
+seconds and 23 minutes 27 seconds, at the lowest scheduling priority
+beside the ECO rounds of runs/026.
