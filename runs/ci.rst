@@ -169,3 +169,8 @@ and of ``2912b59`` (comments, the specification's clocking section and
 ``timing_table.py``'s default folder) passed with exit 0 in 24 minutes 0
 seconds and 23 minutes 27 seconds, at the lowest scheduling priority
 beside the ECO rounds of runs/026.
+
+Fresh-clone runs of ``c8315f0`` (README and runs/026 records, the stale
+``clocks`` pending row removed) and of ``653898b`` (this file's rows for
+``602bb54`` and ``2912b59``) passed with exit 0 in 22 minutes 36 seconds
+and 22 minutes 19 seconds, run side by side.
