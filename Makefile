@@ -73,8 +73,11 @@ $(EXTRACTED)/slow_1p08V_125C.spef: $(BASE)/6_final.odb
 	signoff run $(CONFIG) -D variant=base --only parasitics --out build/signoff/extract -j $(SIGNOFF_CORES)
 	test -f $@
 
-# The first round works on the worst endpoint, and the second on the worst tenth of the failing
-# endpoints, which bounds its time (flow/Makefile).
+# The first round works on the worst endpoint. The second works on every failing endpoint, which
+# took about 90 minutes of repair in runs/025 and left 13 endpoints in the session, where the worst
+# tenth left 152 (runs/026). It gives its electrical repair a 25% capacitance margin: two buffers of
+# runs/026's second round routed to 309.6 and 301.9 fF against 300, over the 255 fF that a 15%
+# margin allowed their estimate, so the estimate fell short of the routed load by 17% or more.
 $(ROUND1)/6_final.odb: $(EXTRACTED)/slow_1p08V_125C.spef
 	$(FLOW) eco ECO_FROM=base ECO_VARIANT=eco1 SIGNOFF_PARASITICS=$(abspath $(EXTRACTED))
 
@@ -83,7 +86,8 @@ $(EXTRACTED1)/slow_1p08V_125C.spef: $(ROUND1)/6_final.odb
 	test -f $@
 
 $(FINAL): $(EXTRACTED1)/slow_1p08V_125C.spef
-	$(FLOW) eco ECO_FROM=eco1 ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED1)) SETUP_REPAIR_TNS=10
+	$(FLOW) eco ECO_FROM=eco1 ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED1)) \
+		SETUP_REPAIR_TNS=100 ECO_CAP_MARGIN=25
 
 # Judge constraints and taps on the placed database
 early: place
