@@ -275,7 +275,26 @@ foreach scene [sta::scenes] {
     dict set setup_before $scene $pin [lindex $entry 0]
   }
 }
+# Keep the input ports' nets out of the hold repair, where HOLD_KEEP_INPUTS is 1
+# A net that the repair edits and then restores is timed on the placement estimate from then on. In
+# runs/026's second round the net of the input rx3_error then read 215 fF against 107 fF extracted,
+# which slowed the port's transition, so that a hold miss of 0.249 ns behind it read as met and
+# stayed in the layout (runs/027). With the nets kept, the repair delays such a path at its capture
+# end, behind the input buffer's other loads.
+set port_nets {}
+if {[info exists ::env(HOLD_KEEP_INPUTS)] && $::env(HOLD_KEEP_INPUTS)} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+      lappend port_nets [sta::find_net [[$bterm getNet] getName]]
+    }
+  }
+  puts "repair_modes: [llength $port_nets] input nets kept out of the hold repair"
+  set_dont_touch $port_nets
+}
 repair_timing -hold {*}$hold_args
+if {[llength $port_nets] > 0} {
+  unset_dont_touch $port_nets
+}
 
 # Mend the hold misses that the repair left at their capture end
 # repair_timing -hold leaves a few endpoints in every round (RSZ-0064). A delay cell in front of the
