@@ -10,19 +10,23 @@ are specified in *Freesia-TM interface*, and the design in *Freesia-TM
 specification*.
 
 The block is not signed off. On the layout of record, functional setup
-misses at the slow corner and one input misses hold in shift at the fast
-corner, the clock trees exceed the specification's insertion limit and,
-in the test modes, its skew limit, and some slew and capacitance limits
-are missed. Sign-off leaves three checks open (``slack``, ``clocks`` and
-``electrical``). Every other check that applies passes, among them
-``antenna``, ``lvs``, ``drc`` and ``ir``. The README's Status section and
+misses at the slow corner, one input misses hold in shift, the clock trees
+exceed the specification's insertion limit, and one capacitance limit is
+missed. Sign-off leaves two checks open (``slack`` and ``electrical``).
+Every other check that applies passes, among them ``clocks``,
+``antenna``, ``lvs``, ``drc`` and ``ir`` (run 027). The README's Status section and
 the pending list in ``signoff/pending`` give every open item.
 
-Unless a row names another source, every measured figure here comes from
-the layout of record, the variant ``eco`` of the release build, as judged
-by one ``signoff run --record`` in run 024, *Release build from a clean
-checkout*, and by the project's own scripts that ``make signoff`` runs after
-it on the same layout. Coordinates are in um from the die's south-west
+The layout of record is the variant ``eco`` of run 027, *Second ECO round
+on every failing endpoint*, judged by one ``make signoff`` with
+``--record``. Its flow layout is run 024's, rebuilt from a clean checkout
+in run 026 to the same database, so the outline, pins, grid and supply
+taps here hold for it. The hand-off timing, the views, the open items and
+the sections that name run 027 come from run 027. Unless a row names
+another source, the other measured figures (clock arrivals, IR drop,
+power) come from run 024, *Release build from a clean checkout*, judged
+by one ``signoff run --record`` and the project's own scripts, and were
+not generated again. Coordinates are in um from the die's south-west
 corner.
 
 Outline
@@ -384,17 +388,17 @@ output budget is met, with 3.469 ns to spare at the slow corner.
      - 6
      - -0.156
 
-In the test modes the fabric registers are clocked early. In capture at
-the slow corner, port registers are clocked up to 1.005 ns away from the
-test clock's mean arrival, and 84 of 723 are more than the 0.75 ns that
-sign-off allows (4 at the typical corner, none at the fast corner). The
-earliest is the AHB slave's ``u_ahb_slave.state[3]``.
+In run 027 sign-off's ``clocks`` check passes in every mode: the port
+registers lie within its limit of each clock's mean arrival, in capture
+too, since the ECO stage delays the fabric's test clock to the core's
+mean (run 026; in run 024 84 of 723 port registers were up to 1.005 ns
+from it).
 
-In ``shift``, one hold check misses at the fast corner, by 0.014 ns, from
-``rx0_data[12]`` to the receive lane register
-``g_dir[0].u_rx_lane.held[56]``. The next inputs, ``rx2_seq[0]`` and
-``rx2_seq[2]``, meet hold there by only 0.011 and 0.018 ns. Hold the lane,
-modulation and AHB inputs steady while you shift.
+In ``shift``, the input ``rx3_error`` misses hold at up to four registers
+of receive lane 3, the worst ``g_dir[3].u_rx_lane.held[38]``, by 0.143 ns
+at the slow corner, 0.101 ns typical and 0.131 ns fast (run 027). The miss
+lies inside the block, behind its input buffer; run 027 gives its cause.
+Hold the lane, modulation and AHB inputs steady while you shift.
 
 AHB-Lite
 --------
@@ -709,19 +713,16 @@ The chain description for the test team is *Scan chains*.
 Hand-off timing
 ---------------
 
-The views in ``views/`` are now those of run 026, *Two ECO rounds in make
-final*, whose sign-off run had not finished its later checks when they
-were committed. The table below and the figures of these notes are still
-those of run 024 and were not generated again.
-
 The table gives sign-off's timing of the layout of record in every mode
 and corner. ``scripts/timing_table.py`` generated it from the output of
-the one-piece sign-off of run 024, *Release build from a clean checkout*
-(its ``report.json`` and the ``sta.tsv`` of each mode and corner), and it
-is included here unchanged. ``make signoff`` writes that output to
-``build/signoff/freesia_tm``, so run ``python3 scripts/timing_table.py
-build/signoff/freesia_tm`` to print the table again after another sign-off
-run.
+the one-piece sign-off of run 027, *Second ECO round on every failing
+endpoint* (its ``report.json`` and the ``sta.tsv`` of each mode and
+corner), and it is included here unchanged. ``make signoff`` writes that
+output to ``build/signoff/freesia_tm``, so run ``python3
+scripts/timing_table.py build/signoff/freesia_tm`` to print the table
+again after another sign-off run. The other figures of these notes are
+run 024's unless a section names run 027; the views in ``views/`` are run
+027's.
 
 A setup row covers every check of its kind (register and latch setup,
 output setup and recovery), and a hold row covers register hold, output
@@ -745,87 +746,87 @@ fast corners that the specification names.
    * - ``func``
      - ``slow_1p08V_125C``
      - Setup
-     - -1.317
-     - -193.620
-     - 581 of 72,499
+     - -0.350
+     - -4.487
+     - 39 of 72,499
      - fail
-     - ``g_dir[0].u_rx_lane.u_beat_buffer.bank_req[100]$_DFF_PN0_/Q`` to ``_352054__part7/GATE`` (setup)
+     - ``u_ahb_bridge.reg_addr[2]$_DFFE_PN0P_/Q`` to ``u_regs.reg_rdata[0]$_DFFE_PN0P_/D`` (setup)
    * - ``func``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.146
+     - +0.117
      - 0.000
      - 0 of 72,422
      - pass
-     - ``g_bank[4].u_bank.data_wdata[27]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[27]`` (hold)
+     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
    * - ``func``
      - ``typ_1p20V_25C``
      - Setup
-     - +1.704
+     - +2.033
      - 0.000
      - 0 of 72,499
      - pass
-     - ``tx3_ready`` to ``g_dir[3].u_tx_lane.head[3]$_DFFE_PN0P_/D`` (setup)
+     - ``tx0_ready`` to ``g_dir[0].u_tx_lane.buffer_used[4]$_DFF_PN0_/D`` (setup)
    * - ``func``
      - ``typ_1p20V_25C``
      - Hold
-     - +0.087
+     - +0.072
      - 0.000
      - 0 of 72,422
      - pass
-     - ``g_bank[4].u_bank.data_wdata[27]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[27]`` (hold)
+     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
    * - ``func``
      - ``fast_1p32V_m40C``
      - Setup
-     - +2.959
+     - +3.095
      - 0.000
      - 0 of 72,499
      - pass
-     - ``tx3_ready`` to ``g_dir[3].u_tx_lane.head[3]$_DFFE_PN0P_/D`` (setup)
+     - ``tx0_ready`` to ``g_dir[0].u_tx_lane.buffer_used[4]$_DFF_PN0_/D`` (setup)
    * - ``func``
      - ``fast_1p32V_m40C``
      - Hold
-     - +0.025
+     - +0.012
      - 0.000
      - 0 of 72,422
      - pass
-     - ``g_bank[2].u_bank.issue_addr[5]$_DFFE_PN0P_/Q`` to ``g_bank[2].u_bank.u_side.macro/A_ADDR[5]`` (hold)
+     - ``g_bank[4].u_bank.data_wdata[2]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[2]`` (hold)
    * - ``shift``
      - ``slow_1p08V_125C``
      - Setup
-     - +6.521
+     - +6.559
      - 0.000
      - 0 of 71,706
      - pass
-     - ``scan_in[1]`` to ``g_dir[2].u_scheduler.credit[48]$_DFF_PN0_/SCD`` (setup)
+     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
    * - ``shift``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.181
-     - 0.000
-     - 0 of 50,477
-     - pass
-     - ``g_dir[3].u_rx_lane.check[1]$_DFF_PN0_/Q`` to ``g_dir[1].u_rx_lane.finished_have[0]$_DFFE_PN0P_/SCD`` (hold)
+     - -0.143
+     - -0.246
+     - 2 of 50,477
+     - fail
+     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
    * - ``shift``
      - ``typ_1p20V_25C``
      - Setup
-     - +7.900
+     - +7.358
      - 0.000
      - 0 of 71,706
      - pass
-     - ``scan_in[1]`` to ``g_dir[2].u_scheduler.credit[48]$_DFF_PN0_/SCD`` (setup)
+     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
    * - ``shift``
      - ``typ_1p20V_25C``
      - Hold
-     - +0.106
-     - 0.000
-     - 0 of 50,477
-     - pass
-     - ``g_dir[2].u_tx_lane.buffer_data[986]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_tx_lane.buffer_data[410]$_DFFE_PN0P_/SCD`` (hold)
+     - -0.101
+     - -0.179
+     - 3 of 50,477
+     - fail
+     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
    * - ``shift``
      - ``fast_1p32V_m40C``
      - Setup
-     - +8.366
+     - +7.935
      - 0.000
      - 0 of 71,706
      - pass
@@ -833,47 +834,47 @@ fast corners that the specification names.
    * - ``shift``
      - ``fast_1p32V_m40C``
      - Hold
-     - -0.014
-     - -0.014
-     - 1 of 50,477
+     - -0.131
+     - -0.347
+     - 4 of 50,477
      - fail
-     - ``rx0_data[12]`` to ``g_dir[0].u_rx_lane.held[56]$_DFFE_PN0P_/D`` (hold)
+     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
    * - ``capture``
      - ``slow_1p08V_125C``
      - Setup
-     - +7.862
+     - +8.537
      - 0.000
      - 0 of 71,700
      - pass
-     - ``scan_in[1]`` to ``g_dir[2].u_scheduler.credit[48]$_DFF_PN0_/SCD`` (setup)
+     - ``u_queue_mgr.u_link_table.target[27]$_DFFE_PN0P_/Q`` to ``scan_out[13]`` (output setup)
    * - ``capture``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.181
+     - +0.060
      - 0.000
      - 0 of 50,471
      - pass
-     - ``g_dir[3].u_rx_lane.check[1]$_DFF_PN0_/Q`` to ``g_dir[1].u_rx_lane.finished_have[0]$_DFFE_PN0P_/SCD`` (hold)
+     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
    * - ``capture``
      - ``typ_1p20V_25C``
      - Setup
-     - +9.428
+     - +9.462
      - 0.000
      - 0 of 71,700
      - pass
-     - ``g_bank[2].u_bank.rsp[28]$_DFFE_PN0P_/Q`` to ``scan_out[9]`` (output setup)
+     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
    * - ``capture``
      - ``typ_1p20V_25C``
      - Hold
-     - +0.106
+     - +0.031
      - 0.000
      - 0 of 50,471
      - pass
-     - ``g_dir[2].u_tx_lane.buffer_data[986]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_tx_lane.buffer_data[410]$_DFFE_PN0P_/SCD`` (hold)
+     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
    * - ``capture``
      - ``fast_1p32V_m40C``
      - Setup
-     - +10.065
+     - +10.033
      - 0.000
      - 0 of 71,700
      - pass
@@ -881,15 +882,16 @@ fast corners that the specification names.
    * - ``capture``
      - ``fast_1p32V_m40C``
      - Hold
-     - +0.047
+     - +0.004
      - 0.000
      - 0 of 50,471
      - pass
-     - ``g_dir[2].u_tx_lane.buffer_data[986]$_DFFE_PN0P_/Q`` to ``g_dir[2].u_tx_lane.buffer_data[410]$_DFFE_PN0P_/SCD`` (hold)
+     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
 
-Functional setup misses by 1.317 ns at the slow corner, on paths between
-the receive lanes, the queue manager and the banks and at the enables of
+Functional setup misses by 0.350 ns at the slow corner on 39 endpoints,
+on the register read path, between the link table, the receive lanes and
+the queue manager, from the initialiser to the banks and at the enables of
 clock-gate copies, and is met at the typical and fast corners. Hold is met
-in every mode and corner except one input in ``shift`` at the fast corner,
-which misses by 0.014 ns (see Port budgets). These are the figures to plan
-with.
+in every mode and corner except up to four endpoints behind the input
+``rx3_error`` in ``shift`` (-0.143 ns slow, -0.131 ns fast), inside the
+block (see Port budgets). These are the figures to plan with.

@@ -174,3 +174,8 @@ Fresh-clone runs of ``c8315f0`` (README and runs/026 records, the stale
 ``clocks`` pending row removed) and of ``653898b`` (this file's rows for
 ``602bb54`` and ``2912b59``) passed with exit 0 in 22 minutes 36 seconds
 and 22 minutes 19 seconds, run side by side.
+
+A fresh-clone run of ``ee5b040`` (the second ECO round on every failing
+endpoint, ``HOLD_KEEP_INPUTS`` off by default, runs/027's views) passed
+with exit 0 in 17 minutes 9 seconds, started beside the last steps of
+runs/027's ``make signoff``.

@@ -25,28 +25,30 @@ clock trees and `runs/ir.png` the IR drop map.
 
 Figures come from the RTL of commit `0af782e` (frozen, see below) and the
 runs named in each row. The routed figures come from the layout of record,
-[runs/026](runs/026-two-rounds.rst): `make final` from a clean checkout
-(flow and base of `9216dcd`, both ECO rounds of `602bb54`), judged by the
-steps of `make signoff` run in pieces side by side, `signoff run --record`
-among them. Rows that name an older run were not measured again.
+[runs/027](runs/027-every-endpoint.rst): `make final` (flow, base and first
+ECO round of runs/026 from a clean checkout of `9216dcd` and `602bb54`,
+second round of `490b140`), judged by one `make signoff
+SIGNOFF_FLAGS=--record` on commit `ee5b040`, whose own scripts also ran
+beside it (see the record). Rows that name an older run were not measured
+again.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
-| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the final netlist | [runs/026](runs/026-two-rounds.rst) |
+| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the final netlist | [runs/027](runs/027-every-endpoint.rst) |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
 | Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
-| No control output unknown after reset | 0 of 1,489 cycles | `make fourstate`, [runs/024](runs/024-release-build.rst) |
-| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | [runs/024](runs/024-release-build.rst) |
-| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | [runs/024](runs/024-release-build.rst) |
-| Utilisation 52% | 51.78% routed, against 52% +- 1 | [runs/026](runs/026-two-rounds.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -0.645 ns at the slow corner (175 endpoints, TNS -29.1 ns); shift hold -0.143 ns slow, -0.102 ns typical and -0.133 ns fast (up to 4 endpoints, from the input `rx3_error`); every other scene met | [runs/026](runs/026-two-rounds.rst) |
-| 16 scan chains within 10%, groups within 10%, lockup latches | 1,370 to 1,371 flops, groups 5,481 to 5,482, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/024](runs/024-release-build.rst), `doc/scan_chains.rst` |
-| Clock insertion at most 3.0 ns | missed: `clk` 3.045 to 3.513 ns at the slow corner, 1.344 to 1.646 ns fast; `hclk` 1.287 to 1.457 ns; shift groups 3.639 to 4.107 ns slow (`make clock-report`) | [runs/026](runs/026-two-rounds.rst) |
-| Skew 0.6 ns per domain and shift group | `clk` groups 0.401 to 0.465 ns and the domain 0.469 ns at the slow corner (0.302 ns fast); `hclk` 0.170 ns; every shift group 0.401 to 0.465 ns slow (group 0 was 1.273 ns in runs/024); the test clock's domain in capture reads 1.444 ns slow because it counts the phase counter, clocked 0.5 ns ahead by design | [runs/026](runs/026-two-rounds.rst) |
-| Hold buffers under 10% of cell area in every mode | 0.61% (989 buffers) | [runs/026](runs/026-two-rounds.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.96% on VDD and 0.93% on VSS (156 mW, from the IR tool's logs); shift: `ir-shift` passes at 38.3 mW | [runs/026](runs/026-two-rounds.rst) |
-| DRC and LVS clean | DRC 0 violations (590 rules; the kit's extra rules and density not run), LVS clean (132,901 nets, 491 ports) | [runs/024](runs/024-release-build.rst) |
+| No control output unknown after reset | 0 of 1,489 cycles | `make fourstate`, [runs/027](runs/027-every-endpoint.rst) |
+| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | [runs/027](runs/027-every-endpoint.rst) |
+| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | [runs/027](runs/027-every-endpoint.rst) |
+| Utilisation 52% | 51.78% routed, against 52% +- 1 | [runs/027](runs/027-every-endpoint.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -0.350 ns at the slow corner (39 endpoints, TNS -4.49 ns; runs/026 -0.645 ns on 175); shift hold -0.143 ns slow, -0.101 ns typical and -0.131 ns fast (up to 4 endpoints, from the input `rx3_error`); every other scene met | [runs/027](runs/027-every-endpoint.rst) |
+| 16 scan chains within 10%, groups within 10%, lockup latches | 1,370 to 1,371 flops, groups 5,481 to 5,482, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/027](runs/027-every-endpoint.rst), `doc/scan_chains.rst` |
+| Clock insertion at most 3.0 ns | missed: `clk` 3.041 to 3.521 ns at the slow corner, 1.343 to 1.652 ns fast; `hclk` 1.287 to 1.457 ns; shift groups 3.635 to 4.116 ns slow (`make clock-report`) | [runs/027](runs/027-every-endpoint.rst) |
+| Skew 0.6 ns per domain and shift group | `clk` groups 0.400 to 0.465 ns and the domain 0.481 ns at the slow corner (0.309 ns fast); `hclk` 0.170 ns; every shift group 0.400 to 0.465 ns slow (group 0 was 1.273 ns in runs/024); the test clock's domain in capture reads 1.452 ns slow because it counts the phase counter, clocked 0.5 ns ahead by design | [runs/027](runs/027-every-endpoint.rst) |
+| Hold buffers under 10% of cell area in every mode | 0.61% (989 buffers) | [runs/027](runs/027-every-endpoint.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.97% on VDD and 0.93% on VSS (156.5 mW, from the IR tool's logs); shift: `ir-shift` passes, 0.23% at 38.3 mW | [runs/027](runs/027-every-endpoint.rst) |
+| DRC and LVS clean | `drc` 3 of 3 items (the kit's extra rules and density not run), `lvs` 11 of 11 items | [runs/027](runs/027-every-endpoint.rst) |
 
 ## Status
 
@@ -62,113 +64,71 @@ and clock scripts, placed timing in every mode within 5% of each period,
 the scan chains, the hold-buffer share, power and IR drop for both
 workloads (runs/008).
 
-The layout of record is [runs/026](runs/026-two-rounds.rst). `make final`
-built it from a clean checkout: the flow routes the variant `base` with
-the clock structure of [runs/023](runs/023-clock-structure.rst), the
+The layout of record is [runs/027](runs/027-every-endpoint.rst). `make
+final` builds it from a clean checkout: the flow routes the variant `base`
+with the clock structure of [runs/023](runs/023-clock-structure.rst), the
 scan-enable tree and the 4 um TopMetal2 straps; `signoff` extracts it, and
 the ECO stage repairs it in two rounds, each on the extraction of the
 layout before it (`eco1`, then `eco`). Each round drives the slowest gate
 copies through a buffer, balances the trees and the fabric's test-clock
 delay on the extraction, estimates the nets that its repair adds, and
-repairs every mode. The views in `views/` and the pictures of `runs/`
-are this layout's.
+repairs every mode; the second round repairs setup at every failing
+endpoint. The flow, `base` and `eco1` are runs/026's; runs/027 ran the
+second round again. The views in `views/` and the pictures of `runs/` are
+this layout's.
 
-Its `signoff run --record` (runs/026) gave SIGNOFF FAIL: 26 checks pass,
-`slack` and `electrical` are open with their rows in `signoff/pending`,
-and two failed for the record's own reasons, not the layout's. `clocks`
-passed every item (clock-pin slew and the capture port skew of runs/024
-are met) and failed only because its pending row had nothing left to
-cover; the row is removed. `rebuilt` failed because the committed views
-were still runs/024's; with this layout's views committed, `signoff run
---only rebuilt` passes 4 of 4. `runs/signoff.csv` is this run's record.
+One `make signoff SIGNOFF_FLAGS=--record` on it gave SIGNOFF OPEN: 28
+checks pass, among them `rebuilt`, `clocks`, `antenna`, `gatesim`, `lvs`,
+`drc`, `ir`, `routing` and `goals`, and `slack` and `electrical` are open
+with their rows in `signoff/pending`. `runs/signoff.csv` is this run's
+record. Of the project's own scripts the four-state run, the chain
+description and shift simulation of all 16 chains, the hold-buffer share
+and the utilisation pass, and the clock report fails on insertion.
+
 Open on this layout, each with a row in `signoff/pending` or the own
 script's miss:
 
-- `slack`: functional setup misses by 0.645 ns at the slow corner (175
-  endpoints, TNS -29.1 ns; the worst from `u_regs.diag_bank[1]` to a gate
-  copy's enable). The second ECO round works on the worst tenth of the
-  failing endpoints to bound its time; runs/025's second round with every
-  endpoint reached -0.286 ns. Shift hold misses by 0.143 ns at the slow
-  corner (0.102 typical, 0.133 fast) on up to four endpoints from the
-  input `rx3_error`, which the ECO session read as met; the cause is not
-  traced.
-- `electrical`: two capacitance misses at the slow corner, repair buffers
-  at 309.6 and 301.9 fF against 300 fF.
-- Clock report: `clk` insertion up to 3.513 ns and the test clock's up to
-  4.107 ns at the slow corner, against 3.0 ns; every group's skew is met.
+- `slack`: functional setup misses by 0.350 ns at the slow corner (39
+  endpoints, TNS -4.49 ns), on the register read path from the bus
+  bridge's `reg_addr` to `u_regs.reg_rdata`, where placement buffers
+  `sg13g2_buf_2` drive 596 and 287 fF at 1.5 ns of slew, on the link
+  table's `valid` to the receive lanes and the queue manager, the
+  initialiser's `init_req` to the banks and the enables of gate copies
+  from `u_regs.diag_bank`. Shift hold misses by 0.143 ns at the slow
+  corner (0.101 typical, 0.131 fast) on up to four endpoints from the
+  input `rx3_error`. runs/027 traced it: the ECO session timed the input's
+  net on the placement estimate (215 fF against 107 fF extracted) once its
+  hold repair had edited it, and so read the miss as met.
+  `HOLD_KEEP_INPUTS=1` keeps the input nets out of the hold repair and
+  mends such a miss at its capture end in the trace session; it is off by
+  default until a build of record uses it.
+- `electrical`: one capacitance miss at the slow corner, the fanout repair
+  buffer `fanout62832` (`sg13g2_buf_1`) at 306.6 fF against 300 fF, whose
+  routed load lies more than the 25% margin above its estimate.
+- Clock report: `clk` insertion up to 3.521 ns and the test clock's up to
+  4.116 ns at the slow corner, against 3.0 ns; every group's skew is met.
+  Four tree designs (runs/020, runs/023, runs/024, runs/026) missed
+  insertion.
 - Four mutant survivors change no port and no SRAM pin in any run;
   runs/013 gives each reason, and whether the link table's entry 7 can be
   reached is not proved.
 
-The earlier layout of record and its one-piece sign-off follow.
-
-The release build of [runs/024](runs/024-release-build.rst) was built by
-`make final` with one ECO round.
-
-`make signoff` with `--record` on it gave SIGNOFF OPEN, and
-`runs/signoff.csv` was that run's record. 27 checks pass: `lock`,
-`rebuilt`, `design`, `size`, `bench`, `structure`, `equiv`, `coverage`,
-`antenna`, `gatesim` (20 of 20), `mutants`, `rtl` (the next states of 639
-of 23,248 registers rest on 64 random runs of 20,000 cycles rather than a
-proof), `crossings`, `lvs` (11 of 11), `parasitics`, `corners`, `drc` (3
-of 3; the kit's extra rules and density not run), `exceptions`,
-`constrained`, `sdc`, `grid`, `power`, `placement`, `macros`, `routing`,
-`ir` and `goals`. The own scripts of the same command pass, except the
-clock report: the shift-workload IR, the four-state run, the chain
-description and shift simulation of all 16 chains on the final netlist,
-the hold-buffer share and the utilisation.
-
-Open on it, each with its figure in runs/024:
-
-- `slack`: functional setup misses by 1.317 ns at the slow corner (581
-  endpoints, TNS -193.6 ns), on the paths from the receive lanes'
-  `bank_req` to the queue manager, the banks and the enables of clock-gate
-  copies, from the link table's `valid` to the queue manager, from the
-  initialiser's `init_req` to the banks and from the `tx_ready` inputs. It
-  is met at the typical and fast corners. The ECO session read -0.643 ns,
-  because the nets that its repair added had no parasitics in its view (a
-  wire buffer `sg13g2_buf_1` drives 304 fF of routed wire on the worst
-  path). One shift hold endpoint misses by 0.014 ns at the fast corner,
-  from the input `rx0_data[12]`.
-- `electrical`: 52 slew and 73 capacitance misses at the slow corner (3
-  and 23 typical, 3 and 6 fast). The worst are bank 5's SRAM `A_ADDR[9]`
-  at 1.976 ns against the SRAM's own 0.595 ns, and nets that the router
-  took the long way round, which `repair_design` does not buffer (a
-  `sg13g2_nand4_1` drives 903 um to a receive-lane register at 3.85 ns).
-- `clocks`: clock-pin slew 168.4 ps against 150 ps at the typical corner
-  on 83 registers behind `sg13g2_slgcp_1` gate copies, and the test
-  clock's port-register skew in capture, 1.005 ns against 0.75 ns at the
-  slow corner, because the fabric registers are clocked early in the test
-  modes.
-- Clock report: `clk` insertion up to 3.52 ns and the test clock's up to
-  4.07 ns at the slow corner, against 3.0 ns; shift group 0 skew 1.273 ns.
-  Three tree designs (runs/020, runs/023 and this one) missed insertion.
-- `signoff run --release` on this layout gives SIGNOFF FAIL: under the
-  release bars the three open checks fail (28 checks pass, `record` among
-  them), so release 1.0 is not signed off.
-
-A trial of the ECO stage with estimated parasitics on the nets that the
-repair adds, [runs/025](runs/025-eco-estimates.rst) (`make -f
-flow/Makefile eco ECO_ESTIMATE=1`, off by default), repaired the same
-flow layout to func setup -1.057 ns (442 endpoints) and 1 slew and 8
-capacitance misses at the slow corner on `signoff`'s extraction, but hold
-then misses in the test modes (-0.210 ns in shift at the fast corner, 37
-endpoints). A second round on its own extraction (variant `eco2`) reached
-func setup -0.286 ns (49 endpoints), hold met in every mode and corner
-and two capacitance misses at the slow corner on `signoff`'s parasitics,
-slack and electrical checks. `make final` now runs two such rounds
-(runs/026).
-
-Earlier routed passes: runs/014 (flow `d4c20c6`) and its ECO, runs/018,
-runs/019 and its sign-off in
-[runs/020](runs/020-signoff-third-pass.rst) (functional setup -1.990 ns,
-`clk` skew up to 1.504 ns), and runs/023, whose ECO left 16 opens on
-double-width clock nets. Their databases are not kept.
+Earlier layouts of record: [runs/026](runs/026-two-rounds.rst) (second
+ECO round on the worst tenth of the failing endpoints: func setup -0.645
+ns on 175 endpoints, the same shift hold miss, two capacitance misses) and
+the release build of [runs/024](runs/024-release-build.rst) (one ECO
+round: func setup -1.317 ns on 581 endpoints, 52 slew and 73 capacitance
+misses, clock-pin slew and capture port skew missed). A trial of the ECO
+stage with estimated parasitics on the nets that the repair adds,
+[runs/025](runs/025-eco-estimates.rst), led to the two rounds. Earlier
+routed passes: runs/014 and its ECO, runs/018, runs/019 and its sign-off
+in [runs/020](runs/020-signoff-third-pass.rst), and runs/023, whose ECO
+left 16 opens on double-width clock nets. Their databases are not kept.
 
 The design is not signed off. Release 1.0 (tag `1.0`) is runs/024's
-layout with its views and figures; `signoff run --release` on it
-gives SIGNOFF FAIL on `slack`, `clocks` and `electrical`, for the misses
-above.
+layout with its views and figures; `signoff run --release` on it gave
+SIGNOFF FAIL on `slack`, `clocks` and `electrical`. No later release has
+been tagged.
 
 ## Using the repository
 
@@ -189,9 +149,9 @@ protocol models.
 | `make units` | The unit benches of the bank, queue manager, transmit lane, control and receive lane | about 25 minutes |
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
-| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco1`; `signoff` extracts `eco1` (`build/signoff/extract-eco1`) and a second round repairs it on its own parasitics as the variant `eco`, which `signoff` judges by default. Each round estimates the nets that it adds and buffers what `repair_design` leaves over a limit (`ECO_ESTIMATE=1`, the default; runs/025) | about 95 minutes of flow, two rounds of repair, routing and reports, and 25 minutes of extraction after the flow and after the first round, on 12 threads (runs/024, runs/025) |
+| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco1`; `signoff` extracts `eco1` (`build/signoff/extract-eco1`) and a second round repairs it on its own parasitics as the variant `eco`, which `signoff` judges by default. Each round estimates the nets that it adds and buffers what `repair_design` leaves over a limit (`ECO_ESTIMATE=1`, the default; runs/025) | about 95 minutes of flow, 25 minutes of extraction after the flow and after the first round, about 60 minutes for the first round and 143 for the second (its setup repair about 90), on 12 threads (runs/024, runs/026, runs/027) |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
-| `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about three hours of flow, then 74 minutes of `signoff` on 8 jobs and about 35 minutes of own scripts (runs/024); run nothing beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
+| `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about five hours of flow and two ECO rounds, then 43 minutes of hand-off views, 90 minutes of `signoff` on 8 jobs (35 GB at its peak) and about 60 minutes of own scripts (runs/027); run nothing large beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
 | `make eco-view` | Load the final database of `ECO_FROM` as `make eco` does, stop before the repair, and compare each scene's worst 100 setup and hold endpoints with sign-off's timing of the same database (`SIGNOFF_PARASITICS` and the `timing` folder beside it, by default the extraction of `make final`); it fails on a difference over 20 ps ([runs/022](runs/022-eco-timing-view.rst)) | about 15 minutes on 4 threads |
 | `make eco-timing` | The repair of `make eco` alone, without legalisation or routing, with its report of what the hold repair cost in setup | about 16 minutes on 4 threads |
 | `make handoff` | Build the hand-off views of the layout of record in `build/handoff` and read each back (below) | about 10 minutes on 4 threads |
