@@ -191,8 +191,9 @@ clock report, hold share, utilisation, four-state run and chain
 description with shift simulation by hand beside the sign-off run's last
 steps, to have their figures early, and then in ``make signoff`` itself
 after the shift-workload IR (``ir-shift`` passes, 2.8 mV or 0.23% on VDD
-at 38.3 mW). The four-state run and the shift simulation of the
-``make signoff`` pass gave the same lines:
+at 38.3 mW). Every script of the ``make signoff`` pass gave the same
+lines as the hand run; the whole command took 127 minutes and ended with
+exit 1 on the clock report:
 
 .. code-block:: text
 
