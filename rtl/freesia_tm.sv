@@ -343,6 +343,7 @@ module freesia_tm
   logic [NUM_DIRS-1:0][LEN_W-1:0] pkt_len;
   logic [NUM_DIRS-1:0] pkt_ready;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] q_ready;
+  logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] q_nonempty;
   logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][LEN_W-1:0] q_head_len;
   logic [NUM_DIRS-1:0] link_valid;
   logic [NUM_DIRS-1:0][CELL_W-1:0] link_cell;
@@ -376,6 +377,7 @@ module freesia_tm
     .pkt_first(pkt_first),
     .pkt_len(pkt_len),
     .q_ready(q_ready),
+    .q_nonempty(q_nonempty),
     .q_head_len(q_head_len),
     .link_valid(link_valid),
     .link_cell(link_cell),
@@ -545,6 +547,7 @@ module freesia_tm
       .shaper_wdata(shaper_wdata),
       .shaper_rdata(shaper_rdata[d]),
       .q_ready(q_ready[d]),
+      .q_nonempty(q_nonempty[d]),
       .q_head_len(q_head_len[d]),
       .lane_ready(pkt_ready[d]),
       .deq_valid(deq_valid[d]),

@@ -293,7 +293,8 @@ module ftm_bank
 
   // Report writes
   // The echoed check byte is the one written, injected error included, so a
-  // later side write carries the error forward as a real upset would.
+  // later side write keeps an injected check-bit error. An upset after the
+  // write is not in the echo, and the side write overwrites it.
   assign echo.valid = issue_write;
   assign echo.tag = issue_tag;
   assign echo.addr = issue_addr;

@@ -26,6 +26,7 @@ module ftm_queue_mgr
   output logic [NUM_DIRS-1:0][CELL_W-1:0] pkt_first,
   output logic [NUM_DIRS-1:0][LEN_W-1:0] pkt_len,
   output logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] q_ready,
+  output logic [NUM_DIRS-1:0][NUM_CLASSES-1:0] q_nonempty,
   output logic [NUM_DIRS-1:0][NUM_CLASSES-1:0][LEN_W-1:0] q_head_len,
   input  logic [NUM_DIRS-1:0] link_valid,
   input  logic [NUM_DIRS-1:0][CELL_W-1:0] link_cell,
@@ -229,15 +230,18 @@ module ftm_queue_mgr
     end
   end
 
-  // Publish ready queues
+  // Publish ready and nonempty queues
   // A queue whose dequeue is being taken is hidden, because its state
-  // changes only at the end of this cycle.
+  // changes only at the end of this cycle. A queue that holds packets is
+  // published as nonempty while its head is unknown, so that the scheduler
+  // holds the classes below it.
   always_comb begin
     for (int d = 0; d < NUM_DIRS; d++) begin
       q_ready[d] = nonempty[d] & head_known[d] & ~(deq_select[d] & {NUM_CLASSES{deq_hold[d]}});
     end
   end
 
+  assign q_nonempty = nonempty;
   assign q_head_len = head_len;
 
   // Register the lanes' offers and the limits

@@ -16,6 +16,7 @@ module ftm_scheduler
   input  logic [15:0] shaper_wdata,
   output logic [15:0] shaper_rdata,
   input  logic [NUM_CLASSES-1:0] q_ready,
+  input  logic [NUM_CLASSES-1:0] q_nonempty,
   input  logic [NUM_CLASSES-1:0][LEN_W-1:0] q_head_len,
   input  logic lane_ready,
   output logic deq_valid,
@@ -50,10 +51,12 @@ module ftm_scheduler
   logic [2:0] profile_seen;
   logic init_seen;
   logic init_rise;
+  logic change_start;
   logic update_start;
   logic [2:0] profile;
   logic update_busy;
   logic [2:0] update_class;
+  logic [3:0] update_left;
   logic operand_valid;
   logic [2:0] operand_class;
   logic [15:0] operand_capacity;
@@ -61,6 +64,8 @@ module ftm_scheduler
   logic [15:0] rate_value;
   logic [NUM_CLASSES-1:0][15:0] rate;
   logic [NUM_CLASSES-1:0][CREDIT_W-1:0] credit;
+  logic [NUM_CLASSES-1:0] credit_ok;
+  logic [NUM_CLASSES-1:0] waiting;
   logic [NUM_CLASSES-1:0] eligible;
   logic [2:0] winner;
   logic [NUM_CLASSES-1:0] winner_class;
@@ -158,30 +163,39 @@ module ftm_scheduler
 
   // Start a rate update on every event
   // The profile is taken again when init_done rises, because the modem may
-  // have changed it while the core was in reset.
+  // have changed it while the core was in reset. Strobes and table writes
+  // during the initialisation pass start nothing: the update at its end
+  // loads every rate from the latest profile and tables.
   assign init_rise = init_done && !init_seen;
-  assign update_start = change_seen || init_rise || table_write;
+  assign change_start = change_seen && init_seen;
+  assign update_start = change_start || init_rise || (table_write && init_seen);
 
+  // Step round the classes
+  // The update writes one class a cycle and keeps stepping from where it is.
+  // Each event only restarts the count of classes left, so every class is
+  // written from the latest profile and tables within NUM_CLASSES cycles of
+  // the last event, however close the events come.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       profile <= '0;
-      update_busy <= 1'b0;
       update_class <= '0;
+      update_left <= '0;
     end else begin
-      if (change_seen || init_rise) begin
+      if (change_start || init_rise) begin
         profile <= profile_seen;
       end
+      if (update_busy) begin
+        update_class <= (update_class == 3'(NUM_CLASSES - 1)) ? '0 : update_class + 3'd1;
+      end
       if (update_start) begin
-        update_busy <= 1'b1;
-        update_class <= '0;
+        update_left <= 4'(NUM_CLASSES);
       end else if (update_busy) begin
-        update_class <= update_class + 3'd1;
-        if (update_class == 3'(NUM_CLASSES - 1)) begin
-          update_busy <= 1'b0;
-        end
+        update_left <= update_left - 4'd1;
       end
     end
   end
+
+  assign update_busy = (update_left != '0);
 
   // Select one class's operands a cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,7 +262,24 @@ module ftm_scheduler
       end
     end
 
-    assign eligible[c] = q_ready[c] && !credit[c][CREDIT_W-1];
+    assign credit_ok[c] = !credit[c][CREDIT_W-1];
+    assign waiting[c] = q_nonempty[c] && credit_ok[c];
+  end
+
+  // Hold every class below one that waits
+  // A class is eligible when its head is known, its credit is zero or more,
+  // and no class above it has a packet and credit. A class above whose head
+  // is still unknown after a dequeue so holds the classes below until the
+  // transmit lane returns the next-packet field.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      eligible[c] = q_ready[c] && credit_ok[c];
+      for (int h = 0; h < c; h++) begin
+        if (waiting[h]) begin
+          eligible[c] = 1'b0;
+        end
+      end
+    end
   end
 
   // Pick the highest class that may send
