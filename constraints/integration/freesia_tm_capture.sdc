@@ -10,8 +10,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Capture into every group
-# scan_en low opens all group gates together and selects functional data at every scan flop.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en low opens all group gates together and selects functional data at every scan flop. It is
+# left free here, so that its paths to the scan flops' enables, to the test enables of the clock
+# gates and to the group gates' enables are timed as it changes between shift and capture. The
+# scan data paths are timed here too, with every group clocked together.
 
 # Ports
 set lane_clock test_clk
@@ -19,8 +21,8 @@ set host_clock test_clk
 source [file join [file dirname [info script]] freesia_tm_ports.sdc]
 
 # Scan ports
-set_input_delay -clock test_clk -max 12.5 [get_ports {scan_in[*]}]
-set_input_delay -clock test_clk -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock test_clk -max 12.5 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock test_clk -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay -clock test_clk -max 12.5 [get_ports {scan_out[*]}]
 set_output_delay -clock test_clk -min 0.0 [get_ports {scan_out[*]}]
 
