@@ -62,9 +62,8 @@ ECO_ESTIMATE ?= 1
 ECO_CAP_MARGIN ?= 15
 SETUP_REPAIR_ITERATIONS ?= 80
 SETUP_REPAIR_TNS ?= 0
-# HOLD_KEEP_INPUTS=1 keeps the input ports' nets out of the hold repair (flow/repair_modes.tcl,
-# runs/027); it is off until a build of the layout of record has used it.
-HOLD_KEEP_INPUTS ?= 0
+# HOLD_KEEP_INPUTS=1 keeps the input ports' nets out of the hold repair (flow/repair_modes.tcl).
+HOLD_KEEP_INPUTS ?= 1
 CLOCK_ECO_GATE_SLEW ?= 0.23
 CLOCK_ECO_GATE_CELL ?= sg13g2_buf_4
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
