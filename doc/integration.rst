@@ -34,10 +34,8 @@ Outline
 
 The die is 6,125 x 1,750 um, a 3.5:1 rectangle with its long axis
 east-west, and the core runs from (17.76, 18.90) to (6,107.04, 1,731.24).
-The specification's floorplan section derives a 6,181 x 1,766 um die with
-an allowance of 1.55 times the synthesised cell area. The layout of record
-was sized with 1.49 times, so take the outline from the LEF abstract of the
-hand-off set.
+The specification's floorplan section derives it. Take the outline from the
+LEF abstract of the hand-off set.
 
 Banks 0 to 3 stand in a strip from y = 1,205.82 to 1,542.28 in orientation
 R0, and banks 4 to 7 in a strip from y = 207.90 to 544.36 in orientation MX.
@@ -356,37 +354,24 @@ output with 20 fF and derate cells and wires by 5% early and late.
      - ``test_clk``
      - 12.5
      - 12.5
+   * - ``scan_en``
+     - held at 0
+     - ``test_clk``, ``capture`` only
+     - 12.5
+     -
 
 ``scan_out`` is held at 0 while ``scan_mode`` is low, so it has no budget
-in ``func``. ``scan_mode`` and ``scan_en`` are held constant by case
-analysis in every mode, so the 12.5 ns that *Freesia-TM interface* gives
-``scan_en`` is not timed anywhere. Change ``scan_en`` with ``test_clk``
-stopped, and leave its buffer tree time to settle, because the settling
-time has not been measured.
+in ``func``. ``scan_mode`` is held constant by case analysis in every mode.
+``scan_en`` is held constant in ``func`` and ``shift``, and the capture
+constraints time it against its 12.5 ns budget on ``test_clk`` with the
+pin changing, at every corner, to the scan flops' enables, the synthesis
+gates' test enables and the group gates' enables. The layout of record
+(run 027) was built and signed off before that constraint, so its
+``scan_en`` paths have not been timed, and no figure is given for them.
 
-On the layout of record the block does not yet keep its side of every
-input budget. At the slow corner in ``func``, 27 of the 581 failing setup
-endpoints have their worst path from an input port, and all of these
-start at a ``tx<d>_ready`` input. Port registers are clocked within
-0.180 ns of the mean arrival of ``clk`` and 0.088 ns of that of ``hclk``
-at the slow corner, inside the 0.5 and 0.6 ns that sign-off allows. Every
-output budget is met, with 3.469 ns to spare at the slow corner.
-
-.. list-table:: Input ports whose setup paths miss at the slow corner in ``func``
-   :header-rows: 1
-
-   * - Ports
-     - Endpoints
-     - Worst slack (ns)
-   * - ``tx3_ready``
-     - 15
-     - -0.546
-   * - ``tx1_ready``
-     - 6
-     - -0.172
-   * - ``tx2_ready``
-     - 6
-     - -0.156
+On the layout of record, 39 setup endpoints fail at the slow corner in
+``func`` (run 027), and none of their worst paths starts at an input port,
+so the block keeps its side of every input budget in that mode.
 
 In run 027 sign-off's ``clocks`` check passes in every mode: the port
 registers lie within its limit of each clock's mean arrival, in capture
@@ -469,8 +454,8 @@ Test mode
        lets ``scan_out`` through. It also clears the shift phase counter
        while it is 0
    * - ``scan_en``
-     - 1 to shift, 0 to capture. Change it with ``test_clk`` stopped (see
-       Port budgets)
+     - 1 to shift, 0 to capture, 12.5 ns in on ``test_clk`` (see Port
+       budgets)
    * - ``test_clk``
      - 40 MHz in both test modes
    * - ``scan_in[15:0]``, ``scan_out[15:0]``

@@ -136,7 +136,8 @@ Ports
      - in
      - clock
      -
-     - Fabric clock, 50 MHz, asynchronous to ``clk``
+     - Fabric clock, 10 to 50 MHz, asynchronous to ``clk``. It may stop
+       while no access is open
    * - ``hresetn``
      - 1
      - in
@@ -239,13 +240,18 @@ least 80% of line rate at every length from 64 to 2,000 bytes.
 - ``rx<d>_seq`` on the first word of each fragment must be the previous
   fragment's plus one (mod 16). The first fragment after reset sets the
   expectation. A gap drops the packet in progress (DROP_SEQ) and resets the
-  expectation to the received number plus one.
+  expectation to the received number plus one. The gap is judged before the
+  word's sop, so a packet that starts on the word with the gap is kept. A
+  gap with no packet in progress drops nothing and counts nothing.
 - Packets and fragments are independent. A packet may span fragments, and a
   fragment may hold the end of one packet and the start of the next.
 - ``rx<d>_error`` drops the packet in progress (DROP_ERROR). A new
   ``rx<d>_sop`` inside a packet drops the old packet (DROP_SOP) and starts
-  the new one. After a drop, words are discarded until the next sop, and
-  words outside a packet are always discarded.
+  the new one. With ``rx<d>_error`` on a sop word, the sop drops any packet
+  in progress (DROP_SOP) and the error drops the new packet (DROP_ERROR).
+  On a word outside a packet, ``rx<d>_error`` counts nothing. After a drop,
+  words are discarded until the next sop, and words outside a packet are
+  always discarded.
 - A packet shorter than 64 or longer than 2,000 bytes is dropped
   (DROP_LENGTH). Above 2,000 it is dropped as soon as the limit is passed.
 - A packet is dropped when it needs a cell and none is free (DROP_FULL) and
@@ -267,16 +273,23 @@ A word moves when ``tx<d>_valid`` and ``tx<d>_ready`` are both high. With
 ``tx<d>_ready`` held high the lane sends 64-byte packets back to back at one
 word per cycle indefinitely. Packets of one queue leave in the order they
 joined it. Across classes of one direction, the scheduler picks the
-eligible class with the lowest number. The data of a packet with an
-uncorrectable error is sent unchanged and flagged with ``tx<d>_error``.
+eligible class with the lowest number, and no packet of a class leaves
+while a class with a lower number has a packet queued and credit to send
+it. The data of a packet with an uncorrectable error is sent unchanged and
+flagged with ``tx<d>_error``.
+
+While ``tx<d>_ready`` is low, the lane keeps taking packets until its 16
+beats and its one waiting packet are full, which is up to three one-cell
+packets. It frees each cell once the cell's last beat has been read, so
+STATUS counts those cells as free.
 
 Registers
 ---------
 
 Registers are 32 bits at byte addresses, word access only. Every access
 inserts wait states while it crosses to the core clock. Unlisted addresses
-read 0 and ignore writes. Registers of classes at or above ``NUM_CLASSES``
-read 0. Counters (RC) are 32 bits, saturating, count from the end of the
+read 0 and ignore writes, and so do the bits outside the listed fields.
+Registers of classes at or above ``NUM_CLASSES`` read 0. Counters (RC) are 32 bits, saturating, count from the end of the
 initialisation pass, and a write of any value clears them.
 
 .. list-table::
@@ -311,12 +324,13 @@ initialisation pass, and a write of any value clears them.
    * - 0x014
      - SCRUB_INTERVAL
      - RW
-     - [15:0] idle cycles between scrub reads (reset 64), 0 for the highest
-       rate
+     - [15:0] idle cycles after each read's response, so one read every
+       SCRUB_INTERVAL + 5 cycles at idle (reset 64)
    * - 0x018
      - CLS_DEFAULT
      - RW
-     - [2:0] default class (reset 7), [5:4] untagged dir, [9:8] miss dir
+     - [2:0] default class (reset 7), [5:4] untagged dir (reset 0), [9:8]
+       miss dir (reset 0)
    * - 0x01C
      - INJ_CTRL
      - RW
@@ -327,24 +341,25 @@ initialisation pass, and a write of any value clears them.
    * - 0x020
      - DIAG_ADDR
      - RW
-     - [9:0] cell address, [14:12] bank
+     - [9:0] cell address, [14:12] bank (reset 0)
    * - 0x024
      - DIAG_CTRL
      - RW
-     - Write: [0] start a read, [1] start a write. Read: [0] busy, [1]
-       corrected error, [2] uncorrectable error, [15:8] check byte
+     - Write: [0] start a read, [1] start a write, both set start a read.
+       Read: [0] busy, [1] corrected error, [2] uncorrectable error, [15:8]
+       check byte
    * - 0x028
      - DIAG_DATA_LO
      - RW
-     - Data [31:0]
+     - Data [31:0] (reset 0)
    * - 0x02C
      - DIAG_DATA_HI
      - RW
-     - Data [63:32]
+     - Data [63:32] (reset 0)
    * - 0x030
      - DIAG_META
      - RW
-     - [7:0] meta
+     - [7:0] meta (reset 0)
    * - 0x040 + 4d
      - RX_PACKETS[d]
      - RC
@@ -396,7 +411,10 @@ initialisation pass, and a write of any value clears them.
    * - 0x088
      - LINK_LOST
      - RC
-     - Next-cell or next-packet links with both copies flagged
+     - Next-cell or next-packet links with both copies flagged, counted
+       when a reader follows them. A flagged next-cell link of a last cell
+       and a flagged next-packet field of a packet that leaves as its
+       queue's tail are not counted
    * - 0x08C
      - BLOCK_LOST
      - RC
@@ -436,9 +454,11 @@ initialisation pass, and a write of any value clears them.
 
 ECC counters and IRQ_STATUS bits 0 and 1 count reads by anyone but the
 scrubber. Errors found by the scrubber go to SCRUB_SBE and SCRUB_DBE and
-also set IRQ_STATUS bits 0 and 1. A write to CAPACITY or SHARE of direction
-*d* starts that direction's rate update, and a write to BUCKET starts all
-four. A shaper's rate is (CAPACITY[d][profile] x SHARE[d][c]) >> 8 and only
+also set IRQ_STATUS bits 0 and 1. After the initialisation pass, a write to
+CAPACITY or SHARE of direction *d* starts that direction's rate update, and
+a write to BUCKET starts all four. Writes and strobes during the pass start
+no update, and the rates are loaded from the tables and the profile as the
+pass ends. A shaper's rate is (CAPACITY[d][profile] x SHARE[d][c]) >> 8 and only
 its low 16 bits are kept, so keep the product below 2^24.
 
 A write to DIAG_CTRL starts one access to the bank word at DIAG_ADDR. A read
@@ -487,12 +507,16 @@ Requests that meet
      - The free is held until the write retires, then the cell is reused
    * - A ``mod<d>_change`` strobe during a rate-table write or during an
        update
-     - Any event during an update restarts it with the current tables and
-       the profile of the last strobe, so the rates end on the latest of
-       both, within 16 cycles of the last event
+     - The update keeps writing one class per cycle in turn, and each event
+       extends it to ``NUM_CLASSES`` more cycles. Every shaper therefore
+       takes the current tables and profile within ``NUM_CLASSES`` cycles
+       of every event, however close the events come, and the rates end on
+       the latest of both within 16 cycles of the last event
    * - An AHB access during the initialisation pass
      - Register accesses complete normally, and STATUS[0] reads 0. A
-       diagnostic start waits for the end of the pass
+       diagnostic start waits for the end of the pass. Shaper rates are
+       loaded from the tables as the pass ends, and credits stay at zero
+       until then
    * - An AHB access during a core reset or in the 16 core cycles after it
      - Two-cycle ERROR response, nothing is changed
    * - A diagnostic write and a lane write on one word

@@ -104,8 +104,13 @@ address *c* of bank *i*. The earlier word of a beat is in bits [63:32], and
 the first byte of a packet is in bits [31:24] of its word (network order).
 
 Each bank word holds 64 data bits and 8 meta bits, protected together by an
-(80,72) Hsiao SEC-DED code with 8 check bits. The data bits go to the
-1024x64 SRAM and the meta and check bits to the 1024x16 SRAM. A read
+(80,72) Hsiao SEC-DED code with 8 check bits. The check matrix is
+``HSIAO_H`` of ``ftm_pkg``. Its 72 columns for data and meta are all 56
+columns of weight 3 (data bits 0 to 55) and 16 columns of weight 5 (data
+bits 56 to 63 and the meta bits), and check bit *k* has row *k* alone.
+The rows are not balanced, and hold 25 to 34 ones with the check bits.
+The data bits go to the 1024x64 SRAM and the meta and check bits to the
+1024x16 SRAM. A read
 corrects a single error and flags a double one. Every write is a whole word
 except the side write described below, so the bit masks are tied high.
 
@@ -180,7 +185,9 @@ and the old check bytes come from the receive lane. The lane learns them
 from the bank's write echo when it writes the first cell, and hands them to
 the queue manager with the enqueue. A single error in the data bits of such
 a word stays correctable after the side write, and an error in its old meta
-or check bits is overwritten.
+bits, or an upset of its check bits after the write, is overwritten. An
+error injected into the check bits of the first write stays, because the
+write echo reports the check byte as stored.
 
 Bank slot schedule
 ------------------
@@ -373,8 +380,7 @@ written and whether it was cancelled.
      - Registers at the pins. The data inputs need up to 1.1 ns of hold at
        the slow corner and 0.5 ns at the fast corner, which takes about two
        delay cells per pin. They are counted against the 10% hold-buffer
-       limit. A hold-share script, planned but not written yet, is to
-       report the figure in every mode
+       limit, which ``make hold-share`` reports in every mode
    * - Capture to correct register
      - Syndrome over 80 bits, decode and correction in one cycle
    * - Transport
@@ -462,8 +468,9 @@ next-packet field, taken by this rule:
   from that entry at once.
 - Otherwise every bank write of that field was selected before the packet
   left, so the transmit lane's reads, which come later, return the new
-  field. The head stays unknown until the lane returns it, and the queue is
-  not eligible meanwhile.
+  field. The head stays unknown until the lane returns it. The queue is
+  not eligible meanwhile, and while its class has credit it holds every
+  class below it, so strict priority is kept.
 
 The transmit lane returns the next-packet field of every packet it is
 given, in order, and the queue manager keeps a note per lane of which
@@ -495,7 +502,9 @@ holds five free cell numbers and the link to the next carrier
 blocks, not ended by a null link. After the initialisation pass the cache
 holds cells 0 to 15 and the list holds 168 blocks with carriers 16, 22, ...,
 1018, each listing the next five cells and linking to the carrier six
-further on.
+further on. A refill starts when 9 cells or fewer are cached, so the block
+of carrier 16 is read as the pass ends. Lane offers that are empty are
+restocked in rotating order over the lanes.
 
 A refill reads bank 4 of the head carrier, and bank 5 when bank 4 is
 flagged. When both are flagged the list ends there, the BLOCK_LOST counter
@@ -531,7 +540,10 @@ Scrubber
 ~~~~~~~~
 
 The scrubber walks every address, reading banks 0 to 7 at one address
-before moving on, with ``SCRUB_INTERVAL`` idle cycles between reads. It
+before moving on. It starts from address 0 of bank 0 at the end of each
+initialisation pass. It waits for each read's response and then for
+``SCRUB_INTERVAL`` idle cycles, so at idle it reads one word every
+``SCRUB_INTERVAL`` + 5 cycles. It
 writes a corrected word back in a later free slot. When the bank selects a
 scrub read it records the address and clears a dirty flag. Every later
 write to that address by any other requester, side writes included, sets
@@ -554,9 +566,11 @@ Scheduler and shapers
 ---------------------
 
 Each direction has one scheduler. Class *c* is eligible when its queue has a
-known head, its shaper credit is zero or more, and the transmit lane can
+known head, its shaper credit is zero or more, no class with a lower number
+has a packet queued and credit of zero or more, and the transmit lane can
 take a packet. The scheduler grants the eligible class with the lowest
-number. The grant is registered and is a one-cycle pulse, and no grant
+number. A class whose head is unknown after a dequeue therefore holds the
+classes below it until its head is known, and no lower class overtakes it. The grant is registered and is a one-cycle pulse, and no grant
 follows in the next cycle.
 
 The credit of a shaper is a signed 24-bit number in units of 1/4096 byte.
@@ -576,10 +590,14 @@ per cycle, the lane's line rate) and ``SHARE`` in 1/256 of the capacity
 (reset 256). Only the low 16 bits of the result are kept, so keep the
 product below 2^24. The update writes one class per cycle, so it reaches
 every shaper of the direction within ``NUM_CLASSES`` cycles, inside the 16
-cycles required. It runs after the initialisation pass, on every
+cycles required. It runs when the initialisation pass ends, on every
 ``mod<d>_change`` strobe (with the profile sampled with the strobe) and on a
-write to the direction's rate tables. An event during an update restarts
-it. An update does not reset credits, which start at zero after reset.
+write to the direction's rate tables. Strobes and writes during the pass
+start no update, because the update at its end loads every rate. The update
+steps round the classes from where it is, and each event sets it to run
+``NUM_CLASSES`` more cycles, so strobes that come closer together than that
+still reach every class. An update does not reset credits, which start at
+zero after reset and stay there until the rates are loaded.
 
 Clocks, resets and modes
 ------------------------
@@ -606,7 +624,7 @@ Clocks, resets and modes
 
 Synthesis gates the clock of every set of at least eight registers that
 share an enable with an ``sg13g2_slgcp_1``, which takes the enable
-multiplexer off each of them (654 gates at commit ``0af782e``). These gates
+multiplexer off each of them (656 gates in the synthesis of run 028). These gates
 sit below the group gates described under test clock control, and their
 test enable is driven by ``scan_en``, so that shift clocks every register.
 
@@ -664,7 +682,11 @@ In the test modes a clock multiplexer at the root of each domain selects
 counter on ``test_clk``, cleared while ``scan_mode`` is low, enables gate *g*
 only in test-clock cycles 4\ *k* + *g* while ``scan_en`` is high. Each group
 therefore shifts at 10 MHz and no two groups' edges coincide, which bounds
-the shift current. In ``func`` and ``capture`` every gate is open.
+the shift current. In ``func`` and ``capture`` every gate is open. The
+capture constraints leave ``scan_en`` free with its 12.5 ns budget on
+``test_clk``, so its paths to every ``SCE`` pin, to the test enables of
+the synthesis gates and to the group gates' enables are timed as it
+changes.
 
 There are 16 chains, four in each group, with lengths within 10% and group
 flop counts within 10%. The scan script (``flow/scan.tcl``) runs after
@@ -718,7 +740,7 @@ to the registers.
      - An H from the core multiplexer to the four core group gates,
        repeated every 1,200 um
    * - Group gate
-     - ``sg13g2_slgcp_1``
+     - ``sg13g2_lgcp_1``
      - At its group's root, on the centre row
    * - Root buffer
      - ``sg13g2_buf_16``
@@ -803,8 +825,8 @@ Floorplan
 
 The outline is a 3.5:1 rectangle with its long axis east-west, between the
 demodulator row on the north edge and the modulator row on the south edge.
-The figures below come from the flow's synthesis and floorplan of the
-fourth run (commit ``0af782e``). The floorplan step computes the core from
+The figures below come from the flow's synthesis and floorplan of run 028
+(commit ``77894fe``). The floorplan step computes the core from
 the logic area of the synthesis it is given, so the die follows the RTL.
 
 .. list-table:: Area and outline
@@ -818,16 +840,16 @@ the logic area of the synthesis it is given, so the die follows the RTL.
    * - 1024x16 SRAM
      - 236.80 x 336.46 um = 0.0797 mm2, eight of them 0.6374 mm2
    * - Standard cells after synthesis at 4 classes
-     - 1.788 mm2 (95,302 cells, buffers and ties aside, with 654 clock
-       gates), not the 1.0 mm2 first assumed
+     - 1.797 mm2 (95,796 cells, buffers, ties and macros aside, with 656
+       clock gates), not the 1.0 mm2 first assumed
    * - Allowance for scan, clock trees and repair
-     - 1.55 times the synthesis area. Placement alone took the cells to
-       1.30 times it on the first placed run, and the trees and repair add
-       15 to 20% more
+     - 1.49 times the synthesis area (``FLOOR_GROWTH``), set so that the
+       routed and repaired cells fill 52% of the core
    * - Core at 52% utilisation
-     - (2.749 + 1.55 x 1.788) / 0.52 = 10.62 mm2
+     - (2.749 + 1.49 x 1.797) / 0.52 = 10.44 mm2
    * - Die at 3.5:1 with a 17.5 um core margin
-     - 6,181 x 1,766 um, core 6,146 x 1,731 um (10.64 mm2)
+     - 6,125 x 1,750 um, core 6,090 x 1,715 um (10.44 mm2) before it is
+       snapped to the placement sites and rows
 
 Utilisation counts standard cells and macros over the core, as the placer
 and the sign-off figure do. The die height is rounded up to 2 um.
