@@ -179,3 +179,8 @@ A fresh-clone run of ``ee5b040`` (the second ECO round on every failing
 endpoint, ``HOLD_KEEP_INPUTS`` off by default, runs/027's views) passed
 with exit 0 in 17 minutes 9 seconds, started beside the last steps of
 runs/027's ``make signoff``.
+
+Fresh-clone runs of ``c0fdc8e`` (runs/027's records, README, integration
+notes' timing table) and of ``9dedb7e`` (two README lines after it) passed
+with exit 0 in 23 minutes 30 seconds and 23 minutes 15 seconds. The
+closing CI run of ``9dedb7e`` passed as well, in 1,320 seconds.
