@@ -13,7 +13,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 export TMPDIR ?= /tmp
 
 .PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco eco-view eco-timing \
-	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
+	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share hold-share-cases \
 	utilisation ir-shift handoff pictures signoff restore-mtimes clean
 
 # Check the buffer protocol models (outside CI, about five minutes)
@@ -131,6 +131,11 @@ pictures: $(FINAL)
 # Measure the hold-buffer share of cell area in every mode
 hold-share: $(FINAL)
 	openroad -exit -no_init scripts/hold_share.tcl
+
+# Show the hold-share check failing on small databases over its bar
+# The cases need no layout. Each must give the verdict that tests/cases/hold/run.sh names.
+hold-share-cases:
+	bash tests/cases/hold/run.sh build/cases/hold
 
 # Measure utilisation on the final database
 utilisation: $(FINAL)

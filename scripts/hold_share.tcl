@@ -77,14 +77,18 @@ source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 estimate_parasitics -placement
 
 # Sort the standard cells
-# Hold buffers are told by name, because repair_timing names every buffer that it inserts for hold
-# "hold" and a number, and no other step uses that name.
+# Hold cells can only be told by name, because the clock balance inserts the same delay cells and
+# the resizer marks every cell that it inserts alike.
+# repair_timing names each hold buffer "hold" and a number, in the tree, global-route and ECO
+# repairs. flow/repair_modes.tcl names each delay cell that it puts in front of a hold endpoint
+# "hold_mend" and a number. No other step uses either name.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
 set timed_area 0.0
 set hold_count 0
+set mend_count 0
 set timed_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -93,13 +97,16 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {![regexp {^hold(_mend)?[0-9]+$} [$inst getName] -> mend]} {
     continue
   }
   set hold_area [expr {$hold_area + $area}]
   incr hold_count
+  if {$mend ne ""} {
+    incr mend_count
+  }
 
-  # Count the buffer for this mode if a hold check in it sees its output
+  # Count the cell for this mode if a hold check in it sees its output
   set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
   set slack [get_property $output slack_min]
   if {$slack ne "" && $slack < 1e10} {
@@ -109,13 +116,13 @@ foreach inst [$block getInsts] {
 }
 
 # Judge the share
-# Every mode runs on the same cells, so the whole hold-buffer area is held to the limit in each.
+# Every mode runs on the same cells, so the whole hold-cell area is held to the limit in each.
 set limit $::env(HOLD_SHARE_LIMIT)
 set mode [regsub {^freesia_tm_} [file rootname [file tail $::env(HOLD_REPORT_SDC)]] {}]
 set share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
 set timed_share [expr {$cell_area > 0 ? 100.0 * $timed_area / $cell_area : 0.0}]
-set figure [format "%s %.2f%% (%d hold buffers, %.0f of %.0f um2), %.2f%% on paths timed for hold in this mode (%d buffers)" \
-  $mode $share $hold_count $hold_area $cell_area $timed_share $timed_count]
+set figure [format "%s %.2f%% (%d hold cells, %d of them hold_mend, %.0f of %.0f um2), %.2f%% on paths timed for hold in this mode (%d cells)" \
+  $mode $share $hold_count $mend_count $hold_area $cell_area $timed_share $timed_count]
 if {$share >= $limit} {
   puts "hold_share: FAIL $figure"
   exit 1
