@@ -410,7 +410,11 @@ without a layout.
      - Skew within 0.6 ns and insertion of at most 3.0 ns per domain and
        per shift group in every mode and corner
    * - ``scripts/hold_share.tcl``
-     - Hold buffers under 10% of cell area in every mode
+     - Hold buffers under 10% of cell area in every mode, counting the
+       hold cells of ``repair_timing`` (``hold`` and a number) and of the
+       ECO's mend step (``hold_mend`` and a number). It was seen to fail
+       on two small databases over the bar, one with ``hold_mend`` cells
+       alone (``make hold-share-cases``)
    * - ``scripts/utilisation.tcl``
      - Utilisation within one point of 52%
 
