@@ -98,7 +98,7 @@ check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # The checks that CI runs on every landing
-ci: bench mutants coverage fourstate early check-floorplan
+ci: bench mutants coverage fourstate early check-floorplan hold-share-cases
 
 # Print the supply taps of the floorplan for signoff/freesia_tm_common.toml
 power-taps: floorplan

@@ -141,7 +141,7 @@ protocol models.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make -j3 ci` | The test command of every landing (`.ci/run` calls it): lock, design and bench, mutants, coverage, the four-state check, the flow through placement with the scan chains, `signoff run --early` on the placed database and the floorplan and scan check | see `runs/ci.rst` |
+| `make -j3 ci` | The test command of every landing (`.ci/run` calls it): lock, design and bench, mutants, coverage, the four-state check, the flow through placement with the scan chains, `signoff run --early` on the placed database and the floorplan and scan check, and the hold-share script on its small cases | see `runs/ci.rst` |
 | `make bench` | Every bench run on the RTL through `signoff` | about 1.5 minutes |
 | `make mutants` | 50 mutants drawn by `signoff`, each run against the top-level bench and the SRAM-check bench | about 20 minutes on 3 cores |
 | `make coverage` | Line and branch coverage of the bench | about 2 minutes |
