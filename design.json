@@ -80,7 +80,9 @@
       "+test=races",
       "+test=resets",
       "+test=shift_power",
-      "+test=registers"
+      "+test=registers",
+      "+test=strict",
+      "+test=shapers"
     ]
   },
   "spec": "doc/specification.rst",

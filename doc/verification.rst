@@ -20,6 +20,9 @@ the release. Every AHB ERROR response must take exactly two cycles. After
 scan shift this is judged again only once ``hresetn`` has been low, since
 shift leaves chain data in the AHB slave's state. Each run
 is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+In ``strict`` and ``shapers``, ``+case=NAME`` runs one case alone
+(``backlog``, ``load``, ``init_rate``, ``init_strobe``, ``train``,
+``train2`` to ``train7`` and ``write``).
 
 Note that ``tx<d>_bytes`` and ``tx<d>_error`` are judged only on the last
 word of a packet. On the other words they are not covered yet.
@@ -81,9 +84,8 @@ word of a packet. On the other words they are not covered yet.
        held through the core reset with no strobe. A slow profile on
        direction 3 must hold a second packet for 200 cycles, and after a
        strobe to profile 2 the next packet must start within 64 cycles. Not
-       covered yet: a rate-table write during an update, and the
-       specification's 16-cycle limit from a strobe to the shapers, which
-       the 64-cycle bound covers only loosely
+       covered yet: the specification's 16-cycle limit from a strobe to the
+       shapers, which the 64-cycle bound covers only loosely
    * - ``ecc``
      - The scrubber is off wherever errors are counted. A free-list block
        with its bank-4 copy flagged, which the refill must read from bank 5,
@@ -160,6 +162,35 @@ word of a packet. On the other words they are not covered yet.
        every bank must be read within 200 cycles right after link writes.
        Not covered yet: a counter clear in the same cycle as an increment,
        and an IRQ_STATUS clear in the same cycle as a set
+   * - ``strict``
+     - Strict priority while the higher classes are backlogged, with every
+       profile's CAPACITY at 65535. Five packets of every class (64 to 256
+       bytes, the last class first) wait for direction 0 with
+       ``tx0_ready`` low and are released 1,500 cycles later. After a
+       leading run of the last class, which the transmit lane may have
+       taken while it was stalled, no packet may leave while a packet of a
+       lower-numbered class waits. Then class 0 from lane 0 (64, 96 and 128
+       bytes at 80% of the words) and class 1 from lane 1 (64 and 100 bytes
+       at line rate) go to direction 1 for 6,000 cycles with QLIMIT 48 on
+       every class. Class 0 must send every packet it was offered, and
+       DROP_LIMIT must equal the class-1 packets that were not sent
+   * - ``shapers``
+     - Credits through the initialisation pass and trains of modulation
+       strobes. ``mod<d>_profile`` holds 7 through a core reset, and during
+       the pass CAPACITY of profile 7 is written 0 on every direction. Five
+       64-byte class-0 packets per direction wait at the receive lanes, and
+       exactly one per direction may start in the 1,500 cycles after the
+       pass. Again with a strobe to profile 3 at 1/16 byte a cycle during
+       the pass, where exactly one may start in the first 600 cycles and a
+       second within 1,500. Then the last class of direction 2 is
+       backlogged at line rate with a 64-byte bucket and stopped by a strobe
+       to profile 2 (CAPACITY 0). For each strobe spacing from 2 to
+       ``NUM_CLASSES - 1`` cycles, a 3,000-cycle train alternating the open
+       profiles 5 and 6 must start a packet within 64 cycles of its first
+       strobe, at least one per 20 cycles and with no pause over 40 cycles.
+       Last, strobes every other cycle around a CAPACITY write, and
+       strobes followed at once by a write, must leave the rate of the
+       written value, measured as in ``priority``
 
 Test cases from the model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,10 +250,10 @@ SRAM access checks
 ~~~~~~~~~~~~~~~~~~
 
 A second bench, ``freesia_tm_protocol_tb`` in ``tests/protocol``, runs the
-ten runs above with a checker bound to the pins of every data and side
-macro. From the first clock edge at which its macro is disabled, which is
-when the core reset has cleared the bank's issue registers, the checker
-fails the run on either of these:
+ten runs above from ``workload`` to ``registers`` with a checker bound to
+the pins of every data and side macro. From the first clock edge at which
+its macro is disabled, which is when the core reset has cleared the bank's
+issue registers, the checker fails the run on either of these:
 
 - A write with the read enable high. The datasheet lists this write-through
   as an operation of its own, and the bank keeps no word from a write, so

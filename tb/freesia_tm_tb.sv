@@ -228,6 +228,7 @@ module freesia_tm_tb;
   bit armed = 1'b0;
   longint watchdog_cycles = 100000;
   int test_id = -1;
+  string only_case = "";
   ftm_model model = new();
 
   // Report a failed check and stop
@@ -332,6 +333,7 @@ module freesia_tm_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("case=%s", only_case));
     test_name = name;
     case (name)
       "workload": test_id = 0;
@@ -344,6 +346,8 @@ module freesia_tm_tb;
       "resets": test_id = 7;
       "shift_power": test_id = 8;
       "registers": test_id = 9;
+      "strict": test_id = 10;
+      "shapers": test_id = 11;
       default: fail($sformatf("unknown test %s", name));
     endcase
   end
@@ -414,6 +418,18 @@ module freesia_tm_tb;
   initial begin
     wait (test_id == 9);
     test_registers();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_id == 10);
+    test_strict();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_id == 11);
+    test_shapers();
     finish_run();
   end
 

@@ -589,3 +589,378 @@
     reg_write(A_IRQ_STATUS, 32'hF);
     note($sformatf("%0d scrubbed words read back clean across %0d diagnostic writes to bank 1", planted, noise));
   endtask
+
+  // Tell whether +case=NAME leaves a case of the run in
+  function bit case_on(string name);
+    return (only_case == "") || (only_case == name);
+  endfunction
+
+  // Open every shaper of every profile wide, so that only priority orders packets
+  task automatic shapers_open();
+    for (int d = 0; d < 4; d++) begin
+      for (int q = 0; q < 8; q++) begin
+        reg_write(A_CAPACITY + 16'(4 * (8 * d + q)), 32'd65535);
+      end
+    end
+  endtask
+
+  // Pulse the modulation strobe of one direction with a profile
+  task automatic strobe(input int dir, input int profile);
+    mod_profile[dir] = 3'(profile);
+    mod_change[dir] = 1'b1;
+    cycles(1);
+    mod_change[dir] = 1'b0;
+  endtask
+
+  // Judge strict priority over a released backlog of one direction
+  // Every packet in the log was queued before the release. The transmit lane
+  // may have taken packets of the first class sent while tx_ready was low, so
+  // a leading run of that class is not judged, but one packet of it at least
+  // must have stayed in its queue. After that run, no packet may leave while a
+  // packet of a lower-numbered class is still waiting.
+  task automatic judge_order(input int dir, input int stalled_cls, input int stalled_sent, input string what);
+    int left[8];
+    int taken;
+    int cls;
+    string order;
+    order = "";
+    for (int c = 0; c < 8; c++) begin
+      left[c] = 0;
+    end
+    foreach (sop_log_cls[dir][i]) begin
+      order = {order, $sformatf("%0d", sop_log_cls[dir][i])};
+      left[sop_log_cls[dir][i]]++;
+    end
+    note($sformatf("%s: classes in the order sent on tx %0d: %s", what, dir, order));
+    taken = 0;
+    while (taken < sop_log_cls[dir].size() && taken < stalled_sent - 1 && sop_log_cls[dir][taken] == stalled_cls) begin
+      left[stalled_cls]--;
+      taken++;
+    end
+    for (int k = taken; k < sop_log_cls[dir].size(); k++) begin
+      cls = sop_log_cls[dir][k];
+      for (int h = 0; h < cls; h++) begin
+        if (left[h] > 0) begin
+          fail($sformatf("%s: tx %0d sent packet %08h of class %0d as packet %0d while %0d packets of class %0d, queued before the release, were waiting (classes in the order sent: %s)",
+                         what, dir, sop_log_id[dir][k], cls, k + 1, left[h], h, order));
+        end
+      end
+      left[cls]--;
+    end
+  endtask
+
+  // Release a backlog of every class on a stalled direction
+  // Five packets of each class wait for the direction with tx_ready low, the
+  // last class first, so that the transmit lane fills with that class.
+  task automatic strict_backlog(input int dir, input string what);
+    int last;
+    int lane;
+    longint start;
+    ftm_packet p;
+    last = model.num_classes - 1;
+    lanes_stats_clear();
+    tx_mode[dir] = TX_LOW;
+    start = cycle;
+    lane = 0;
+    for (int c = last; c >= 0; c--) begin
+      for (int k = 0; k < 5; k++) begin
+        p = build_packet(lane, 64 + 48 * ((k + c) % 5), tagged_header(c, dir));
+        send(lane, p);
+        lane = (lane + 1) % 4;
+      end
+      if (c == last) begin
+        wait_rx_idle(1000, what);
+        cycles(100);
+      end
+    end
+    wait_rx_idle(3000, what);
+    while (cycle < start + 1500) begin
+      cycles(1);
+    end
+    for (int c = 0; c <= last; c++) begin
+      if (offered_packets[dir][c] != 5) begin
+        fail($sformatf("%s: %0d packets of class %0d taken for tx %0d, 5 sent", what, offered_packets[dir][c], c, dir));
+      end
+    end
+    tx_mode[dir] = TX_HIGH;
+    wait_delivered(4000, what);
+    judge_order(dir, last, 5, what);
+    counter_expect(A_DROP_LIMIT, 0, "DROP_LIMIT after the backlog");
+  endtask
+
+  // Keep class 0 whole beside a lower class at line rate
+  // Class 0 comes from lane 0 with 64-, 96- and 128-byte packets at 80% of
+  // the words and class 1 from lane 1 at line rate with 64- and 100-byte
+  // packets, both to one direction, with every queue limited to 48 cells.
+  // Strict priority leaves class 1 only what class 0 does not use, so only
+  // class-1 packets may be refused.
+  task automatic strict_load(input int dir, input int span, input string what);
+    int lens0[3];
+    int lens1[2];
+    int refused[2];
+    logic [31:0] limit_drops;
+    lens0 = '{64, 96, 128};
+    lens1 = '{64, 100};
+    for (int c = 0; c < model.num_classes; c++) begin
+      reg_write(A_QLIMIT + 16'(4 * c), 32'd48);
+    end
+    counters_clear();
+    lanes_stats_clear();
+    tx_mode[dir] = TX_HIGH;
+    for (int k = 0; k < 2 * span / 24; k++) begin
+      traffic_lens[0].push_back(lens0[$urandom_range(2)]);
+      traffic_lens[1].push_back(lens1[$urandom_range(1)]);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      traffic_dirs[lane].delete();
+      traffic_dirs[lane].push_back(dir);
+      traffic_pcps[lane] = '{pcp_for_class(lane)};
+      traffic_vids[lane].delete();
+      traffic_optional[lane] = 1'b1;
+      rx_fragment_max[lane] = 24;
+      traffic_left[lane] = traffic_lens[lane].size();
+    end
+    rx_rate[0] = 800;
+    rx_rate[1] = 1000;
+    cycles(span);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (traffic_left[lane] == 0) begin
+        fail($sformatf("%s: lane %0d ran out of packets within %0d cycles", what, lane, span));
+      end
+      traffic_left[lane] = 0;
+      traffic_lens[lane].delete();
+    end
+    wait_rx_idle(2000, what);
+    wait_tx_quiet(200, 4000, what);
+    void'(model.settle_optional());
+    for (int c = 0; c < 2; c++) begin
+      refused[c] = offered_packets[dir][c] - sent_packets[dir][c];
+      note($sformatf("%s: class %0d offered %0d packets (%0d bytes) and sent %0d (%0d bytes)", what, c, offered_packets[dir][c],
+                     offered_bytes[dir][c], sent_packets[dir][c], sent_bytes[dir][c]));
+    end
+    counter_take(A_DROP_LIMIT, limit_drops);
+    if (refused[0] != 0) begin
+      fail($sformatf("%s: class 0 sent %0d of %0d bytes offered, %0d packets lost (DROP_LIMIT %0d), while class 1 sent %0d bytes",
+                     what, sent_bytes[dir][0], offered_bytes[dir][0], refused[0], limit_drops, sent_bytes[dir][1]));
+    end
+    if (refused[1] == 0) begin
+      fail($sformatf("%s: class 1 lost no packet at line rate beside class 0, so the case did not load the direction", what));
+    end
+    if (int'(limit_drops) != refused[1]) begin
+      fail($sformatf("%s: DROP_LIMIT is %0d, but %0d class-1 packets were not sent", what, limit_drops, refused[1]));
+    end
+    counter_expect(A_DROP_FULL, 0, "DROP_FULL beside the queue limits");
+    for (int c = 0; c < model.num_classes; c++) begin
+      reg_write(A_QLIMIT + 16'(4 * c), 32'd1024);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      traffic_optional[lane] = 1'b0;
+      rx_rate[lane] = 1000;
+    end
+  endtask
+
+  // Reset the core with profile 7 held and watch the credits after the pass
+  // During the pass CAPACITY of profile 7 is written 0 on every direction.
+  // With move set, CAPACITY of profile 3 is written to 1/16 byte a cycle and
+  // a strobe moves every direction to profile 3. Five 64-byte class-0
+  // packets per direction wait at the receive lanes and join as the pass
+  // ends. Credits start at zero, so the first packet leaves at once and the
+  // next only when the rate of the profile present at the end of the pass
+  // has paid for it: never at rate 0, after about 1,000 cycles at 1/16.
+  task automatic init_credit(input bit move, input string what);
+    localparam int SLOW = 256;
+    logic [31:0] data;
+    longint release_cycle;
+    longint pass_end;
+    int early;
+    int later;
+    string rate;
+    string steps;
+    rate = move ? "1/16 byte a cycle from profile 3" : "0 from profile 7";
+    steps = move ? "tables written and strobe sent" : "tables written";
+    for (int d = 0; d < 4; d++) begin
+      mod_profile[d] = 3'd7;
+    end
+    rst_n = 1'b0;
+    lanes_clear();
+    model.flush();
+    model.reset_tables();
+    cycles(8);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    cycles(60);
+    for (int d = 0; d < 4; d++) begin
+      reg_write(A_CAPACITY + 16'(4 * (8 * d + 7)), 32'd0);
+      if (move) begin
+        reg_write(A_CAPACITY + 16'(4 * (8 * d + 3)), 32'(SLOW));
+      end
+      set_vlan(ROUTE_ENTRY + d, 1'b1, ROUTE_VID_HI, d);
+    end
+    if (move) begin
+      for (int d = 0; d < 4; d++) begin
+        mod_profile[d] = 3'd3;
+      end
+      mod_change = 4'b1111;
+      cycles(1);
+      mod_change = 4'b0000;
+    end
+    reg_read(A_STATUS, data);
+    if (data[0]) begin
+      fail($sformatf("%s: the table writes ended %0d cycles after the core reset, after the initialisation pass", what,
+                     cycle - release_cycle));
+    end
+    note($sformatf("%s: %s by cycle %0d of the pass", what, steps, cycle - release_cycle));
+
+    // Wait for the pass with the packets offered
+    lanes_stats_clear();
+    for (int d = 0; d < 4; d++) begin
+      for (int k = 0; k < 5; k++) begin
+        send(d, build_packet(d, 64, route_header(d, pcp_for_class(0))));
+      end
+    end
+    while (rx_ready != 4'b1111) begin
+      cycles(1);
+      if (cycle - release_cycle > 3000) begin
+        fail($sformatf("%s: receive lanes not ready within 3000 cycles of the core reset", what));
+      end
+    end
+    pass_end = cycle;
+    cycles(600);
+    for (int d = 0; d < 4; d++) begin
+      early = sent_packets[d][0] + (tx_in_packet[d] ? 1 : 0);
+      if (early != 1) begin
+        fail($sformatf("%s: tx %0d started %0d of 5 class-0 packets in the 600 cycles after the pass, expected 1 (credit 0 at the end of the pass, rate %s)",
+                       what, d, early, rate));
+      end
+    end
+    cycles(900);
+    for (int d = 0; d < 4; d++) begin
+      later = sent_packets[d][0] + (tx_in_packet[d] ? 1 : 0);
+      if (move && later < 2) begin
+        fail($sformatf("%s: tx %0d started no second packet within 1500 cycles of the pass at profile 3 (1/16 byte a cycle)", what, d));
+      end
+      if (!move && later != 1) begin
+        fail($sformatf("%s: tx %0d started %0d packets within 1500 cycles of the pass at rate 0, expected 1", what, d, later));
+      end
+    end
+    steps = move ? "before the slow rate paid for it" : "at rate 0";
+    note($sformatf("%s: one packet per direction right after the pass, and no second one %s", what, steps));
+
+    // Open the profiles again and drain
+    for (int d = 0; d < 4; d++) begin
+      reg_write(A_CAPACITY + 16'(4 * (8 * d + 7)), 32'd16384);
+      reg_write(A_CAPACITY + 16'(4 * (8 * d + 3)), 32'd16384);
+    end
+    wait_delivered(2000, what);
+  endtask
+
+  // Pulse mod<d>_change every spacing cycles and count the top class
+  // Profile 2 has CAPACITY 0 and stops the direction. The train then
+  // alternates profiles 5 and 6, both wide open, so its first strobe must
+  // reach every shaper within 16 cycles however close the strobes come.
+  task automatic strobe_train(input int dir, input int spacing, input int span, input string what);
+    int top;
+    int count;
+    int profile;
+    longint first_strobe;
+    longint train_end;
+    longint first_sop;
+    longint previous;
+    longint worst_gap;
+    top = model.num_classes - 1;
+    strobe(dir, 2);
+    cycles(200);
+    lanes_stats_clear();
+    cycles(200);
+    if (sop_log_time[dir].size() > 0 || tx_in_packet[dir]) begin
+      fail($sformatf("%s: tx %0d still sent 200 cycles after the strobe to profile 2, whose CAPACITY is 0", what, dir));
+    end
+
+    // Run the train
+    first_strobe = cycle;
+    profile = 5;
+    while (cycle < first_strobe + span) begin
+      strobe(dir, profile);
+      cycles(spacing - 1);
+      profile = (profile == 5) ? 6 : 5;
+    end
+    train_end = cycle;
+
+    // Count the packets that started during the train
+    count = 0;
+    first_sop = -1;
+    previous = first_strobe;
+    worst_gap = 0;
+    foreach (sop_log_time[dir][i]) begin
+      if (sop_log_cls[dir][i] == top && sop_log_time[dir][i] < train_end) begin
+        if (first_sop < 0) begin
+          first_sop = sop_log_time[dir][i];
+        end else if (sop_log_time[dir][i] - previous > worst_gap) begin
+          worst_gap = sop_log_time[dir][i] - previous;
+        end
+        previous = sop_log_time[dir][i];
+        count++;
+      end
+    end
+    note($sformatf("%s: class %0d sent %0d packets in %0d cycles of strobes every %0d cycles", what, top, count,
+                   train_end - first_strobe, spacing));
+    if (first_sop >= 0) begin
+      note($sformatf("%s: the first packet started %0d cycles after the first strobe, gaps up to %0d cycles", what,
+                     first_sop - first_strobe, worst_gap));
+    end
+    if (first_sop < 0 || first_sop - first_strobe > 64) begin
+      fail($sformatf("%s: class %0d sent no packet within 64 cycles of the first strobe to an open profile (%0d packets in %0d cycles of strobes every %0d cycles)",
+                     what, top, count, train_end - first_strobe, spacing));
+    end
+    if (count < (train_end - first_strobe) / 20) begin
+      fail($sformatf("%s: class %0d sent only %0d packets in %0d cycles at profiles of 16 bytes a cycle, at least one per 20 cycles expected",
+                     what, top, count, train_end - first_strobe));
+    end
+    if (worst_gap > 40) begin
+      fail($sformatf("%s: class %0d paused %0d cycles between packets at profiles of 16 bytes a cycle", what, top, worst_gap));
+    end
+  endtask
+
+  // End strobes beside a rate-table write and judge the rate that stays
+  // The strobes alternate profile 2 (CAPACITY 0) and profile 6 every other
+  // cycle around a write to CAPACITY of profile 6 and end on profile 6, so
+  // the rates must end on the written value. Then the strobes end on
+  // profile 6 and the next write follows at once.
+  task automatic strobe_write(input int dir, input string what);
+    int top;
+    int profile;
+    int after;
+    bit written;
+    top = model.num_classes - 1;
+    written = 1'b0;
+    fork
+      begin
+        reg_write(A_CAPACITY + 16'(4 * (8 * dir + 6)), 32'd4096);
+        written = 1'b1;
+      end
+      begin
+        profile = 2;
+        after = 0;
+        while (after < 6) begin
+          strobe(dir, profile);
+          cycles(1);
+          profile = (profile == 2) ? 6 : 2;
+          after += written ? 1 : 0;
+        end
+        strobe(dir, 6);
+      end
+    join
+    lanes_stats_clear();
+    cycles(2000);
+    check_rate(dir, top, 4096, 64, {what, ", write among the strobes"});
+
+    // Strobes first, then the write
+    for (int k = 0; k < 8; k++) begin
+      strobe(dir, (k % 2 == 0) ? 2 : 6);
+      cycles(1);
+    end
+    reg_write(A_CAPACITY + 16'(4 * (8 * dir + 6)), 32'd2048);
+    lanes_stats_clear();
+    cycles(3600);
+    check_rate(dir, top, 2048, 64, {what, ", write after the strobes"});
+  endtask

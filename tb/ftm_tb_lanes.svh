@@ -62,7 +62,14 @@
   logic [4:0] tx_hold_flags[4];
   longint sop_log_time[4][$];
   int sop_log_cls[4][$];
+  bit [31:0] sop_log_id[4][$];
   int tx_delivered[4];
+
+  // Packets and bytes per direction and class, taken in and sent
+  int offered_packets[4][8];
+  longint offered_bytes[4][8];
+  int sent_packets[4][8];
+  longint sent_bytes[4][8];
 
   // Core reset tracking
   int reset_samples = 0;
@@ -115,6 +122,13 @@
       tx_delivered[d] = 0;
       sop_log_time[d].delete();
       sop_log_cls[d].delete();
+      sop_log_id[d].delete();
+      for (int c = 0; c < 8; c++) begin
+        offered_packets[d][c] = 0;
+        offered_bytes[d][c] = 0;
+        sent_packets[d][c] = 0;
+        sent_bytes[d][c] = 0;
+      end
       window_rx[d] = 0;
       window_tx[d] = 0;
       tx_mode[d] = TX_HIGH;
@@ -238,6 +252,8 @@
         item.packet.eop_time = cycle;
         model.push(item.packet);
         rx_accepted[d]++;
+        offered_packets[item.packet.dir][item.packet.cls]++;
+        offered_bytes[item.packet.dir][item.packet.cls] += item.packet.len;
       end
       rx_index[d]++;
       rx_fragment_left[d]--;
@@ -328,6 +344,9 @@
       end
       sop_log_time[d].push_back(tx_sop_cycle[d]);
       sop_log_cls[d].push_back(got.cls);
+      sop_log_id[d].push_back(got.words[0]);
+      sent_packets[d][got.cls]++;
+      sent_bytes[d][got.cls] += got.len;
       tx_delivered[d]++;
       tx_in_packet[d] = 1'b0;
     end else if (tx_words[d].size() > 520) begin

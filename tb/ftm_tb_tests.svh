@@ -1486,3 +1486,73 @@
     reg_expect(A_CLS_DEFAULT, 32'h7, '1, "CLS_DEFAULT after unmapped writes");
     note("unmapped addresses read 0 and ignore writes");
   endtask
+
+  // Strict priority while higher classes are backlogged
+  task automatic test_strict();
+    bench_start(60000);
+    irq_settle(1'b0, "after initialisation");
+    shapers_open();
+    for (int d = 0; d < 4; d++) begin
+      set_vlan(d, 1'b1, 0, d);
+    end
+    for (int p = 0; p < 8; p++) begin
+      set_pcp(p, p);
+    end
+    if (case_on("backlog")) begin
+      strict_backlog(0, "backlog of every class");
+      note("backlog of every class released in class order after the packets the lane took while stalled");
+    end
+    if (case_on("load")) begin
+      strict_load(1, 6000, "class 0 beside class 1 at line rate");
+      note("class 0 sent everything it was offered while class 1 was refused at its queue limit");
+    end
+    drops_expect(0, 0, 0, 0, 0, 0);
+    note($sformatf("%0d packets delivered and checked", model.delivered));
+  endtask
+
+  // Shaper credits through the initialisation pass and trains of modulation strobes
+  task automatic test_shapers();
+    int top;
+    for (int d = 0; d < 4; d++) begin
+      mod_profile[d] = 3'd7;
+    end
+    bench_start(90000);
+    irq_settle(1'b0, "after initialisation");
+    if (case_on("init_rate")) begin
+      init_credit(1'b0, "CAPACITY of the held profile written 0 during the pass");
+    end
+    if (case_on("init_strobe")) begin
+      init_credit(1'b1, "strobe to a slow profile during the pass");
+    end
+
+    // Backlog the top class on direction 2 with every profile but 2 open
+    top = model.num_classes - 1;
+    for (int q = 0; q < 8; q++) begin
+      reg_write(A_CAPACITY + 16'(4 * (8 * 2 + q)), q == 2 ? 32'd0 : 32'd65535);
+    end
+    reg_write(A_BUCKET + 16'(4 * top), 32'd64);
+    strobe(2, 5);
+    traffic_len_min[2] = 64;
+    traffic_len_max[2] = 64;
+    traffic_dirs[2].delete();
+    traffic_dirs[2].push_back(2);
+    traffic_pcps[2] = '{pcp_for_class(top)};
+    rx_rate[2] = 1000;
+    traffic_left[2] = 100000;
+    cycles(300);
+    for (int spacing = 2; spacing < model.num_classes; spacing++) begin
+      if (case_on("train") || case_on($sformatf("train%0d", spacing))) begin
+        strobe_train(2, spacing, 3000, $sformatf("strobes every %0d cycles", spacing));
+      end
+    end
+    if (case_on("write")) begin
+      strobe_write(2, "strobes and a CAPACITY write close together");
+    end
+
+    // Drain at an open profile
+    traffic_left[2] = 0;
+    strobe(2, 5);
+    wait_delivered(8000, "drain after the strobes");
+    drops_expect(0, 0, 0, 0, 0, 0);
+    note($sformatf("%0d packets delivered and checked", model.delivered));
+  endtask
