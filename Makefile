@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 export TMPDIR ?= /tmp
 
-.PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco eco-view eco-timing \
+.PHONY: model bench classes mutants coverage fourstate units synth floorplan place cts route final eco eco-view eco-timing \
 	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share \
 	utilisation ir-shift handoff pictures signoff restore-mtimes clean
 
@@ -23,6 +23,10 @@ model:
 # Run every bench run on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
+
+# Run every bench run with eight classes per direction (outside CI, about two minutes)
+classes:
+	bash tests/classes/run.sh 8 build/classes
 
 # Draw mutants and run the bench on each
 mutants:

@@ -401,7 +401,7 @@ message model.
 Scripts of the project
 ----------------------
 
-These scripts check what ``signoff`` does not measure. The first four run
+These scripts check what ``signoff`` does not measure. The first five run
 without a layout.
 
 .. list-table::
@@ -410,6 +410,12 @@ without a layout.
 
    * - Script
      - What it checks
+   * - ``tests/classes/run.sh``
+     - Every bench run above with the design built at another
+       ``NUM_CLASSES`` (8 by default, ``make classes``), through
+       ``+define+TB_NUM_CLASSES``, since the bench itself takes the design
+       as it stands. It was seen to fail on the RTL of commit ``9dedb7e``,
+       in ``strict`` and ``shapers``
    * - ``tests/fourstate/run.sh``
      - A four-state Icarus simulation of the RTL with the kit's cell and SRAM
        models, in which no control output is unknown after reset

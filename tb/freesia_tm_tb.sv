@@ -121,7 +121,14 @@ module freesia_tm_tb;
   // Only one slave sits on this bus
   assign hready = hreadyout;
 
+  // Size the queues with +define+TB_NUM_CLASSES=N, else take the design's own count
+`ifdef TB_NUM_CLASSES
+  freesia_tm #(
+    .NUM_CLASSES(`TB_NUM_CLASSES)
+  ) dut (
+`else
   freesia_tm dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .rx0_valid(rx_valid[0]),

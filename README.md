@@ -146,6 +146,7 @@ protocol models.
 | `make mutants` | 50 mutants drawn by `signoff`, each run against the top-level bench and the SRAM-check bench | about 20 minutes on 3 cores |
 | `make coverage` | Line and branch coverage of the bench | about 2 minutes |
 | `make fourstate` | Four-state reset check in Icarus | about 2 minutes |
+| `make classes` | Every bench run with eight classes per direction (`tests/classes/run.sh`), outside CI | about 2 minutes |
 | `make units` | The unit benches of the bank, queue manager, transmit lane, control and receive lane | about 25 minutes |
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
