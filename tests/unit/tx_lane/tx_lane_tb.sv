@@ -52,10 +52,8 @@ module tx_lane_tb
 
   // Feed the lane from a scheduler
   logic init_done;
-  logic [7:0][15:0] chain_capacity;
-  logic [NUM_CLASSES-1:0][8:0] chain_share;
-  logic [NUM_CLASSES-1:0][LEN_W-1:0] chain_bucket;
   logic [NUM_CLASSES-1:0] chain_q_ready;
+  logic [NUM_CLASSES-1:0] chain_q_nonempty;
   logic [NUM_CLASSES-1:0][LEN_W-1:0] chain_q_head_len;
   logic chain_deq_valid;
   logic [2:0] chain_deq_class;
@@ -67,8 +65,12 @@ module tx_lane_tb
   logic [7:0][15:0] unit_capacity;
   logic [NUM_CLASSES-1:0][8:0] unit_share;
   logic [NUM_CLASSES-1:0][LEN_W-1:0] unit_bucket;
-  logic unit_rate_write;
+  logic unit_table_write;
+  logic [4:0] unit_table_index;
+  logic [15:0] unit_table_wdata;
+  logic [15:0] unit_table_rdata;
   logic [NUM_CLASSES-1:0] unit_q_ready;
+  logic [NUM_CLASSES-1:0] unit_q_nonempty;
   logic [NUM_CLASSES-1:0][LEN_W-1:0] unit_q_head_len;
   logic unit_lane_ready;
   logic unit_deq_valid;
@@ -119,11 +121,13 @@ module tx_lane_tb
     .init_done(init_done),
     .mod_profile(3'd0),
     .mod_change(1'b0),
-    .capacity(chain_capacity),
-    .share(chain_share),
-    .bucket(chain_bucket),
-    .rate_write(1'b0),
+    .shaper_write(1'b0),
+    .shaper_read(1'b0),
+    .shaper_index(5'd0),
+    .shaper_wdata(16'd0),
+    .shaper_rdata(),
     .q_ready(chain_q_ready),
+    .q_nonempty(chain_q_nonempty),
     .q_head_len(chain_q_head_len),
     .lane_ready(pkt_ready),
     .deq_valid(chain_deq_valid),
@@ -138,11 +142,13 @@ module tx_lane_tb
     .init_done(unit_init_done),
     .mod_profile(unit_profile),
     .mod_change(unit_change),
-    .capacity(unit_capacity),
-    .share(unit_share),
-    .bucket(unit_bucket),
-    .rate_write(unit_rate_write),
+    .shaper_write(unit_table_write),
+    .shaper_read(1'b0),
+    .shaper_index(unit_table_index),
+    .shaper_wdata(unit_table_wdata),
+    .shaper_rdata(unit_table_rdata),
     .q_ready(unit_q_ready),
+    .q_nonempty(unit_q_nonempty),
     .q_head_len(unit_q_head_len),
     .lane_ready(unit_lane_ready),
     .deq_valid(unit_deq_valid),
@@ -479,6 +485,7 @@ module tx_lane_tb
       tx_ready <= 1'b0;
       free_ready <= 1'b0;
       chain_q_ready <= '0;
+      chain_q_nonempty <= '0;
     end else begin
       // Answer reads four cycles after select
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -602,6 +609,7 @@ module tx_lane_tb
         end
       end
       chain_q_ready[0] <= (mode == MODE_CHAIN) && head_known && !(chain_deq_valid && chain_q_ready[0]) && (ready_queue.size() > 0) && (cycle + 1 >= known_cycle);
+      chain_q_nonempty[0] <= (mode == MODE_CHAIN) && (ready_queue.size() > 0);
       chain_q_head_len[0] <= (ready_queue.size() > 0) ? LEN_W'(packet_len[ready_queue[0]]) : '0;
 
       // Drive the ready inputs
@@ -665,6 +673,26 @@ module tx_lane_tb
     $display("%s: %0d words in %0d cycles (%0.1f %%)", name, words_sent - start_words, window, 100.0 * rate);
   endtask
 
+  // Write one entry through the table port: CAPACITY 0 to 7, then SHARE and BUCKET per class
+  task automatic table_write(input logic [4:0] index, input logic [15:0] value);
+    unit_table_write = 1'b1;
+    unit_table_index = index;
+    unit_table_wdata = value;
+    @(negedge clk);
+    unit_table_write = 1'b0;
+  endtask
+
+  // Load the bench's tables, each write restarting the rate update
+  task automatic table_load();
+    for (int p = 0; p < 8; p++) begin
+      table_write({2'd0, 3'(p)}, unit_capacity[p]);
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      table_write({2'd1, 3'(c)}, 16'(unit_share[c]));
+      table_write({2'd2, 3'(c)}, 16'(unit_bucket[c]));
+    end
+  endtask
+
   // Compare every class's rate
   task automatic check_rate_table(input int profile, input string name);
     int expected;
@@ -708,8 +736,14 @@ module tx_lane_tb
           end
         end
       end
+      // A class with a packet and credit holds every class below it
       for (int c = 0; c < NUM_CLASSES; c++) begin
         eligible[c] = unit_q_ready[c] && !u_scheduler.credit[c][23] && unit_lane_ready;
+        for (int h = 0; h < c; h++) begin
+          if (unit_q_nonempty[h] && !u_scheduler.credit[h][23]) begin
+            eligible[c] = 1'b0;
+          end
+        end
       end
       unit_eligible_seen <= eligible;
       if (unit_check_priority && !unit_deq_valid && (|unit_eligible_seen) && (cycle - unit_last_grant >= 3)) begin
@@ -764,9 +798,6 @@ module tx_lane_tb
       unit_bytes[c] = 0;
     end
     init_done = 1'b0;
-    chain_capacity = {8{16'd16384}};
-    chain_share = {NUM_CLASSES{9'd256}};
-    chain_bucket = {NUM_CLASSES{11'd2047}};
     chain_q_head_len = '0;
     unit_init_done = 1'b0;
     unit_profile = 3'd5;
@@ -778,14 +809,18 @@ module tx_lane_tb
       unit_share[c] = 9'(16 * (c + 1) + 3);
     end
     unit_bucket = {NUM_CLASSES{11'd2047}};
-    unit_rate_write = 1'b0;
+    unit_table_write = 1'b0;
+    unit_table_index = '0;
+    unit_table_wdata = '0;
     unit_q_ready = '0;
+    unit_q_nonempty = '0;
     unit_q_head_len = '0;
     unit_lane_ready = 1'b0;
     rst_n = 1'b0;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
+    table_load();
     init_done = 1'b1;
     repeat (20) @(negedge clk);
 
@@ -895,9 +930,7 @@ module tx_lane_tb
     $display("scheduler: rate_write");
     unit_share[3] = 9'd300;
     unit_capacity[6] = 16'd60000;
-    unit_rate_write = 1'b1;
-    @(negedge clk);
-    unit_rate_write = 1'b0;
+    table_load();
     repeat (15) @(negedge clk);
     check_rate_table(6, "rate_write");
 
@@ -907,9 +940,7 @@ module tx_lane_tb
       unit_capacity[p] = 16'd65535;
     end
     unit_share = {NUM_CLASSES{9'd256}};
-    unit_rate_write = 1'b1;
-    @(negedge clk);
-    unit_rate_write = 1'b0;
+    table_load();
     repeat (16) @(negedge clk);
     unit_check_priority = 1'b1;
     unit_lane_ready = 1'b1;
@@ -917,6 +948,7 @@ module tx_lane_tb
     unit_q_head_len[1] = 11'd16;
     for (int i = 0; i < 600; i++) begin
       unit_q_ready = NUM_CLASSES'($urandom);
+      unit_q_nonempty = unit_q_ready | NUM_CLASSES'($urandom);
       unit_lane_ready = ($urandom % 8) != 0;
       @(negedge clk);
     end
@@ -927,6 +959,7 @@ module tx_lane_tb
     unit_q_ready[1] = 1'b1;
     unit_q_ready[2] = 1'b1;
     unit_q_ready[TOP_CLASS] = 1'b1;
+    unit_q_nonempty = unit_q_ready;
     unit_lane_ready = 1'b1;
     repeat (300) @(negedge clk);
     if (unit_grants[1] < 90 || unit_grants[2] != 0 || unit_grants[TOP_CLASS] != 0) begin
@@ -934,6 +967,7 @@ module tx_lane_tb
     end
     unit_check_priority = 1'b0;
     unit_q_ready = '0;
+    unit_q_nonempty = '0;
     repeat (10) @(negedge clk);
     $display("scheduler: priority done, %0d errors so far", errors);
 
@@ -945,11 +979,13 @@ module tx_lane_tb
       end
     end
     unit_bucket[2] = 11'd100;
+    table_write(5'b10_010, 16'd100);
     repeat (2) @(negedge clk);
     if (int'(u_scheduler.credit[2]) != 100 * 4096) begin
       fail($sformatf("credit[2] = %0d after a smaller bucket", u_scheduler.credit[2]));
     end
     unit_bucket[2] = 11'd2047;
+    table_write(5'b10_010, 16'd2047);
 
     // Measure two shaped classes
     $display("scheduler: shaper rates");
@@ -960,13 +996,12 @@ module tx_lane_tb
     unit_share[1] = 9'd32;
     unit_share[TOP_CLASS] = 9'd128;
     unit_bucket = {NUM_CLASSES{11'd200}};
-    unit_rate_write = 1'b1;
-    @(negedge clk);
-    unit_rate_write = 1'b0;
+    table_load();
     unit_q_head_len = {NUM_CLASSES{11'd100}};
     unit_q_ready = '0;
     unit_q_ready[1] = 1'b1;
     unit_q_ready[TOP_CLASS] = 1'b1;
+    unit_q_nonempty = unit_q_ready;
     repeat (2000) @(negedge clk);
     for (int c = 0; c < NUM_CLASSES; c++) begin
       unit_bytes[c] = 0;
@@ -977,6 +1012,7 @@ module tx_lane_tb
       fail("shaper rate off by more than 3 %");
     end
     unit_q_ready = '0;
+    unit_q_nonempty = '0;
 
     repeat (20) @(negedge clk);
     if (errors == 0) begin
