@@ -21,8 +21,8 @@ scan shift this is judged again only once ``hresetn`` has been low, since
 shift leaves chain data in the AHB slave's state. Each run
 is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 In ``strict`` and ``shapers``, ``+case=NAME`` runs one case alone
-(``backlog``, ``load``, ``init_rate``, ``init_strobe``, ``train``,
-``train2`` to ``train7`` and ``write``).
+(``backlog``, ``load``, ``init_rate``, ``init_strobe``, ``rates``,
+``train``, ``train2`` to ``train7`` and ``write``).
 
 Note that ``tx<d>_bytes`` and ``tx<d>_error`` are judged only on the last
 word of a packet. On the other words they are not covered yet.
@@ -182,7 +182,9 @@ word of a packet. On the other words they are not covered yet.
        exactly one per direction may start in the 1,500 cycles after the
        pass. Again with a strobe to profile 3 at 1/16 byte a cycle during
        the pass, where exactly one may start in the first 600 cycles and a
-       second within 1,500. Then the last class of direction 2 is
+       second within 1,500. Each class in turn is then shaped on every
+       direction at an odd share from 37 to 63 of 16384 with a 128-byte
+       bucket and measured as in ``priority``. Then the last class of direction 2 is
        backlogged at line rate with a 64-byte bucket and stopped by a strobe
        to profile 2 (CAPACITY 0). For each strobe spacing from 2 to
        ``NUM_CLASSES - 1`` cycles, a 3,000-cycle train alternating the open

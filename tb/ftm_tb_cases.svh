@@ -964,3 +964,29 @@
     cycles(3600);
     check_rate(dir, top, 2048, 64, {what, ", write after the strobes"});
   endtask
+
+  // Shape each class in turn on every direction and measure its rate
+  // Every share is odd, so each rate is an odd multiple of 1/64 byte a cycle
+  // and uses the low credit bits, and the directions run at different rates.
+  task automatic class_rates(input string what);
+    int share;
+    for (int c = 0; c < model.num_classes; c++) begin
+      for (int d = 0; d < 4; d++) begin
+        reg_write(A_SHARE + 16'(4 * (8 * d + c)), 32'(37 + 4 * d + 2 * c));
+      end
+      reg_write(A_BUCKET + 16'(4 * c), 32'd128);
+      lanes_stats_clear();
+      for (int d = 0; d < 4; d++) begin
+        for (int k = 0; k < 28; k++) begin
+          send(d, build_packet(d, 64, route_header(d, pcp_for_class(c))));
+        end
+      end
+      wait_delivered(6000, what);
+      for (int d = 0; d < 4; d++) begin
+        share = 37 + 4 * d + 2 * c;
+        check_rate(d, c, ftm_shaper_model::rate_of(16384, share), 128, $sformatf("%s, share %0d of 16384", what, share));
+        reg_write(A_SHARE + 16'(4 * (8 * d + c)), 32'd256);
+      end
+      reg_write(A_BUCKET + 16'(4 * c), 32'd2047);
+    end
+  endtask

@@ -1524,6 +1524,9 @@
     if (case_on("init_strobe")) begin
       init_credit(1'b1, "strobe to a slow profile during the pass");
     end
+    if (case_on("rates")) begin
+      class_rates("every class shaped on every direction");
+    end
 
     // Backlog the top class on direction 2 with every profile but 2 open
     top = model.num_classes - 1;
