@@ -141,11 +141,12 @@ protocol models.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make -j3 ci` | The test command of every landing (`.ci/run` calls it): lock, design and bench, mutants, coverage, the four-state check, the flow through placement with the scan chains, `signoff run --early` on the placed database and the floorplan and scan check, and the hold-share script on its small cases | see `runs/ci.rst` |
+| `make -j3 ci` | The test command of every landing (`.ci/run` calls it): lock, design and bench, every bench run at eight classes, mutants, coverage, the four-state check, the flow through placement with the scan chains, `signoff run --early` on the placed database and the floorplan and scan check, and the hold-share script on its small cases | see `runs/ci.rst` |
 | `make bench` | Every bench run on the RTL through `signoff` | about 1.5 minutes |
 | `make mutants` | 50 mutants drawn by `signoff`, each run against the top-level bench and the SRAM-check bench | about 20 minutes on 3 cores |
 | `make coverage` | Line and branch coverage of the bench | about 2 minutes |
 | `make fourstate` | Four-state reset check in Icarus | about 2 minutes |
+| `make classes` | Every bench run with eight classes per direction (`tests/classes/run.sh`) | about 2 minutes |
 | `make units` | The unit benches of the bank, queue manager, transmit lane, control and receive lane | about 25 minutes |
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
