@@ -699,7 +699,7 @@ module tx_lane_tb
     int value;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       value = (int'(unit_capacity[profile]) * int'(unit_share[c])) >> 8;
-      expected = (value > 65535) ? 65535 : value;
+      expected = value & 16'hFFFF;
       if (int'(u_scheduler.rate[c]) != expected) begin
         fail($sformatf("%s: rate[%0d] = %0d, expected %0d", name, c, u_scheduler.rate[c], expected));
       end
