@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 export TMPDIR ?= /tmp
 
-.PHONY: model bench mutants coverage fourstate units synth floorplan place cts route final eco eco-view eco-timing \
+.PHONY: model bench mutants coverage fourstate units rates synth floorplan place cts route final eco eco-view eco-timing \
 	early check-floorplan ci power-taps scan-chains scan-sim clock-report hold-share hold-share-cases \
 	utilisation ir-shift handoff pictures signoff restore-mtimes clean
 
@@ -43,6 +43,10 @@ units:
 	bash tests/unit/tx_lane/run.sh build/unit/tx_lane
 	bash tests/unit/control/run.sh build/unit/control
 	bash tests/unit/rx_lane/run.sh build/unit/rx_lane
+
+# Measure the receive input rate and the enqueue delays on the whole design (about a minute)
+rates:
+	bash tests/rates/run.sh build/rates
 
 # Date every tracked file by its last commit, so that a fresh checkout keeps the saved stages in build/
 restore-mtimes:
@@ -208,4 +212,4 @@ signoff: final
 	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow build/fourstate build/unit build/model build/scan
+	rm -rf build/signoff build/flow build/fourstate build/unit build/rates build/model build/scan
