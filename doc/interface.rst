@@ -487,6 +487,12 @@ Requests that meet
      - One is accepted per cycle, in round-robin order over the lanes, and
        the other waits. Both packets are queued, in the order accepted, and
        that order is free
+   * - Packets of one queue from different lanes
+     - They join in the order their enqueues are accepted. While the
+       pending-link table has room, a lane offers its enqueue 7 to 19
+       cycles after its eop word is taken, and the offer is accepted 2 to 4
+       cycles later (``make rates``, commit ``227def4``). Packets whose eop
+       words are more than 14 cycles apart therefore join in eop order
    * - An enqueue and a dequeue of one queue in one cycle
      - The dequeue takes effect first. A packet that joins a queue in the
        cycle its last packet leaves finds the queue empty and becomes its

@@ -412,9 +412,10 @@ Receive rate
 A receive lane packs words into beats in a pool of seven beat entries and
 keeps one finished packet while the next one arrives. It takes one word
 every cycle with 64-byte packets without end. At other lengths a cell must
-wait for its bank-0 slot, and the receive lane's unit testbench
-(``tests/unit/rx_lane``) measured these input rates, each with
-``rx<d>_valid`` always high.
+wait for its bank-0 slot. ``make rates`` (``tests/rates``) measured these
+input rates at the block's ports on commit ``227def4``, with
+``rx<d>_valid`` always high and ``tx<d>_ready`` high, on one lane and on
+all four at once.
 
 .. list-table::
    :header-rows: 1
@@ -424,13 +425,17 @@ wait for its bank-0 slot, and the receive lane's unit testbench
    * - 64
      - 100%
    * - 65 to 68
-     - 96.6%
+     - 94.4% (17 words in 18 cycles), the lowest measured
+   * - 69, 72
+     - 96.4%
    * - 73 to 76
-     - 95.0%, the lowest measured
+     - 95.0%
+   * - 80
+     - 97.2%
    * - 1,999 to 2,000
-     - 97.9%
+     - 97.7%
    * - mixed, 64 to 260
-     - 98.5%
+     - 98.6% on one lane, 98.5% on the slowest of four
 
 Every length is above the 2.5 Gb/s of the fastest radio link (78% of one
 word per cycle).
