@@ -149,6 +149,8 @@ protocol models.
 | `make classes` | Every bench run with eight classes per direction (`tests/classes/run.sh`) | about 2 minutes |
 | `make units` | The unit benches of the bank, queue manager, transmit lane, control and receive lane | about 25 minutes |
 | `make model` | Both Murphi models, outside CI | about 5 minutes |
+| `make rates` | The receive input rate by packet length and the enqueue delays of the whole design (`tests/rates`), outside CI | about 1 minute |
+| `make hold-share-cases` | The hold-share script on three small databases, two of them over the 10% bar (`tests/cases/hold`) | seconds |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
 | `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco1`; `signoff` extracts `eco1` (`build/signoff/extract-eco1`) and a second round repairs it on its own parasitics as the variant `eco`, which `signoff` judges by default. Each round estimates the nets that it adds and buffers what `repair_design` leaves over a limit (`ECO_ESTIMATE=1`, the default; runs/025) | about 95 minutes of flow, 25 minutes of extraction after the flow and after the first round, about 60 minutes for the first round and 143 for the second (its setup repair about 90), on 12 threads (runs/024, runs/026, runs/027) |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
