@@ -320,12 +320,38 @@ foreach group {0 1 2 3} {
       error "scan: chain [expr {4 * $group + $band}] has fewer than two core flops"
     }
     set order [serpentine $core_flops]
+
+    # Keep the end off a synchroniser's first stage
+    # The fabric run goes in before the last core flop, so the end stays where this puts it.
+    set tail [expr {[llength $order] - 1}]
+    for {set position $tail} {[first_stage [lindex $order $position 0]]} {incr position -1} {}
+    if {$position != $tail} {
+      set order [linsert [lreplace $order $position $position] end [lindex $order $position]]
+    }
+
     if {[llength $fabric_flops] > 0} {
       set fabric_order [serpentine $fabric_flops]
+
+      # Keep a synchroniser's first stage off the end of the fabric run
+      # The flop before a change of domain drives the lockup latch's data pin, which is no scan pin,
+      # so a first stage there would feed a second load beside its second stage.
+      set tail [expr {[llength $fabric_order] - 1}]
+      for {set position $tail} {$position >= 0 && [first_stage [lindex $fabric_order $position 0]]} {incr position -1} {}
+      if {$position < 0} {
+        error "scan: chain [expr {4 * $group + $band}] has only synchroniser first stages in the fabric domain"
+      }
+      if {$position != $tail} {
+        set fabric_order [linsert [lreplace $fabric_order $position $position] end [lindex $fabric_order $position]]
+      }
+
+      # Join the fabric run after the nearest core flop that is no first stage
       lassign [lrange [lindex $fabric_order 0] 2 3] x y
-      set nearest 1
+      set nearest 0
       set best Inf
       for {set position 1} {$position < [llength $order]} {incr position} {
+        if {[first_stage [lindex $order [expr {$position - 1}] 0]]} {
+          continue
+        }
         lassign [lrange [lindex $order $position] 2 3] core_x core_y
         set distance [expr {abs($core_x - $x) + abs($core_y - $y)}]
         if {$distance < $best} {
@@ -333,15 +359,12 @@ foreach group {0 1 2 3} {
           set nearest $position
         }
       }
+      if {$nearest == 0} {
+        error "scan: chain [expr {4 * $group + $band}] has no core flop to join its fabric run after"
+      }
       set order [linsert $order $nearest {*}$fabric_order]
     }
 
-    # Keep the end off a synchroniser's first stage
-    set tail [expr {[llength $order] - 1}]
-    for {set position $tail} {[first_stage [lindex $order $position 0]] || [lindex $order $position 1] ne "core"} {incr position -1} {}
-    if {$position != $tail} {
-      set order [linsert [lreplace $order $position $position] end [lindex $order $position]]
-    }
     lappend chains [lmap flop $order {lrange $flop 0 1}]
   }
 }
