@@ -367,7 +367,10 @@ constraints time it against its 12.5 ns budget on ``test_clk`` with the
 pin changing, at every corner, to the scan flops' enables, the synthesis
 gates' test enables and the group gates' enables. The layout of record
 (run 027) was built and signed off before that constraint, so its
-``scan_en`` paths have not been timed, and no figure is given for them.
+``scan_en`` paths have not been timed. On the first-round layout of the
+repaired RTL (run 028), sign-off's capture timing meets all 28,452 of
+them, with 5.164 ns of setup slack at the slow corner and 0.466 ns of
+hold slack at the fast corner.
 
 On the layout of record, 39 setup endpoints fail at the slow corner in
 ``func`` (run 027), and none of their worst paths starts at an input port,

@@ -119,3 +119,108 @@ of this before its setup repair:
     repair_modes: 1093 hold buffers, 571 of them new, 0.67% of cell area
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
+
+Sign-off of the first round
+---------------------------
+
+One ``signoff run signoff/freesia_tm.toml -D variant=eco1 --out
+build/signoff/extract-eco1 -j 8`` on the checkout of ``77894fe`` judged
+``eco1`` in place of the plain extraction that ``make final`` runs before
+the second round. It started at 21:24, and its IR check was still running
+95 minutes later, when this was recorded. Its bench, mutant and coverage
+checks ran
+the bench of ``77894fe``, before the runs ``strict`` and ``shapers``.
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  bench        15 of 15 items passed, 95 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  coverage     3 of 3 items passed, 315 s
+    PASS  antenna      1 of 1 items passed, 352 s
+    FAIL  crossings    9 of 10 items passed, 355 s
+    PASS  gatesim      20 of 20 items passed, 948 s
+    PASS  grid         7 of 7 items passed, 1486 s
+    PASS  mutants      2 of 2 items passed, 1497 s
+    PASS  rtl          7 of 7 items passed, 2080 s
+    PASS  lvs          11 of 11 items passed, 2739 s
+    PASS  placement    3 of 3 items passed, 2751 s
+    PASS  macros       11 of 11 items passed, 3075 s
+    PASS  drc          3 of 3 items passed, 3923 s
+    PASS  power        5 of 5 items passed, 3951 s
+    PASS  parasitics   3 of 3 items passed, 4182 s
+    OPEN  electrical   16 of 28 items passed, 4184 s
+    PASS  corners      15 of 15 items passed, 4212 s
+    OPEN  slack        54 of 57 items passed, 4213 s
+
+Sign-off's timing by scene, from its ``sta.tsv`` files (worst slack in ns,
+failing endpoints):
+
+.. code-block:: text
+
+    func     slow  setup -1.247 (264 of 72,635, TNS -83.2)  u_init.init_req[605] -> u_scrubber.request_valid[2]
+    func     slow  hold   0.059                             fast: hold -0.033 (2 of 51,147)  g_bank[4] data_wdata[4] -> A_DIN[4]
+    func     typ   setup  1.661                             hold  0.008
+    shift    slow  setup  5.902                             hold  0.111
+    shift    fast  setup  8.098                             hold -0.091 (21 of 50,601)  rx3_data[14] -> g_dir[3].u_rx_lane.held[58]
+    capture  slow  setup  5.164                             hold  0.111
+    capture  fast  setup  8.863                             hold  0.015
+    scan_en  capture, 28,452 endpoints: setup 5.164 slow, 7.507 typical, 8.863 fast (u_test_ctrl.g_group[3].u_core_gate GATE);
+             hold 1.337 slow, 0.776 typical, 0.466 fast (SCE pins)
+
+``electrical`` misses 10 capacitance limits at the slow corner (worst
+``fanout62680/X`` 383.8 fF against 300, a fanout buffer of the round) and 2
+slew limits (``g_bank[1].u_bank.issue_tag[1]`` 2.546 ns against 2.507).
+
+The ECO session read func setup -0.839 ns where sign-off reads -1.247 ns,
+and it met shift hold on the inputs where sign-off finds 21 endpoints
+behind ``rx3_data`` at -0.091 ns. With ``HOLD_KEEP_INPUTS=1`` the hold
+repair left the input nets alone, and the miss now sits behind them at
+other registers of receive lane 3; whether the session's view of those
+nets differs from sign-off's, as runs/027 found for ``rx3_error``, was not
+traced. The second round, which repairs on ``eco1``'s own extraction, did
+not run.
+
+``crossings`` fails on one item: chain 2's fabric run ended on
+``u_ahb_bridge.u_irq_sync.first``, so the synchroniser's first stage fed
+the lockup latch's data pin beside its second stage. ``flow/scan.tcl`` now
+keeps first stages off the flop before a lockup latch; on a placement of
+that commit (``make place``, 4 threads) none of the six lockup latches is
+driven by a first stage, but no layout has been built with it.
+
+The project's own scripts on ``eco1``, with sign-off's extraction where
+they read one:
+
+.. code-block:: text
+
+    scan_chains: lengths 1370 to 1372, group counts 5485, 5483, 5485, 5484, 0 scan flops on no chain
+    scan_chains: PASS
+    SCAN PASS: 16 chains
+    hold_share: PASS func 0.67% (1093 hold cells, 0 of them hold_mend, 17848 of 2668590 um2)
+    hold_share: PASS shift 0.67% (1093 hold cells, 0 of them hold_mend, 17848 of 2668590 um2)
+    hold_share: PASS capture 0.67% (1093 hold cells, 0 of them hold_mend, 17848 of 2668590 um2)
+    utilisation: PASS 51.96% (133681 cells 2668590 um2, 16 macros 2748959 um2, core 10426918 um2), target 52.0% +- 1.0
+    clock_report: FAIL func slow  clk        domain    21776 pins, insertion 2.793-3.366 ns, skew 0.573 ns
+    clock_report: PASS func fast  clk        domain    21776 pins, insertion 1.226-1.521 ns, skew 0.295 ns
+    clock_report: FAIL shift slow  shift_clk1 group 1    5487 pins, insertion 4.331-4.744 ns, skew 0.413 ns
+    clock_report: FAIL capture slow  test_clk   domain    21965 pins, insertion 2.633-4.744 ns, skew 2.111 ns
+
+Every group's skew is met (0.400 to 0.498 ns slow). Insertion misses the
+3.0 ns limit as in runs/027, and the test clock's domain figures count the
+phase counter and the group gates, clocked ahead of the registers by
+design. ``runs/028-eco1.png`` shows this layout by unit
+(``scripts/layout_picture.py``).
+
+Not run
+-------
+
+The second ECO round, ``make handoff``, ``make signoff --record`` and the
+shift-workload IR on this layout did not run, so
+``views/``, ``doc/scan_chains.rst``, ``runs/signoff.csv`` and the pictures
+of the README stay runs/027's. The build folder of /work/rel holds
+``base``, ``eco1`` and sign-off's extraction of ``eco1``, from which
+``make final`` continues with the second round, but ``flow/scan.tcl``
+changed since, so a layout with the scan repair starts again at placement.

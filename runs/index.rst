@@ -1,9 +1,9 @@
 Freesia-TM runs
 ===============
 
-The RTL is frozen at commit ``0af782e``: the fourth placement and every
-later run use it, and a later RTL change needs a reason from a report, a
-review or a failing test, named in the record of the run that follows it.
+The RTL was frozen at commit ``0af782e`` from the fourth placement to
+runs/027. Commit ``e4eead4`` changed it for three scheduler faults, each
+with a failing bench run, and runs/028 is the first run of that RTL.
 
 One row for each run that decided something. Timing is at the slow corner
 with ideal clocks before the clock tree. Area is standard-cell area without
@@ -189,6 +189,15 @@ the SRAMs (2.75 mm2).
      - 0
      - 0 (3 of 3 rules), LVS 11 of 11
      - 2.65 (cell area, 51.78% utilisation)
+   * - `Scheduler repair and scan-enable timing <028-scheduler-repair.rst>`_
+     - ``e4eead4``, flow and first ECO round of ``77894fe``; variant ``eco1``
+     - GDS after the first ECO round; one ``signoff run`` without ``--record`` (not ended when recorded; crossings fails, slack and electrical open)
+     - -1.247 (sign-off, func slow; ECO session -0.839)
+     - -83.2 (264 endpoints)
+     - -0.091 (shift, fast, from ``rx3_data``)
+     - 0
+     - 0 (3 of 3 rules), LVS 11 of 11
+     - 2.67 (cell area, 51.96% utilisation)
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Grid margin and supply taps <021-grid-margin.rst>`_, `Timing view of the ECO session <022-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures

@@ -23,38 +23,47 @@ clock trees and `runs/ir.png` the IR drop map.
 
 ## Targets and results
 
-Figures come from the RTL of commit `0af782e` (frozen, see below) and the
-runs named in each row. The routed figures come from the layout of record,
-[runs/027](runs/027-every-endpoint.rst): `make final` (flow, base and first
-ECO round of runs/026 from a clean checkout of `9216dcd` and `602bb54`,
-second round of `490b140`), judged by one `make signoff
-SIGNOFF_FLAGS=--record` on commit `ee5b040`, whose own scripts also ran
-beside it (see the record). Rows that name an older run were not measured
-again.
+The RTL is that of commit `e4eead4`, which repaired three faults of the
+scheduler (strict priority while a higher class waits on its head, credits
+during the initialisation pass, strobe trains). The bench rows come from
+it. The layout of record is still
+[runs/027](runs/027-every-endpoint.rst), built from the RTL of `0af782e`
+before that repair: `make final` (flow, base and first ECO round of
+runs/026 from clean checkouts of `9216dcd` and `602bb54`, second round of
+`490b140`), judged by one `make signoff SIGNOFF_FLAGS=--record` on commit
+`ee5b040`. The repaired RTL has been laid out through the first ECO round
+only, in [runs/028](runs/028-scheduler-repair.rst) (clean clone of
+`77894fe`), and that layout was judged by one `signoff run` without
+`--record`; its figures are in the last column. Rows that name an older
+run were not measured again.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
-| Every bench run passes, on RTL and netlists | 10 of 10 runs, 15 of 15 items; `gatesim` 20 of 20 on the synthesised and the final netlist | [runs/027](runs/027-every-endpoint.rst) |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | `make mutants`, [runs/013](runs/013-mutant-survivors.rst) |
-| Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | `make coverage` |
-| No control output unknown after reset | 0 of 1,489 cycles | `make fourstate`, [runs/027](runs/027-every-endpoint.rst) |
-| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | [runs/027](runs/027-every-endpoint.rst) |
-| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | [runs/027](runs/027-every-endpoint.rst) |
-| Utilisation 52% | 51.78% routed, against 52% +- 1 | [runs/027](runs/027-every-endpoint.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -0.350 ns at the slow corner (39 endpoints, TNS -4.49 ns; runs/026 -0.645 ns on 175); shift hold -0.143 ns slow, -0.101 ns typical and -0.131 ns fast (up to 4 endpoints, from the input `rx3_error`); every other scene met | [runs/027](runs/027-every-endpoint.rst) |
-| 16 scan chains within 10%, groups within 10%, lockup latches | 1,370 to 1,371 flops, groups 5,481 to 5,482, 4 lockup latches; shift simulation of every chain passes on the final netlist | [runs/027](runs/027-every-endpoint.rst), `doc/scan_chains.rst` |
-| Clock insertion at most 3.0 ns | missed: `clk` 3.041 to 3.521 ns at the slow corner, 1.343 to 1.652 ns fast; `hclk` 1.287 to 1.457 ns; shift groups 3.635 to 4.116 ns slow (`make clock-report`) | [runs/027](runs/027-every-endpoint.rst) |
-| Skew 0.6 ns per domain and shift group | `clk` groups 0.400 to 0.465 ns and the domain 0.481 ns at the slow corner (0.309 ns fast); `hclk` 0.170 ns; every shift group 0.400 to 0.465 ns slow (group 0 was 1.273 ns in runs/024); the test clock's domain in capture reads 1.452 ns slow because it counts the phase counter, clocked 0.5 ns ahead by design | [runs/027](runs/027-every-endpoint.rst) |
-| Hold buffers under 10% of cell area in every mode | 0.61% (989 buffers) | [runs/027](runs/027-every-endpoint.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.97% on VDD and 0.93% on VSS (156.5 mW, from the IR tool's logs); shift: `ir-shift` passes, 0.23% at 38.3 mW | [runs/027](runs/027-every-endpoint.rst) |
-| DRC and LVS clean | `drc` 3 of 3 items (the kit's extra rules and density not run), `lvs` 11 of 11 items | [runs/027](runs/027-every-endpoint.rst) |
+| Target (specification) | Layout of record, runs/027 (RTL `0af782e`), or the bench | runs/028, repaired RTL, first ECO round only | Run |
+|---|---|---|---|
+| Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | | `make bench`, run `test=workload` |
+| Every bench run passes, on RTL and netlists | 12 of 12 runs and 17 of 17 items on `e4eead4`'s RTL; every run also at eight classes (`make classes`); `gatesim` 20 of 20 on runs/027's netlists | `gatesim` 20 of 20 on the synthesised and the `eco1` netlist, with the bench of `77894fe` | `make bench`, [runs/028](runs/028-scheduler-repair.rst), [runs/027](runs/027-every-endpoint.rst) |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | | `make mutants` on `603b0cb`, [runs/028](runs/028-scheduler-repair.rst) |
+| Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | | `make coverage` on `603b0cb` |
+| No control output unknown after reset | 0 of 1,489 cycles on `e4eead4`'s RTL | | `make fourstate` |
+| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | the size check passes | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | the same die | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| Utilisation 52% | 51.78% routed, against 52% +- 1 | 51.96% (own script, first round) | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -0.350 ns at the slow corner (39 endpoints, TNS -4.49 ns); shift hold -0.143 ns slow, -0.101 ns typical and -0.131 ns fast (up to 4 endpoints, from the input `rx3_error`); every other scene met | missed on sign-off's extraction: func setup -1.247 ns at the slow corner (264 of 72,635 endpoints, TNS -83.2 ns; the ECO session read -0.839 ns), worst `u_init.init_req` to `u_scrubber.request_valid`; shift hold -0.091 ns at the fast corner (21 endpoints, from the inputs `rx3_data`); func hold -0.033 ns at the fast corner (2 SRAM data inputs); every capture scene met; one round only, so the second round's repair is missing | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| `scan_en` 12.5 ns in on `test_clk`, minimum 0, in capture at the slow and fast corners | not timed: runs/027's constraints held `scan_en` by case analysis in every mode | met: setup 5.164 ns slow and 8.863 ns fast (worst at a group gate's enable), hold 1.337 ns slow and 0.466 ns fast (worst at an `SCE` pin), 28,452 endpoints, sign-off's timing of capture | [runs/028](runs/028-scheduler-repair.rst) |
+| 16 scan chains within 10%, groups within 10%, lockup latches | 1,370 to 1,371 flops, groups 5,481 to 5,482, 4 lockup latches; shift simulation of every chain passes on the final netlist | 16 chains of 1,370 to 1,372 flops, groups 5,483 to 5,485, 6 lockup latches; shift simulation of every chain passes on the eco1 netlist | [runs/027](runs/027-every-endpoint.rst), `doc/scan_chains.rst` (runs/027's) |
+| Clock insertion at most 3.0 ns | missed: `clk` 3.041 to 3.521 ns at the slow corner, 1.343 to 1.652 ns fast; `hclk` 1.287 to 1.457 ns; shift groups 3.635 to 4.116 ns slow (`make clock-report`) | missed: `clk` 2.793 to 3.366 ns at the slow corner, 1.226 to 1.521 ns fast; `hclk` 1.259 to 1.409 ns; shift groups 4.170 to 4.744 ns slow (`clock_report.tcl` on the eco1 extraction) | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| Skew 0.6 ns per domain and shift group | `clk` groups 0.400 to 0.465 ns and the domain 0.481 ns at the slow corner (0.309 ns fast); `hclk` 0.170 ns; every shift group 0.400 to 0.465 ns slow; the test clock's domain in capture reads 1.452 ns slow because it counts the phase counter, clocked 0.5 ns ahead by design | `clk` groups 0.400 to 0.498 ns and the domain 0.573 ns at the slow corner (0.295 ns fast); `hclk` 0.150 ns; every shift group 0.400 to 0.498 ns slow; the test clock's domain figures in shift and capture count the phase counter and the group gates | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| Hold buffers under 10% of cell area in every mode | 0.61% (989 buffers), counted by the script before it counted the `hold_mend` cells | 0.67% in every mode (1,093 cells, none of them `hold_mend`), by the script that counts both names | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.97% on VDD and 0.93% on VSS (156.5 mW, from the IR tool's logs); shift: `ir-shift` passes, 0.23% at 38.3 mW | not yet judged: the IR check was still running when this was recorded | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| DRC and LVS clean | `drc` 3 of 3 items (the kit's extra rules and density not run), `lvs` 11 of 11 items | `drc` 3 of 3, `lvs` 11 of 11, `antenna` passes | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
 
 ## Status
 
-The RTL is frozen at commit `0af782e`. From here an RTL change needs a
-reason from a report, a review or a failing test, and the runs/ record that
-follows names it. None has been made since.
+The RTL was frozen at commit `0af782e` and changed at `e4eead4` for the
+three scheduler faults that [runs/028](runs/028-scheduler-repair.rst)
+describes, each with a bench run that fails on the RTL before it (`strict`
+and `shapers`). The same run times `scan_en` in capture, makes the
+hold-share script count the ECO's `hold_mend` cells, and keeps input nets
+out of the ECO's hold repair by default.
 
 Closed: the specification and interface (`doc/`), the two Murphi models of
 the buffer protocol, the full RTL at full size, the self-checking testbench
@@ -64,54 +73,69 @@ and clock scripts, placed timing in every mode within 5% of each period,
 the scan chains, the hold-buffer share, power and IR drop for both
 workloads (runs/008).
 
-The layout of record is [runs/027](runs/027-every-endpoint.rst). `make
-final` builds it from a clean checkout: the flow routes the variant `base`
-with the clock structure of [runs/023](runs/023-clock-structure.rst), the
-scan-enable tree and the 4 um TopMetal2 straps; `signoff` extracts it, and
-the ECO stage repairs it in two rounds, each on the extraction of the
-layout before it (`eco1`, then `eco`). Each round drives the slowest gate
-copies through a buffer, balances the trees and the fabric's test-clock
-delay on the extraction, estimates the nets that its repair adds, and
-repairs every mode; the second round repairs setup at every failing
-endpoint. The flow, `base` and `eco1` are runs/026's; runs/027 ran the
-second round again. The views in `views/` and the pictures of `runs/` are
-this layout's.
+The layout of record is [runs/027](runs/027-every-endpoint.rst), of the
+RTL before the repair. `make final` builds a layout from a clean checkout:
+the flow routes the variant `base` with the clock structure of
+[runs/023](runs/023-clock-structure.rst), the scan-enable tree and the 4
+um TopMetal2 straps; `signoff` extracts it, and the ECO stage repairs it in
+two rounds, each on the extraction of the layout before it (`eco1`, then
+`eco`). Each round drives the slowest gate copies through a buffer,
+balances the trees and the fabric's test-clock delay on the extraction,
+estimates the nets that its repair adds, and repairs every mode; the
+second round repairs setup at every failing endpoint. The views in
+`views/`, the chain description and the pictures of `runs/` are runs/027's.
 
-One `make signoff SIGNOFF_FLAGS=--record` on it gave SIGNOFF OPEN: 28
-checks pass, among them `rebuilt`, `clocks`, `antenna`, `gatesim`, `lvs`,
-`drc`, `ir`, `routing` and `goals`, and `slack` and `electrical` are open
-with their rows in `signoff/pending`. `runs/signoff.csv` is this run's
-record. Of the project's own scripts the four-state run, the chain
+One `make signoff SIGNOFF_FLAGS=--record` on runs/027 gave SIGNOFF OPEN:
+28 checks pass, among them `rebuilt`, `clocks`, `antenna`, `gatesim`,
+`lvs`, `drc`, `ir`, `routing` and `goals`, and `slack` and `electrical`
+are open with their rows in `signoff/pending`. `runs/signoff.csv` is that
+run's record. Of the project's own scripts the four-state run, the chain
 description and shift simulation of all 16 chains, the hold-buffer share
 and the utilisation pass, and the clock report fails on insertion.
 
-Open on this layout, each with a row in `signoff/pending` or the own
-script's miss:
+Run 028 laid out the repaired RTL through the first ECO round (`eco1`)
+and judged it with one `signoff run` without `--record` (it had not ended when this was recorded, with its IR check still running; of the checks that had ended, `crossings` fails, `slack` and `electrical` fail on items that the pending rows of runs/027 cover, and the rest pass). `lvs`,
+`drc`, `antenna`, `gatesim`, `equiv`, `grid`, `corners`, `power` and the
+other layout checks pass. `crossings` fails once: a scan chain ran from a
+synchroniser's first stage into a lockup latch, which `flow/scan.tcl` now
+avoids (checked on a placement only). Functional setup misses by 1.247 ns
+(264 endpoints), shift hold by 0.091 ns at the fast corner on inputs of
+receive lane 3, and 10 capacitance and 2 slew limits are missed, as the
+second round that would repair them has not run. Every `scan_en` path in
+capture is met. Of the own scripts on it, the chain description and shift
+simulation of all 16 chains, the hold-buffer share (0.67% in every mode)
+and the utilisation pass, and the clock report fails on insertion.
 
-- `slack`: functional setup misses by 0.350 ns at the slow corner (39
-  endpoints, TNS -4.49 ns), on the register read path from the bus
-  bridge's `reg_addr` to `u_regs.reg_rdata`, where placement buffers
+Open, each with a row in `signoff/pending` or the own script's miss:
+
+- The repaired RTL has no layout of record yet: its second ECO round,
+  hand-off views and `make signoff --record` have not run. Until they do,
+  `views/`, `doc/scan_chains.rst` and the pictures are of the RTL before
+  the repair.
+- `slack` on runs/027: functional setup misses by 0.350 ns at the slow
+  corner (39 endpoints, TNS -4.49 ns), on the register read path from the
+  bus bridge's `reg_addr` to `u_regs.reg_rdata`, where placement buffers
   `sg13g2_buf_2` drive 596 and 287 fF at 1.5 ns of slew, on the link
   table's `valid` to the receive lanes and the queue manager, the
   initialiser's `init_req` to the banks and the enables of gate copies
   from `u_regs.diag_bank`. Shift hold misses by 0.143 ns at the slow
   corner (0.101 typical, 0.131 fast) on up to four endpoints from the
-  input `rx3_error`. runs/027 traced it: the ECO session timed the input's
-  net on the placement estimate (215 fF against 107 fF extracted) once its
-  hold repair had edited it, and so read the miss as met.
-  `HOLD_KEEP_INPUTS=1` keeps the input nets out of the hold repair and
-  mends such a miss at its capture end in the trace session; it is off by
-  default until a build of record uses it.
-- `electrical`: one capacitance miss at the slow corner, the fanout repair
-  buffer `fanout62832` (`sg13g2_buf_1`) at 306.6 fF against 300 fF, whose
-  routed load lies more than the 25% margin above its estimate.
+  input `rx3_error`; runs/027 traced it to the ECO session's estimate of
+  the input's net, and `HOLD_KEEP_INPUTS=1`, now the default, kept every
+  input net out of runs/028's hold repair.
+- `electrical` on runs/027: one capacitance miss at the slow corner, the
+  fanout repair buffer `fanout62832` (`sg13g2_buf_1`) at 306.6 fF against
+  300 fF.
 - Clock report: `clk` insertion up to 3.521 ns and the test clock's up to
-  4.116 ns at the slow corner, against 3.0 ns; every group's skew is met.
-  Four tree designs (runs/020, runs/023, runs/024, runs/026) missed
-  insertion.
-- Four mutant survivors change no port and no SRAM pin in any run;
-  runs/013 gives each reason, and whether the link table's entry 7 can be
-  reached is not proved.
+  4.116 ns at the slow corner on runs/027, against 3.0 ns; every group's
+  skew is met. Five tree designs (runs/020, runs/023, runs/024, runs/026,
+  runs/028) missed insertion.
+- The placement leaves weak cells on long nets: on runs/028's `base` the
+  worst functional path ran through a `sg13g2_nor4_1` at 2.3 ns of slew.
+  A tighter slew bound in the flow's electrical repair has not been tried.
+- Mutant survivors change no port and no SRAM pin; runs/013 and runs/028
+  give each reason, and whether the link table's entry 7 can be reached is
+  not proved.
 
 Earlier layouts of record: [runs/026](runs/026-two-rounds.rst) (second
 ECO round on the worst tenth of the failing endpoints: func setup -0.645
@@ -129,6 +153,9 @@ The design is not signed off. Release 1.0 (tag `1.0`) is runs/024's
 layout with its views and figures; `signoff run --release` on it gave
 SIGNOFF FAIL on `slack`, `clocks` and `electrical`. No later release has
 been tagged.
+
+No ECO script or metal patch of the tree is tied to one layout: the ECO
+stage's scripts in `flow/` run on whatever database `make final` builds.
 
 ## Using the repository
 
