@@ -128,8 +128,8 @@ build/signoff/extract-eco1 -j 8`` on the checkout of ``77894fe`` judged
 ``eco1`` in place of the plain extraction that ``make final`` runs before
 the second round. It started at 21:24, and its IR check was still running
 95 minutes later, when this was recorded. Its bench, mutant and coverage
-checks ran
-the bench of ``77894fe``, before the runs ``strict`` and ``shapers``.
+checks ran the bench of ``77894fe``, before the runs ``strict`` and
+``shapers``.
 
 .. code-block:: text
 
