@@ -128,8 +128,8 @@ Open, each with a row in `signoff/pending` or the own script's miss:
   300 fF.
 - Clock report: `clk` insertion up to 3.521 ns and the test clock's up to
   4.116 ns at the slow corner on runs/027, against 3.0 ns; every group's
-  skew is met. Five tree designs (runs/020, runs/023, runs/024, runs/026,
-  runs/028) missed insertion.
+  skew is met. Four tree designs (runs/020, runs/023, runs/024, runs/026)
+  missed insertion, and runs/028's first round with the last of them too.
 - The placement leaves weak cells on long nets: on runs/028's `base` the
   worst functional path ran through a `sg13g2_nor4_1` at 2.3 ns of slew.
   A tighter slew bound in the flow's electrical repair has not been tried.
