@@ -126,8 +126,8 @@ Sign-off of the first round
 One ``signoff run signoff/freesia_tm.toml -D variant=eco1 --out
 build/signoff/extract-eco1 -j 8`` on the checkout of ``77894fe`` judged
 ``eco1`` in place of the plain extraction that ``make final`` runs before
-the second round. It started at 21:24, and its IR check was still running
-95 minutes later, when this was recorded. Its bench, mutant and coverage
+the second round. It took 116 minutes and ended in SIGNOFF FAIL
+(26 passed; failed: crossings, rebuilt, record; open: slack, electrical). Its bench, mutant and coverage
 checks ran the bench of ``77894fe``, before the runs ``strict`` and
 ``shapers``.
 

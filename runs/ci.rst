@@ -184,3 +184,9 @@ Fresh-clone runs of ``c0fdc8e`` (runs/027's records, README, integration
 notes' timing table) and of ``9dedb7e`` (two README lines after it) passed
 with exit 0 in 23 minutes 30 seconds and 23 minutes 15 seconds. The
 closing CI run of ``9dedb7e`` passed as well, in 1,320 seconds.
+
+Fresh-clone runs of ``875c7ad`` (the scheduler repair, scan_en in capture,
+the documents) and of ``1ae0099`` (the bench runs ``strict`` and
+``shapers``, ``make classes`` and the hold-share cases in ``make ci``, the
+runs/028 records) passed with exit 0 in 24 minutes 41 seconds and 23
+minutes 43 seconds, beside the layout and sign-off runs of runs/028.

@@ -191,7 +191,7 @@ the SRAMs (2.75 mm2).
      - 2.65 (cell area, 51.78% utilisation)
    * - `Scheduler repair and scan-enable timing <028-scheduler-repair.rst>`_
      - ``e4eead4``, flow and first ECO round of ``77894fe``; variant ``eco1``
-     - GDS after the first ECO round; one ``signoff run`` without ``--record`` (not ended when recorded; crossings fails, slack and electrical open)
+     - GDS after the first ECO round; one ``signoff run`` without ``--record`` (FAIL: crossings, rebuilt, record; slack and electrical open; 26 checks pass)
      - -1.247 (sign-off, func slow; ECO session -0.839)
      - -83.2 (264 endpoints)
      - -0.091 (shift, fast, from ``rx3_data``)

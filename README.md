@@ -53,7 +53,7 @@ run were not measured again.
 | Clock insertion at most 3.0 ns | missed: `clk` 3.041 to 3.521 ns at the slow corner, 1.343 to 1.652 ns fast; `hclk` 1.287 to 1.457 ns; shift groups 3.635 to 4.116 ns slow (`make clock-report`) | missed: `clk` 2.793 to 3.366 ns at the slow corner, 1.226 to 1.521 ns fast; `hclk` 1.259 to 1.409 ns; shift groups 4.170 to 4.744 ns slow (`clock_report.tcl` on the eco1 extraction) | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
 | Skew 0.6 ns per domain and shift group | `clk` groups 0.400 to 0.465 ns and the domain 0.481 ns at the slow corner (0.309 ns fast); `hclk` 0.170 ns; every shift group 0.400 to 0.465 ns slow; the test clock's domain in capture reads 1.452 ns slow because it counts the phase counter, clocked 0.5 ns ahead by design | `clk` groups 0.400 to 0.498 ns and the domain 0.573 ns at the slow corner (0.295 ns fast); `hclk` 0.150 ns; every shift group 0.400 to 0.498 ns slow; the test clock's domain figures in shift and capture count the phase counter and the group gates | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
 | Hold buffers under 10% of cell area in every mode | 0.61% (989 buffers), counted by the script before it counted the `hold_mend` cells | 0.67% in every mode (1,093 cells, none of them `hold_mend`), by the script that counts both names | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.97% on VDD and 0.93% on VSS (156.5 mW, from the IR tool's logs); shift: `ir-shift` passes, 0.23% at 38.3 mW | not yet judged: the IR check was still running when this was recorded | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.97% on VDD and 0.93% on VSS (156.5 mW, from the IR tool's logs); shift: `ir-shift` passes, 0.23% at 38.3 mW | the `ir` check passes on the traffic workload; the shift-workload IR did not run | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
 | DRC and LVS clean | `drc` 3 of 3 items (the kit's extra rules and density not run), `lvs` 11 of 11 items | `drc` 3 of 3, `lvs` 11 of 11, `antenna` passes | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
 
 ## Status
@@ -94,7 +94,7 @@ description and shift simulation of all 16 chains, the hold-buffer share
 and the utilisation pass, and the clock report fails on insertion.
 
 Run 028 laid out the repaired RTL through the first ECO round (`eco1`)
-and judged it with one `signoff run` without `--record` (it had not ended when this was recorded, with its IR check still running; of the checks that had ended, `crossings` fails, `slack` and `electrical` fail on items that the pending rows of runs/027 cover, and the rest pass). `lvs`,
+and judged it with one `signoff run` without `--record` (SIGNOFF FAIL: 26 checks pass, `ir` among them; `crossings` fails, `rebuilt` and `record` fail because the views and `runs/signoff.csv` are runs/027's, and `slack` and `electrical` fail on items that the pending rows of runs/027 cover). `lvs`,
 `drc`, `antenna`, `gatesim`, `equiv`, `grid`, `corners`, `power` and the
 other layout checks pass. `crossings` fails once: a scan chain ran from a
 synchroniser's first stage into a lockup latch, which `flow/scan.tcl` now
