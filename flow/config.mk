@@ -96,6 +96,10 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+# Placement, the tree and global routing repair slew to half the Liberty limit of 2.507 ns. At the
+# full limit, runs/028's worst setup path at the slow corner ran through a nor4_1 that placement left
+# at 2.3 ns of slew on a long net. The ECO rounds keep their own margins (ECO_SLEW_MARGIN).
+export SLEW_MARGIN = 50
 
 # Routing
 # The router gets twice its stock 30 congestion iterations, because its overflow still fell only

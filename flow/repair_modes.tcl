@@ -172,8 +172,8 @@ proc ::repair_modes_hold_cost {before names limit} {
 # that the nets of the test inputs are held to the limits too. The test modes time the same cells
 # and wires with the same Liberty, so they add no electrical check.
 set design_args {-verbose}
-if {[info exists ::env(SLEW_MARGIN)]} {
-  lappend design_args -slew_margin $::env(SLEW_MARGIN)
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+  lappend design_args -slew_margin $::env(ECO_SLEW_MARGIN)
 }
 if {[info exists ::env(CAP_MARGIN)]} {
   lappend design_args -cap_margin $::env(CAP_MARGIN)
