@@ -21,6 +21,7 @@ foreach corner {slow fast} {
 }
 read_db $::env(ECO_SOURCE)
 source [file join $::env(FREESIA_FLOW) layer_rc.tcl]
+source [file join $::env(FREESIA_FLOW) eco_wire_rc.tcl]
 
 # Read the extracted parasitics into the functional scenes
 # OpenSTA keeps parasitics by scene, so each file is read once for each mode. The test scenes get

@@ -1,0 +1,9 @@
+# Placement estimate of the nets that an ECO round makes or edits
+# scripts/wire_rc_fit.tcl compared the placement estimate of every signal net with sign-off's
+# slow-corner extraction on runs/029's base: the extraction's wire capacitance was 1.275 times the
+# estimate in sum over 124,335 nets (median 1.16 to 1.35 by size, largest on the longest nets). With
+# the platform's 1.731E-04 pF/um a repair buffer's routed load outgrew its estimate by more than the
+# capacitance margin (runs/026, runs/028), and the session read edited paths as faster than sign-off.
+# The rounds therefore estimate signal wires at the capacitance that makes the sums equal. The
+# resistance stays the platform's: the fit reads no resistance.
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.20714E-04
