@@ -2,13 +2,15 @@
 #
 # Reads a routed database and sign-off's SPEF of it at one corner, and compares each signal net's
 # wire capacitance in the extraction with the placement estimate of the platform's set_wire_rc
-# -signal values. It prints the ratio of the sums, the median ratio by size of estimate, and the
+# -signal values (or the global-route estimate). It prints the ratio of the sums, the median ratio by size of estimate, and the
 # signal capacitance per um that would make the sums equal, which flow/eco_wire_rc.tcl takes.
 # Clock nets, supply nets and nets without a wire in either view are left out.
 #
 #   WIRE_FIT_ODB   routed database (6_final.odb)
 #   WIRE_FIT_SPEF  sign-off's SPEF of that database at the slow corner
 #   WIRE_FIT_OUT   optional: a TSV with one line per net (name, pins, estimate, extraction, in fF)
+#   WIRE_FIT_ESTIMATE  placement (default) or global_routing; the second needs a database with
+#                  global routes (5_1_grt.odb), and compares the layer values of set_layer_rc
 
 foreach name {WIRE_FIT_ODB WIRE_FIT_SPEF} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -54,7 +56,16 @@ set extracted {}
 foreach item $nets {
   lappend extracted [expr {[[lindex $item 2] wire_capacitance $scene max] * 1e15}]
 }
-estimate_parasitics -placement
+set source placement
+if {[info exists ::env(WIRE_FIT_ESTIMATE)]} {
+  set source $::env(WIRE_FIT_ESTIMATE)
+}
+if {$source ni {placement global_routing}} {
+  puts "wire_rc_fit: FAIL, WIRE_FIT_ESTIMATE is $source"
+  exit 1
+}
+puts "wire_rc_fit: estimate from $source"
+estimate_parasitics -$source
 set estimated {}
 foreach item $nets {
   lappend estimated [expr {[[lindex $item 2] wire_capacitance $scene max] * 1e15}]
@@ -96,8 +107,8 @@ if {$counted == 0 || $sum_est <= 0.0} {
   exit 1
 }
 puts [format "wire_rc_fit: %d signal nets, %d with a wire in both views" [llength $nets] $counted]
-puts [format "wire_rc_fit: wire capacitance, extraction %.1f pF, placement estimate %.1f pF, ratio %.3f" \
-  [expr {$sum_ext / 1000.0}] [expr {$sum_est / 1000.0}] [expr {$sum_ext / $sum_est}]]
+puts [format "wire_rc_fit: wire capacitance, extraction %.1f pF, %s estimate %.1f pF, ratio %.3f" \
+  [expr {$sum_ext / 1000.0}] $source [expr {$sum_est / 1000.0}] [expr {$sum_ext / $sum_est}]]
 foreach band $bands {
   lassign $band low high
   if {![info exists ratios($band)]} {
