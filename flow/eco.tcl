@@ -21,7 +21,9 @@ foreach corner {slow fast} {
 }
 read_db $::env(ECO_SOURCE)
 source [file join $::env(FREESIA_FLOW) layer_rc.tcl]
-source [file join $::env(FREESIA_FLOW) eco_wire_rc.tcl]
+if {[env_var_equals ECO_WIRE_RC 1]} {
+  source [file join $::env(FREESIA_FLOW) eco_wire_rc.tcl]
+}
 
 # Read the extracted parasitics into the functional scenes
 # OpenSTA keeps parasitics by scene, so each file is read once for each mode. The test scenes get

@@ -4,6 +4,6 @@
 # estimate in sum over 124,335 nets (median 1.16 to 1.35 by size, largest on the longest nets). With
 # the platform's 1.731E-04 pF/um a repair buffer's routed load outgrew its estimate by more than the
 # capacitance margin (runs/026, runs/028), and the session read edited paths as faster than sign-off.
-# The rounds therefore estimate signal wires at the capacitance that makes the sums equal. The
-# resistance stays the platform's: the fit reads no resistance.
+# With ECO_WIRE_RC=1 (flow/Makefile) the rounds estimate signal wires at the capacitance that makes
+# the sums equal. The resistance stays the platform's: the fit reads no resistance.
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.20714E-04
