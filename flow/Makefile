@@ -65,9 +65,10 @@ SETUP_REPAIR_TNS ?= 0
 # HOLD_KEEP_INPUTS=1 keeps the input ports' nets out of the hold repair (flow/repair_modes.tcl).
 HOLD_KEEP_INPUTS ?= 1
 # ECO_WIRE_RC=1 gives the rounds the signal wire capacitance fitted to sign-off's extraction
-# (flow/eco_wire_rc.tcl). Its first trial, run 029's first round, stopped in the setup repair with
-# GRT-0703, so it is off by default.
-ECO_WIRE_RC ?= 0
+# (flow/eco_wire_rc.tcl); ECO_WIRE_RC=0 keeps the platform's.
+ECO_WIRE_RC ?= 1
+# SETUP_SKIP_BUFFER_REMOVAL=1 keeps the setup repair from removing buffers (flow/repair_modes.tcl).
+SETUP_SKIP_BUFFER_REMOVAL ?= 1
 CLOCK_ECO_GATE_SLEW ?= 0.23
 CLOCK_ECO_GATE_CELL ?= sg13g2_buf_4
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
@@ -78,6 +79,7 @@ ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
 	CLOCK_ECO_GATE_SLEW=$(CLOCK_ECO_GATE_SLEW) CLOCK_ECO_GATE_CELL=$(CLOCK_ECO_GATE_CELL) \
 	HOLD_KEEP_INPUTS=$(HOLD_KEEP_INPUTS) \
 	ECO_WIRE_RC=$(ECO_WIRE_RC) \
+	SETUP_SKIP_BUFFER_REMOVAL=$(SETUP_SKIP_BUFFER_REMOVAL) \
 	HOLD_SETUP_MARGIN=0.5
 
 # Repair the routed database

@@ -213,6 +213,12 @@ if {[info exists ::env(SETUP_REPAIR_ITERATIONS)]} {
   }
   lappend setup_args -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -repair_tns $tns_percent
 }
+# SETUP_SKIP_BUFFER_REMOVAL=1 (the ECO rounds) keeps the repair from removing buffers. On run 029's
+# routed base, whose placement repair left more buffers, the first move of both trials of the first
+# round stopped the session with GRT-0703 (no routing segment at a pin position).
+if {[info exists ::env(SETUP_SKIP_BUFFER_REMOVAL)] && $::env(SETUP_SKIP_BUFFER_REMOVAL)} {
+  lappend setup_args -skip_buffer_removal
+}
 if {![info exists ::repair_modes_report_only]} {
   repair_timing -setup {*}$setup_args
 }
