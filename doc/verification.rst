@@ -457,7 +457,7 @@ without a layout.
    * - ``scripts/utilisation.tcl``
      - Utilisation within one point of 52%
 
-Three more scripts give figures rather than a verdict on a target.
+Four more scripts give figures rather than a verdict on a target.
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +478,14 @@ Three more scripts give figures rather than a verdict on a target.
        ``func`` on the router's parasitics, by group gate. Use it to judge
        a tree change before detailed routing, and note that sign-off's
        extracted parasitics read more skew (runs/020)
+   * - ``scripts/wire_rc_fit.tcl``
+     - Each signal net's wire capacitance in sign-off's slow extraction of
+       a routed database against the flow's estimate of it (placement, or
+       global routing on a database that holds its routes): the ratio of
+       the sums, the median ratio by size of estimate, and the signal
+       capacitance per um that makes the sums equal, which
+       ``flow/eco_wire_rc.tcl`` holds (runs/029). It fails when an input is
+       missing or no net has a wire in both views
    * - ``scripts/power_taps.tcl``
      - Six taps per rail at equal steps along the long axis, on the
        TopMetal2 strap of each rail nearest the die's centre line, printed
@@ -538,5 +546,10 @@ is not set.
    * - ``scripts/timing_summary.tcl``
      - ``TIMING_DB`` names the placed database and ``TIMING_SDC`` the mode's
        constraints
+   * - ``scripts/wire_rc_fit.tcl``
+     - ``WIRE_FIT_ODB`` names the routed database and ``WIRE_FIT_SPEF``
+       sign-off's slow SPEF of it; ``WIRE_FIT_ESTIMATE`` is ``placement``
+       (the default) or ``global_routing``, and ``WIRE_FIT_OUT`` a TSV of
+       every net's two figures
    * - ``scripts/power_taps.tcl``
      - ``POWER_TAPS_DB`` names the database

@@ -190,3 +190,8 @@ the documents) and of ``1ae0099`` (the bench runs ``strict`` and
 ``shapers``, ``make classes`` and the hold-share cases in ``make ci``, the
 runs/028 records) passed with exit 0 in 24 minutes 41 seconds and 23
 minutes 43 seconds, beside the layout and sign-off runs of runs/028.
+
+Fresh-clone runs of ``eeeec24`` (placement slew margin, the wire
+estimate fit) and of ``75754a7`` (the ECO rounds' buffer-removal skip and
+fitted wire capacitance) passed with exit 0 in 24 minutes 41 seconds and
+24 minutes 56 seconds, beside the layout runs of runs/029.

@@ -3,7 +3,7 @@ Freesia-TM runs
 
 The RTL was frozen at commit ``0af782e`` from the fourth placement to
 runs/027. Commit ``e4eead4`` changed it for three scheduler faults, each
-with a failing bench run, and runs/028 is the first run of that RTL.
+with a failing bench run, and runs/028 and runs/029 are runs of that RTL.
 
 One row for each run that decided something. Timing is at the slow corner
 with ideal clocks before the clock tree. Area is standard-cell area without
@@ -198,6 +198,15 @@ the SRAMs (2.75 mm2).
      - 0
      - 0 (3 of 3 rules), LVS 11 of 11
      - 2.67 (cell area, 51.96% utilisation)
+   * - `Layout of the repaired RTL with a placement slew margin <029-slew-margin.rst>`_
+     - ``e4eead4``, flow of ``2610f2c``, first ECO round of ``75754a7``; variant ``eco1``
+     - GDS after the first ECO round; sign-off's timing on its extraction (``--only parasitics``), ``crossings`` passes; second round not ended
+     - -0.626 (sign-off, func slow; ECO session -0.643)
+     - -58.1 (306 endpoints)
+     - -0.096 (shift, fast, from ``mod3_change``)
+     - 0
+     - 0 after detailed routing; decks not run
+     - 2.68 (cell area, 52.08% utilisation)
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Grid margin and supply taps <021-grid-margin.rst>`_, `Timing view of the ECO session <022-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures

@@ -35,7 +35,11 @@ runs/026 from clean checkouts of `9216dcd` and `602bb54`, second round of
 only, in [runs/028](runs/028-scheduler-repair.rst) (clean clone of
 `77894fe`), and that layout was judged by one `signoff run` without
 `--record`; its figures are in the last column. Rows that name an older
-run were not measured again.
+run were not measured again. [runs/029](runs/029-slew-margin.rst) laid
+the repaired RTL out again with the scan repair and a placement slew
+margin; its first ECO round is built and timed on sign-off's extraction
+(Status), and its second round was still running when these files were
+written.
 
 | Target (specification) | Layout of record, runs/027 (RTL `0af782e`), or the bench | runs/028, repaired RTL, first ECO round only | Run |
 |---|---|---|---|
@@ -106,6 +110,22 @@ capture is met. Of the own scripts on it, the chain description and shift
 simulation of all 16 chains, the hold-buffer share (0.67% in every mode)
 and the utilisation pass, and the clock report fails on insertion.
 
+Run 029 laid the repaired RTL out again from placement, with
+`flow/scan.tcl`'s repair and `SLEW_MARGIN = 50` in the flow's electrical
+repair (clean clone of `9f0995d` with `2610f2c`, the first ECO round at
+`75754a7`). On sign-off's extraction of its first round (`signoff run
+--only parasitics`, the timing that `make final` runs before the second
+round), functional setup misses by 0.626 ns at the slow corner (306
+endpoints, TNS -58.1 ns), where the ECO session read 0.643 ns; functional
+hold by 0.053 ns at the fast corner (11 SRAM data inputs), shift hold by
+0.096 ns at the fast corner (29 endpoints from the `mod3_change` input)
+and capture hold by 0.001 ns at one group gate's enable. `crossings`
+passes on it (`signoff run --only crossings`), as do the chain
+description, shift simulation of all 16 chains, the hold-buffer share
+(0.66% in every mode) and utilisation (52.08%). Its second round, the
+hand-off views and `make signoff --record` had not ended when these files
+were written, so nothing of run 029 is the layout of record.
+
 Open, each with a row in `signoff/pending` or the own script's miss:
 
 - The repaired RTL has no layout of record yet: its second ECO round,
@@ -132,7 +152,13 @@ Open, each with a row in `signoff/pending` or the own script's miss:
   missed insertion, and runs/028's first round with the last of them too.
 - The placement leaves weak cells on long nets: on runs/028's `base` the
   worst functional path ran through a `sg13g2_nor4_1` at 2.3 ns of slew.
-  A tighter slew bound in the flow's electrical repair has not been tried.
+  Run 029's slew margin of 50% cut the failing endpoints of `base` on
+  sign-off's extraction from 913 to 650 but not the worst slack (-2.188
+  ns against -2.031), because the flow's wire estimate is 27% below the
+  extraction in sum (`scripts/wire_rc_fit.tcl`, runs/029). The ECO rounds
+  now estimate new nets at the fitted capacitance (`ECO_WIRE_RC=1`); the
+  flow's own stages still use the platform's values, which by size of net
+  no single factor corrects.
 - Mutant survivors change no port and no SRAM pin; runs/013 and runs/028
   give each reason, and whether the link table's entry 7 can be reached is
   not proved.
@@ -179,7 +205,7 @@ protocol models.
 | `make rates` | The receive input rate by packet length and the enqueue delays of the whole design (`tests/rates`), outside CI | about 1 minute |
 | `make hold-share-cases` | The hold-share script on three small databases, two of them over the 10% bar (`tests/cases/hold`) | seconds |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
-| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco1`; `signoff` extracts `eco1` (`build/signoff/extract-eco1`) and a second round repairs it on its own parasitics as the variant `eco`, which `signoff` judges by default. Each round estimates the nets that it adds and buffers what `repair_design` leaves over a limit (`ECO_ESTIMATE=1`, the default; runs/025) | about 95 minutes of flow, 25 minutes of extraction after the flow and after the first round, about 60 minutes for the first round and 143 for the second (its setup repair about 90), on 12 threads (runs/024, runs/026, runs/027) |
+| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco1`; `signoff` extracts `eco1` (`build/signoff/extract-eco1`) and a second round repairs it on its own parasitics as the variant `eco`, which `signoff` judges by default. Each round estimates the nets that it adds and buffers what `repair_design` leaves over a limit (`ECO_ESTIMATE=1`, the default; runs/025), at the wire capacitance fitted to sign-off's extraction (`ECO_WIRE_RC=1`, `flow/eco_wire_rc.tcl`), and its setup repair removes no buffer (`SETUP_SKIP_BUFFER_REMOVAL=1`; runs/029) | about 95 to 117 minutes of flow, 25 minutes of extraction after the flow and after the first round, about 60 minutes for the first round and 143 for the second (its setup repair about 90), on 12 threads (runs/024, runs/026, runs/027) |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
 | `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about five hours of flow and two ECO rounds, then 43 minutes of hand-off views, 90 minutes of `signoff` on 8 jobs (35 GB at its peak) and about 37 minutes of own scripts (runs/027); run nothing large beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
 | `make eco-view` | Load the final database of `ECO_FROM` as `make eco` does, stop before the repair, and compare each scene's worst 100 setup and hold endpoints with sign-off's timing of the same database (`SIGNOFF_PARASITICS` and the `timing` folder beside it, by default the extraction of `make final`); it fails on a difference over 20 ps ([runs/022](runs/022-eco-timing-view.rst)) | about 15 minutes on 4 threads |
