@@ -125,8 +125,7 @@ Sign-off's timing of the first round
 ``make final`` then ran ``signoff run --only parasitics -D variant=eco1``;
 its timing folder gives sign-off's timing of ``eco1`` on its own
 extraction. Worst slack in ns and failing endpoints, from its ``sta.tsv``
-files (shift at the slow corner and capture at the typical corner had not
-been written when this record was):
+files:
 
 .. code-block:: text
 
@@ -134,9 +133,11 @@ been written when this record was):
     func     slow  hold   0.008
     func     typ   setup  1.769   hold -0.025 (3)           g_bank[4] data_wdata[2] -> A_DIN[2]
     func     fast  setup  2.985   hold -0.053 (11)          g_bank[4] data_wdata[2] -> A_DIN[2]
+    shift    slow  setup  6.204   hold  0.007
     shift    typ   setup  7.492   hold  0.038
     shift    fast  setup  8.179   hold -0.096 (29)          mod3_change -> g_dir[3].u_scheduler.change_seen
     capture  slow  setup  5.179   hold  0.007
+    capture  typ   setup  7.447   hold  0.038
     capture  fast  setup  8.793   hold -0.001 (1)           u_test_ctrl.phase[0] -> g_group[0].u_fabric_gate GATE
 
 runs/028's first round read func setup -1.247 ns on 264 endpoints on its
@@ -182,7 +183,7 @@ Not run
 -------
 
 When these files were written the second ECO round of ``make final`` had
-started on ``eco1``'s extraction, and ``make handoff``, ``make signoff
+started on ``eco1``'s extraction (at 05:20 UTC, about 143 minutes in runs/027), and ``make handoff``, ``make signoff
 SIGNOFF_FLAGS=--record``, the shift-workload IR and the clock report of
 every mode had not run on this layout. ``views/``,
 ``doc/scan_chains.rst``, ``runs/signoff.csv`` and the README's pictures
