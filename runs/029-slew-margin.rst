@@ -183,7 +183,7 @@ Not run
 -------
 
 When these files were written the second ECO round of ``make final`` had
-started on ``eco1``'s extraction (at 05:20 UTC, about 143 minutes in runs/027), and ``make handoff``, ``make signoff
+started on ``eco1``'s extraction (about 143 minutes in runs/027), and ``make handoff``, ``make signoff
 SIGNOFF_FLAGS=--record``, the shift-workload IR and the clock report of
 every mode had not run on this layout. ``views/``,
 ``doc/scan_chains.rst``, ``runs/signoff.csv`` and the README's pictures
