@@ -195,3 +195,5 @@ Fresh-clone runs of ``eeeec24`` (placement slew margin, the wire
 estimate fit) and of ``75754a7`` (the ECO rounds' buffer-removal skip and
 fitted wire capacitance) passed with exit 0 in 24 minutes 41 seconds and
 24 minutes 56 seconds, beside the layout runs of runs/029.
+A fresh-clone run of ``93658fc`` (the runs/029 records) passed with exit
+0 in 21 minutes 52 seconds; later commits change only ``runs/`` text.
