@@ -10,24 +10,24 @@ are specified in *Freesia-TM interface*, and the design in *Freesia-TM
 specification*.
 
 The block is not signed off. On the layout of record, functional setup
-misses at the slow corner, one input misses hold in shift, the clock trees
-exceed the specification's insertion limit, and one capacitance limit is
-missed. Sign-off leaves two checks open (``slack`` and ``electrical``).
-Every other check that applies passes, among them ``clocks``,
-``antenna``, ``lvs``, ``drc`` and ``ir`` (run 027). The README's Status section and
-the pending list in ``signoff/pending`` give every open item.
+misses at the slow corner, bank 4's SRAM data inputs miss hold at the
+typical and fast corners, seven inputs miss hold in shift at the fast
+corner, and the clock trees exceed the specification's insertion limit
+and, in one group, its skew limit. Sign-off leaves one check open
+(``slack``). Every other check that applies passes, among them
+``clocks``, ``electrical``, ``antenna``, ``lvs``, ``drc`` and ``ir`` (run
+029). The README's Status section and the pending list in
+``signoff/pending`` give every open item.
 
-The layout of record is the variant ``eco`` of run 027, *Second ECO round
-on every failing endpoint*, judged by one ``make signoff`` with
-``--record``. Its flow layout is run 024's, rebuilt from a clean checkout
-in run 026 to the same database, so the outline, pins, grid and supply
-taps here hold for it. The hand-off timing, the views, the open items and
-the sections that name run 027 come from run 027. Unless a row names
-another source, the other measured figures (clock arrivals, IR drop,
-power) come from run 024, *Release build from a clean checkout*, judged
-by one ``signoff run --record`` and the project's own scripts, and were
-not generated again. Coordinates are in um from the die's south-west
-corner.
+The layout of record is the variant ``eco`` of run 029, *Layout of the
+repaired RTL with a placement slew margin*, judged by one ``signoff run``
+with ``--record``. It keeps the floorplan of the runs before it: its
+outline, pins and supply taps equal run 027's, and the grid is the same.
+The hand-off timing, the views, the clock arrivals, the traffic
+workload's IR drop and power and the open items come from run 029.
+Unless a row names another source, the other measured figures come from
+the run that a section names. Coordinates are in um from the die's
+south-west corner.
 
 Outline
 -------
@@ -197,7 +197,7 @@ The table gives the clock arrival at the registers, counted from each
 clock pin on sign-off's extracted parasitics. The mean is sign-off's, and
 the port budgets are counted from it (see Port budgets). The range is the
 late arrival with the 5% derate, from ``make clock-report`` on the same
-parasitics in run 024. Balance your tree so that the registers that talk
+parasitics in run 029. Balance your tree so that the registers that talk
 to the block are clocked at the block's mean arrival.
 
 .. list-table:: Clock arrival at the registers (ns)
@@ -212,50 +212,57 @@ to the block are clocked at the block's mean arrival.
      - Range
    * - ``clk``
      - ``func``
-     - 3.111
-     - 2.045
-     - 1.417
-     - 2.99 to 3.52 at the slow corner, 1.32 to 1.65 at the fast corner
+     - 3.034
+     - 1.976
+     - 1.362
+     - 2.87 to 3.59 at the slow corner, 1.27 to 1.69 at the fast corner
    * - ``hclk``
      - ``func``
-     - 1.309
-     - 0.834
-     - 0.563
-     - 1.29 to 1.45 at the slow corner, 0.55 to 0.62 at the fast corner
+     - 1.288
+     - 0.823
+     - 0.558
+     - 1.26 to 1.41 at the slow corner, 0.54 to 0.61 at the fast corner
    * - ``test_clk``
      - ``capture``
-     - 3.622
-     - 2.402
-     - 1.684
-     - 2.67 to 4.07 at the slow corner, 1.16 to 1.94 at the fast corner
+     - 4.418
+     - 3.034
+     - 2.201
+     - 2.63 to 5.05 at the slow corner, 1.14 to 2.58 at the fast corner
    * - ``shift_clk0`` to ``shift_clk3``
      - ``shift``
-     - 3.638, 3.669, 3.606, 3.575
-     - 2.432, 2.468, 2.369, 2.342
-     - 1.717, 1.751, 1.645, 1.625
-     - 2.75 to 4.03 at the slow corner in group 0, whose fabric registers
-       arrive at 2.75 to 2.92, and 3.54 to 4.07 in groups 1 to 3
+     - 4.425, 4.472, 4.405, 4.369
+     - 3.040, 3.097, 3.015, 2.982
+     - 2.211, 2.263, 2.176, 2.154
+     - 4.45 to 4.84 at the slow corner in group 0, whose fabric registers
+       arrive at 4.59 to 4.74 (1.95 to 2.02 at the fast corner, against
+       2.25 to 2.42 for its core registers), and 4.33 to 5.05 in groups 1
+       to 3
    * - ``test_clk``
      - ``shift``
-     - 2.917
-     - 1.874
-     - 1.296
-     - 2.67 to 3.63 at the slow corner on its own six registers, the phase
+     - 3.756
+     - 2.452
+     - 1.721
+     - 2.63 to 4.64 at the slow corner on its own six registers, the phase
        counter and the reset synchronisers. The shift mode's port budgets
        count from this mean
 
 The specification allows 3.0 ns of insertion and 0.6 ns of skew in each
-domain and shift group. In ``func`` the skew is met. At the slow corner
-the ``clk`` groups read 0.339 to 0.466 ns and the whole domain 0.530 ns,
-and ``hclk`` reads 0.165 ns. The insertion is missed, because ``clk``
-reaches 3.52 ns at the slow corner. In the test modes, shift group 0 reads
-1.273 ns of skew at the slow corner and 0.734 ns at the fast corner,
-because its fabric registers arrive at least 0.73 ns before its core
-registers. Groups 1 to 3 stay within 0.47 ns. In capture, where every
-group is pulsed together, the test clock's registers spread over 1.398 ns
-at the slow corner, and the test clock reaches 4.07 ns of insertion. Run
-023, *Clock distribution as a structure*, describes the trees and the
-cause of both misses.
+domain and shift group. On the layout of record (run 029, ``make
+clock-report`` on sign-off's extraction) the ``clk`` groups read 0.389,
+0.620, 0.457 and 0.425 ns of skew at the slow corner and the whole domain
+0.720 ns, so group 1 and the domain miss 0.6 ns; at the fast corner the
+domain reads 0.426 ns. ``hclk`` reads 0.145 ns. The insertion is missed,
+because ``clk`` reaches 3.59 ns at the slow corner. In shift, group 0's
+fabric registers arrive within its core registers' span at the slow
+corner (4.59 to 4.74 ns against 4.45 to 4.84 ns) and 0.24 to 0.47 ns
+before them at the fast corner, since the trees are balanced at the slow
+corner; the four groups read 0.389, 0.620, 0.457 and 0.425 ns of skew at
+the slow corner and reach 5.05 ns of insertion. In capture, where every
+group is pulsed together, the test clock's registers spread over 2.42 ns
+at the slow corner, because the count takes in the phase counter and the
+reset synchronisers, clocked ahead of the groups. Run 023, *Clock
+distribution as a structure*, describes the trees and the cause of the
+insertion miss.
 
 Resets
 ------
@@ -365,28 +372,36 @@ in ``func``. ``scan_mode`` is held constant by case analysis in every mode.
 ``scan_en`` is held constant in ``func`` and ``shift``, and the capture
 constraints time it against its 12.5 ns budget on ``test_clk`` with the
 pin changing, at every corner, to the scan flops' enables, the synthesis
-gates' test enables and the group gates' enables. The layout of record
-(run 027) was built and signed off before that constraint, so its
-``scan_en`` paths have not been timed. On the first-round layout of the
-repaired RTL (run 028), sign-off's capture timing meets all 28,452 of
-them, with 5.164 ns of setup slack at the slow corner and 0.466 ns of
-hold slack at the fast corner.
+gates' test enables and the group gates' enables. On the layout of record
+(run 029), sign-off's capture timing meets all 28,456 of them, with 5.128
+ns of setup slack at the slow corner and 0.406 ns of hold slack at the
+fast corner.
 
-On the layout of record, 39 setup endpoints fail at the slow corner in
-``func`` (run 027), and none of their worst paths starts at an input port,
-so the block keeps its side of every input budget in that mode.
+On the layout of record, 13 setup endpoints fail at the slow corner in
+``func`` (run 029). One of them starts at an input: from ``tx1_ready`` to
+``g_dir[1].u_tx_lane.buffer_used[4]`` the block misses its side of the
+4.5 ns budget by 0.150 ns, on a path that holds two hold delay cells of
+the ECO's hold repair. The worst paths of the other 12 start at registers,
+so the block keeps its side of every other input budget in that mode.
 
-In run 027 sign-off's ``clocks`` check passes in every mode: the port
-registers lie within its limit of each clock's mean arrival, in capture
-too, since the ECO stage delays the fabric's test clock to the core's
-mean (run 026; in run 024 84 of 723 port registers were up to 1.005 ns
-from it).
+In run 029 sign-off's ``clocks`` check passes in every mode: the port
+registers lie within its limit of each clock's mean arrival, at most
+0.290 ns from it for ``clk`` in ``func`` (limit 0.5 ns), 0.343 ns for the
+shift clocks (limit 3 ns) and 0.382 ns in capture (limit 0.75 ns), since the ECO stage
+delays the fabric's test clock to the core's mean at the slow corner
+(run 026; in run 024 84 of 723 port registers were up to 1.005 ns from
+it).
 
-In ``shift``, the input ``rx3_error`` misses hold at up to four registers
-of receive lane 3, the worst ``g_dir[3].u_rx_lane.held[38]``, by 0.143 ns
-at the slow corner, 0.101 ns typical and 0.131 ns fast (run 027). The miss
-lies inside the block, behind its input buffer; run 027 gives its cause.
-Hold the lane, modulation and AHB inputs steady while you shift.
+In ``shift``, seven inputs miss hold at the fast corner, each at one
+register: ``mod3_change`` by 0.141 ns at ``g_dir[3].u_scheduler.change_seen``,
+``scan_in[5]``, ``mod1_profile[1]``, ``rx0_data[4]``, ``rx0_data[2]``,
+``rx0_data[0]`` and ``scan_in[0]`` by 0.111 to 0.064 ns (run 029). Their
+budgets count from the fabric's reset register, which the fast corner
+clocks about 0.5 ns before the core registers that take these inputs. The
+misses lie inside the block, behind its input buffers. Hold the lane,
+modulation and AHB inputs steady while you shift. Until the block meets
+them, ``scan_in[0]`` and ``scan_in[5]`` need up to 0.111 ns of hold at
+the fast corner beyond their budget.
 
 AHB-Lite
 --------
@@ -529,7 +544,7 @@ width on the TopMetal2 strap of that rail nearest the centre line. ``make
 power-taps`` (``scripts/power_taps.tcl``) prints them, and
 ``signoff/freesia_tm_common.toml`` holds them. They stand at even steps of
 1,014.88 um along the straps, and the LEF abstract puts its supply pins at
-the same points. The IR analysis of run 024 fed the rails at these taps.
+the same points. The IR analysis of run 029 fed the rails at these taps.
 
 .. list-table:: Supply taps (um)
    :header-rows: 1
@@ -545,7 +560,7 @@ the same points. The IR analysis of run 024 fed the rails at these taps.
      - 525.20, 1,540.08, 2,554.96, 3,569.84, 4,584.72, 5,599.60
 
 Your grid must deliver each rail at these six points, and a point carries
-about 27 mA on average at 1.25 times the traffic workload. Nothing in the
+about 28 mA on average at 1.25 times the traffic workload. Nothing in the
 kit lies above TopMetal2, so you can reach these points only through an
 opening in the passivation above them, such as a bump or a pad, or along
 the block's own straps from its edges. The block's drop below holds only
@@ -568,34 +583,37 @@ times the workload is 1.25 times the measured one.
      - Block, measured
      - Block, at 1.25 times
      - Left for the levels above
-   * - Traffic, 156.6 mW
+   * - Traffic, 160.1 mW
      - VDD
-     - 0.964% (11.6 mV)
-     - 1.205% (14.5 mV)
-     - 0.795% (9.5 mV)
-   * - Traffic, 156.6 mW
+     - 0.955% (11.5 mV)
+     - 1.194% (14.3 mV)
+     - 0.806% (9.7 mV)
+   * - Traffic, 160.1 mW
      - VSS
-     - 0.933% (11.2 mV)
-     - 1.166% (14.0 mV)
-     - 0.834% (10.0 mV)
-   * - Shift, 38.26 mW
+     - 0.938% (11.3 mV)
+     - 1.173% (14.1 mV)
+     - 0.827% (9.9 mV)
+   * - Shift, 39.4 mW
      - VDD
+     - 0.232% (2.8 mV)
+     - 0.289% (3.5 mV)
+     - 1.711% (20.5 mV)
+   * - Shift, 39.4 mW
+     - VSS
      - 0.230% (2.8 mV)
-     - 0.288% (3.5 mV)
-     - 1.712% (20.5 mV)
-   * - Shift, 38.26 mW
-     - VSS
-     - 0.226% (2.7 mV)
-     - 0.282% (3.4 mV)
-     - 1.718% (20.6 mV)
+     - 0.288% (3.4 mV)
+     - 1.712% (20.6 mV)
 
 The traffic workload is the worse one, and it sets your share. The block
-takes 1.21% of the 2% on VDD and 1.17% on VSS, which leaves every level
-above it 0.79% on VDD (9.5 mV) and 0.83% on VSS (10.0 mV). With the
-block's current alone, 163 mA at 1.25 times the traffic workload, that is
-about 58 milliohm from the supply to the six VDD taps together. The traffic
-figures come from ``signoff``'s ``ir`` check and the shift figures from
-``make ir-shift``, both on the layout of record in run 024.
+takes 1.19% of the 2% on VDD and 1.17% on VSS, which leaves every level
+above it 0.81% on VDD (9.7 mV) and 0.83% on VSS (9.9 mV). With the
+block's current alone, 167 mA at 1.25 times the traffic workload, that is
+about 58 milliohm from the supply to the six VDD taps together. The
+figures are the worst cell of ``signoff``'s ``ir`` check for traffic and
+of ``make ir-shift`` for shift, both on the layout of record in run 029;
+for traffic the IR tool's log gives 19.1 mV (1.59%) as the worst drop
+on VDD's grid, above the check's worst cell; where on the grid it lies
+was not looked up.
 
 Figures that are estimates
 --------------------------
@@ -703,14 +721,12 @@ Hand-off timing
 
 The table gives sign-off's timing of the layout of record in every mode
 and corner. ``scripts/timing_table.py`` generated it from the output of
-the one-piece sign-off of run 027, *Second ECO round on every failing
-endpoint* (its ``report.json`` and the ``sta.tsv`` of each mode and
-corner), and it is included here unchanged. ``make signoff`` writes that
+the sign-off run of record of run 029, *Layout of the repaired RTL with a
+placement slew margin* (its ``report.json`` and the ``sta.tsv`` of each
+mode and corner), and it is included here unchanged. ``make signoff`` writes that
 output to ``build/signoff/freesia_tm``, so run ``python3
 scripts/timing_table.py build/signoff/freesia_tm`` to print the table
-again after another sign-off run. The other figures of these notes are
-run 024's unless a section names run 027; the views in ``views/`` are run
-027's.
+again after another sign-off run. The views in ``views/`` are run 029's.
 
 A setup row covers every check of its kind (register and latch setup,
 output setup and recovery), and a hold row covers register hold, output
@@ -734,152 +750,153 @@ fast corners that the specification names.
    * - ``func``
      - ``slow_1p08V_125C``
      - Setup
-     - -0.350
-     - -4.487
-     - 39 of 72,499
+     - -0.491
+     - -1.635
+     - 13 of 72,639
      - fail
-     - ``u_ahb_bridge.reg_addr[2]$_DFFE_PN0P_/Q`` to ``u_regs.reg_rdata[0]$_DFFE_PN0P_/D`` (setup)
+     - ``u_init.init_req[807]$_DFF_PN0_/Q`` to ``g_bank[7].u_bank.side_wdata[10]$_DFFE_PN0P_/D`` (setup)
    * - ``func``
      - ``slow_1p08V_125C``
-     - Hold
-     - +0.117
-     - 0.000
-     - 0 of 72,422
-     - pass
-     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
-   * - ``func``
-     - ``typ_1p20V_25C``
-     - Setup
-     - +2.033
-     - 0.000
-     - 0 of 72,499
-     - pass
-     - ``tx0_ready`` to ``g_dir[0].u_tx_lane.buffer_used[4]$_DFF_PN0_/D`` (setup)
-   * - ``func``
-     - ``typ_1p20V_25C``
-     - Hold
-     - +0.072
-     - 0.000
-     - 0 of 72,422
-     - pass
-     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
-   * - ``func``
-     - ``fast_1p32V_m40C``
-     - Setup
-     - +3.095
-     - 0.000
-     - 0 of 72,499
-     - pass
-     - ``tx0_ready`` to ``g_dir[0].u_tx_lane.buffer_used[4]$_DFF_PN0_/D`` (setup)
-   * - ``func``
-     - ``fast_1p32V_m40C``
-     - Hold
-     - +0.012
-     - 0.000
-     - 0 of 72,422
-     - pass
-     - ``g_bank[4].u_bank.data_wdata[2]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[2]`` (hold)
-   * - ``shift``
-     - ``slow_1p08V_125C``
-     - Setup
-     - +6.559
-     - 0.000
-     - 0 of 71,706
-     - pass
-     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
-   * - ``shift``
-     - ``slow_1p08V_125C``
-     - Hold
-     - -0.143
-     - -0.246
-     - 2 of 50,477
-     - fail
-     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
-   * - ``shift``
-     - ``typ_1p20V_25C``
-     - Setup
-     - +7.358
-     - 0.000
-     - 0 of 71,706
-     - pass
-     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
-   * - ``shift``
-     - ``typ_1p20V_25C``
-     - Hold
-     - -0.101
-     - -0.179
-     - 3 of 50,477
-     - fail
-     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
-   * - ``shift``
-     - ``fast_1p32V_m40C``
-     - Setup
-     - +7.935
-     - 0.000
-     - 0 of 71,706
-     - pass
-     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
-   * - ``shift``
-     - ``fast_1p32V_m40C``
-     - Hold
-     - -0.131
-     - -0.347
-     - 4 of 50,477
-     - fail
-     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
-   * - ``capture``
-     - ``slow_1p08V_125C``
-     - Setup
-     - +8.537
-     - 0.000
-     - 0 of 71,700
-     - pass
-     - ``u_queue_mgr.u_link_table.target[27]$_DFFE_PN0P_/Q`` to ``scan_out[13]`` (output setup)
-   * - ``capture``
-     - ``slow_1p08V_125C``
-     - Hold
-     - +0.060
-     - 0.000
-     - 0 of 50,471
-     - pass
-     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
-   * - ``capture``
-     - ``typ_1p20V_25C``
-     - Setup
-     - +9.462
-     - 0.000
-     - 0 of 71,700
-     - pass
-     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
-   * - ``capture``
-     - ``typ_1p20V_25C``
-     - Hold
-     - +0.031
-     - 0.000
-     - 0 of 50,471
-     - pass
-     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
-   * - ``capture``
-     - ``fast_1p32V_m40C``
-     - Setup
-     - +10.033
-     - 0.000
-     - 0 of 71,700
-     - pass
-     - ``scan_in[13]`` to ``u_queue_mgr.head_first[80]$_DFFE_PN0P_/SCD`` (setup)
-   * - ``capture``
-     - ``fast_1p32V_m40C``
      - Hold
      - +0.004
      - 0.000
-     - 0 of 50,471
+     - 0 of 72,560
      - pass
-     - ``rx3_error`` to ``g_dir[3].u_rx_lane.held[38]$_DFFE_PN0P_/D`` (hold)
+     - ``g_bank[4].u_bank.data_wdata[22]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[22]`` (hold)
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - Setup
+     - +1.886
+     - 0.000
+     - 0 of 72,639
+     - pass
+     - ``tx1_ready`` to ``g_dir[1].u_tx_lane.buffer_used[4]$_DFF_PN0_/D`` (setup)
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - Hold
+     - -0.050
+     - -0.114
+     - 4 of 72,560
+     - fail
+     - ``g_bank[4].u_bank.data_wdata[22]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[22]`` (hold)
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - Setup
+     - +3.023
+     - 0.000
+     - 0 of 72,639
+     - pass
+     - ``tx1_ready`` to ``g_dir[1].u_tx_lane.buffer_used[4]$_DFF_PN0_/D`` (setup)
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - Hold
+     - -0.084
+     - -0.495
+     - 13 of 72,560
+     - fail
+     - ``g_bank[4].u_bank.data_wdata[22]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[22]`` (hold)
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - Setup
+     - +6.218
+     - 0.000
+     - 0 of 71,833
+     - pass
+     - ``scan_in[14]`` to ``u_queue_mgr.u_link_table.target[53]$_DFFE_PN0P_/SCD`` (setup)
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - Hold
+     - +0.098
+     - 0.000
+     - 0 of 50,605
+     - pass
+     - ``u_ahb_bridge.core_rdata[3]$_DFFE_PP_/Q`` to ``u_ahb_bridge.xfer_rdata[3]$_DFFE_PN0P_/D`` (hold)
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - Setup
+     - +7.499
+     - 0.000
+     - 0 of 71,833
+     - pass
+     - ``scan_in[14]`` to ``u_queue_mgr.u_link_table.target[53]$_DFFE_PN0P_/SCD`` (setup)
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - Hold
+     - +0.104
+     - 0.000
+     - 0 of 50,605
+     - pass
+     - ``u_queue_mgr.q_head_len[33]$_DFFE_PN0P_/Q`` to ``u_queue_mgr.q_head_len[31]$_DFFE_PN0P_/SCD`` (hold)
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - Setup
+     - +8.182
+     - 0.000
+     - 0 of 71,833
+     - pass
+     - ``scan_in[14]`` to ``u_queue_mgr.u_link_table.target[53]$_DFFE_PN0P_/SCD`` (setup)
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - Hold
+     - -0.141
+     - -0.727
+     - 7 of 50,605
+     - fail
+     - ``mod3_change`` to ``g_dir[3].u_scheduler.change_seen$_DFF_PN0_/D`` (hold)
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - Setup
+     - +5.128
+     - 0.000
+     - 0 of 100,283
+     - pass
+     - ``scan_en`` to ``u_test_ctrl.g_group[3].u_core_gate.u_gate/GATE`` (setup)
+   * - ``capture``
+     - ``slow_1p08V_125C``
+     - Hold
+     - +0.098
+     - 0.000
+     - 0 of 79,055
+     - pass
+     - ``u_ahb_bridge.core_rdata[3]$_DFFE_PP_/Q`` to ``u_ahb_bridge.xfer_rdata[3]$_DFFE_PN0P_/D`` (hold)
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - Setup
+     - +7.415
+     - 0.000
+     - 0 of 100,283
+     - pass
+     - ``scan_en`` to ``u_test_ctrl.g_group[3].u_core_gate.u_gate/GATE`` (setup)
+   * - ``capture``
+     - ``typ_1p20V_25C``
+     - Hold
+     - +0.104
+     - 0.000
+     - 0 of 79,055
+     - pass
+     - ``u_queue_mgr.q_head_len[33]$_DFFE_PN0P_/Q`` to ``u_queue_mgr.q_head_len[31]$_DFFE_PN0P_/SCD`` (hold)
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - Setup
+     - +8.770
+     - 0.000
+     - 0 of 100,283
+     - pass
+     - ``scan_en`` to ``u_test_ctrl.g_group[3].u_core_gate.u_gate/GATE`` (setup)
+   * - ``capture``
+     - ``fast_1p32V_m40C``
+     - Hold
+     - +0.045
+     - 0.000
+     - 0 of 79,055
+     - pass
+     - ``u_test_ctrl.phase[1]$_DFF_PN0_/Q`` to ``u_test_ctrl.g_group[1].u_core_gate.u_gate/GATE`` (hold)
 
-Functional setup misses by 0.350 ns at the slow corner on 39 endpoints,
-on the register read path, between the link table, the receive lanes and
-the queue manager, from the initialiser to the banks and at the enables of
-clock-gate copies, and is met at the typical and fast corners. Hold is met
-in every mode and corner except up to four endpoints behind the input
-``rx3_error`` in ``shift`` (-0.143 ns slow, -0.131 ns fast), inside the
-block (see Port budgets). These are the figures to plan with.
+Functional setup misses by 0.491 ns at the slow corner on 13 endpoints,
+from the initialiser and the receive lanes to the banks' write registers,
+at the transmit lanes' buffer counts (one of them behind the input
+``tx1_ready``) and between the queue manager and the receive lanes, and is
+met at the typical and fast corners. Functional hold misses at the data
+inputs of bank 4's data SRAM (-0.084 ns fast, -0.050 ns typical), and
+shift hold at seven inputs at the fast corner (-0.141 ns, see Port
+budgets); every capture scene is met. These are the figures to plan with.

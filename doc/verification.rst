@@ -443,7 +443,7 @@ without a layout.
        and a random pattern through every chain in its group's phase. It
        passed on the stitched trial netlist and was seen to fail on a copy
        with two scan inputs swapped (``tests/cases/scan/swap_scan_input.sh``).
-       ``make signoff`` runs it on the final netlist (runs/024: all 16
+       ``make signoff`` runs it on the final netlist (runs/029, by ``make scan-sim``: all 16
        chains pass)
    * - ``scripts/clock_report.tcl``
      - Skew within 0.6 ns and insertion of at most 3.0 ns per domain and

@@ -179,13 +179,189 @@ by unit (``scripts/layout_picture.py``). ``scripts/wire_rc_fit.tcl`` was
 seen to fail (``wire_rc_fit: FAIL, WIRE_FIT_SPEF is unset or names no
 file``) on a run without a SPEF.
 
-Not run
--------
+Second ECO round (variant ``eco``, 98 minutes)
+----------------------------------------------
 
-When these files were written the second ECO round of ``make final`` had
-started on ``eco1``'s extraction (about 143 minutes in runs/027), and ``make handoff``, ``make signoff
-SIGNOFF_FLAGS=--record``, the shift-workload IR and the clock report of
-every mode had not run on this layout. ``views/``,
-``doc/scan_chains.rst``, ``runs/signoff.csv`` and the README's pictures
-stay runs/027's. The flow and the first round are rebuilt from the
-committed files by ``make final`` at ``75754a7`` or later.
+Before the round, ``make -f flow/Makefile eco-view ECO_FROM=eco1`` with
+``eco1``'s extraction compared the repair session's timing of the routed
+``eco1`` with sign-off's: every one of the twelve scenes passed, with no
+difference over 0.5 ps in the worst 100 endpoints, the shift hold miss on
+``mod3_change`` (-0.096 ns) included. The session and sign-off therefore
+agree on a routed database; what differs is the session's estimate of
+what its repair changes.
+
+``make final`` in a fresh clone of ``41f2af3`` (``make restore-mtimes``,
+the build folder of the first round kept) ran the second round on
+``eco1``'s extraction in 98 minutes, most of them in the setup repair:
+
+.. code-block:: text
+
+    clock_eco: 1 gate copies given a driver
+    clock_eco_tap: 15 cells bring 26 taps towards the latest tap's mean 3.262 ns
+    clock_balance: clock_eco_fabric round 1, 4.684 ns against 4.647 ns
+    [INFO RSZ-0036] Found 419 capacitance violations.
+    [INFO RSZ-0038] Inserted 47 buffers in 425 nets.
+    eco_electrical: 0 buffers added (0 at drivers), 0 pins left as they are
+    [INFO RSZ-0099] Repairing 360 out of 360 (100.00%) violating endpoints...
+        final |       0 |      82 |        8 |      0 |    17 |    +0.0% |   -0.503 |     -144.5 |       -3.4 |     29 | g_bank\[7\].u_bank.side_wdata\[10\]$_DFFE_PN0P_/D
+    repair_modes: before func    slow setup  -0.503 ns (TNS    -3.375,    24 ends)  hold   0.008 ns (TNS     0.000,     0 ends)
+    repair_modes: before func    fast setup   2.970 ns (TNS     0.000,     0 ends)  hold  -0.130 ns (TNS    -2.604,    36 ends)
+    repair_modes: before shift   fast setup   8.179 ns (TNS     0.000,     0 ends)  hold  -0.161 ns (TNS    -2.878,    55 ends)
+    repair_modes: before capture fast setup   8.759 ns (TNS     0.000,     0 ends)  hold  -0.037 ns (TNS    -0.099,     5 ends)
+    repair_modes: after  func    slow setup  -0.503 ns (TNS    -3.359,    24 ends)  hold   0.158 ns (TNS     0.000,     0 ends)
+    repair_modes: after  func    fast setup   2.964 ns (TNS     0.000,     0 ends)  hold   0.052 ns (TNS     0.000,     0 ends)
+    repair_modes: after  shift   fast setup   8.179 ns (TNS     0.000,     0 ends)  hold   0.050 ns (TNS     0.000,     0 ends)
+    repair_modes: after  capture fast setup   8.759 ns (TNS     0.000,     0 ends)  hold   0.050 ns (TNS     0.000,     0 ends)
+    repair_modes: 1240 hold buffers, 151 of them new, 0.75% of cell area
+    eco: 667 nets touched, 445 wires cleared
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The setup repair made 107 moves (82 cells resized up, 8 buffers, 17 pin
+swaps). It started at -0.715 ns (TNS -61.1 ns, after the tree balance
+and the electrical repair), reached -0.503 ns within five moves and ended
+at TNS -3.4 ns, but its worst endpoint,
+``g_bank[7].u_bank.side_wdata[10]``, stayed at -0.503 ns through the
+other moves.
+
+Hand-off views and sign-off's timing of ``eco``
+-----------------------------------------------
+
+``make handoff`` (its own ``signoff run --only parasitics`` in
+``build/signoff/views``, the four views and their read-back) passed in 31
+minutes. The LEF's 491 pins, the outline and the six supply taps of each
+rail equal runs/027's. The views were committed with the pending rows
+below before the sign-off run (``896cad8``). The timing folder of that
+extraction gives, in ns:
+
+.. code-block:: text
+
+    func     slow  setup -0.491 (13 endpoints, TNS -1.6)  u_init.init_req[807] -> g_bank[7].u_bank.side_wdata[10]
+    func     slow  hold   0.004
+    func     typ   setup  1.886   hold -0.050 (4)         g_bank[4] data_wdata[22] -> A_DIN[22]
+    func     fast  setup  3.023   hold -0.084 (13)        g_bank[4] data_wdata[22] -> A_DIN[22]
+    shift    slow  setup  6.218   hold  0.098
+    shift    typ   setup  7.499   hold  0.104
+    shift    fast  setup  8.182   hold -0.141 (7)         mod3_change -> g_dir[3].u_scheduler.change_seen
+    capture  slow  setup  5.128   hold  0.098
+    capture  typ   setup  7.415   hold  0.104
+    capture  fast  setup  8.770   hold  0.045
+
+Setup agrees with the session within 12 ps. The 13 failing setup
+endpoints start at the receive lanes' ``bank_req`` (4), the initialiser's
+``init_req`` (3) and one each at the queue manager, the register block,
+the transmit lane and slot framer and the input ``tx1_ready``. On the
+worst path a ``sg13g2_xnor2_1`` of the bank's check-bit tree drives 135
+fF at 1.7 ns of slew (1.47 ns of delay), and an ``sg13g2_inv_1`` and a
+placement ``sg13g2_buf_1`` drive 144 and 147 fF at 0.9 ns; the repair
+resized nothing on it.
+
+Both hold misses were read as met by the session after its hold repair
+(0.052 and 0.050 ns), so they lie 0.136 and 0.191 ns from it. The SRAM
+path's capture clock passes ``clock_eco_tap6_delay64232``, one of the 15
+tap delay cells of this round, which the balance at the slow corner put
+ahead of the tap that clocks bank 4's data SRAM. The seven shift misses start at the
+inputs ``mod3_change``, ``mod1_profile[1]``, ``rx0_data[0]``, ``[2]`` and
+``[4]`` and ``scan_in[0]`` and ``[5]``, whose budgets are timed from the
+fabric's reset register ``u_fabric_reset.first``; at the fast corner it is
+clocked at 1.772 ns and the register behind ``mod3_change`` at 2.341 ns,
+while the trees are balanced at the slow corner. The path from
+``mod3_change`` holds no hold buffer. Why the session read both misses as
+met was not traced. One candidate for the shift miss, not tested: ``flow/repair_modes.tcl``
+reads the test scenes' extraction after the tree balance and the setup
+repair have edited nets, so those scenes may time an edited net on the
+extraction of the net before the edit.
+
+The fanout reports list three pins over the limit of 8 (``wire64252``,
+``wire64286``, ``max_cap64282``, 10 and 11 loads); the database gives 5
+to 8 of those loads as ``sg13g2_antennanp`` diodes, which the
+``electrical`` check leaves aside. The capacitance and slew reports list
+no miss.
+
+The project's own scripts ran on ``eco`` beside the hand-off (the clock
+report on the hand-off's extraction, identical in inputs to sign-off's):
+
+.. code-block:: text
+
+    scan_chains: lengths 1370 to 1372, group counts 5485, 5483, 5485, 5484, 0 scan flops on no chain
+    scan_chains: PASS
+    SCAN PASS: 16 chains
+    hold_share: PASS func 0.75% (1240 hold cells, 18 of them hold_mend, 20249 of 2685742 um2), 0.71% on paths timed for hold in this mode (1170 cells)
+    hold_share: PASS shift 0.75% (1240 hold cells, 18 of them hold_mend, 20249 of 2685742 um2), 0.52% on paths timed for hold in this mode (862 cells)
+    hold_share: PASS capture 0.75% (1240 hold cells, 18 of them hold_mend, 20249 of 2685742 um2), 0.52% on paths timed for hold in this mode (862 cells)
+    utilisation: PASS 52.12% (134504 cells 2685742 um2, 16 macros 2748959 um2, core 10426918 um2), target 52.0% +- 1.0
+    FOURSTATE 1489 cycles checked, 0 with an unknown control output
+    clock_report: FAIL func slow  clk        group 1    5487 pins, insertion 2.972-3.592 ns, skew 0.620 ns core 2.972-3.592
+    clock_report: FAIL func slow  clk        domain    21776 pins, insertion 2.871-3.592 ns, skew 0.720 ns
+    clock_report: PASS func slow  hclk       domain      187 pins, insertion 1.262-1.407 ns, skew 0.145 ns
+    clock_report: PASS func fast  clk        domain    21776 pins, insertion 1.265-1.691 ns, skew 0.426 ns
+    clock_report: FAIL shift slow  shift_clk1 group 1    5487 pins, insertion 4.428-5.047 ns, skew 0.620 ns core 4.428-5.047
+    clock_report: PASS capture fast  test_clk   group 0    5495 pins, insertion 1.952-2.424 ns, skew 0.472 ns core 2.250-2.424 fabric 1.952-2.015
+    clock_report: FAIL in func slow, shift slow, shift fast, capture slow, capture fast
+
+Between ``eco1`` and ``eco`` the latest clock arrival of group 1 at the
+slow corner rose from 3.360 to 3.592 ns, so that group's skew (0.620 ns)
+and the domain's (0.720 ns) now miss 0.6 ns as well as insertion; in
+``eco1`` the domain read 2.825 to 3.410 ns, skew 0.585 ns. Which of the
+round's cells caused the rise was not traced.
+
+Sign-off
+--------
+
+``signoff run signoff/freesia_tm.toml -j 8 --record`` ran on ``896cad8``
+in /work/rel2 (the clone of the second round, checked out at that
+commit), 99 minutes, and ended in SIGNOFF OPEN:
+
+.. code-block:: text
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 59 s
+    PASS  crossings    10 of 10 items passed, 326 s
+    PASS  antenna      1 of 1 items passed, 472 s
+    PASS  gatesim      24 of 24 items passed, 833 s
+    PASS  mutants      2 of 2 items passed, 1321 s
+    PASS  lvs          11 of 11 items passed, 2104 s
+    PASS  drc          3 of 3 items passed, 3080 s
+    PASS  electrical   28 of 28 items passed, 3257 s
+            note: antenna diodes count as capacitance, and not as fanout
+    OPEN  slack        53 of 57 items passed, 3275 s
+            fail setup/func/slow_1p08V_125C: -0.49143 ns (at least 0), u_init.init_req[807]$_DFF_PN0_/Q to g_bank[7].u_bank.side_wdata[10]$_DFFE_PN0P_/D; 13 of 51226 endpoints miss, by 1.635 ns in all
+            fail hold/func/typ_1p20V_25C: -0.049633 ns (at least 0), g_bank[4].u_bank.data_wdata[22]$_DFFE_PN0P_/Q to g_bank[4].u_bank.u_data.macro/A_DIN[22]; 4 of 51151 endpoints miss, by 0.1139 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.084298 ns (at least 0), g_bank[4].u_bank.data_wdata[22]$_DFFE_PN0P_/Q to g_bank[4].u_bank.u_data.macro/A_DIN[22]; 13 of 51151 endpoints miss, by 0.4954 ns in all
+            fail hold/shift/fast_1p32V_m40C: -0.141 ns (at least 0), mod3_change to g_dir[3].u_scheduler.change_seen$_DFF_PN0_/D; 7 of 50398 endpoints miss, by 0.727 ns in all
+    PASS  clocks       27 of 27 items passed, 5640 s
+    PASS  ir           2 of 2 items passed, 5820 s
+    PASS  routing      6 of 6 items passed, 5894 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN freesia_tm (not signed off): 29 passed; open: slack; not applicable: frozen, levels, faults, record
+
+The other passing checks are ``lock``, ``design``, ``size``,
+``structure``, ``equiv``, ``coverage``, ``placement``, ``rtl``,
+``power``, ``parasitics``, ``corners``, ``grid``, ``exceptions``,
+``constrained``, ``sdc`` and ``macros``. Its timing equals that of the
+hand-off's extraction above in every figure that both give. Mutants: 28
+of 30 caught (3 others proved equivalent), 18 of 20 in control logic;
+coverage 98.9% of lines and 98.2% of branches. The ``ir`` items give
+11.5 mV (0.955%) on VDD at ``core_group1_south1_level1_21`` and 11.3 mV
+(0.938%) on VSS at 160.1 mW; the IR tool's log gives 19.1 mV (1.59%) as
+the worst drop on VDD's grid and 11.3 mV on VSS's, where runs/027's log
+gave 11.6 and 11.2 mV. Where on the VDD grid the 19.1 mV lies was not
+looked up. ``runs/signoff.csv`` is this run's record.
+
+The clock report of ``make clock-report`` on this run's extraction gave the
+same lines as the one on the hand-off's extraction above.
+``make ir-shift`` (``signoff run signoff/freesia_tm_shift.toml --only
+power,ir``, 29 minutes) passes both checks: 39.4 mW for the shift
+workload, 2.78 mV (0.232%) on VDD and 2.76 mV (0.230%) on VSS.
+
+Pictures and rebuild
+--------------------
+
+``runs/final.png``, ``runs/routed.png``, ``runs/clock_tree.png`` and
+``runs/ir.png`` are drawn from ``eco`` by the commands of ``make
+pictures``. The flow and both rounds are rebuilt from the committed files
+by ``make final`` at ``41f2af3`` or later. The commits to ``flow/`` after
+``2610f2c`` change only the ECO rounds (their settings in
+``flow/Makefile``, ``flow/eco.tcl``, ``flow/eco_wire_rc.tcl`` and the
+setup repair's buffer removal in ``flow/repair_modes.tcl``), and the one
+after ``75754a7`` a comment.

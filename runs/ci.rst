@@ -197,3 +197,7 @@ fitted wire capacitance) passed with exit 0 in 24 minutes 41 seconds and
 24 minutes 56 seconds, beside the layout runs of runs/029.
 A fresh-clone run of ``93658fc`` (the runs/029 records) passed with exit
 0 in 21 minutes 52 seconds; later commits change only ``runs/`` text.
+
+A fresh-clone run of ``896cad8`` (runs/029's views, chain description and
+pending rows) passed with exit 0 in 26 minutes 3 seconds, beside the
+project's own scripts after runs/029's sign-off run.

@@ -199,14 +199,14 @@ the SRAMs (2.75 mm2).
      - 0 (3 of 3 rules), LVS 11 of 11
      - 2.67 (cell area, 51.96% utilisation)
    * - `Layout of the repaired RTL with a placement slew margin <029-slew-margin.rst>`_
-     - ``e4eead4``, flow of ``2610f2c``, first ECO round of ``75754a7``; variant ``eco1``
-     - GDS after the first ECO round; sign-off's timing on its extraction (``--only parasitics``), ``crossings`` passes; second round not ended
-     - -0.626 (sign-off, func slow; ECO session -0.643)
-     - -58.1 (306 endpoints)
-     - -0.096 (shift, fast, from ``mod3_change``)
+     - ``e4eead4``, flow of ``2610f2c``, first ECO round of ``75754a7``, second of ``41f2af3``; variant ``eco``
+     - GDS after the second ECO round, hand-off views; one ``signoff run --record`` (OPEN: slack; 29 checks pass)
+     - -0.491 (sign-off, func slow; ECO session -0.503)
+     - -1.6 (13 endpoints)
+     - -0.141 (shift, fast, from ``mod3_change``); func -0.084 (fast, SRAM data inputs)
      - 0
-     - 0 after detailed routing; decks not run
-     - 2.68 (cell area, 52.08% utilisation)
+     - 0 (3 of 3 rules), LVS 11 of 11
+     - 2.69 (cell area, 52.12% utilisation)
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Grid margin and supply taps <021-grid-margin.rst>`_, `Timing view of the ECO session <022-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
@@ -215,10 +215,10 @@ that the ``record`` check compares.
 The pictures ``final.png`` (units by colour, from ``6_final.odb``, by
 ``scripts/layout_picture.py``) and ``routed.png`` (Metal2 to TopMetal2 from
 ``6_final.gds``, by ``scripts/gds_picture.py``) are drawn by the commands of
-``make pictures`` from the ECO variant of runs/027, the layout of record; ``clock_tree.png`` shows the clock tree nets of the same layout by level (arms and trunks red, taps orange, upper levels blue, first levels green, leaves left out), drawn by ``scripts/clock_picture.py``; ``placement.png`` is the fourth placement's
+``make pictures`` from the ECO variant of runs/029, the layout of record; ``clock_tree.png`` shows the clock tree nets of the same layout by level (arms and trunks red, taps orange, upper levels blue, first levels green, leaves left out), drawn by ``scripts/clock_picture.py``; ``placement.png`` is the fourth placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``. ``ir.png`` is drawn by
 ``scripts/ir_picture.py`` (also in ``make pictures``) from the supply pins'
 voltages of ``signoff``'s traffic-workload IR check on the ECO variant of
-runs/027 (its ``--record`` run), with the grid of that layout. It shows the worst drop in each
+runs/029 (its ``--record`` run), with the grid of that layout. It shows the worst drop in each
 12 um square, the taps of that run as black squares and the worst pin in a
 ring (`Grid margin and supply taps <021-grid-margin.rst>`_).

@@ -25,47 +25,40 @@ clock trees and `runs/ir.png` the IR drop map.
 
 The RTL is that of commit `e4eead4`, which repaired three faults of the
 scheduler (strict priority while a higher class waits on its head, credits
-during the initialisation pass, strobe trains). The bench rows come from
-it. The layout of record is still
-[runs/027](runs/027-every-endpoint.rst), built from the RTL of `0af782e`
-before that repair: `make final` (flow, base and first ECO round of
-runs/026 from clean checkouts of `9216dcd` and `602bb54`, second round of
-`490b140`), judged by one `make signoff SIGNOFF_FLAGS=--record` on commit
-`ee5b040`. The repaired RTL has been laid out through the first ECO round
-only, in [runs/028](runs/028-scheduler-repair.rst) (clean clone of
-`77894fe`), and that layout was judged by one `signoff run` without
-`--record`; its figures are in the last column. Rows that name an older
-run were not measured again. [runs/029](runs/029-slew-margin.rst) laid
-the repaired RTL out again with the scan repair and a placement slew
-margin; its first ECO round is built and timed on sign-off's extraction
-(Status), and its second round was still running when these files were
-written.
+during the initialisation pass, strobe trains). The layout of record is
+[runs/029](runs/029-slew-margin.rst), the first layout of that RTL through
+both ECO rounds: `make final` in clean clones (flow of `2610f2c`, first
+round of `75754a7`, second round of `41f2af3`), judged by one
+`signoff run signoff/freesia_tm.toml -j 8 --record` on commit `896cad8`,
+which holds its views and pending rows. The bench, mutant and coverage
+rows come from that run's checks on the same commit. Rows that name an
+older run were not measured again.
 
-| Target (specification) | Layout of record, runs/027 (RTL `0af782e`), or the bench | runs/028, repaired RTL, first ECO round only | Run |
-|---|---|---|---|
-| Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | | `make bench`, run `test=workload` |
-| Every bench run passes, on RTL and netlists | 12 of 12 runs and 17 of 17 items on `e4eead4`'s RTL; every run also at eight classes (`make classes`); `gatesim` 20 of 20 on runs/027's netlists | `gatesim` 20 of 20 on the synthesised and the `eco1` netlist, with the bench of `77894fe` | `make bench`, [runs/028](runs/028-scheduler-repair.rst), [runs/027](runs/027-every-endpoint.rst) |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 (27 of 30 by the top-level bench alone) | | `make mutants` on `603b0cb`, [runs/028](runs/028-scheduler-repair.rst) |
-| Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | | `make coverage` on `603b0cb` |
-| No control output unknown after reset | 0 of 1,489 cycles on `e4eead4`'s RTL | | `make fourstate` |
-| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,701 logic cells; the size check passes | the size check passes | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | the same die | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| Utilisation 52% | 51.78% routed, against 52% +- 1 | 51.96% (own script, first round) | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -0.350 ns at the slow corner (39 endpoints, TNS -4.49 ns); shift hold -0.143 ns slow, -0.101 ns typical and -0.131 ns fast (up to 4 endpoints, from the input `rx3_error`); every other scene met | missed on sign-off's extraction: func setup -1.247 ns at the slow corner (264 of 72,635 endpoints, TNS -83.2 ns; the ECO session read -0.839 ns), worst `u_init.init_req` to `u_scrubber.request_valid`; shift hold -0.091 ns at the fast corner (21 endpoints, from the inputs `rx3_data`); func hold -0.033 ns at the fast corner (2 SRAM data inputs); every capture scene met; one round only, so the second round's repair is missing | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| `scan_en` 12.5 ns in on `test_clk`, minimum 0, in capture at the slow and fast corners | not timed: runs/027's constraints held `scan_en` by case analysis in every mode | met: setup 5.164 ns slow and 8.863 ns fast (worst at a group gate's enable), hold 1.337 ns slow and 0.466 ns fast (worst at an `SCE` pin), 28,452 endpoints, sign-off's timing of capture | [runs/028](runs/028-scheduler-repair.rst) |
-| 16 scan chains within 10%, groups within 10%, lockup latches | 1,370 to 1,371 flops, groups 5,481 to 5,482, 4 lockup latches; shift simulation of every chain passes on the final netlist | 16 chains of 1,370 to 1,372 flops, groups 5,483 to 5,485, 6 lockup latches; shift simulation of every chain passes on the eco1 netlist | [runs/027](runs/027-every-endpoint.rst), `doc/scan_chains.rst` (runs/027's) |
-| Clock insertion at most 3.0 ns | missed: `clk` 3.041 to 3.521 ns at the slow corner, 1.343 to 1.652 ns fast; `hclk` 1.287 to 1.457 ns; shift groups 3.635 to 4.116 ns slow (`make clock-report`) | missed: `clk` 2.793 to 3.366 ns at the slow corner, 1.226 to 1.521 ns fast; `hclk` 1.259 to 1.409 ns; shift groups 4.170 to 4.744 ns slow (`clock_report.tcl` on the eco1 extraction) | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| Skew 0.6 ns per domain and shift group | `clk` groups 0.400 to 0.465 ns and the domain 0.481 ns at the slow corner (0.309 ns fast); `hclk` 0.170 ns; every shift group 0.400 to 0.465 ns slow; the test clock's domain in capture reads 1.452 ns slow because it counts the phase counter, clocked 0.5 ns ahead by design | `clk` groups 0.400 to 0.498 ns and the domain 0.573 ns at the slow corner (0.295 ns fast); `hclk` 0.150 ns; every shift group 0.400 to 0.498 ns slow; the test clock's domain figures in shift and capture count the phase counter and the group gates | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| Hold buffers under 10% of cell area in every mode | 0.61% (989 buffers), counted by the script before it counted the `hold_mend` cells | 0.67% in every mode (1,093 cells, none of them `hold_mend`), by the script that counts both names | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.97% on VDD and 0.93% on VSS (156.5 mW, from the IR tool's logs); shift: `ir-shift` passes, 0.23% at 38.3 mW | the `ir` check passes on the traffic workload; the shift-workload IR did not run | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
-| DRC and LVS clean | `drc` 3 of 3 items (the kit's extra rules and density not run), `lvs` 11 of 11 items | `drc` 3 of 3, `lvs` 11 of 11, `antenna` passes | [runs/027](runs/027-every-endpoint.rst), [runs/028](runs/028-scheduler-repair.rst) |
+| Target (specification) | Layout of record, runs/029 (RTL `e4eead4`), or the bench | Run |
+|---|---|---|
+| Throughput 1000 words per 1000 cycles on every lane port (64-byte workload) | 1000 | `make bench`, run `test=workload` |
+| Every bench run passes, on RTL and netlists | 12 of 12 runs and 17 of 17 items on `e4eead4`'s RTL; `gatesim` 24 of 24, every run on the synthesised and the final netlist; every run also at eight classes (`make classes`) | [runs/029](runs/029-slew-margin.rst), `make bench` |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 (3 others proved equivalent), 18 of 20 in control logic | [runs/029](runs/029-slew-margin.rst) |
+| Coverage: 90% of lines and branches | 98.9% lines, 98.2% branches | [runs/029](runs/029-slew-margin.rst) |
+| No control output unknown after reset | 0 of 1,489 cycles | `make fourstate`, [runs/029](runs/029-slew-margin.rst) |
+| Size: the specification's ceiling of 192,000 cells, twice the corrected estimate of 96,000 logic cells | 95,796 logic cells; the size check passes | [runs/029](runs/029-slew-margin.rst) |
+| Outline 3.5:1, long axis east-west, die area at most 11,000,000 um2 | 6,125 x 1,750 um (10,718,750 um2) | [runs/029](runs/029-slew-margin.rst) |
+| Utilisation 52% | 52.12% routed, against 52% +- 1 | [runs/029](runs/029-slew-margin.rst) |
+| Setup and hold met in func, shift and capture at the slow and fast corners, routed | missed: func setup -0.491 ns at the slow corner (13 endpoints, TNS -1.6 ns); func hold -0.084 ns at the fast corner and -0.050 ns typical (up to 13 SRAM data inputs of bank 4); shift hold -0.141 ns at the fast corner (7 endpoints, from inputs timed against the fabric's reset register); every capture scene met | [runs/029](runs/029-slew-margin.rst) |
+| `scan_en` 12.5 ns in on `test_clk`, minimum 0, in capture at the slow and fast corners | met: setup 5.128 ns slow and 8.770 ns fast (worst at a group gate's enable), hold 1.278 ns slow and 0.406 ns fast (worst at an `SCE` pin), 28,456 endpoints, sign-off's timing of capture | [runs/029](runs/029-slew-margin.rst) |
+| 16 scan chains within 10%, groups within 10%, lockup latches | 16 chains of 1,370 to 1,372 flops, groups 5,483 to 5,485, 6 lockup latches; shift simulation of every chain passes on the final netlist | [runs/029](runs/029-slew-margin.rst), `doc/scan_chains.rst` |
+| Clock insertion at most 3.0 ns | missed: `clk` 2.871 to 3.592 ns at the slow corner, 1.265 to 1.691 ns fast; `hclk` 1.262 to 1.407 ns; shift groups 4.327 to 5.047 ns slow | `make clock-report`, [runs/029](runs/029-slew-margin.rst) |
+| Skew 0.6 ns per domain and shift group | missed at the slow corner: `clk` group 1 0.620 ns and the `clk` domain 0.720 ns (groups 0, 2 and 3 0.389 to 0.457 ns; 0.426 ns for the domain fast); `hclk` 0.145 ns; shift group 1 0.620 ns, the others 0.389 to 0.457 ns; the test clock's domain figures in shift and capture count the phase counter and the group gates | `make clock-report`, [runs/029](runs/029-slew-margin.rst) |
+| Hold buffers under 10% of cell area in every mode | 0.75% in every mode (1,240 cells, 18 of them `hold_mend`) | `make hold-share`, [runs/029](runs/029-slew-margin.rst) |
+| Static IR drop 2% per rail at 1.25 times the worse workload (limit 1.6% at the workload's power) | traffic 0.955% on VDD and 0.938% on VSS at the worst cell (160.1 mW, sign-off's `ir` check); shift 0.232% and 0.230% at 39.4 mW (`make ir-shift`, passes); the IR tool's log gives 19.1 mV (1.59%) as VDD's worst grid drop for traffic | [runs/029](runs/029-slew-margin.rst) |
+| DRC and LVS clean | `drc` 3 of 3 items, 0 violations of 590 KLayout rules (the kit's extra rules and density not run), `lvs` 11 of 11 items, `antenna` passes | [runs/029](runs/029-slew-margin.rst) |
 
 ## Status
 
 The RTL was frozen at commit `0af782e` and changed at `e4eead4` for the
 three scheduler faults that [runs/028](runs/028-scheduler-repair.rst)
 describes, each with a bench run that fails on the RTL before it (`strict`
-and `shapers`). The same run times `scan_en` in capture, makes the
+and `shapers`). The same work times `scan_en` in capture, makes the
 hold-share script count the ECO's `hold_mend` cells, and keeps input nets
 out of the ECO's hold repair by default.
 
@@ -77,103 +70,71 @@ and clock scripts, placed timing in every mode within 5% of each period,
 the scan chains, the hold-buffer share, power and IR drop for both
 workloads (runs/008).
 
-The layout of record is [runs/027](runs/027-every-endpoint.rst), of the
-RTL before the repair. `make final` builds a layout from a clean checkout:
-the flow routes the variant `base` with the clock structure of
-[runs/023](runs/023-clock-structure.rst), the scan-enable tree and the 4
-um TopMetal2 straps; `signoff` extracts it, and the ECO stage repairs it in
-two rounds, each on the extraction of the layout before it (`eco1`, then
-`eco`). Each round drives the slowest gate copies through a buffer,
+The layout of record is [runs/029](runs/029-slew-margin.rst). `make final`
+builds it from a clean checkout: the flow routes the variant `base` with
+the clock structure of [runs/023](runs/023-clock-structure.rst), the
+scan-enable tree, the 4 um TopMetal2 straps and a slew margin of 50% in
+its electrical repair; `signoff` extracts it, and the ECO stage repairs it
+in two rounds, each on the extraction of the layout before it (`eco1`,
+then `eco`). Each round drives the slowest gate copies through a buffer,
 balances the trees and the fabric's test-clock delay on the extraction,
-estimates the nets that its repair adds, and repairs every mode; the
-second round repairs setup at every failing endpoint. The views in
-`views/`, the chain description and the pictures of `runs/` are runs/027's.
+estimates the nets that its repair adds at the wire capacitance fitted to
+sign-off's extraction, and repairs every mode; the second round repairs
+setup at every failing endpoint. `views/`, `doc/scan_chains.rst`, the
+pictures of `runs/` and `runs/signoff.csv` are runs/029's.
 
-One `make signoff SIGNOFF_FLAGS=--record` on runs/027 gave SIGNOFF OPEN:
-28 checks pass, among them `rebuilt`, `clocks`, `antenna`, `gatesim`,
-`lvs`, `drc`, `ir`, `routing` and `goals`, and `slack` and `electrical`
-are open with their rows in `signoff/pending`. `runs/signoff.csv` is that
-run's record. Of the project's own scripts the four-state run, the chain
-description and shift simulation of all 16 chains, the hold-buffer share
-and the utilisation pass, and the clock report fails on insertion.
-
-Run 028 laid out the repaired RTL through the first ECO round (`eco1`)
-and judged it with one `signoff run` without `--record` (SIGNOFF FAIL: 26 checks pass, `ir` among them; `crossings` fails, `rebuilt` and `record` fail because the views and `runs/signoff.csv` are runs/027's, and `slack` and `electrical` fail on items that the pending rows of runs/027 cover). `lvs`,
-`drc`, `antenna`, `gatesim`, `equiv`, `grid`, `corners`, `power` and the
-other layout checks pass. `crossings` fails once: a scan chain ran from a
-synchroniser's first stage into a lockup latch, which `flow/scan.tcl` now
-avoids (checked on a placement only). Functional setup misses by 1.247 ns
-(264 endpoints), shift hold by 0.091 ns at the fast corner on inputs of
-receive lane 3, and 10 capacitance and 2 slew limits are missed, as the
-second round that would repair them has not run. Every `scan_en` path in
-capture is met. Of the own scripts on it, the chain description and shift
-simulation of all 16 chains, the hold-buffer share (0.67% in every mode)
-and the utilisation pass, and the clock report fails on insertion.
-
-Run 029 laid the repaired RTL out again from placement, with
-`flow/scan.tcl`'s repair and `SLEW_MARGIN = 50` in the flow's electrical
-repair (clean clone of `9f0995d` with `2610f2c`, the first ECO round at
-`75754a7`). On sign-off's extraction of its first round (`signoff run
---only parasitics`, the timing that `make final` runs before the second
-round), functional setup misses by 0.626 ns at the slow corner (306
-endpoints, TNS -58.1 ns), where the ECO session read 0.643 ns; functional
-hold by 0.053 ns at the fast corner (11 SRAM data inputs), shift hold by
-0.096 ns at the fast corner (29 endpoints from the `mod3_change` input)
-and capture hold by 0.001 ns at one group gate's enable. `crossings`
-passes on it (`signoff run --only crossings`), as do the chain
-description, shift simulation of all 16 chains, the hold-buffer share
-(0.66% in every mode) and utilisation (52.08%). Its second round, the
-hand-off views and `make signoff --record` had not ended when these files
-were written, so nothing of run 029 is the layout of record.
+One `signoff run signoff/freesia_tm.toml -j 8 --record` on `896cad8` (99
+minutes) gave SIGNOFF OPEN: 29 checks pass, among them `rebuilt`,
+`crossings`, `clocks`, `electrical`, `antenna`, `gatesim`, `lvs`, `drc`,
+`ir`, `routing` and `goals`, and `slack` is open with its row in
+`signoff/pending`. `runs/signoff.csv` is that run's record. The project's
+own scripts ran on the same database beside and after it, not in one
+`make signoff`: the four-state run, the chain description and shift
+simulation of all 16 chains, the hold-buffer share and the utilisation
+pass, and the clock report fails on insertion and on `clk` group 1's
+skew.
 
 Open, each with a row in `signoff/pending` or the own script's miss:
 
-- The repaired RTL has no layout of record yet: its second ECO round,
-  hand-off views and `make signoff --record` have not run. Until they do,
-  `views/`, `doc/scan_chains.rst` and the pictures are of the RTL before
-  the repair.
-- `slack` on runs/027: functional setup misses by 0.350 ns at the slow
-  corner (39 endpoints, TNS -4.49 ns), on the register read path from the
-  bus bridge's `reg_addr` to `u_regs.reg_rdata`, where placement buffers
-  `sg13g2_buf_2` drive 596 and 287 fF at 1.5 ns of slew, on the link
-  table's `valid` to the receive lanes and the queue manager, the
-  initialiser's `init_req` to the banks and the enables of gate copies
-  from `u_regs.diag_bank`. Shift hold misses by 0.143 ns at the slow
-  corner (0.101 typical, 0.131 fast) on up to four endpoints from the
-  input `rx3_error`; runs/027 traced it to the ECO session's estimate of
-  the input's net, and `HOLD_KEEP_INPUTS=1`, now the default, kept every
-  input net out of runs/028's hold repair.
-- `electrical` on runs/027: one capacitance miss at the slow corner, the
-  fanout repair buffer `fanout62832` (`sg13g2_buf_1`) at 306.6 fF against
-  300 fF.
-- Clock report: `clk` insertion up to 3.521 ns and the test clock's up to
-  4.116 ns at the slow corner on runs/027, against 3.0 ns; every group's
-  skew is met. Four tree designs (runs/020, runs/023, runs/024, runs/026)
-  missed insertion, and runs/028's first round with the last of them too.
-- The placement leaves weak cells on long nets: on runs/028's `base` the
-  worst functional path ran through a `sg13g2_nor4_1` at 2.3 ns of slew.
-  Run 029's slew margin of 50% cut the failing endpoints of `base` on
-  sign-off's extraction from 913 to 650 but not the worst slack (-2.188
-  ns against -2.031), because the flow's wire estimate is 27% below the
-  extraction in sum (`scripts/wire_rc_fit.tcl`, runs/029). The ECO rounds
-  now estimate new nets at the fitted capacitance (`ECO_WIRE_RC=1`); the
-  flow's own stages still use the platform's values, which by size of net
-  no single factor corrects.
+- `slack`: functional setup misses by 0.491 ns at the slow corner (13
+  endpoints, TNS -1.6 ns), worst from the initialiser's `init_req` to a
+  bank's `side_wdata`, where an `sg13g2_xnor2_1` of the check-bit tree
+  drives 135 fF at 1.7 ns of slew; the others start at the receive lanes'
+  `bank_req`, the queue manager, the register block and the transmit
+  lanes. Functional hold misses by 0.084 ns at the fast corner (0.050 ns
+  typical) at the data inputs of bank 4's data SRAM, and shift hold by
+  0.141 ns at the fast corner on seven inputs; the ECO session read both
+  hold misses as met after its repair, and why was not traced.
+- Clock report: `clk` insertion up to 3.592 ns and the shift groups' up to
+  5.047 ns at the slow corner, against 3.0 ns, and `clk` group 1's skew
+  (0.620 ns) and the domain's (0.720 ns) against 0.6 ns. Five tree designs
+  (runs/020, runs/023, runs/024, runs/026, runs/029) missed insertion.
+- The flow's own stages estimate wires at the platform's values, 27% below
+  the extraction in sum (`scripts/wire_rc_fit.tcl`, runs/029); the global
+  route estimate is high on small nets and low on large, so no single
+  factor corrects it. The ECO rounds estimate new nets at the fitted
+  capacitance (`ECO_WIRE_RC=1`).
 - Mutant survivors change no port and no SRAM pin; runs/013 and runs/028
   give each reason, and whether the link table's entry 7 can be reached is
   not proved.
 
-Earlier layouts of record: [runs/026](runs/026-two-rounds.rst) (second
-ECO round on the worst tenth of the failing endpoints: func setup -0.645
-ns on 175 endpoints, the same shift hold miss, two capacitance misses) and
-the release build of [runs/024](runs/024-release-build.rst) (one ECO
-round: func setup -1.317 ns on 581 endpoints, 52 slew and 73 capacitance
-misses, clock-pin slew and capture port skew missed). A trial of the ECO
-stage with estimated parasitics on the nets that the repair adds,
+Earlier layouts of record: [runs/027](runs/027-every-endpoint.rst), of the
+RTL before the repair (`0af782e`; func setup -0.350 ns on 39 endpoints,
+shift hold -0.143 ns from `rx3_error`, one capacitance miss; SIGNOFF OPEN
+with 28 checks passing), [runs/026](runs/026-two-rounds.rst) (second ECO
+round on the worst tenth of the failing endpoints: func setup -0.645 ns on
+175 endpoints) and the release build of
+[runs/024](runs/024-release-build.rst) (one ECO round: func setup -1.317
+ns on 581 endpoints, 52 slew and 73 capacitance misses, clock-pin slew and
+capture port skew missed). [runs/028](runs/028-scheduler-repair.rst) laid
+the repaired RTL out through the first ECO round only (func setup -1.247
+ns on sign-off's extraction) and found the scan chain that `crossings`
+failed, which `flow/scan.tcl` now avoids. A trial of the ECO stage with
+estimated parasitics on the nets that the repair adds,
 [runs/025](runs/025-eco-estimates.rst), led to the two rounds. Earlier
-routed passes: runs/014 and its ECO, runs/018, runs/019 and its sign-off
-in [runs/020](runs/020-signoff-third-pass.rst), and runs/023, whose ECO
-left 16 opens on double-width clock nets. Their databases are not kept.
+routed passes: runs/014 and its ECO, runs/018, runs/019 and its sign-off in
+[runs/020](runs/020-signoff-third-pass.rst), and runs/023, whose ECO left
+16 opens on double-width clock nets. Their databases are not kept.
 
 The design is not signed off. Release 1.0 (tag `1.0`) is runs/024's
 layout with its views and figures; `signoff run --release` on it gave
@@ -205,12 +166,12 @@ protocol models.
 | `make rates` | The receive input rate by packet length and the enqueue delays of the whole design (`tests/rates`), outside CI | about 1 minute |
 | `make hold-share-cases` | The hold-share script on three small databases, two of them over the 10% bar (`tests/cases/hold`) | seconds |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | Flow stages of the variant `base` under `build/flow` | see `runs/` |
-| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco1`; `signoff` extracts `eco1` (`build/signoff/extract-eco1`) and a second round repairs it on its own parasitics as the variant `eco`, which `signoff` judges by default. Each round estimates the nets that it adds and buffers what `repair_design` leaves over a limit (`ECO_ESTIMATE=1`, the default; runs/025), at the wire capacitance fitted to sign-off's extraction (`ECO_WIRE_RC=1`, `flow/eco_wire_rc.tcl`), and its setup repair removes no buffer (`SETUP_SKIP_BUFFER_REMOVAL=1`; runs/029) | about 95 to 117 minutes of flow, 25 minutes of extraction after the flow and after the first round, about 60 minutes for the first round and 143 for the second (its setup repair about 90), on 12 threads (runs/024, runs/026, runs/027) |
+| `make final` (or `make eco`) | The layout of record: the flow routes the variant `base` to GDS, `signoff` extracts its parasitics with the kit's rules (`build/signoff/extract`), and `flow/eco.tcl` balances the clock trees and repairs every mode on them, rerouting what changed, as the variant `eco1`; `signoff` extracts `eco1` (`build/signoff/extract-eco1`) and a second round repairs it on its own parasitics as the variant `eco`, which `signoff` judges by default. Each round estimates the nets that it adds and buffers what `repair_design` leaves over a limit (`ECO_ESTIMATE=1`, the default; runs/025), at the wire capacitance fitted to sign-off's extraction (`ECO_WIRE_RC=1`, `flow/eco_wire_rc.tcl`), and its setup repair removes no buffer (`SETUP_SKIP_BUFFER_REMOVAL=1`; runs/029) | about 95 to 117 minutes of flow, 25 minutes of extraction after the flow and after the first round, about 60 minutes for the first round and 98 to 143 for the second (most of it setup repair), on 12 threads (runs/024, runs/026, runs/027, runs/029) |
 | `make early`, `make check-floorplan` | Constraint and tap check, floorplan and scan check on the placed database | |
 | `make signoff` | `make final` and `make handoff`, then every check of `signoff` and the shift-workload IR, then the four-state run, the chain description and shift simulation, and the clock, hold-share and utilisation scripts | about five hours of flow and two ECO rounds, then 43 minutes of hand-off views, 90 minutes of `signoff` on 8 jobs (35 GB at its peak) and about 37 minutes of own scripts (runs/027); run nothing large beside it (in one piece with two IR runs beside it, `signoff` ran out of the machine's 47 GB, and its decks were stopped for memory beside an ECO session in runs/020) |
 | `make eco-view` | Load the final database of `ECO_FROM` as `make eco` does, stop before the repair, and compare each scene's worst 100 setup and hold endpoints with sign-off's timing of the same database (`SIGNOFF_PARASITICS` and the `timing` folder beside it, by default the extraction of `make final`); it fails on a difference over 20 ps ([runs/022](runs/022-eco-timing-view.rst)) | about 15 minutes on 4 threads |
 | `make eco-timing` | The repair of `make eco` alone, without legalisation or routing, with its report of what the hold repair cost in setup | about 16 minutes on 4 threads |
-| `make handoff` | Build the hand-off views of the layout of record in `build/handoff` and read each back (below) | about 10 minutes on 4 threads |
+| `make handoff` | Build the hand-off views of the layout of record in `build/handoff` and read each back (below) | 31 minutes with its own extraction on 8 jobs (runs/029); the views alone about 10 minutes on 4 threads |
 | `make scan-chains`, `scan-sim`, `clock-report`, `hold-share`, `utilisation`, `ir-shift`, `power-taps` | Each of those own checks alone on the final database (`clock-report` reads the parasitics of the last `signoff` run) | |
 | `make pictures` | The two layout pictures of `runs/` from the final database and GDS, and the IR drop map `runs/ir.png` from the last `signoff` run | about 1 minute |
 
