@@ -272,6 +272,22 @@ reads the test scenes' extraction after the tree balance and the setup
 repair have edited nets, so those scenes may time an edited net on the
 extraction of the net before the edit.
 
+A probe session after the sign-off run (a scratch copy of
+``flow/eco.tcl`` on ``eco1`` with the second round's settings, stopped
+after the tree balance and the test scenes' load, outside the
+repository) read the worst paths before the hold repair at -0.081 ns
+(bank 4's ``A_DIN[22]``, fast), -0.161 ns (``mod3_change``, shift fast)
+and -0.127 ns (``rx0_data[4]``, shift fast), within 21 ps of sign-off's
+figures on the routed ``eco``. The round's hold repair began at the
+``mod3_change`` endpoint and reported every scene met, yet in sign-off's
+reports of ``eco`` both worst paths hold only cells of ``eco1`` (the
+register's ``D`` net is the same net as in ``eco1``). The repair
+therefore read them as mended without a cell on their paths. ``flow/repair_modes.tcl`` notes that a net
+which the repair edits and then restores is timed on the placement
+estimate from then on, which runs/027 found on an input's net; that the
+same happens here on nets inside the block is the leading candidate and
+was not shown.
+
 The fanout reports list three pins over the limit of 8 (``wire64252``,
 ``wire64286``, ``max_cap64282``, 10 and 11 loads); the database gives 5
 to 8 of those loads as ``sg13g2_antennanp`` diodes, which the

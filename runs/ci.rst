@@ -201,3 +201,6 @@ A fresh-clone run of ``93658fc`` (the runs/029 records) passed with exit
 A fresh-clone run of ``896cad8`` (runs/029's views, chain description and
 pending rows) passed with exit 0 in 26 minutes 3 seconds, beside the
 project's own scripts after runs/029's sign-off run.
+A fresh-clone run of ``e7ea6c8`` (runs/029 as the layout of record:
+README, integration notes, records, pictures, ``runs/signoff.csv``) passed
+with exit 0 in 25 minutes 35 seconds.
