@@ -453,7 +453,8 @@ initialisation pass, and a write of any value clears them.
      - [10:0] bucket depth in bytes (reset 2047)
 
 ECC counters and IRQ_STATUS bits 0 and 1 count reads by anyone but the
-scrubber. Errors found by the scrubber go to SCRUB_SBE and SCRUB_DBE and
+scrubber. Every read counts, so an error in a free-list carrier's word can
+count more than once. Errors found by the scrubber go to SCRUB_SBE and SCRUB_DBE and
 also set IRQ_STATUS bits 0 and 1. After the initialisation pass, a write to
 CAPACITY or SHARE of direction *d* starts that direction's rate update, and
 a write to BUCKET starts all four. Writes and strobes during the pass start

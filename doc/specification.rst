@@ -512,7 +512,8 @@ of carrier 16 is read as the pass ends. Lane offers that are empty are
 restocked in rotating order over the lanes.
 
 A refill reads bank 4 of the head carrier, and bank 5 when bank 4 is
-flagged. When both are flagged the list ends there, the BLOCK_LOST counter
+flagged. A block that arrives while more than 10 cells are cached is
+dropped and stays listed, and the next refill reads it again. When both are flagged the list ends there, the BLOCK_LOST counter
 advances, IRQ_STATUS bit 3 is set and the cells behind the block stay lost
 until the next reset. A spill takes six cached cells when the cache is full
 and frees keep coming, writes the block word with the old head as its link
