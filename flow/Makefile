@@ -71,12 +71,32 @@ ECO_WIRE_RC ?= 1
 SETUP_SKIP_BUFFER_REMOVAL ?= 1
 CLOCK_ECO_GATE_SLEW ?= 0.23
 CLOCK_ECO_GATE_CELL ?= sg13g2_buf_4
+# CLOCK_ECO_REMOVE names clock cells (glob patterns) that the round takes out first, and
+# CLOCK_ECO_FABRIC_REDO=1 takes out the earlier rounds' fabric delay to pad the fabric again
+# (flow/clock_eco_remove.tcl);
+# CLOCK_ECO_BALANCE=0 skips the balance of taps and clusters, and CLOCK_ECO_WIRE_SLEW, where set,
+# repeats the clock wires whose loads see more slew than that (flow/clock_eco.tcl).
+CLOCK_ECO_REMOVE ?=
+CLOCK_ECO_FABRIC_REDO ?= 0
+CLOCK_ECO_BALANCE ?= 1
+CLOCK_ECO_WIRE_SLEW ?=
+CLOCK_ECO_WIRE_SPACING ?= 400
+# ECO_REFRESH=1 reads the extraction again after each repair command (flow/eco_refresh.tcl).
+# ECO_SETUP_SLEW, where set, buffers the drivers of failing setup paths above that slew, and
+# ECO_HOLD_TRIM=1 makes the hold cells on failing setup paths faster where hold allows
+# (flow/eco_mends.tcl).
+ECO_REFRESH ?= 0
+ECO_SETUP_SLEW ?=
+ECO_HOLD_TRIM ?= 0
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
 	ECO_SPEF_SLOW=$(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef \
 	ECO_ESTIMATE=$(ECO_ESTIMATE) CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) \
 	CLOCK_ECO_GATE_SLEW=$(CLOCK_ECO_GATE_SLEW) CLOCK_ECO_GATE_CELL=$(CLOCK_ECO_GATE_CELL) \
+	CLOCK_ECO_REMOVE="$(CLOCK_ECO_REMOVE)" CLOCK_ECO_FABRIC_REDO=$(CLOCK_ECO_FABRIC_REDO) CLOCK_ECO_BALANCE=$(CLOCK_ECO_BALANCE) \
+	CLOCK_ECO_WIRE_SLEW=$(CLOCK_ECO_WIRE_SLEW) CLOCK_ECO_WIRE_SPACING=$(CLOCK_ECO_WIRE_SPACING) \
+	ECO_REFRESH=$(ECO_REFRESH) ECO_SETUP_SLEW=$(ECO_SETUP_SLEW) ECO_HOLD_TRIM=$(ECO_HOLD_TRIM) \
 	HOLD_KEEP_INPUTS=$(HOLD_KEEP_INPUTS) \
 	ECO_WIRE_RC=$(ECO_WIRE_RC) \
 	SETUP_SKIP_BUFFER_REMOVAL=$(SETUP_SKIP_BUFFER_REMOVAL) \

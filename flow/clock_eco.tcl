@@ -6,6 +6,15 @@ source [file join $::env(FREESIA_FLOW) clock_procs.tcl]
 source [file join $::env(FREESIA_FLOW) clusters.tcl]
 set ::clock_estimate 0
 
+# Count the cells that the balance adds or takes out
+# Any change moves the clock arrivals that the test modes' port budgets refer to (flow/eco.tcl).
+set clock_cells 0
+
+# Count the cells that flow/clock_eco_remove.tcl took out
+if {[info exists ::clock_eco_removed]} {
+  incr clock_cells $::clock_eco_removed
+}
+
 # Give the slowest gate copies a driver
 # A sg13g2_slgcp_1 copy drives its registers without a buffer (flow/cts.tcl), and the tree stage
 # sized its load on an estimate of the clock wire. On runs/024's extraction the registers of some
@@ -18,7 +27,7 @@ set ::clock_estimate 0
 # some margin (runs/026: 82 copies in the first round).
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set clock_dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set clock_cells 0
+set gate_cells 0
 foreach gate [[ord::get_db_block] getInsts] {
   if {[$gate getMaster] ne $gate_master} {
     continue
@@ -40,16 +49,34 @@ foreach gate [[ord::get_db_block] getInsts] {
       -buffer_name clock_eco_gate -net_name clock_eco_gate_net
     puts [format "clock_eco: gate %s drives %d registers at %.3f ns of slew, buffered" \
       [$gate getName] $registers $worst]
-    incr clock_cells
+    incr gate_cells
   }
 }
-puts "clock_eco: $clock_cells gate copies given a driver"
+puts "clock_eco: $gate_cells gate copies given a driver"
+incr clock_cells $gate_cells
+
+# Repeat the clock wires that reach a load late
+# The router can take a trunk far round the SRAM rows: on run 029's extraction the test clock's last
+# repeater reached the core mux over 3.9 mm of wire for 1.1 mm between the pins, with 1.3 ns of
+# slew at the mux input at the slow corner, so that the shift groups' insertion exceeded the clk
+# domain's by 1.46 ns. Where CLOCK_ECO_WIRE_SLEW is set, each net of the trees whose load sees more
+# slew than that at the slow corner gets repeaters on the straight line to the load, at most
+# CLOCK_ECO_WIRE_SPACING um apart, so that the router joins shorter pieces.
+if {[info exists ::env(CLOCK_ECO_WIRE_SLEW)] && $::env(CLOCK_ECO_WIRE_SLEW) ne ""} {
+  incr clock_cells [repeat_clock_wires $::env(CLOCK_ECO_WIRE_SLEW) $::env(CLOCK_ECO_WIRE_SPACING) \
+    $::env(CTS_BRANCH_CELL) clock_eco_repeat]
+}
 
 # Balance the taps and clusters again
 # The tree was balanced on the placement estimate. On the extraction the arms and lower levels read
 # differently, so the same two steps run again on the routed wires, before the timing repair.
-incr clock_cells [balance_taps clk clock_eco_tap]
-incr clock_cells [lift_clusters clk clock_eco_lift]
+# CLOCK_ECO_BALANCE=0 leaves the taps as they are: a balance by tap means delays whole taps, and so
+# raises the latest register of each delayed tap (run 029's second round took clk group 1 from
+# 3.360 to 3.592 ns at the slow corner).
+if {![info exists ::env(CLOCK_ECO_BALANCE)] || $::env(CLOCK_ECO_BALANCE)} {
+  incr clock_cells [balance_taps clk clock_eco_tap]
+  incr clock_cells [lift_clusters clk clock_eco_lift]
+}
 puts "clock_eco: $clock_cells cells in the clk trees"
 
 # Bring the fabric registers to the core's mean under the test clock

@@ -267,3 +267,145 @@ proc lift_clusters {clock name} {
   puts [format "%s: %d cells lift the earliest of %d clusters towards the mean %.3f ns" $name $cells [dict size $clusters] $mean]
   return $cells
 }
+
+# Take a buffer or delay cell out of a clock tree
+# Its loads join its input net. The result names one of those loads (cell and pin), whose net is the
+# joined net once no later removal joins it again. The incremental global router stops on
+# such a join (GRT-0703), so flow/clock_eco_remove.tcl runs this before it starts.
+proc take_out_clock_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock_eco: no cell $name"
+  }
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+    error "clock_eco: $name is not a buffer or delay cell"
+  }
+  set anchor NULL
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set anchor $iterm
+      break
+    }
+  }
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL"} {
+    error "clock_eco: $name could not be taken out"
+  }
+  return [expr {$anchor eq "NULL" ? "" : [list [[$anchor getInst] getName] [[$anchor getMTerm] getName]]}]
+}
+
+# Collect the nets of the clock trees
+# The search starts at the clock ports and passes buffers, inverters, delay cells, the root muxes and
+# clock gates, and ends at registers, latches and macros.
+proc clock_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv|dlygate|mux2|lgcp|slgcp)} [$master getName]]} {
+        continue
+      }
+      if {[string match sg13g2_*lgcp* [$master getName]] && $pin ne "CLK"} {
+        continue
+      }
+      if {[string match sg13g2_mux2* [$master getName]] && $pin ni {A0 A1}} {
+        continue
+      }
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Repeat the clock wires whose loads see more than a slew
+# Loads over the limit get repeaters on the straight line from the driver to their centre, at most
+# spacing um apart. A net whose slow loads lie within one spacing of the driver is left to the other
+# steps, since its slew comes from its load rather than its wire. The result is the cell count.
+proc repeat_clock_wires {limit spacing cell name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cells 0
+  set number 0
+  foreach net [clock_tree_nets {clk test_clk hclk}] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set slow {}
+    set worst 0.0
+    foreach iterm [loads_of $net] {
+      set pin [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        lappend slow $iterm
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+    lassign [eco_clock_xy [list $driver]] x0 y0
+    lassign [eco_clock_xy $slow] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set repeats [expr {int(ceil($length / double($spacing))) - 1}]
+    puts [format "%s: net %s, %d loads over %.3f ns (worst %.3f ns), %.0f um from %s, %d repeaters" \
+      $name [$net getName] [llength $slow] $limit $worst $length [[$driver getInst] getName] [expr {max(0, $repeats)}]]
+    if {$repeats < 1} {
+      continue
+    }
+    set pins [lmap iterm $slow { get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] }]
+    for {set count $repeats} {$count >= 1} {incr count -1} {
+      set fraction [expr {double($count) / ($repeats + 1)}]
+      set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+      set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+      set repeater [insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+        -buffer_name ${name}${number}_ -net_name ${name}${number}_net]
+      set pins [get_pins [get_full_name $repeater]/A]
+      incr cells
+    }
+    incr number
+  }
+  puts "$name: $cells repeaters on $number clock nets"
+  return $cells
+}
+
+# Find the centre of some pins in microns
+proc eco_clock_xy {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [centre_of [$iterm getInst]] x y
+    }
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $iterms]
+  return [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
+}

@@ -89,9 +89,28 @@ foreach net [$block getNets] {
     break
   }
 }
+# Take out the clock cells that the round undoes, before the incremental router starts
+# flow/clock_eco_remove.tcl; the joined nets lose their wires and their drivers are joined again once
+# the router runs, so that it takes them for changed nets.
+if {![info exists ::repair_modes_report_only]} {
+  source [file join $::env(FREESIA_FLOW) clock_eco_remove.tcl]
+}
 source $::env(FASTROUTE_TCL)
 if {$routed} {
   global_route -start_incremental
+}
+if {[info exists ::clock_eco_rejoined]} {
+  foreach name $::clock_eco_rejoined {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      $driver disconnect
+      $driver connect $net
+    }
+  }
 }
 
 # Balance the clock trees on the extraction, unless only the view is wanted

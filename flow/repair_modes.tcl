@@ -1,7 +1,9 @@
 # Timing repair in every mode
 
-# Load the writer of the test modes' constraints
+# Load the writer of the test modes' constraints, the refresh of the extraction and the setup mends
 source [file join $::env(FREESIA_FLOW) mode_constraints.tcl]
+source [file join $::env(FREESIA_FLOW) eco_refresh.tcl]
+source [file join $::env(FREESIA_FLOW) eco_mends.tcl]
 
 # Report each mode's worst slack, total negative slack and failing endpoints
 proc ::repair_modes_report {when} {
@@ -221,6 +223,15 @@ if {[info exists ::env(SETUP_SKIP_BUFFER_REMOVAL)] && $::env(SETUP_SKIP_BUFFER_R
 }
 if {![info exists ::repair_modes_report_only]} {
   repair_timing -setup {*}$setup_args
+  eco_refresh_parasitics "after the setup repair" {slow fast}
+}
+
+# Buffer the slow drivers that the setup repair left, where ECO_SETUP_SLEW is set
+# flow/eco_mends.tcl: each output pin over ECO_SETUP_SLEW ns on a failing path of the slow scene gets
+# an sg13g2_buf_8 beside its driver, kept only where its endpoints gain.
+if {![info exists ::repair_modes_report_only] && [info exists ::env(ECO_SETUP_SLEW)] && $::env(ECO_SETUP_SLEW) ne ""} {
+  eco_mend_setup slow $::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLEW) sg13g2_buf_8 3
+  eco_refresh_parasitics "after the setup mends" {slow fast}
 }
 
 # Load the test modes' constraints once a session
@@ -257,6 +268,9 @@ if {![info exists ::repair_modes_loaded]} {
     estimate_parasitics -placement
   }
   set ::repair_modes_loaded 1
+
+  # Give the nets that the steps so far made or changed their estimate in the test scenes too
+  eco_refresh_parasitics "with the test modes loaded" {shift_slow shift_fast capture_slow capture_fast}
 }
 repair_modes_report before
 
@@ -297,7 +311,21 @@ if {[info exists ::env(HOLD_KEEP_INPUTS)] && $::env(HOLD_KEEP_INPUTS)} {
   puts "repair_modes: [llength $port_nets] input nets kept out of the hold repair"
   set_dont_touch $port_nets
 }
-repair_timing -hold {*}$hold_args
+# With ECO_REFRESH=1 the repair runs up to three passes, each on the extraction read again
+# (flow/eco_refresh.tcl), until no scene misses hold; otherwise it runs once.
+set hold_passes [expr {[info exists ::env(ECO_REFRESH)] && $::env(ECO_REFRESH) ? 3 : 1}]
+for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+  repair_timing -hold {*}$hold_args
+  if {$hold_passes == 1} {
+    break
+  }
+  eco_refresh_parasitics "after hold repair pass $pass" [sta::scenes]
+  set worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {expr {1e9 * [sta::worst_slack_scene $scene min]}}]]
+  puts [format "repair_modes: hold pass %d leaves %.3f ns as the worst hold slack of any scene on the extraction" $pass $worst]
+  if {$worst >= $::env(HOLD_SLACK_MARGIN)} {
+    break
+  }
+}
 if {[llength $port_nets] > 0} {
   unset_dont_touch $port_nets
 }
@@ -320,8 +348,21 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   set added {}
+  set original_nets {}
   foreach name [dict keys $names] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict set original_nets $name [[$iterm getNet] getName]
+    # With ECO_REFRESH=1 an endpoint whose setup could not take a delay cell is refused before one
+    # goes in, since a cell taken out under the incremental global router can stop it (GRT-0703).
+    if {[info exists ::env(ECO_REFRESH)] && $::env(ECO_REFRESH)} {
+      set slacks [lmap end [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        get_property $end slack
+      }]
+      if {[tcl::mathfunc::min 1e9 {*}$slacks] < $setup_margin + 0.8} {
+        dict set refused $name 1
+        continue
+      }
+    }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       lassign [[$iterm getInst] getLocation] x y
@@ -350,7 +391,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     dict set refused $name 1
     if {[get_cells -quiet $cell] ne ""} {
-      remove_buffers $cell
+      eco_take_out_buffer $cell [dict get $original_nets $name]
     }
     if {[get_cells -quiet $cell] ne ""} {
       puts "repair_modes: $cell costs setup at $name but could not be taken out"
@@ -363,6 +404,17 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "repair_modes: $kept delay cells mend hold at their endpoints"
+eco_refresh_parasitics "after the hold mends" [sta::scenes]
+
+# Make the hold cells on failing setup paths faster where hold allows, where ECO_HOLD_TRIM is 1
+# flow/eco_mends.tcl: each functional corner's failing setup paths are read in turn.
+if {[info exists ::env(ECO_HOLD_TRIM)] && $::env(ECO_HOLD_TRIM)} {
+  foreach scene {slow fast} {
+    eco_trim_hold $scene $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+      {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+  }
+  eco_refresh_parasitics "after the hold cell trim" [sta::scenes]
+}
 repair_modes_report after
 lassign [repair_modes_hold_area] holds
 repair_modes_hold_cost $setup_before [lmap name $holds {expr {$name in $holds_before ? [continue] : $name}}] $cost_limit
