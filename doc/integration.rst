@@ -10,21 +10,22 @@ are specified in *Freesia-TM interface*, and the design in *Freesia-TM
 specification*.
 
 The block is not signed off. On the layout of record, functional setup
-misses at the slow corner, bank 4's SRAM data inputs miss hold at the
-typical and fast corners, seven inputs miss hold in shift at the fast
-corner, and the clock trees exceed the specification's insertion limit
-and, in one group, its skew limit. Sign-off leaves one check open
+misses at the slow corner on one endpoint inside the block, by 0.004 ns,
+and the clock trees exceed the specification's insertion limit; every
+hold check, every port budget and the skew of every ``clk`` group, the
+``clk`` domain and every shift group meet their targets. Sign-off leaves one check open
 (``slack``). Every other check that applies passes, among them
 ``clocks``, ``electrical``, ``antenna``, ``lvs``, ``drc`` and ``ir`` (run
-029). The README's Status section and the pending list in
-``signoff/pending`` give every open item.
+030).
+The README's Status section and the pending list in ``signoff/pending``
+give every open item.
 
-The layout of record is the variant ``eco`` of run 029, *Layout of the
-repaired RTL with a placement slew margin*, judged by one ``signoff run``
-with ``--record``. It keeps the floorplan of the runs before it: its
-outline, pins and supply taps equal run 027's, and the grid is the same.
-The hand-off timing, the views, the clock arrivals, the traffic
-workload's IR drop and power and the open items come from run 029.
+The layout of record is the variant ``eco`` of run 030, *Third ECO round
+of the repaired RTL*, judged by one ``make signoff`` with
+``SIGNOFF_FLAGS=--record``. It keeps the floorplan of the runs before it:
+its outline, pins and supply taps equal run 027's, and the grid is the
+same. The hand-off timing, the views, the clock arrivals, the traffic
+workload's IR drop and power and the open items come from run 030.
 Unless a row names another source, the other measured figures come from
 the run that a section names. Coordinates are in um from the die's
 south-west corner.
@@ -197,7 +198,7 @@ The table gives the clock arrival at the registers, counted from each
 clock pin on sign-off's extracted parasitics. The mean is sign-off's, and
 the port budgets are counted from it (see Port budgets). The range is the
 late arrival with the 5% derate, from ``make clock-report`` on the same
-parasitics in run 029. Balance your tree so that the registers that talk
+parasitics in run 030. Balance your tree so that the registers that talk
 to the block are clocked at the block's mean arrival.
 
 .. list-table:: Clock arrival at the registers (ns)
@@ -212,10 +213,10 @@ to the block are clocked at the block's mean arrival.
      - Range
    * - ``clk``
      - ``func``
-     - 3.034
-     - 1.976
-     - 1.362
-     - 2.87 to 3.59 at the slow corner, 1.27 to 1.69 at the fast corner
+     - 3.014
+     - 1.965
+     - 1.354
+     - 2.87 to 3.44 at the slow corner, 1.26 to 1.63 at the fast corner
    * - ``hclk``
      - ``func``
      - 1.288
@@ -224,45 +225,45 @@ to the block are clocked at the block's mean arrival.
      - 1.26 to 1.41 at the slow corner, 0.54 to 0.61 at the fast corner
    * - ``test_clk``
      - ``capture``
-     - 4.418
-     - 3.034
-     - 2.201
-     - 2.63 to 5.05 at the slow corner, 1.14 to 2.58 at the fast corner
+     - 3.762
+     - 2.475
+     - 1.731
+     - 2.63 to 4.23 at the slow corner, 1.14 to 2.03 at the fast corner
    * - ``shift_clk0`` to ``shift_clk3``
      - ``shift``
-     - 4.425, 4.472, 4.405, 4.369
-     - 3.040, 3.097, 3.015, 2.982
-     - 2.211, 2.263, 2.176, 2.154
-     - 4.45 to 4.84 at the slow corner in group 0, whose fabric registers
-       arrive at 4.59 to 4.74 (1.95 to 2.02 at the fast corner, against
-       2.25 to 2.42 for its core registers), and 4.33 to 5.05 in groups 1
+     - 3.711, 3.779, 3.817, 3.741
+     - 2.447, 2.513, 2.500, 2.441
+     - 1.720, 1.776, 1.736, 1.693
+     - 3.73 to 4.12 at the slow corner in group 0, whose fabric registers
+       arrive at 3.73 to 3.88 (1.59 to 1.65 at the fast corner, against
+       1.75 to 1.90 for its core registers), and 3.65 to 4.23 in groups 1
        to 3
    * - ``test_clk``
      - ``shift``
-     - 3.756
-     - 2.452
-     - 1.721
-     - 2.63 to 4.64 at the slow corner on its own six registers, the phase
+     - 3.282
+     - 2.082
+     - 1.429
+     - 2.63 to 3.94 at the slow corner on its own six registers, the phase
        counter and the reset synchronisers. The shift mode's port budgets
        count from this mean
 
 The specification allows 3.0 ns of insertion and 0.6 ns of skew in each
-domain and shift group. On the layout of record (run 029, ``make
-clock-report`` on sign-off's extraction) the ``clk`` groups read 0.389,
-0.620, 0.457 and 0.425 ns of skew at the slow corner and the whole domain
-0.720 ns, so group 1 and the domain miss 0.6 ns; at the fast corner the
-domain reads 0.426 ns. ``hclk`` reads 0.145 ns. The insertion is missed,
-because ``clk`` reaches 3.59 ns at the slow corner. In shift, group 0's
-fabric registers arrive within its core registers' span at the slow
-corner (4.59 to 4.74 ns against 4.45 to 4.84 ns) and 0.24 to 0.47 ns
-before them at the fast corner, since the trees are balanced at the slow
-corner; the four groups read 0.389, 0.620, 0.457 and 0.425 ns of skew at
-the slow corner and reach 5.05 ns of insertion. In capture, where every
-group is pulsed together, the test clock's registers spread over 2.42 ns
-at the slow corner, because the count takes in the phase counter and the
-reset synchronisers, clocked ahead of the groups. Run 023, *Clock
-distribution as a structure*, describes the trees and the cause of the
-insertion miss.
+domain and shift group. On the layout of record (run 030, ``make
+clock-report`` on sign-off's extraction) the ``clk`` groups read 0.390,
+0.491, 0.457 and 0.473 ns of skew at the slow corner and the whole domain
+0.572 ns; at the fast corner the domain reads 0.373 ns. ``hclk`` reads
+0.145 ns. The insertion is missed, because ``clk`` reaches 3.44 ns at the
+slow corner. In shift, group 0's fabric registers arrive within its core
+registers' span at the slow corner (3.73 to 3.88 ns against 3.73 to 4.12
+ns) and 0.09 to 0.31 ns before them at the fast corner, since the trees
+are balanced at the slow corner; the four groups read 0.390 to 0.491 ns
+of skew at the slow corner and reach 4.23 ns of insertion, because the
+test clock's pin on the western edge lies 3.4 mm from the core mux and
+reaches it 0.67 ns after ``clk``. In capture, where every group is pulsed
+together, the test clock's registers spread over 1.60 ns at the slow
+corner, because the count takes in the phase counter and the reset
+synchronisers, clocked ahead of the groups. Run 023, *Clock
+distribution as a structure*, describes the trees.
 
 Resets
 ------
@@ -373,35 +374,24 @@ in ``func``. ``scan_mode`` is held constant by case analysis in every mode.
 constraints time it against its 12.5 ns budget on ``test_clk`` with the
 pin changing, at every corner, to the scan flops' enables, the synthesis
 gates' test enables and the group gates' enables. On the layout of record
-(run 029), sign-off's capture timing meets all 28,456 of them, with 5.128
-ns of setup slack at the slow corner and 0.406 ns of hold slack at the
+(run 030), sign-off's capture timing meets all 28,456 of them, with 5.258
+ns of setup slack at the slow corner and 0.484 ns of hold slack at the
 fast corner.
 
-On the layout of record, 13 setup endpoints fail at the slow corner in
-``func`` (run 029). One of them starts at an input: from ``tx1_ready`` to
-``g_dir[1].u_tx_lane.buffer_used[4]`` the block misses its side of the
-4.5 ns budget by 0.150 ns, on a path that holds two hold delay cells of
-the ECO's hold repair. The worst paths of the other 12 start at registers,
-so the block keeps its side of every other input budget in that mode.
+On the layout of record (run 030) no failing path starts at an input or
+ends at an output in any mode: the block keeps its side of every budget,
+the scan ports' 0 ns minimum in ``shift`` among them (worst hold slack in
+``shift`` 0.050 ns at the fast corner). The one setup miss in ``func``,
+0.004 ns at the slow corner, runs between two registers inside the
+block.
 
-In run 029 sign-off's ``clocks`` check passes in every mode: the port
+In run 030 sign-off's ``clocks`` check passes in every mode: the port
 registers lie within its limit of each clock's mean arrival, at most
-0.290 ns from it for ``clk`` in ``func`` (limit 0.5 ns), 0.343 ns for the
-shift clocks (limit 3 ns) and 0.382 ns in capture (limit 0.75 ns), since the ECO stage
-delays the fabric's test clock to the core's mean at the slow corner
-(run 026; in run 024 84 of 723 port registers were up to 1.005 ns from
-it).
-
-In ``shift``, seven inputs miss hold at the fast corner, each at one
-register: ``mod3_change`` by 0.141 ns at ``g_dir[3].u_scheduler.change_seen``,
-``scan_in[5]``, ``mod1_profile[1]``, ``rx0_data[4]``, ``rx0_data[2]``,
-``rx0_data[0]`` and ``scan_in[0]`` by 0.111 to 0.064 ns (run 029). Their
-budgets count from the fabric's reset register, which the fast corner
-clocks about 0.5 ns before the core registers that take these inputs. The
-misses lie inside the block, behind its input buffers. Hold the lane,
-modulation and AHB inputs steady while you shift. Until the block meets
-them, ``scan_in[0]`` and ``scan_in[5]`` need up to 0.111 ns of hold at
-the fast corner beyond their budget.
+0.193 ns from it for ``clk`` in ``func`` (limit 0.5 ns), 0.206 ns for the
+shift clocks (limit 3 ns) and 0.258 ns in capture (limit 0.75 ns), since
+the ECO stage delays the fabric's test clock to the core's mean at the
+slow corner (run 026; in run 024 84 of 723 port registers were up to
+1.005 ns from it).
 
 AHB-Lite
 --------
@@ -544,7 +534,7 @@ width on the TopMetal2 strap of that rail nearest the centre line. ``make
 power-taps`` (``scripts/power_taps.tcl``) prints them, and
 ``signoff/freesia_tm_common.toml`` holds them. They stand at even steps of
 1,014.88 um along the straps, and the LEF abstract puts its supply pins at
-the same points. The IR analysis of run 029 fed the rails at these taps.
+the same points. The IR analysis of run 030 fed the rails at these taps.
 
 .. list-table:: Supply taps (um)
    :header-rows: 1
@@ -610,10 +600,9 @@ above it 0.81% on VDD (9.7 mV) and 0.83% on VSS (9.9 mV). With the
 block's current alone, 167 mA at 1.25 times the traffic workload, that is
 about 58 milliohm from the supply to the six VDD taps together. The
 figures are the worst cell of ``signoff``'s ``ir`` check for traffic and
-of ``make ir-shift`` for shift, both on the layout of record in run 029;
-for traffic the IR tool's log gives 19.1 mV (1.59%) as the worst drop
-on VDD's grid, above the check's worst cell; where on the grid it lies
-was not looked up.
+of ``make ir-shift`` for shift, both on the layout of record in run 030;
+for traffic the IR tool's log gives the same worst drops, 11.5 mV on VDD
+and 11.3 mV on VSS.
 
 Figures that are estimates
 --------------------------
@@ -721,12 +710,12 @@ Hand-off timing
 
 The table gives sign-off's timing of the layout of record in every mode
 and corner. ``scripts/timing_table.py`` generated it from the output of
-the sign-off run of record of run 029, *Layout of the repaired RTL with a
-placement slew margin* (its ``report.json`` and the ``sta.tsv`` of each
+the sign-off run of record of run 030, *Third ECO round of the repaired
+RTL* (its ``report.json`` and the ``sta.tsv`` of each
 mode and corner), and it is included here unchanged. ``make signoff`` writes that
 output to ``build/signoff/freesia_tm``, so run ``python3
 scripts/timing_table.py build/signoff/freesia_tm`` to print the table
-again after another sign-off run. The views in ``views/`` are run 029's.
+again after another sign-off run. The views in ``views/`` are run 030's.
 
 A setup row covers every check of its kind (register and latch setup,
 output setup and recovery), and a hold row covers register hold, output
@@ -750,23 +739,23 @@ fast corners that the specification names.
    * - ``func``
      - ``slow_1p08V_125C``
      - Setup
-     - -0.491
-     - -1.635
-     - 13 of 72,639
+     - -0.004
+     - -0.004
+     - 1 of 72,639
      - fail
-     - ``u_init.init_req[807]$_DFF_PN0_/Q`` to ``g_bank[7].u_bank.side_wdata[10]$_DFFE_PN0P_/D`` (setup)
+     - ``u_queue_mgr.u_link_table.valid[1]$_DFFE_PN0P_/Q`` to ``g_dir[0].u_rx_lane.u_cell_list.head[4]$_DFF_PN0_/D`` (setup)
    * - ``func``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.004
+     - +0.158
      - 0.000
      - 0 of 72,560
      - pass
-     - ``g_bank[4].u_bank.data_wdata[22]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[22]`` (hold)
+     - ``g_bank[1].u_bank.data_wdata[32]$_DFFE_PN0P_/Q`` to ``g_bank[1].u_bank.u_data.macro/A_DIN[32]`` (hold)
    * - ``func``
      - ``typ_1p20V_25C``
      - Setup
-     - +1.886
+     - +2.112
      - 0.000
      - 0 of 72,639
      - pass
@@ -774,15 +763,15 @@ fast corners that the specification names.
    * - ``func``
      - ``typ_1p20V_25C``
      - Hold
-     - -0.050
-     - -0.114
-     - 4 of 72,560
-     - fail
-     - ``g_bank[4].u_bank.data_wdata[22]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[22]`` (hold)
+     - +0.093
+     - 0.000
+     - 0 of 72,560
+     - pass
+     - ``g_bank[1].u_bank.data_wdata[32]$_DFFE_PN0P_/Q`` to ``g_bank[1].u_bank.u_data.macro/A_DIN[32]`` (hold)
    * - ``func``
      - ``fast_1p32V_m40C``
      - Setup
-     - +3.023
+     - +3.162
      - 0.000
      - 0 of 72,639
      - pass
@@ -790,15 +779,15 @@ fast corners that the specification names.
    * - ``func``
      - ``fast_1p32V_m40C``
      - Hold
-     - -0.084
-     - -0.495
-     - 13 of 72,560
-     - fail
-     - ``g_bank[4].u_bank.data_wdata[22]$_DFFE_PN0P_/Q`` to ``g_bank[4].u_bank.u_data.macro/A_DIN[22]`` (hold)
+     - +0.050
+     - 0.000
+     - 0 of 72,560
+     - pass
+     - ``g_bank[0].u_bank.owner_onehot[3]$_DFF_PN0_/Q`` to ``g_bank[0].u_bank.owner_onehot[2]$_DFF_PN0_/SCD`` (hold)
    * - ``shift``
      - ``slow_1p08V_125C``
      - Setup
-     - +6.218
+     - +6.452
      - 0.000
      - 0 of 71,833
      - pass
@@ -806,15 +795,15 @@ fast corners that the specification names.
    * - ``shift``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.098
+     - +0.181
      - 0.000
      - 0 of 50,605
      - pass
-     - ``u_ahb_bridge.core_rdata[3]$_DFFE_PP_/Q`` to ``u_ahb_bridge.xfer_rdata[3]$_DFFE_PN0P_/D`` (hold)
+     - ``g_dir[0].u_tx_lane.tag_pipe[47]$_DFF_PN0_/Q`` to ``g_bank[6].u_bank.data_wdata[46]$_DFFE_PN0P_/SCD`` (hold)
    * - ``shift``
      - ``typ_1p20V_25C``
      - Setup
-     - +7.499
+     - +7.541
      - 0.000
      - 0 of 71,833
      - pass
@@ -822,7 +811,7 @@ fast corners that the specification names.
    * - ``shift``
      - ``typ_1p20V_25C``
      - Hold
-     - +0.104
+     - +0.105
      - 0.000
      - 0 of 50,605
      - pass
@@ -830,7 +819,7 @@ fast corners that the specification names.
    * - ``shift``
      - ``fast_1p32V_m40C``
      - Setup
-     - +8.182
+     - +8.122
      - 0.000
      - 0 of 71,833
      - pass
@@ -838,15 +827,15 @@ fast corners that the specification names.
    * - ``shift``
      - ``fast_1p32V_m40C``
      - Hold
-     - -0.141
-     - -0.727
-     - 7 of 50,605
-     - fail
-     - ``mod3_change`` to ``g_dir[3].u_scheduler.change_seen$_DFF_PN0_/D`` (hold)
+     - +0.050
+     - 0.000
+     - 0 of 50,605
+     - pass
+     - ``g_bank[0].u_bank.owner_onehot[3]$_DFF_PN0_/Q`` to ``g_bank[0].u_bank.owner_onehot[2]$_DFF_PN0_/SCD`` (hold)
    * - ``capture``
      - ``slow_1p08V_125C``
      - Setup
-     - +5.128
+     - +5.258
      - 0.000
      - 0 of 100,283
      - pass
@@ -854,15 +843,15 @@ fast corners that the specification names.
    * - ``capture``
      - ``slow_1p08V_125C``
      - Hold
-     - +0.098
+     - +0.180
      - 0.000
      - 0 of 79,055
      - pass
-     - ``u_ahb_bridge.core_rdata[3]$_DFFE_PP_/Q`` to ``u_ahb_bridge.xfer_rdata[3]$_DFFE_PN0P_/D`` (hold)
+     - ``g_dir[0].u_tx_lane.tag_pipe[47]$_DFF_PN0_/Q`` to ``g_bank[6].u_bank.data_wdata[46]$_DFFE_PN0P_/SCD`` (hold)
    * - ``capture``
      - ``typ_1p20V_25C``
      - Setup
-     - +7.415
+     - +7.515
      - 0.000
      - 0 of 100,283
      - pass
@@ -878,7 +867,7 @@ fast corners that the specification names.
    * - ``capture``
      - ``fast_1p32V_m40C``
      - Setup
-     - +8.770
+     - +8.844
      - 0.000
      - 0 of 100,283
      - pass
@@ -886,17 +875,15 @@ fast corners that the specification names.
    * - ``capture``
      - ``fast_1p32V_m40C``
      - Hold
-     - +0.045
+     - +0.050
      - 0.000
      - 0 of 79,055
      - pass
-     - ``u_test_ctrl.phase[1]$_DFF_PN0_/Q`` to ``u_test_ctrl.g_group[1].u_core_gate.u_gate/GATE`` (hold)
+     - ``g_bank[0].u_bank.owner_onehot[3]$_DFF_PN0_/Q`` to ``g_bank[0].u_bank.owner_onehot[2]$_DFF_PN0_/SCD`` (hold)
 
-Functional setup misses by 0.491 ns at the slow corner on 13 endpoints,
-from the initialiser and the receive lanes to the banks' write registers,
-at the transmit lanes' buffer counts (one of them behind the input
-``tx1_ready``) and between the queue manager and the receive lanes, and is
-met at the typical and fast corners. Functional hold misses at the data
-inputs of bank 4's data SRAM (-0.084 ns fast, -0.050 ns typical), and
-shift hold at seven inputs at the fast corner (-0.141 ns, see Port
-budgets); every capture scene is met. These are the figures to plan with.
+Functional setup misses by 0.004 ns at the slow corner on one endpoint,
+between the link table's ``valid[1]`` and receive lane 0's cell list,
+inside the block, and is met at the typical and fast corners. Every hold
+scene is met, with 0.050 ns at the fast corner in each mode, and no
+failing path starts at an input or ends at an output. These are the
+figures to plan with.

@@ -228,7 +228,7 @@ if {![info exists ::repair_modes_report_only]} {
 
 # Buffer the slow drivers that the setup repair left, where ECO_SETUP_SLEW is set
 # flow/eco_mends.tcl: each output pin over ECO_SETUP_SLEW ns on a failing path of the slow scene gets
-# an sg13g2_buf_8 beside its driver, kept only where its endpoints gain.
+# an sg13g2_buf_8 beside its driver; the log names each buffer that gains its endpoints nothing.
 if {![info exists ::repair_modes_report_only] && [info exists ::env(ECO_SETUP_SLEW)] && $::env(ECO_SETUP_SLEW) ne ""} {
   eco_mend_setup slow $::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLEW) sg13g2_buf_8 3
   eco_refresh_parasitics "after the setup mends" {slow fast}
@@ -311,8 +311,9 @@ if {[info exists ::env(HOLD_KEEP_INPUTS)] && $::env(HOLD_KEEP_INPUTS)} {
   puts "repair_modes: [llength $port_nets] input nets kept out of the hold repair"
   set_dont_touch $port_nets
 }
-# With ECO_REFRESH=1 the repair runs up to three passes, each on the extraction read again
-# (flow/eco_refresh.tcl), until no scene misses hold; otherwise it runs once.
+# With ECO_REFRESH=1 the repair runs up to three passes, each judged on the extraction read again
+# (flow/eco_refresh.tcl), until every scene keeps the hold margin; otherwise it runs once. The delay
+# cells below then mend what the passes left.
 set hold_passes [expr {[info exists ::env(ECO_REFRESH)] && $::env(ECO_REFRESH) ? 3 : 1}]
 for {set pass 1} {$pass <= $hold_passes} {incr pass} {
   repair_timing -hold {*}$hold_args

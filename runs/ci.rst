@@ -204,3 +204,8 @@ project's own scripts after runs/029's sign-off run.
 A fresh-clone run of ``e7ea6c8`` (runs/029 as the layout of record:
 README, integration notes, records, pictures, ``runs/signoff.csv``) passed
 with exit 0 in 25 minutes 35 seconds.
+
+A fresh-clone run of ``8619629`` (the third ECO round's flow: extraction
+read again after each repair, clock removals, wire repeats and setup
+mends, and the documents' free-list wording) passed with exit 0 in 22
+minutes 18 seconds, beside the third round's detailed routing.
