@@ -209,3 +209,6 @@ A fresh-clone run of ``8619629`` (the third ECO round's flow: extraction
 read again after each repair, clock removals, wire repeats and setup
 mends, and the documents' free-list wording) passed with exit 0 in 22
 minutes 18 seconds, beside the third round's detailed routing.
+A fresh-clone run of ``32c8c5a`` (runs/030 as the layout of record:
+README, integration notes, records, pictures, ``runs/signoff.csv``) passed
+with exit 0 in 19 minutes 21 seconds.
