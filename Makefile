@@ -4,10 +4,12 @@ CONFIG := signoff/freesia_tm.toml
 BASE := build/flow/results/ihp-sg13g2/freesia_tm/base
 ROUND1 := build/flow/results/ihp-sg13g2/freesia_tm/eco1
 ROUND2 := build/flow/results/ihp-sg13g2/freesia_tm/eco2
+ROUND3 := build/flow/results/ihp-sg13g2/freesia_tm/eco3
 RESULTS := build/flow/results/ihp-sg13g2/freesia_tm/eco
 EXTRACTED := build/signoff/extract/parasitics
 EXTRACTED1 := build/signoff/extract-eco1/parasitics
 EXTRACTED2 := build/signoff/extract-eco2/parasitics
+EXTRACTED3 := build/signoff/extract-eco3/parasitics
 PARASITICS := build/signoff/freesia_tm/parasitics
 FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
@@ -65,8 +67,8 @@ synth floorplan place cts route:
 # Build the layout of record
 # The flow routes the variant base, signoff extracts its parasitics with the kit's rules, and
 # flow/eco.tcl repairs it in every mode on them as the variant eco1. signoff extracts eco1 in turn,
-# a second round repairs it on its own parasitics as the variant eco2, and a third repairs eco2 on
-# its extraction as the variant eco, which sign-off judges.
+# and each further round repairs the last on its own extraction: eco2, eco3, and last eco, which
+# sign-off judges.
 final eco: $(FINAL)
 
 # Compare the ECO session's timing view with sign-off's, or run its repair alone without routing
@@ -107,13 +109,28 @@ $(EXTRACTED2)/slow_1p08V_125C.spef: $(ROUND2)/6_final.odb
 # The third round mends what the second left (runs/030). It takes out the second round's tap delay
 # cells, whose balance by tap means raised clk group 1's latest register from 3.360 to 3.592 ns and
 # delayed bank 4's data SRAM clock, and balances no taps again; it repeats the test clock's trunk
-# where the router took it round the SRAM rows and pads the fabric again to match; it reads the extraction again after each repair
-# command; and it buffers the slow drivers of the failing setup paths and makes the hold cells on
-# them faster where hold allows.
-$(FINAL): $(EXTRACTED2)/slow_1p08V_125C.spef
-	$(FLOW) eco ECO_FROM=eco2 ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED2)) \
+# where the router took it round the SRAM rows and pads the fabric again to match; it reads the
+# extraction again after each repair command; and it buffers the slow drivers of the failing setup
+# paths and makes the hold cells on them faster where hold allows.
+$(ROUND3)/6_final.odb: $(EXTRACTED2)/slow_1p08V_125C.spef
+	$(FLOW) eco ECO_FROM=eco2 ECO_VARIANT=eco3 SIGNOFF_PARASITICS=$(abspath $(EXTRACTED2)) \
 		SETUP_REPAIR_TNS=100 ECO_CAP_MARGIN=25 CLOCK_ECO_REMOVE='clock_eco_tap*_delay64*' CLOCK_ECO_FABRIC_REDO=1 CLOCK_ECO_BALANCE=0 \
 		CLOCK_ECO_WIRE_SLEW=0.5 ECO_REFRESH=1 ECO_SETUP_SLEW=0.6 ECO_HOLD_TRIM=1
+
+$(EXTRACTED3)/slow_1p08V_125C.spef: $(ROUND3)/6_final.odb
+	signoff run $(CONFIG) -D variant=eco3 --only parasitics --out build/signoff/extract-eco3 -j $(SIGNOFF_CORES)
+	test -f $@
+
+# The fourth round mends what the third left (runs/031). The third round's two repeaters on the test
+# clock's last trunk wire, 345 um apart on a straight route, cost a buffer stage each: they go, and
+# the wire runs about 1 mm from the last trunk repeater to the core mux, as the trunk's other pieces
+# do. The fabric is padded again to the core's mean under the test clock, and so are the phase
+# counter's registers, which the test clock clocked 1 ns ahead of the core. The setup repair runs
+# again where the extraction read again shows a miss.
+$(FINAL): $(EXTRACTED3)/slow_1p08V_125C.spef
+	$(FLOW) eco ECO_FROM=eco3 ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED3)) \
+		SETUP_REPAIR_TNS=100 ECO_CAP_MARGIN=25 CLOCK_ECO_REMOVE='clock_eco_repeat0_*' CLOCK_ECO_FABRIC_REDO=1 CLOCK_ECO_BALANCE=0 \
+		CLOCK_ECO_PHASE=1 ECO_REFRESH=1 ECO_SETUP_PASSES=3 ECO_SETUP_SLEW=0.6 ECO_HOLD_TRIM=1
 
 # Judge constraints and taps on the placed database
 early: place

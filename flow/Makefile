@@ -81,11 +81,16 @@ CLOCK_ECO_FABRIC_REDO ?= 0
 CLOCK_ECO_BALANCE ?= 1
 CLOCK_ECO_WIRE_SLEW ?=
 CLOCK_ECO_WIRE_SPACING ?= 400
+# CLOCK_ECO_PHASE=1 pads the test clock's own registers, the phase counter, to the core's mean under
+# the test clock (flow/clock_eco.tcl).
+CLOCK_ECO_PHASE ?= 0
 # ECO_REFRESH=1 reads the extraction again after each repair command (flow/eco_refresh.tcl).
 # ECO_SETUP_SLEW, where set, buffers the drivers of failing setup paths above that slew, and
 # ECO_HOLD_TRIM=1 makes the hold cells on failing setup paths faster where hold allows
-# (flow/eco_mends.tcl).
+# (flow/eco_mends.tcl). With ECO_REFRESH=1, ECO_SETUP_PASSES bounds the setup repair's passes, each
+# judged on the extraction read again (flow/repair_modes.tcl).
 ECO_REFRESH ?= 0
+ECO_SETUP_PASSES ?= 1
 ECO_SETUP_SLEW ?=
 ECO_HOLD_TRIM ?= 0
 ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
@@ -96,7 +101,9 @@ ECO_SETTINGS = ECO_SOURCE=$(abspath $(ECO_SOURCE)) \
 	CLOCK_ECO_GATE_SLEW=$(CLOCK_ECO_GATE_SLEW) CLOCK_ECO_GATE_CELL=$(CLOCK_ECO_GATE_CELL) \
 	CLOCK_ECO_REMOVE="$(CLOCK_ECO_REMOVE)" CLOCK_ECO_FABRIC_REDO=$(CLOCK_ECO_FABRIC_REDO) CLOCK_ECO_BALANCE=$(CLOCK_ECO_BALANCE) \
 	CLOCK_ECO_WIRE_SLEW=$(CLOCK_ECO_WIRE_SLEW) CLOCK_ECO_WIRE_SPACING=$(CLOCK_ECO_WIRE_SPACING) \
+	CLOCK_ECO_PHASE=$(CLOCK_ECO_PHASE) \
 	ECO_REFRESH=$(ECO_REFRESH) ECO_SETUP_SLEW=$(ECO_SETUP_SLEW) ECO_HOLD_TRIM=$(ECO_HOLD_TRIM) \
+	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
 	HOLD_KEEP_INPUTS=$(HOLD_KEEP_INPUTS) \
 	ECO_WIRE_RC=$(ECO_WIRE_RC) \
 	SETUP_SKIP_BUFFER_REMOVAL=$(SETUP_SKIP_BUFFER_REMOVAL) \

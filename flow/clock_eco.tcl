@@ -88,16 +88,30 @@ puts "clock_eco: $clock_cells cells in the clk trees"
 set muxes [get_cells -hierarchical "*u_test_ctrl?u_*_mux?u_mux"]
 set_case_analysis 1 [get_ports scan_mode]
 unset_disable_timing -from A1 -to X $muxes
-set parts {core {} fabric {}}
+set parts {core {} fabric {} none {}}
 dict for {branch entries} [branch_latencies test_clk] {
-  if {[lindex $branch 0] in {core fabric}} {
-    dict lappend parts [lindex $branch 0] {*}$entries
-  }
+  dict lappend parts [lindex $branch 0] {*}$entries
 }
 lassign [spread [dict get $parts core]] core_earliest core_latest core_mean
 set fabric_pins [lmap entry [dict get $parts fabric] {lindex $entry 0}]
 if {[llength $fabric_pins] > 0} {
   incr clock_cells [pad_to test_clk $fabric_pins [get_pins u_test_ctrl.u_fabric_mux.u_mux/A1] $core_mean clock_eco_fabric]
+}
+
+# Bring the test clock's own registers to the core's mean, where CLOCK_ECO_PHASE is 1
+# The phase counter's registers hang on the test clock ahead of both muxes. The tree stage put them
+# CTS_PHASE_LEAD_NS ahead of the core's latest register on the placement estimate; on run 030's
+# extraction they were clocked at 2.628 ns at the slow corner and the core's registers from 3.652 to
+# 4.225 ns, so that the test clock's domain spread 1.597 ns in capture and 1.314 ns in shift. Their
+# paths end at each other and at the group gates' enables, which the test clock times over its
+# 25 ns period, and the functional mode holds them clear. Delay ahead of their clock pins acts in
+# every mode.
+if {[info exists ::env(CLOCK_ECO_PHASE)] && $::env(CLOCK_ECO_PHASE)} {
+  set own_pins [lmap entry [dict get $parts none] {lindex $entry 0}]
+  if {[llength $own_pins] == 0} {
+    error "clock_eco: no register hangs on the test clock ahead of the muxes"
+  }
+  incr clock_cells [pad_to test_clk $own_pins $own_pins $core_mean clock_eco_phase]
 }
 report_branches test_clk [branch_latencies test_clk]
 set_disable_timing -from A1 -to X $muxes

@@ -221,9 +221,24 @@ if {[info exists ::env(SETUP_REPAIR_ITERATIONS)]} {
 if {[info exists ::env(SETUP_SKIP_BUFFER_REMOVAL)] && $::env(SETUP_SKIP_BUFFER_REMOVAL)} {
   lappend setup_args -skip_buffer_removal
 }
+# With ECO_REFRESH=1 the repair runs up to ECO_SETUP_PASSES passes, each judged on the extraction
+# read again, until the slow scene keeps the setup margin. In run 030's round the repair reached
+# its margin on its own view and the extraction read again showed two endpoints at -0.042 ns, of
+# which sign-off failed one by 4 ps.
 if {![info exists ::repair_modes_report_only]} {
-  repair_timing -setup {*}$setup_args
-  eco_refresh_parasitics "after the setup repair" {slow fast}
+  set setup_passes 1
+  if {[info exists ::env(ECO_REFRESH)] && $::env(ECO_REFRESH) && [info exists ::env(ECO_SETUP_PASSES)]} {
+    set setup_passes $::env(ECO_SETUP_PASSES)
+  }
+  for {set pass 1} {$pass <= $setup_passes} {incr pass} {
+    repair_timing -setup {*}$setup_args
+    eco_refresh_parasitics "after setup repair pass $pass" {slow fast}
+    set worst [expr {1e9 * [sta::worst_slack_scene slow max]}]
+    puts [format "repair_modes: setup pass %d leaves %.3f ns as the slow scene's worst setup slack on the extraction" $pass $worst]
+    if {$worst >= $::env(SETUP_SLACK_MARGIN)} {
+      break
+    }
+  }
 }
 
 # Buffer the slow drivers that the setup repair left, where ECO_SETUP_SLEW is set
