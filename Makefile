@@ -5,11 +5,13 @@ BASE := build/flow/results/ihp-sg13g2/freesia_tm/base
 ROUND1 := build/flow/results/ihp-sg13g2/freesia_tm/eco1
 ROUND2 := build/flow/results/ihp-sg13g2/freesia_tm/eco2
 ROUND3 := build/flow/results/ihp-sg13g2/freesia_tm/eco3
+ROUND4 := build/flow/results/ihp-sg13g2/freesia_tm/eco4
 RESULTS := build/flow/results/ihp-sg13g2/freesia_tm/eco
 EXTRACTED := build/signoff/extract/parasitics
 EXTRACTED1 := build/signoff/extract-eco1/parasitics
 EXTRACTED2 := build/signoff/extract-eco2/parasitics
 EXTRACTED3 := build/signoff/extract-eco3/parasitics
+EXTRACTED4 := build/signoff/extract-eco4/parasitics
 PARASITICS := build/signoff/freesia_tm/parasitics
 FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
@@ -67,8 +69,8 @@ synth floorplan place cts route:
 # Build the layout of record
 # The flow routes the variant base, signoff extracts its parasitics with the kit's rules, and
 # flow/eco.tcl repairs it in every mode on them as the variant eco1. signoff extracts eco1 in turn,
-# and each further round repairs the last on its own extraction: eco2, eco3, and last eco, which
-# sign-off judges.
+# and each further round repairs the last on its own extraction: eco2, eco3, eco4, and last eco,
+# which sign-off judges.
 final eco: $(FINAL)
 
 # Compare the ECO session's timing view with sign-off's, or run its repair alone without routing
@@ -123,13 +125,27 @@ $(EXTRACTED3)/slow_1p08V_125C.spef: $(ROUND3)/6_final.odb
 
 # The fourth round mends what the third left (runs/031). The third round's two repeaters on the test
 # clock's last trunk wire, 345 um apart on a straight route, cost a buffer stage each: they go, and
-# the wire runs about 1 mm from the last trunk repeater to the core mux, as the trunk's other pieces
-# do. The fabric is padded again to the core's mean under the test clock, and so are the phase
-# counter's registers, which the test clock clocked 1 ns ahead of the core. The setup repair runs
-# again where the extraction read again shows a miss.
-$(FINAL): $(EXTRACTED3)/slow_1p08V_125C.spef
-	$(FLOW) eco ECO_FROM=eco3 ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED3)) \
+# the wire runs about 1.2 mm from the last trunk repeater to the core mux. The fabric is padded again
+# to the core's mean under the test clock, and so are the phase counter's registers, which the test
+# clock clocked 1 ns ahead of the core. The setup repair runs again where the extraction read again
+# shows a miss.
+$(ROUND4)/6_final.odb: $(EXTRACTED3)/slow_1p08V_125C.spef
+	$(FLOW) eco ECO_FROM=eco3 ECO_VARIANT=eco4 SIGNOFF_PARASITICS=$(abspath $(EXTRACTED3)) \
 		SETUP_REPAIR_TNS=100 ECO_CAP_MARGIN=25 CLOCK_ECO_REMOVE='clock_eco_repeat0_*' CLOCK_ECO_FABRIC_REDO=1 CLOCK_ECO_BALANCE=0 \
+		CLOCK_ECO_PHASE=1 ECO_REFRESH=1 ECO_SETUP_PASSES=3 ECO_SETUP_SLEW=0.6 ECO_HOLD_TRIM=1
+
+$(EXTRACTED4)/slow_1p08V_125C.spef: $(ROUND4)/6_final.odb
+	signoff run $(CONFIG) -D variant=eco4 --only parasitics --out build/signoff/extract-eco4 -j $(SIGNOFF_CORES)
+	test -f $@
+
+# The fifth round mends what the fourth left (runs/031). The fourth round's session put the core's
+# latest register 0.34 ns earlier under the test clock than the extraction of its result did, and
+# padded the fabric to that, so that shift group 0 spread 0.632 ns. With the trunk as routed, the
+# fabric's fourth-round delay goes, the fabric is padded again to the core's mean under the test
+# clock on the extraction, and the phase counter brought to that mean as well.
+$(FINAL): $(EXTRACTED4)/slow_1p08V_125C.spef
+	$(FLOW) eco ECO_FROM=eco4 ECO_VARIANT=eco SIGNOFF_PARASITICS=$(abspath $(EXTRACTED4)) \
+		SETUP_REPAIR_TNS=100 ECO_CAP_MARGIN=25 CLOCK_ECO_FABRIC_REDO=1 CLOCK_ECO_BALANCE=0 \
 		CLOCK_ECO_PHASE=1 ECO_REFRESH=1 ECO_SETUP_PASSES=3 ECO_SETUP_SLEW=0.6 ECO_HOLD_TRIM=1
 
 # Judge constraints and taps on the placed database
