@@ -9,23 +9,22 @@ AHB-Lite and the test ports are on the west end. The ports and registers
 are specified in *Freesia-TM interface*, and the design in *Freesia-TM
 specification*.
 
-The block is not signed off. On the layout of record, functional setup
-misses at the slow corner on one endpoint inside the block, by 0.004 ns,
-and the clock trees exceed the specification's insertion limit; every
-hold check, every port budget and the skew of every ``clk`` group, the
-``clk`` domain and every shift group meet their targets. Sign-off leaves one check open
-(``slack``). Every other check that applies passes, among them
+The block is signed off: ``signoff`` gives SIGNOFF PASS on the layout of
+record, with every check that applies passing, among them ``slack``,
 ``clocks``, ``electrical``, ``antenna``, ``lvs``, ``drc`` and ``ir`` (run
-030).
+031). Every setup and hold check, every port budget and the skew of
+every clock domain and shift group meet their targets. One target of the
+specification that ``signoff`` does not judge is missed: the clock trees
+exceed the insertion limit of 3.0 ns at the slow corner (see Clocks).
 The README's Status section and the pending list in ``signoff/pending``
 give every open item.
 
-The layout of record is the variant ``eco`` of run 030, *Third ECO round
-of the repaired RTL*, judged by one ``make signoff`` with
+The layout of record is the variant ``eco`` of run 031, *Fourth and fifth
+ECO rounds of the repaired RTL*, judged by one ``make signoff`` with
 ``SIGNOFF_FLAGS=--record``. It keeps the floorplan of the runs before it:
 its outline, pins and supply taps equal run 027's, and the grid is the
 same. The hand-off timing, the views, the clock arrivals, the traffic
-workload's IR drop and power and the open items come from run 030.
+workload's IR drop and power and the open items come from run 031.
 Unless a row names another source, the other measured figures come from
 the run that a section names. Coordinates are in um from the die's
 south-west corner.
@@ -198,7 +197,7 @@ The table gives the clock arrival at the registers, counted from each
 clock pin on sign-off's extracted parasitics. The mean is sign-off's, and
 the port budgets are counted from it (see Port budgets). The range is the
 late arrival with the 5% derate, from ``make clock-report`` on the same
-parasitics in run 030. Balance your tree so that the registers that talk
+parasitics in run 031. Balance your tree so that the registers that talk
 to the block are clocked at the block's mean arrival.
 
 .. list-table:: Clock arrival at the registers (ns)
@@ -216,7 +215,7 @@ to the block are clocked at the block's mean arrival.
      - 3.014
      - 1.965
      - 1.354
-     - 2.87 to 3.44 at the slow corner, 1.26 to 1.63 at the fast corner
+     - 2.87 to 3.44 at the slow corner, 1.26 to 1.64 at the fast corner
    * - ``hclk``
      - ``func``
      - 1.288
@@ -225,44 +224,45 @@ to the block are clocked at the block's mean arrival.
      - 1.26 to 1.41 at the slow corner, 0.54 to 0.61 at the fast corner
    * - ``test_clk``
      - ``capture``
-     - 3.762
-     - 2.475
-     - 1.731
-     - 2.63 to 4.23 at the slow corner, 1.14 to 2.03 at the fast corner
+     - 3.694
+     - 2.455
+     - 1.732
+     - 3.58 to 4.15 at the slow corner, 1.59 to 2.03 at the fast corner
    * - ``shift_clk0`` to ``shift_clk3``
      - ``shift``
-     - 3.711, 3.779, 3.817, 3.741
-     - 2.447, 2.513, 2.500, 2.441
-     - 1.720, 1.776, 1.736, 1.693
-     - 3.73 to 4.12 at the slow corner in group 0, whose fabric registers
-       arrive at 3.73 to 3.88 (1.59 to 1.65 at the fast corner, against
-       1.75 to 1.90 for its core registers), and 3.65 to 4.23 in groups 1
+     - 3.644, 3.711, 3.748, 3.672
+     - 2.427, 2.493, 2.480, 2.421
+     - 1.721, 1.777, 1.736, 1.693
+     - 3.65 to 4.04 at the slow corner in group 0, whose fabric registers
+       arrive at 3.72 to 3.87 (1.59 to 1.65 at the fast corner, against
+       1.75 to 1.90 for its core registers), and 3.58 to 4.15 in groups 1
        to 3
    * - ``test_clk``
      - ``shift``
-     - 3.282
-     - 2.082
-     - 1.429
-     - 2.63 to 3.94 at the slow corner on its own six registers, the phase
+     - 3.653
+     - 2.320
+     - 1.595
+     - 3.77 to 3.88 at the slow corner on its own six registers, the phase
        counter and the reset synchronisers. The shift mode's port budgets
        count from this mean
 
 The specification allows 3.0 ns of insertion and 0.6 ns of skew in each
-domain and shift group. On the layout of record (run 030, ``make
+domain and shift group. On the layout of record (run 031, ``make
 clock-report`` on sign-off's extraction) the ``clk`` groups read 0.390,
 0.491, 0.457 and 0.473 ns of skew at the slow corner and the whole domain
 0.572 ns; at the fast corner the domain reads 0.373 ns. ``hclk`` reads
-0.145 ns. The insertion is missed, because ``clk`` reaches 3.44 ns at the
-slow corner. In shift, group 0's fabric registers arrive within its core
-registers' span at the slow corner (3.73 to 3.88 ns against 3.73 to 4.12
-ns) and 0.09 to 0.31 ns before them at the fast corner, since the trees
+0.145 ns. In shift, group 0's fabric registers arrive within its core
+registers' span at the slow corner (3.72 to 3.87 ns against 3.65 to 4.04
+ns) and 0.10 to 0.31 ns before them at the fast corner, since the trees
 are balanced at the slow corner; the four groups read 0.390 to 0.491 ns
-of skew at the slow corner and reach 4.23 ns of insertion, because the
+of skew at the slow corner. The test clock's own registers, the phase
+counter and the reset synchronisers, spread over 0.106 ns in shift, and
+in capture, where every group is pulsed together, the test clock's
+registers spread over 0.572 ns. The insertion is missed at the slow
+corner: ``clk`` reaches 3.44 ns, the shift groups 4.15 ns, because the
 test clock's pin on the western edge lies 3.4 mm from the core mux and
-reaches it 0.67 ns after ``clk``. In capture, where every group is pulsed
-together, the test clock's registers spread over 1.60 ns at the slow
-corner, because the count takes in the phase counter and the reset
-synchronisers, clocked ahead of the groups. Run 023, *Clock
+the groups' latest registers come 0.715 ns after ``clk``'s, and the phase
+counter, which the test clock clocks alone in ``func``, 3.88 ns. Run 023, *Clock
 distribution as a structure*, describes the trees.
 
 Resets
@@ -374,21 +374,18 @@ in ``func``. ``scan_mode`` is held constant by case analysis in every mode.
 constraints time it against its 12.5 ns budget on ``test_clk`` with the
 pin changing, at every corner, to the scan flops' enables, the synthesis
 gates' test enables and the group gates' enables. On the layout of record
-(run 030), sign-off's capture timing meets all 28,456 of them, with 5.258
+(run 031), sign-off's capture timing meets all 28,456 of them, with 5.265
 ns of setup slack at the slow corner and 0.484 ns of hold slack at the
 fast corner.
 
-On the layout of record (run 030) no failing path starts at an input or
-ends at an output in any mode: the block keeps its side of every budget,
-the scan ports' 0 ns minimum in ``shift`` among them (worst hold slack in
-``shift`` 0.050 ns at the fast corner). The one setup miss in ``func``,
-0.004 ns at the slow corner, runs between two registers inside the
-block.
+On the layout of record (run 031) no path fails in any mode: the block
+keeps its side of every budget, the scan ports' 0 ns minimum in ``shift``
+among them (worst hold slack in ``shift`` 0.050 ns at the fast corner).
 
-In run 030 sign-off's ``clocks`` check passes in every mode: the port
+In run 031 sign-off's ``clocks`` check passes in every mode: the port
 registers lie within its limit of each clock's mean arrival, at most
 0.193 ns from it for ``clk`` in ``func`` (limit 0.5 ns), 0.206 ns for the
-shift clocks (limit 3 ns) and 0.258 ns in capture (limit 0.75 ns), since
+shift clocks (limit 3 ns) and 0.257 ns in capture (limit 0.75 ns), since
 the ECO stage delays the fabric's test clock to the core's mean at the
 slow corner (run 026; in run 024 84 of 723 port registers were up to
 1.005 ns from it).
@@ -534,7 +531,7 @@ width on the TopMetal2 strap of that rail nearest the centre line. ``make
 power-taps`` (``scripts/power_taps.tcl``) prints them, and
 ``signoff/freesia_tm_common.toml`` holds them. They stand at even steps of
 1,014.88 um along the straps, and the LEF abstract puts its supply pins at
-the same points. The IR analysis of run 030 fed the rails at these taps.
+the same points. The IR analysis of run 031 fed the rails at these taps.
 
 .. list-table:: Supply taps (um)
    :header-rows: 1
@@ -600,7 +597,7 @@ above it 0.81% on VDD (9.7 mV) and 0.83% on VSS (9.9 mV). With the
 block's current alone, 167 mA at 1.25 times the traffic workload, that is
 about 58 milliohm from the supply to the six VDD taps together. The
 figures are the worst cell of ``signoff``'s ``ir`` check for traffic and
-of ``make ir-shift`` for shift, both on the layout of record in run 030;
+of ``make ir-shift`` for shift, both on the layout of record in run 031;
 for traffic the IR tool's log gives the same worst drops, 11.5 mV on VDD
 and 11.3 mV on VSS.
 
@@ -710,12 +707,12 @@ Hand-off timing
 
 The table gives sign-off's timing of the layout of record in every mode
 and corner. ``scripts/timing_table.py`` generated it from the output of
-the sign-off run of record of run 030, *Third ECO round of the repaired
-RTL* (its ``report.json`` and the ``sta.tsv`` of each
+the sign-off run of record of run 031, *Fourth and fifth ECO rounds of
+the repaired RTL* (its ``report.json`` and the ``sta.tsv`` of each
 mode and corner), and it is included here unchanged. ``make signoff`` writes that
 output to ``build/signoff/freesia_tm``, so run ``python3
 scripts/timing_table.py build/signoff/freesia_tm`` to print the table
-again after another sign-off run. The views in ``views/`` are run 030's.
+again after another sign-off run. The views in ``views/`` are run 031's.
 
 A setup row covers every check of its kind (register and latch setup,
 output setup and recovery), and a hold row covers register hold, output
@@ -739,11 +736,11 @@ fast corners that the specification names.
    * - ``func``
      - ``slow_1p08V_125C``
      - Setup
-     - -0.004
-     - -0.004
-     - 1 of 72,639
-     - fail
-     - ``u_queue_mgr.u_link_table.valid[1]$_DFFE_PN0P_/Q`` to ``g_dir[0].u_rx_lane.u_cell_list.head[4]$_DFF_PN0_/D`` (setup)
+     - +0.058
+     - 0.000
+     - 0 of 72,639
+     - pass
+     - ``g_dir[0].u_scheduler.credit[47]$_DFF_PN0_/Q`` to ``g_dir[0].u_scheduler.grant_class[3]$_DFF_PN0_/D`` (setup)
    * - ``func``
      - ``slow_1p08V_125C``
      - Hold
@@ -787,7 +784,7 @@ fast corners that the specification names.
    * - ``shift``
      - ``slow_1p08V_125C``
      - Setup
-     - +6.452
+     - +6.297
      - 0.000
      - 0 of 71,833
      - pass
@@ -803,7 +800,7 @@ fast corners that the specification names.
    * - ``shift``
      - ``typ_1p20V_25C``
      - Setup
-     - +7.541
+     - +7.442
      - 0.000
      - 0 of 71,833
      - pass
@@ -811,7 +808,7 @@ fast corners that the specification names.
    * - ``shift``
      - ``typ_1p20V_25C``
      - Hold
-     - +0.105
+     - +0.104
      - 0.000
      - 0 of 50,605
      - pass
@@ -819,7 +816,7 @@ fast corners that the specification names.
    * - ``shift``
      - ``fast_1p32V_m40C``
      - Setup
-     - +8.122
+     - +8.055
      - 0.000
      - 0 of 71,833
      - pass
@@ -835,7 +832,7 @@ fast corners that the specification names.
    * - ``capture``
      - ``slow_1p08V_125C``
      - Setup
-     - +5.258
+     - +5.265
      - 0.000
      - 0 of 100,283
      - pass
@@ -851,7 +848,7 @@ fast corners that the specification names.
    * - ``capture``
      - ``typ_1p20V_25C``
      - Setup
-     - +7.515
+     - +7.517
      - 0.000
      - 0 of 100,283
      - pass
@@ -881,9 +878,7 @@ fast corners that the specification names.
      - pass
      - ``g_bank[0].u_bank.owner_onehot[3]$_DFF_PN0_/Q`` to ``g_bank[0].u_bank.owner_onehot[2]$_DFF_PN0_/SCD`` (hold)
 
-Functional setup misses by 0.004 ns at the slow corner on one endpoint,
-between the link table's ``valid[1]`` and receive lane 0's cell list,
-inside the block, and is met at the typical and fast corners. Every hold
-scene is met, with 0.050 ns at the fast corner in each mode, and no
-failing path starts at an input or ends at an output. These are the
-figures to plan with.
+Every setup and hold scene is met: functional setup with 0.058 ns at the
+slow corner, inside the block, and hold with 0.050 ns at the fast corner
+in each mode; no path that starts at an input or ends at an output
+fails. These are the figures to plan with.

@@ -40,8 +40,9 @@ final: route
 
 # Choose the databases of the repair
 # flow/eco.tcl repairs the final database of the variant ECO_FROM on sign-off's parasitics of it and
-# writes the variant ECO_VARIANT. make final runs two rounds (the top Makefile): base to eco1 on the
-# extraction of base, then eco1 to eco on the extraction of eco1.
+# writes the variant ECO_VARIANT. make final runs five rounds (the top Makefile), from base to eco1
+# on the extraction of base and on through eco2, eco3 and eco4 to eco, each on the extraction of
+# the round before.
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 SIGNOFF_PARASITICS ?= $(ROOT)/build/signoff/extract/parasitics

@@ -212,3 +212,7 @@ minutes 18 seconds, beside the third round's detailed routing.
 A fresh-clone run of ``32c8c5a`` (runs/030 as the layout of record:
 README, integration notes, records, pictures, ``runs/signoff.csv``) passed
 with exit 0 in 19 minutes 21 seconds.
+A fresh-clone run of ``edc989f`` (the fourth and fifth ECO rounds' flow:
+phase counter padding, setup repair passes on the extraction read again,
+the rounds' settings) passed with exit 0 in 20 minutes 4 seconds, beside
+the hand-off of the fifth round's layout.

@@ -3,7 +3,7 @@ Freesia-TM runs
 
 The RTL was frozen at commit ``0af782e`` from the fourth placement to
 runs/027. Commit ``e4eead4`` changed it for three scheduler faults, each
-with a failing bench run, and runs/028 to runs/030 are runs of that RTL.
+with a failing bench run, and runs/028 to runs/031 are runs of that RTL.
 
 One row for each run that decided something. Timing is at the slow corner
 with ideal clocks before the clock tree. Area is standard-cell area without
@@ -216,6 +216,15 @@ the SRAMs (2.75 mm2).
      - 0
      - 0 (3 of 3 rules), LVS 11 of 11
      - 2.69 (cell area, 52.13% utilisation)
+   * - `Fourth and fifth ECO rounds of the repaired RTL <031-fourth-and-fifth-rounds.rst>`_
+     - ``e4eead4``, fourth and fifth ECO rounds of ``750a2c9`` and ``edc989f`` on runs/030's layout (now ``eco3``); variants ``eco4`` and ``eco``
+     - GDS after the fifth ECO round, hand-off views; one ``make signoff SIGNOFF_FLAGS=--record`` (SIGNOFF PASS: 30 checks pass)
+     - +0.058 (sign-off, func slow; ECO session +0.058)
+     - 0.000
+     - +0.050 (every hold scene met)
+     - 0
+     - 0 (3 of 3 rules), LVS 11 of 11
+     - 2.69 (cell area, 52.13% utilisation)
 
 Other records: `Mutants <003-mutants.rst>`_, `RTL check <009-rtl-check.rst>`_, `Mutant survivors <013-mutant-survivors.rst>`_, `Races run at seed 0 <015-races-seed.rst>`_, `Gate-level shift_power miss <016-gatesim-shift-exit.rst>`_, `Decks, clocks and IR on the second routed pass <017-decks-and-clocks.rst>`_, `Repair in every mode on the routed database <018-eco-in-every-mode.rst>`_, `Grid margin and supply taps <021-grid-margin.rst>`_, `Timing view of the ECO session <022-eco-timing-view.rst>`_, `CI <ci.rst>`_.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
@@ -224,10 +233,10 @@ that the ``record`` check compares.
 The pictures ``final.png`` (units by colour, from ``6_final.odb``, by
 ``scripts/layout_picture.py``) and ``routed.png`` (Metal2 to TopMetal2 from
 ``6_final.gds``, by ``scripts/gds_picture.py``) are drawn by the commands of
-``make pictures`` from the ECO variant of runs/030, the layout of record; ``clock_tree.png`` shows the clock tree nets of the same layout by level (arms and trunks red, taps orange, upper levels blue, first levels green, leaves left out), drawn by ``scripts/clock_picture.py``; ``placement.png`` is the fourth placement's
+``make pictures`` from the ECO variant of runs/031, the layout of record; ``clock_tree.png`` shows the clock tree nets of the same layout by level (arms and trunks red, taps orange, upper levels blue, first levels green, leaves left out), drawn by ``scripts/clock_picture.py``; ``placement.png`` is the fourth placement's
 ``3_place.odb`` by ``scripts/layout_picture.py``. ``ir.png`` is drawn by
 ``scripts/ir_picture.py`` (also in ``make pictures``) from the supply pins'
 voltages of ``signoff``'s traffic-workload IR check on the ECO variant of
-runs/030 (its ``--record`` run), with the grid of that layout. It shows the worst drop in each
+runs/031 (its ``--record`` run), with the grid of that layout. It shows the worst drop in each
 12 um square, the taps of that run as black squares and the worst pin in a
 ring (`Grid margin and supply taps <021-grid-margin.rst>`_).
