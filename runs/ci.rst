@@ -216,3 +216,6 @@ A fresh-clone run of ``edc989f`` (the fourth and fifth ECO rounds' flow:
 phase counter padding, setup repair passes on the extraction read again,
 the rounds' settings) passed with exit 0 in 20 minutes 4 seconds, beside
 the hand-off of the fifth round's layout.
+A fresh-clone run of ``fca23c2`` (runs/031 as the layout of record:
+README, integration notes, records, pictures, ``runs/signoff.csv``) passed
+with exit 0 in 22 minutes 45 seconds.
